@@ -1,0 +1,41 @@
+include = "signoff/sre_lane.limits.toml"
+design = "designs/sre_lane.json"
+
+[files]
+synth = "build/lane_flow/sre_lane/1_synth.v"
+def = "build/lane_flow/sre_lane/final.def"
+gds = "build/lane_flow/sre_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sre_lane/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/sre_lane/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sre_lane/shift.sdc"]
+
+# lane port budgets, the project's own
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/sram/sre_sram_fault_pkg.sv", "model/sram/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/sram/sre_sram_fault_pkg.sv", "model/sram/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
