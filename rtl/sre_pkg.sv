@@ -13,12 +13,12 @@ package sre_pkg;
 
   // scan chains
   localparam int LANE_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS = 8;
+  localparam int TOP_SCAN_CHAINS = 7;
   localparam int SCAN_PORTS = LANES * LANE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // credits
   localparam int OP_QUEUE = 4;
-  localparam int FL_CREDITS = 4;
+  localparam int FL_CREDITS = 3;
 
   // flit widths
   localparam int ING_BITS = 128;

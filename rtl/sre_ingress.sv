@@ -1,0 +1,98 @@
+// Ingress port and checks
+
+module sre_ingress
+  import sre_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  open,
+  input  logic                  in_valid,
+  output logic                  in_ready,
+  input  logic [ING_BITS-1:0]   in_data,
+  output logic [JOB_BITS-1:0]   match_job,
+  input  logic                  match_hit,
+  input  logic [COUNT_BITS-1:0] match_expected,
+  output logic                  head_request,
+  output logic [1:0]            head_lane,
+  output logic [ING_BITS-1:0]   head_data,
+  output logic [COUNT_BITS-1:0] head_expected,
+  input  logic                  head_grant,
+  output logic                  drop_weight,
+  output logic                  drop_job,
+  output logic                  empty
+);
+
+  logic head_valid;
+  logic skid_valid;
+  logic [ING_BITS-1:0] skid_data;
+  logic weight_ok;
+  logic head_pass;
+  logic head_leaves;
+  logic accept;
+  logic head_valid_next;
+  logic skid_valid_next;
+
+  // check weight and job of the head flit
+  assign weight_ok = ($countones(head_data[31:0]) <= MAX_INGRESS_WEIGHT);
+  assign match_job = head_data[127:120];
+  assign head_pass = weight_ok && match_hit;
+  assign head_request = head_valid && head_pass;
+  assign head_lane = head_data[97:96];
+  assign head_expected = match_expected;
+
+  // a failed flit leaves at once, a passed one when the steer takes it
+  assign head_leaves = head_valid && (!head_pass || head_grant);
+  assign accept = in_valid && in_ready;
+
+  // move flits through the port and skid registers
+  always_comb begin
+    head_valid_next = head_valid;
+    skid_valid_next = skid_valid;
+    if (head_leaves || !head_valid) begin
+      head_valid_next = skid_valid || accept;
+      skid_valid_next = skid_valid && accept;
+    end else if (accept) begin
+      skid_valid_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      skid_valid <= skid_valid_next;
+      in_ready <= open && !skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_leaves || !head_valid) begin
+      head_data <= skid_valid ? skid_data : in_data;
+    end
+    // The skid register samples the port whenever it is ready, so its enable waits on
+    // neither the port valid nor the checks. Its valid bit says whether the copy is needed.
+    if (in_ready) begin
+      skid_data <= in_data;
+    end
+  end
+
+  // report drops one cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_weight <= 1'b0;
+      drop_job <= 1'b0;
+    end else begin
+      drop_weight <= head_valid && !weight_ok;
+      drop_job <= head_valid && weight_ok && !match_hit;
+    end
+  end
+
+  assign empty = !head_valid && !skid_valid;
+
+  // check the skid entry is free when a flit arrives behind a waiting head
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accept && skid_valid && head_valid && !head_leaves));
+
+endmodule
