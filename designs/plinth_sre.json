@@ -67,12 +67,16 @@
   "plusargs": [
    "+test=workload",
    "+test=skew",
+   "+test=samerow",
+   "+test=single",
    "+test=drops",
    "+test=flush",
+   "+test=reuse",
    "+test=drain",
    "+test=bist",
    "+test=reset",
-   "+test=csr"
+   "+test=csr",
+   "+test=flush +seed=2"
   ]
  },
  "spec": "doc/plan.rst",

@@ -1,0 +1,2493 @@
+// Plinth-SRE top-level testbench
+
+`timescale 1ns / 1ps
+
+module plinth_sre_tb;
+
+  import sre_pkg::*;
+  import sre_model_pkg::*;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_BIST_FAIL = 12'h00C;
+  localparam logic [11:0] REG_BIST_CYCLES = 12'h010;
+  localparam logic [11:0] REG_DROP_WEIGHT = 12'h020;
+  localparam logic [11:0] REG_DROP_JOB = 12'h030;
+  localparam logic [11:0] REG_ACCEPTED = 12'h040;
+  localparam logic [11:0] REG_EGRESS = 12'h044;
+  localparam logic [11:0] REG_EVICTED = 12'h048;
+  localparam logic [11:0] REG_JOB = 12'h100;
+  localparam logic [31:0] ID_VALUE = 32'h5352_4501;
+  localparam logic [31:0] JOB_MASK = 32'h8000_FF3F;
+
+  // CTRL and STATUS bits
+  localparam logic [31:0] CTRL_INGRESS_ENABLE = 32'h0000_0001;
+  localparam logic [31:0] CTRL_DRAIN_START = 32'h0000_0002;
+  localparam logic [31:0] CTRL_DRAIN_ALL = 32'h0000_0004;
+  localparam logic [31:0] CTRL_BIST_START = 32'h0001_0000;
+  localparam int ST_CLEAR_BUSY = 0;
+  localparam int ST_DRAIN_BUSY = 1;
+  localparam int ST_DRAIN_DONE = 2;
+  localparam int ST_BIST_BUSY = 3;
+  localparam int ST_BIST_DONE = 4;
+  localparam int ST_BIST_REFUSED = 5;
+  localparam int ST_IDLE = 6;
+  localparam int ST_INGRESS_OPEN = 7;
+  localparam int ST_BIST_PASS = 8;
+  localparam logic [31:0] STATUS_CLEARING = 32'h0000_0001;
+  localparam logic [31:0] STATUS_READY = 32'h0000_00C0;
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  // minimum reset lengths, directory clear and port latencies, in cycles
+  localparam int CORE_RESET_MIN = 12;
+  localparam int AXI_RESET_MIN = 6;
+  localparam int CLEAR_CYCLES = 256;
+  localparam int OPEN_LIMIT = 270;
+  localparam int FOLLOW_CYCLES = 4;
+  localparam int RESET_ACTS = 8;
+  localparam int AXI_RESET_ACTS = 5;
+  localparam int EGRESS_LATENCY = 26;
+  localparam int BIST_LIMIT = 20000;
+
+  // egress hold during a drain, longer than the directory walk (256 rows)
+  localparam int HELD_CYCLES = 1200;
+
+  // Clocks
+
+  real period_ns = 1.111;
+  real high_ns;
+  real low_ns;
+  real sample_ns = 0.010;
+  logic core_clk = 1'b0;
+  logic axi_clk = 1'b0;
+  longint unsigned cycle = 0;
+
+  // Design under test
+
+  logic core_rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  logic [3:0] ing_valid = '0;
+  logic [3:0] ing_ready;
+  logic [127:0] ing_data[4];
+  logic egr_valid;
+  logic egr_ready = 1'b0;
+  logic [191:0] egr_data;
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [11:0] s_axi_araddr = '0;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [SCAN_PORTS-1:0] scan_in = '0;
+  logic [SCAN_PORTS-1:0] scan_out;
+
+  plinth_sre dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .axi_clk(axi_clk),
+    .axi_rst_n(axi_rst_n),
+    .ing0_valid(ing_valid[0]),
+    .ing0_ready(ing_ready[0]),
+    .ing0_data(ing_data[0]),
+    .ing1_valid(ing_valid[1]),
+    .ing1_ready(ing_ready[1]),
+    .ing1_data(ing_data[1]),
+    .ing2_valid(ing_valid[2]),
+    .ing2_ready(ing_ready[2]),
+    .ing2_data(ing_data[2]),
+    .ing3_valid(ing_valid[3]),
+    .ing3_ready(ing_ready[3]),
+    .ing3_data(ing_data[3]),
+    .egr_valid(egr_valid),
+    .egr_ready(egr_ready),
+    .egr_data(egr_data),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Reporting
+
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int error_count = 0;
+  int error_limit = 40;
+
+  // The bench keeps its own generators, so every simulator sees the same
+  // traffic for a seed, whatever it does to $urandom. Processes that wake on
+  // the same edge each draw from their own state, because the order in
+  // which a simulator runs them is free.
+  localparam int RNG_MAIN = 0;
+  localparam int RNG_INGRESS = 1;
+  localparam int RNG_EGRESS = 2;
+  localparam int RNG_AXI = 3;
+  longint unsigned rng_state[4] = '{4{64'h9E37_79B9_7F4A_7C15}};
+
+  // Reference model and scoreboard
+
+  // In ordered mode each lane's flits are compared in op order, which holds
+  // where one stream at a time feeds a lane. Otherwise the flits are compared
+  // as a multiset, which holds where every sum is exact in any order.
+  sre_model model;
+  logic [191:0] expected_queue[4][$];
+  logic [191:0] actual_queue[4][$];
+  int bag[string];
+  bit ordered = 1'b1;
+  int outstanding = 0;
+  int egress_seen = 0;
+  bit check_sums = 1'b0;
+  real sums[longint];
+  bit in_bist = 1'b0;
+
+  // Ingress drivers
+
+  logic [127:0] ing_queue[4][$];
+  int ing_duty[4] = '{100, 100, 100, 100};
+  int ing_withdraw = 0;
+  bit ing_fire[4] = '{0, 0, 0, 0};
+  bit driving = 1'b0;
+  bit ing_noise = 1'b0;
+  bit ing_closed = 1'b0;
+  bit closed_reported = 1'b0;
+  int accepted_count[4] = '{0, 0, 0, 0};
+  longint unsigned accept_cycle[4] = '{0, 0, 0, 0};
+  int accepted_total = 0;
+  logic [191:0] model_out[$];
+  longint unsigned accept_log[$];
+  longint unsigned egress_log[$];
+
+  // Egress monitor
+
+  int egr_ready_percent = 100;
+  bit egr_hold = 1'b0;
+  bit egr_fire = 1'b0;
+  bit egr_waiting = 1'b0;
+  logic [191:0] egr_sampled = '0;
+  bit watching = 1'b0;
+  longint unsigned egress_cycle = 0;
+
+  // AXI4-Lite master
+
+  bit axi_busy = 1'b0;
+  bit axi_abort = 1'b0;
+  bit axi_taken = 1'b0;
+  int axi_timeout = 2000;
+  int aw_delay = 0;
+  int w_delay = 0;
+  int b_delay = 0;
+  int r_delay = 0;
+
+  // One process runs every transaction, so the handshake code exists once
+  // however many places issue accesses.
+  bit axi_request = 1'b0;
+  bit axi_request_write = 1'b0;
+  logic [11:0] axi_request_addr = '0;
+  logic [31:0] axi_request_data = '0;
+  logic [3:0] axi_request_strb = '0;
+  logic [31:0] axi_reply_data = '0;
+  logic [1:0] axi_reply_resp = '0;
+  bit axi_reply_done = 1'b0;
+  longint unsigned axi_address_cycle = 0;
+  longint unsigned axi_reply_cycle = 0;
+
+  // Throughput windows
+
+  int window_accepted;
+  int window_cycles;
+  bit window_saturated;
+  longint unsigned window_start = 0;
+
+  // workload spacing
+
+  localparam int AHEAD = 9;
+
+  // macro instance paths, in BIST_FAIL order
+  string macro_path[ALL_MACROS];
+
+  class bench;
+
+    // reporting
+    static function automatic void fail(string message);
+      error_count++;
+      $display("BENCH FAIL at cycle %0d: %s", cycle, message);
+    endfunction
+
+    static function automatic void note(string message);
+      $display("[cycle %0d] %s: %s", cycle, test_name, message);
+    endfunction
+
+    // A conditional between two string literals pads the shorter one, so
+    // labels are picked here.
+    static function automatic string choose(bit condition, string first, string second);
+      return condition ? first : second;
+    endfunction
+
+    static task automatic finish_run();
+      if (error_count == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %0d errors", error_count);
+      end
+      $finish;
+    endtask
+
+    // random numbers
+    static function automatic int unsigned rand32(int source = RNG_MAIN);
+      rng_state[source] ^= rng_state[source] << 13;
+      rng_state[source] ^= rng_state[source] >> 7;
+      rng_state[source] ^= rng_state[source] << 17;
+      return rng_state[source][63:32];
+    endfunction
+
+    static function automatic int rand_range(int low, int high);
+      return low + int'(rand32() % (high - low + 1));
+    endfunction
+
+    static function automatic bit chance(int percent, int source = RNG_MAIN);
+      return int'(rand32(source) % 100) < percent;
+    endfunction
+
+    // flits and values
+    static function automatic logic [23:0] make_addr(int lane, int row, int tag);
+      return {14'(tag), 8'(row), 2'(lane)};
+    endfunction
+
+    static function automatic logic [127:0] make_flit(logic [31:0] bitmap, logic [63:0] values,
+                                                      logic [23:0] addr, logic [7:0] job);
+      logic [63:0] shown;
+      shown = values;
+
+      // fill values past the weight with noise
+      for (int i = popcount32(bitmap); i < 4; i++) begin
+        shown[16*i +: 16] = 16'(rand32());
+      end
+      return {job, addr, shown, bitmap};
+    endfunction
+
+    // Pick count bits at random out of the set bits of pool
+    static function automatic logic [31:0] pick_bits(logic [31:0] pool, int count);
+      logic [31:0] result;
+      int position;
+      result = '0;
+      if (count > popcount32(pool)) begin
+        count = popcount32(pool);
+      end
+      for (int k = 0; k < count; k++) begin
+        position = nth_set_bit(pool & ~result, int'(rand32() % popcount32(pool & ~result)));
+        result[position] = 1'b1;
+      end
+      return result;
+    endfunction
+
+    static function automatic logic [31:0] random_set(int count);
+      return pick_bits(32'hFFFF_FFFF, count);
+    endfunction
+
+    // BF16 of a small integer, exact up to 256
+    static function automatic logic [15:0] bf16_of_int(int value);
+      int magnitude;
+      int exponent;
+      logic [15:0] bits;
+      if (value == 0) begin
+        return 16'h0000;
+      end
+      magnitude = value < 0 ? -value : value;
+      exponent = 0;
+      while ((magnitude >> (exponent + 1)) != 0) begin
+        exponent++;
+      end
+      bits[15] = value < 0;
+      bits[14:7] = 8'(127 + exponent);
+      bits[6:0] = 7'((magnitude << (7 - exponent)) & 32'h7F);
+      return bits;
+    endfunction
+
+    // Value of a normal or zero BF16, exact in a real
+    static function automatic real bf16_real(logic [15:0] value);
+      real magnitude;
+      int exponent;
+      if (value[14:7] == 8'd0) begin
+        return 0.0;
+      end
+      magnitude = 1.0 + real'(value[6:0]) / 128.0;
+      exponent = int'(value[14:7]) - 127;
+      while (exponent > 0) begin
+        magnitude = magnitude * 2.0;
+        exponent--;
+      end
+      while (exponent < 0) begin
+        magnitude = magnitude / 2.0;
+        exponent++;
+      end
+      return value[15] ? -magnitude : magnitude;
+    endfunction
+
+    static function automatic logic [15:0] random_normal(int spread);
+      logic [15:0] bits;
+      bits[15] = rand32() % 2;
+      bits[14:7] = 8'(127 + rand_range(-spread, spread));
+      bits[6:0] = 7'(rand32());
+      return bits;
+    endfunction
+
+    // Random BF16 that favours the special encodings and rounding ties around
+    // two to the power base
+    static function automatic logic [15:0] random_special(int base);
+      case (rand32() % 16)
+        0: return 16'h7F80;
+        1: return 16'hFF80;
+        2: return {1'(rand32()), 8'hFF, 7'(rand_range(1, 127))};
+        3: return {1'(rand32()), 8'h00, 7'(rand32())};
+        4: return 16'h0000;
+        5: return 16'h8000;
+        6: return {1'(rand32()), 8'hFE, 7'(rand32())};
+        7: return {1'(rand32()), 8'h01, 7'(rand32())};
+        8: return {1'b0, 8'(127 + base - 8), 7'd0};
+        9: return {1'(rand32()), 8'(127 + base - 24), 7'(rand32() % 2 ? 7'h40 : 7'h00)};
+        10: return {1'b1, 8'(127 + base - 9), 7'd0};
+        default: return {1'(rand32()), 8'(127 + base + rand_range(-1, 1)), 7'(rand32())};
+      endcase
+    endfunction
+
+    static function automatic logic [63:0] int_values();
+      logic [63:0] values;
+      for (int i = 0; i < 4; i++) begin
+        values[16*i +: 16] = bf16_of_int(rand_range(-15, 15));
+      end
+      return values;
+    endfunction
+
+    static function automatic logic [63:0] normal_values(int spread);
+      logic [63:0] values;
+      for (int i = 0; i < 4; i++) begin
+        values[16*i +: 16] = random_normal(spread);
+      end
+      return values;
+    endfunction
+
+    static function automatic logic [63:0] special_values(int base);
+      logic [63:0] values;
+      for (int i = 0; i < 4; i++) begin
+        values[16*i +: 16] = random_special(base);
+      end
+      return values;
+    endfunction
+
+    static function automatic int flit_lane(logic [191:0] flit);
+      return int'(flit[161:160]);
+    endfunction
+
+    static function automatic string show_egress(logic [191:0] flit);
+      return $sformatf("job %h addr %h bitmap %h values %h", flit[191:184], flit[183:160],
+                       flit[31:0], flit[159:32]);
+    endfunction
+
+    // scoreboard
+    static function automatic longint sum_key(logic [7:0] job, logic [23:0] addr, int position);
+      return longint'({job, addr, 5'(position)});
+    endfunction
+
+    static function automatic void match_heads(int lane);
+      logic [191:0] expected;
+      logic [191:0] actual;
+      while (expected_queue[lane].size() > 0 && actual_queue[lane].size() > 0) begin
+        expected = expected_queue[lane].pop_front();
+        actual = actual_queue[lane].pop_front();
+        if (actual !== expected) begin
+          fail($sformatf("lane %0d egress mismatch\n  expected %s\n  seen     %s", lane,
+                         show_egress(expected), show_egress(actual)));
+        end
+      end
+    endfunction
+
+    static function automatic void expect_flit(logic [191:0] flit);
+      string key;
+      outstanding++;
+      if (ordered) begin
+        expected_queue[flit_lane(flit)].push_back(flit);
+        match_heads(flit_lane(flit));
+      end else begin
+        key = $sformatf("%h", flit);
+        if (bag.exists(key)) begin
+          bag[key] = bag[key] + 1;
+        end else begin
+          bag[key] = 1;
+        end
+      end
+    endfunction
+
+    static function automatic void expect_all(ref logic [191:0] flits[$]);
+      foreach (flits[i]) begin
+        expect_flit(flits[i]);
+      end
+      flits.delete();
+    endfunction
+
+    static function automatic void check_format(logic [191:0] flit);
+      int weight;
+      weight = popcount32(flit[31:0]);
+      if ($isunknown(flit)) begin
+        fail($sformatf("egress flit has unknown bits: %h", flit));
+      end
+      if (weight > SLOTS || weight > 8) begin
+        fail($sformatf("egress weight %0d above the limit: %s", weight, show_egress(flit)));
+      end
+      for (int s = weight; s < 8; s++) begin
+        if (flit[32 + 16*s +: 16] !== 16'h0000) begin
+          fail($sformatf("egress value %0d past the weight is not zero: %s", s, show_egress(flit)));
+        end
+      end
+    endfunction
+
+    static function automatic void add_sums(logic [7:0] job, logic [23:0] addr, logic [31:0] bitmap,
+                                            logic [127:0] values, real sign);
+      int rank;
+      longint key;
+      rank = 0;
+      for (int position = 0; position < 32; position++) begin
+        if (bitmap[position]) begin
+          key = sum_key(job, addr, position);
+          if (!sums.exists(key)) begin
+            sums[key] = 0.0;
+          end
+          sums[key] = sums[key] + sign * bf16_real(values[16*rank +: 16]);
+          rank++;
+        end
+      end
+    endfunction
+
+    static function automatic void on_egress(logic [191:0] flit);
+      string key;
+      egress_seen++;
+      egress_log.push_back(cycle);
+      check_format(flit);
+      if (in_bist) begin
+        fail($sformatf("egress flit during BIST: %s", show_egress(flit)));
+      end
+      if (check_sums) begin
+        add_sums(flit[191:184], flit[183:160], flit[31:0], flit[159:32], -1.0);
+      end
+      outstanding--;
+      if (ordered) begin
+        actual_queue[flit_lane(flit)].push_back(flit);
+        match_heads(flit_lane(flit));
+      end else begin
+        key = $sformatf("%h", flit);
+        if (bag.exists(key)) begin
+          bag[key] = bag[key] - 1;
+        end else begin
+          bag[key] = -1;
+        end
+      end
+    endfunction
+
+    // Report what is left over and empty the scoreboard
+    static function automatic void scoreboard_report(string label);
+      int shown;
+      shown = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int i = 0; i < expected_queue[lane].size(); i++) begin
+          if (shown < 8) begin
+            fail($sformatf("%s: lane %0d flit never seen: %s", label, lane,
+                           show_egress(expected_queue[lane][i])));
+          end
+          shown++;
+        end
+        for (int i = 0; i < actual_queue[lane].size(); i++) begin
+          if (shown < 8) begin
+            fail($sformatf("%s: lane %0d unexpected flit: %s", label, lane,
+                           show_egress(actual_queue[lane][i])));
+          end
+          shown++;
+        end
+        expected_queue[lane].delete();
+        actual_queue[lane].delete();
+      end
+      foreach (bag[key]) begin
+        if (bag[key] != 0) begin
+          if (shown < 8) begin
+            fail($sformatf("%s: flit %s %s %0d times", label, key,
+                           choose(bag[key] > 0, "missing", "extra"), bag[key] > 0 ? bag[key] : -bag[key]));
+          end
+          shown++;
+        end
+      end
+      bag.delete();
+
+      // Contributions of live blocks are still inside, so the sums balance
+      // only once the model holds no live entry.
+      if (check_sums && model.live_entries() == 0) begin
+        foreach (sums[key]) begin
+          if (sums[key] != 0.0) begin
+            if (shown < 12) begin
+              fail($sformatf("%s: job %h addr %h bit %0d: contributions and egress differ by %f",
+                             label, key[36:29], key[28:5], key[4:0], sums[key]));
+            end
+            shown++;
+          end
+        end
+        sums.delete();
+      end
+      if (shown > 0) begin
+        fail($sformatf("%s: %0d scoreboard differences", label, shown));
+      end
+      outstanding = 0;
+    endfunction
+
+    // Forget everything in flight, as a core reset does
+    static function automatic void scoreboard_drop();
+      for (int lane = 0; lane < 4; lane++) begin
+        expected_queue[lane].delete();
+        actual_queue[lane].delete();
+      end
+      bag.delete();
+      sums.delete();
+      outstanding = 0;
+      egress_seen = 0;
+      accept_log.delete();
+      egress_log.delete();
+      model.reset();
+    endfunction
+
+    // ingress
+    static function automatic void send(int stream, logic [127:0] flit);
+      ing_queue[stream].push_back(flit);
+    endfunction
+
+    static function automatic void on_accept(int stream, logic [127:0] flit);
+      int previous;
+      previous = model.accepted;
+      model.push(stream, flit, model_out);
+      accepted_count[stream]++;
+      accept_cycle[stream] = cycle;
+      if (model.accepted != previous) begin
+        accepted_total++;
+        accept_log.push_back(cycle);
+        if (check_sums) begin
+          add_sums(flit[127:120], flit[119:96], flit[31:0], {64'd0, flit[95:32]}, 1.0);
+        end
+      end
+      expect_all(model_out);
+    endfunction
+
+    static function automatic int queued();
+      int total;
+      total = 0;
+      for (int s = 0; s < 4; s++) begin
+        total += ing_queue[s].size();
+      end
+      return total;
+    endfunction
+
+    static task automatic wait_sent(int timeout_cycles);
+      longint unsigned start;
+      start = cycle;
+      while (queued() > 0) begin
+        @(negedge core_clk);
+        if (cycle - start > timeout_cycles) begin
+          fail($sformatf("ingress still holds %0d flits after %0d cycles", queued(), timeout_cycles));
+          return;
+        end
+      end
+      @(negedge core_clk);
+    endtask
+
+    static function automatic void discard_ingress();
+      for (int s = 0; s < 4; s++) begin
+        ing_queue[s].delete();
+        ing_valid[s] = 1'b0;
+        ing_fire[s] = 1'b0;
+      end
+    endfunction
+
+    // Offer flits on every stream while the streams must stay closed
+    static task automatic expect_closed(int cycles, string label);
+      for (int s = 0; s < 4; s++) begin
+        send(s, make_flit(32'h1, 64'h3F80, make_addr(s, 0, 0), 8'h00));
+      end
+      ing_closed = 1'b1;
+      closed_reported = 1'b0;
+      repeat (cycles) @(negedge core_clk);
+      ing_closed = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        if (ing_queue[s].size() != 1) begin
+          fail($sformatf("%s: stream %0d took a flit while closed", label, s));
+        end
+      end
+      discard_ingress();
+      note($sformatf("%s: streams stayed closed for %0d cycles", label, cycles));
+    endtask
+
+    // Wait until every expected flit has left, then a little longer for extras
+    static task automatic settle(string label, int timeout_cycles = 3000);
+      longint unsigned start;
+      start = cycle;
+      while (outstanding > 0 && cycle - start < timeout_cycles) begin
+        @(negedge core_clk);
+      end
+      repeat (48) @(negedge core_clk);
+      scoreboard_report(label);
+      note($sformatf("%s: scoreboard settled, %0d egress flits so far", label, egress_seen));
+    endtask
+
+    // register access
+
+    // move to the next drive point, the core falling edge inside axi_clk high
+    static task automatic axi_step();
+      @(posedge axi_clk);
+      @(negedge core_clk);
+    endtask
+
+    static task automatic axi_claim();
+      while (axi_busy) begin
+        @(negedge core_clk);
+      end
+      axi_busy = 1'b1;
+      axi_taken = 1'b0;
+    endtask
+
+    static task automatic axi_write_raw(input logic [11:0] addr, input logic [31:0] data,
+                                        input logic [3:0] strb, output logic [1:0] resp, output bit done);
+      axi_claim();
+      axi_request_write = 1'b1;
+      axi_request_addr = addr;
+      axi_request_data = data;
+      axi_request_strb = strb;
+      axi_request = 1'b1;
+      wait (!axi_request);
+      resp = axi_reply_resp;
+      done = axi_reply_done;
+      axi_busy = 1'b0;
+    endtask
+
+    static task automatic axi_read_raw(input logic [11:0] addr, output logic [31:0] data,
+                                       output logic [1:0] resp, output bit done);
+      axi_claim();
+      axi_request_write = 1'b0;
+      axi_request_addr = addr;
+      axi_request = 1'b1;
+      wait (!axi_request);
+      data = axi_reply_data;
+      resp = axi_reply_resp;
+      done = axi_reply_done;
+      axi_busy = 1'b0;
+    endtask
+
+    static task automatic reg_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF,
+                                    logic [1:0] want = RESP_OKAY);
+      logic [1:0] resp;
+      bit done;
+      axi_write_raw(addr, data, strb, resp, done);
+      if (done && resp !== want) begin
+        fail($sformatf("write %h to %h: response %b, expected %b", data, addr, resp, want));
+      end
+    endtask
+
+    static task automatic reg_read(logic [11:0] addr, output logic [31:0] data,
+                                   input logic [1:0] want = RESP_OKAY);
+      logic [1:0] resp;
+      bit done;
+      axi_read_raw(addr, data, resp, done);
+      if (done && resp !== want) begin
+        fail($sformatf("read of %h: response %b, expected %b", addr, resp, want));
+      end
+      if (done && $isunknown(data)) begin
+        fail($sformatf("read of %h: unknown data %h", addr, data));
+      end
+    endtask
+
+    static task automatic reg_expect(logic [11:0] addr, logic [31:0] want, string label);
+      logic [31:0] data;
+      reg_read(addr, data);
+      if (data !== want) begin
+        fail($sformatf("%s (%h) reads %h, expected %h", label, addr, data, want));
+      end
+    endtask
+
+    // Poll STATUS until a bit reaches a value
+    static task automatic wait_status(int bit_index, bit value, int timeout_cycles, string label,
+                                      output logic [31:0] status);
+      longint unsigned start;
+      start = cycle;
+      forever begin
+        reg_read(REG_STATUS, status);
+        if (status[bit_index] === value) begin
+          return;
+        end
+        if (cycle - start > timeout_cycles) begin
+          fail($sformatf("%s: STATUS bit %0d not %0d after %0d cycles (STATUS %h)", label,
+                         bit_index, value, timeout_cycles, status));
+          return;
+        end
+      end
+    endtask
+
+    static task automatic set_job(int index, bit valid, logic [7:0] job, logic [5:0] expected);
+      reg_write(REG_JOB + 12'(4 * index), {valid, 15'd0, job, 2'd0, expected});
+      model.set_job(index, valid, job, expected);
+    endtask
+
+    static task automatic set_ctrl(logic [31:0] value);
+      reg_write(REG_CTRL, value);
+    endtask
+
+    static task automatic wait_idle(string label);
+      logic [31:0] status;
+      wait_status(ST_IDLE, 1'b1, 4000, label, status);
+    endtask
+
+    // Compare every counter with the model; the engine must be idle
+    static task automatic check_counters(string label);
+      logic [31:0] value;
+      for (int s = 0; s < 4; s++) begin
+        reg_read(REG_DROP_WEIGHT + 12'(4 * s), value);
+        if (value !== model.drop_weight[s]) begin
+          fail($sformatf("%s: DROP_WEIGHT[%0d] %0d, expected %0d", label, s, value, model.drop_weight[s]));
+        end
+        reg_read(REG_DROP_JOB + 12'(4 * s), value);
+        if (value !== model.drop_job[s]) begin
+          fail($sformatf("%s: DROP_JOB[%0d] %0d, expected %0d", label, s, value, model.drop_job[s]));
+        end
+      end
+      reg_read(REG_ACCEPTED, value);
+      if (value !== model.accepted) begin
+        fail($sformatf("%s: ACCEPTED %0d, expected %0d", label, value, model.accepted));
+      end
+      reg_read(REG_EGRESS, value);
+      if (value !== model.egress || value !== egress_seen) begin
+        fail($sformatf("%s: EGRESS %0d, model %0d, seen %0d", label, value, model.egress, egress_seen));
+      end
+      reg_read(REG_EVICTED, value);
+      if (value !== model.evicted) begin
+        fail($sformatf("%s: EVICTED %0d, expected %0d", label, value, model.evicted));
+      end
+      note($sformatf("%s: counters read (accepted %0d, egress %0d, evicted %0d)", label,
+                     model.accepted, model.egress, model.evicted));
+    endtask
+
+    // A counter read under traffic must include every event from at least
+    // 8 cycles before its address transfer and none after its data transfer.
+    static task automatic check_counter_read(logic [11:0] addr, string name, bit egress_counter);
+      logic [31:0] value;
+      int lower;
+      int upper;
+      lower = 0;
+      upper = 0;
+      reg_read(addr, value);
+      if (egress_counter) begin
+        foreach (egress_log[i]) begin
+          lower += egress_log[i] + 8 <= axi_address_cycle;
+          upper += egress_log[i] <= axi_reply_cycle;
+        end
+      end else begin
+        foreach (accept_log[i]) begin
+          lower += accept_log[i] + 8 <= axi_address_cycle;
+          upper += accept_log[i] <= axi_reply_cycle;
+        end
+      end
+      if (int'(value) < lower || int'(value) > upper) begin
+        fail($sformatf("%s read %0d under traffic, expected %0d to %0d", name, value, lower, upper));
+      end else begin
+        note($sformatf("%s read %0d under traffic, within %0d to %0d", name, value, lower, upper));
+      end
+    endtask
+
+    // resets
+    static task automatic check_closed_in_reset(longint unsigned asserted, bit core, bit axi);
+      if (core && cycle - asserted >= RESET_ACTS) begin
+        if (ing_ready !== 4'b0000 || egr_valid !== 1'b0) begin
+          fail($sformatf("core reset: ing_ready %b egr_valid %b", ing_ready, egr_valid));
+        end
+        if (axi_rst_n === 1'b1 && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000) begin
+          fail($sformatf("core reset: AXI ready outputs %b, expected low",
+                         {s_axi_awready, s_axi_wready, s_axi_arready}));
+        end
+      end
+      if (axi && cycle - asserted >= 2 * AXI_RESET_ACTS) begin
+        if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b00000) begin
+          fail($sformatf("AXI reset: handshake outputs %b, expected low",
+                         {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}));
+        end
+      end
+    endtask
+
+    // Check that every stream stays closed through the directory clear and
+    // opens in time
+    static task automatic wait_open(longint unsigned released, string label);
+      bit open;
+      open = 1'b0;
+      while (!open) begin
+        @(negedge core_clk);
+        #(sample_ns);
+        open = 1'b1;
+        for (int s = 0; s < 4; s++) begin
+          if (ing_ready[s] === 1'b1 && cycle - released < CLEAR_CYCLES) begin
+            fail($sformatf("%s: ing%0d_ready high %0d cycles after reset, inside the directory clear",
+                           label, s, cycle - released));
+          end
+          if (ing_ready[s] !== 1'b1) begin
+            open = 1'b0;
+          end
+        end
+        if (cycle - released > OPEN_LIMIT) begin
+          fail($sformatf("%s: streams not open %0d cycles after reset", label, cycle - released));
+          return;
+        end
+      end
+      note($sformatf("%s: streams open %0d cycles after reset", label, cycle - released));
+    endtask
+
+    // Hold both resets from the start and release them
+    static task automatic power_on(int core_cycles, int axi_cycles, bit noise);
+      longint unsigned asserted;
+      longint unsigned released;
+
+      watching = 1'b0;
+      driving = 1'b0;
+      discard_ingress();
+      core_rst_n = 1'b0;
+      axi_rst_n = 1'b0;
+      asserted = cycle;
+      fork
+        begin
+          repeat (core_cycles) begin
+            @(negedge core_clk);
+            #(sample_ns);
+            check_closed_in_reset(asserted, 1'b1, 1'b0);
+            ing_noise = noise && cycle - asserted >= RESET_ACTS;
+          end
+          core_rst_n = 1'b1;
+        end
+        begin
+          repeat (axi_cycles) @(posedge axi_clk);
+          @(negedge core_clk);
+          #(sample_ns);
+          check_closed_in_reset(asserted, 1'b0, 1'b1);
+          axi_rst_n = 1'b1;
+        end
+      join
+      released = cycle;
+      ing_noise = 1'b0;
+      scoreboard_drop();
+      for (int s = 0; s < 4; s++) begin
+        accepted_count[s] = 0;
+      end
+      accepted_total = 0;
+      watching = 1'b1;
+      driving = 1'b1;
+      wait_open(released, "power-on");
+    endtask
+
+    static task automatic check_reset_values(string label);
+      reg_expect(REG_ID, ID_VALUE, {label, " ID"});
+      reg_expect(REG_CTRL, 32'h1, {label, " CTRL"});
+      reg_expect(REG_STATUS, STATUS_READY, {label, " STATUS"});
+      reg_expect(REG_BIST_FAIL, 32'h0, {label, " BIST_FAIL"});
+      reg_expect(REG_BIST_CYCLES, 32'h0, {label, " BIST_CYCLES"});
+      for (int s = 0; s < 4; s++) begin
+        reg_expect(REG_DROP_WEIGHT + 12'(4 * s), model.drop_weight[s], {label, " DROP_WEIGHT"});
+        reg_expect(REG_DROP_JOB + 12'(4 * s), model.drop_job[s], {label, " DROP_JOB"});
+      end
+      reg_expect(REG_ACCEPTED, 32'h0, {label, " ACCEPTED"});
+      reg_expect(REG_EGRESS, 32'h0, {label, " EGRESS"});
+      reg_expect(REG_EVICTED, 32'h0, {label, " EVICTED"});
+      for (int i = 0; i < JOB_ENTRIES; i++) begin
+        reg_expect(REG_JOB + 12'(4 * i), 32'h0, $sformatf("%s JOB[%0d]", label, i));
+      end
+      note($sformatf("%s: registers hold their reset values", label));
+    endtask
+
+    // throughput
+    static task automatic measure(int skip_cycles, int length_cycles, logic [3:0] streams,
+                                  output int per_stream[4]);
+      int first[4];
+      repeat (skip_cycles) @(negedge core_clk);
+      for (int s = 0; s < 4; s++) begin
+        first[s] = accepted_count[s];
+      end
+      window_saturated = 1'b1;
+      window_start = cycle;
+      for (int c = 0; c < length_cycles; c++) begin
+        @(negedge core_clk);
+        for (int s = 0; s < 4; s++) begin
+          if (streams[s] && ing_queue[s].size() == 0) begin
+            window_saturated = 1'b0;
+          end
+        end
+      end
+      window_accepted = 0;
+      for (int s = 0; s < 4; s++) begin
+        per_stream[s] = accepted_count[s] - first[s];
+        if (streams[s]) begin
+          window_accepted += per_stream[s];
+        end
+      end
+      window_cycles = length_cycles;
+    endtask
+
+    static function automatic real rate_mblocks(int flits, int cycles);
+      return real'(flits) * 1000.0 / (real'(cycles) * period_ns);
+    endfunction
+
+    // drain
+
+    // The start write sets ingress_enable as well, which the drain must
+    // override.
+    static task automatic start_drain(bit all_jobs, logic [7:0] job);
+      set_ctrl({16'd0, job, 5'd0, all_jobs, 1'b1, 1'b1});
+    endtask
+
+    static task automatic drain_and_check(bit all_jobs, logic [7:0] job, string label);
+      logic [31:0] status;
+      start_drain(all_jobs, job);
+      wait_status(ST_DRAIN_DONE, 1'b1, 8000, label, status);
+      if (status[ST_DRAIN_BUSY] !== 1'b0 || status[ST_INGRESS_OPEN] !== 1'b0) begin
+        fail($sformatf("%s: STATUS %h at drain done", label, status));
+      end
+      model.drain(all_jobs, job, model_out);
+      expect_all(model_out);
+
+      // every flit of the drain has left by the time done is seen
+      if (outstanding > 0) begin
+        fail($sformatf("%s: drain done with %0d expected flits not yet out", label, outstanding));
+      end
+      settle(label);
+    endtask
+
+    // run: workload
+
+    // Four workers each add one contribution to every block. Worker w runs
+    // 9w blocks ahead, so the four streams hit four different lanes in each
+    // step and a lane never sees one block twice in a row. Every block has a
+    // directory entry of its own, so no block is evicted. Each block draws its
+    // bits from its own set of eight, so no merge overflows.
+    static task automatic queue_workload(int steps, logic [7:0] jobs[2], int tag);
+      logic [31:0] pool[];
+      int block;
+      pool = new[steps + 3 * AHEAD];
+      foreach (pool[b]) begin
+        pool[b] = random_set(SLOTS < 8 ? SLOTS : 8);
+      end
+      for (int step = 0; step < steps; step++) begin
+        for (int w = 0; w < 4; w++) begin
+          block = step + AHEAD * w;
+          send(w, make_flit(pick_bits(pool[block], 4), int_values(),
+                            make_addr(block % 4, block / 4, tag), jobs[block % 2]));
+        end
+      end
+    endtask
+
+    static task automatic run_workload();
+      logic [7:0] jobs[2];
+      int per_stream[4];
+      real rate;
+
+      ordered = 1'b0;
+      check_sums = 1'b1;
+      jobs[0] = 8'(rand_range(1, 127));
+      jobs[1] = jobs[0] + 8'd128;
+      set_job(0, 1'b1, jobs[0], 6'd4);
+      set_job(5, 1'b1, jobs[1], 6'd4);
+      queue_workload(1024 - 3 * AHEAD, jobs, 16);
+      note($sformatf("%0d contributions queued, expected count 4, bits from a set of 8 per block", queued()));
+
+      measure(400, 1200, 4'hF, per_stream);
+      if (!window_saturated) begin
+        fail("workload: a stream ran dry inside the measuring window");
+      end
+      rate = rate_mblocks(window_accepted, window_cycles);
+      note($sformatf("%0d merges in %0d cycles, %.3f per lane per cycle", window_accepted,
+                     window_cycles, real'(window_accepted) / real'(window_cycles) / 4.0));
+      $display("FIGURE merge_mblocks_per_s %0d", $rtoi(rate));
+      $display("FIGURE steady_from_ns %0d", $rtoi(real'(window_start) * period_ns));
+      $display("FIGURE steady_to_ns %0d", $rtoi(real'(window_start + window_cycles) * period_ns));
+      for (int k = 0; k < 3; k++) begin
+        check_counter_read(REG_ACCEPTED, "ACCEPTED", 1'b0);
+        check_counter_read(REG_EGRESS, "EGRESS", 1'b1);
+      end
+
+      wait_sent(20000);
+      settle("workload finished blocks");
+      note($sformatf("flits per op %.3f (%0d flits for %0d ops)",
+                     real'(egress_seen) / real'(accepted_total), egress_seen, accepted_total));
+      drain_and_check(1'b1, 8'd0, "workload drain");
+      check_counters("workload");
+    endtask
+
+    // run: skew
+    static task automatic run_skew();
+      localparam int GROUPS = 260;
+      logic [7:0] job;
+      logic [7:0] other;
+      logic [7:0] single;
+      logic [31:0] pool[GROUPS + 3];
+      int per_stream[4];
+      int row;
+      int tag;
+
+      // Lane l takes stream l alone, so every flit is compared bit for bit.
+      ordered = 1'b1;
+      job = 8'(rand_range(0, 255));
+      other = job ^ 8'h5A;
+      single = job ^ 8'hA5;
+      set_job(1, 1'b1, job, 6'd4);
+      set_job(2, 1'b1, other, 6'd3);
+
+      // skewed workers: B0 B1 B2 B3 B1 B2 B3 B4 B2 ...
+      for (int lane = 0; lane < 4; lane++) begin
+        foreach (pool[b]) begin
+          pool[b] = random_set(8);
+        end
+        for (int group = 0; group < GROUPS; group++) begin
+          for (int w = 0; w < 4; w++) begin
+            send(lane, make_flit(pick_bits(pool[group + w], 4), normal_values(4),
+                                 make_addr(lane, (group + w) % 256, 100 + (group + w) / 256), job));
+          end
+        end
+      end
+      note("skewed traffic queued on four lanes");
+      measure(300, 1200, 4'hF, per_stream);
+      for (int s = 0; s < 4; s++) begin
+        note($sformatf("lane %0d: %0d ops in %0d cycles", s, per_stream[s], window_cycles));
+        if (per_stream[s] < window_cycles / 2 - 2) begin
+          fail($sformatf("skew: lane %0d merged %0d ops in %0d cycles, below 0.5 per cycle",
+                         s, per_stream[s], window_cycles));
+        end
+      end
+      if (!window_saturated) begin
+        fail("skew: a stream ran dry inside the measuring window");
+      end
+      wait_sent(20000);
+      settle("skewed traffic");
+
+      // Four streams that all wait for lane 0 are served in turn. Every
+      // block finishes with its only flit, so the order between streams
+      // does not matter.
+      ordered = 1'b0;
+      set_job(3, 1'b1, single, 6'd1);
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < 500; k++) begin
+          send(s, make_flit(random_set(rand_range(0, 4)), normal_values(4),
+                            make_addr(0, rand_range(0, 255), s), single));
+        end
+      end
+      measure(100, 600, 4'hF, per_stream);
+      for (int s = 0; s < 4; s++) begin
+        note($sformatf("lane 0 shared: stream %0d took %0d of %0d flits", s, per_stream[s], window_accepted));
+        if (per_stream[s] < window_accepted / 4 - 4 || per_stream[s] > window_accepted / 4 + 4) begin
+          fail($sformatf("lane 0 shared: stream %0d took %0d of %0d flits, not its turn", s,
+                         per_stream[s], window_accepted));
+        end
+      end
+      wait_sent(20000);
+      settle("lane 0 shared by four streams");
+      ordered = 1'b1;
+      drain_and_check(1'b1, 8'd0, "skew drain");
+      check_counters("skew");
+    endtask
+
+    // run: samerow
+    static task automatic run_samerow();
+      logic [7:0] job;
+      logic [7:0] other;
+      logic [31:0] pool[2];
+      int per_stream[4];
+      int row;
+      int tag;
+
+      ordered = 1'b1;
+      job = 8'(rand_range(0, 255));
+      other = job ^ 8'h5A;
+      set_job(1, 1'b1, job, 6'd4);
+      set_job(2, 1'b1, other, 6'd3);
+
+      // consecutive ops on one row: hits, overflows and conflicts
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int k = 0; k < 300; k++) begin
+          row = rand_range(0, 2);
+          tag = chance(75) ? 7 : 8;
+          repeat (rand_range(1, 4)) begin
+            send(lane, make_flit(random_set(rand_range(0, 4)), normal_values(3),
+                                 make_addr(lane, row, tag), chance(80) ? job : other));
+          end
+        end
+      end
+      note("same-row traffic queued");
+      wait_sent(20000);
+      settle("same-row traffic");
+
+      // Two rows in turn lose no issue slot, and one row alone issues every
+      // fourth cycle.
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          foreach (pool[b]) begin
+            pool[b] = random_set(8);
+          end
+          for (int k = 0; k < 700; k++) begin
+            row = pattern == 0 ? 60 + k % 2 : 70;
+            send(lane, make_flit(pick_bits(pool[row % 2], 4), normal_values(4),
+                                 make_addr(lane, row, 11), job));
+          end
+        end
+        measure(100, 800, 4'hF, per_stream);
+        for (int s = 0; s < 4; s++) begin
+          note($sformatf("%s: lane %0d took %0d ops in %0d cycles",
+                         choose(pattern == 0, "rows in turn", "one row"), s, per_stream[s], window_cycles));
+          if (pattern == 0 && per_stream[s] < window_cycles / 2 - 2) begin
+            fail($sformatf("rows in turn: lane %0d took %0d ops in %0d cycles, below 0.5 per cycle",
+                           s, per_stream[s], window_cycles));
+          end
+          if (pattern == 1 && (per_stream[s] < window_cycles / 4 - 2
+                               || per_stream[s] > window_cycles / 4 + 2)) begin
+            fail($sformatf("one row: lane %0d took %0d ops in %0d cycles, expected one per 4 cycles",
+                           s, per_stream[s], window_cycles));
+          end
+        end
+        wait_sent(20000);
+        settle(choose(pattern == 0, "rows in turn", "one row"));
+      end
+      drain_and_check(1'b1, 8'd0, "samerow drain");
+      check_counters("samerow");
+    endtask
+
+    // run: drops
+    static task automatic run_drops();
+      logic [7:0] jobs[3];
+      logic [7:0] unknown;
+      logic [31:0] bitmap;
+      logic [7:0] job;
+      int kind;
+
+      ordered = 1'b1;
+      ing_withdraw = 20;
+      for (int s = 0; s < 4; s++) begin
+        ing_duty[s] = 70;
+      end
+      jobs[0] = 8'h21;
+      jobs[1] = 8'h42;
+      jobs[2] = 8'h63;
+      unknown = 8'h99;
+      set_job(0, 1'b1, jobs[0], 6'd3);
+      set_job(1, 1'b0, unknown, 6'd3);
+      set_job(2, 1'b1, unknown, 6'd0);
+      set_job(4, 1'b1, jobs[1], 6'd2);
+      set_job(8, 1'b1, jobs[1], 6'd5);
+      set_job(15, 1'b1, jobs[2], 6'd1);
+
+      // Each stream feeds one lane per phase, with the lanes rotated between
+      // phases.
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int s = 0; s < 4; s++) begin
+          for (int k = 0; k < 150; k++) begin
+            kind = rand_range(0, 9);
+            job = jobs[rand_range(0, 2)];
+            case (kind)
+              0, 1: bitmap = random_set(rand_range(5, 32));
+              2: bitmap = 32'hFFFF_FFFF;
+              default: bitmap = random_set(rand_range(0, 4));
+            endcase
+            if (kind == 3) begin
+              job = chance(50) ? unknown : 8'(rand_range(0, 255));
+            end
+            send(s, make_flit(bitmap, normal_values(5),
+                              make_addr((s + phase) % 4, rand_range(0, 15), rand_range(0, 1)), job));
+          end
+        end
+        wait_sent(20000);
+        settle($sformatf("drops phase %0d", phase));
+        check_counters($sformatf("drops phase %0d", phase));
+      end
+      drain_and_check(1'b1, 8'd0, "drops drain");
+      check_counters("drops");
+      for (int s = 0; s < 4; s++) begin
+        note($sformatf("stream %0d: %0d dropped for weight, %0d for job", s, model.drop_weight[s],
+                       model.drop_job[s]));
+        if (model.drop_weight[s] == 0 || model.drop_job[s] == 0) begin
+          fail($sformatf("drops: stream %0d saw no drop of one kind", s));
+        end
+      end
+    endtask
+
+    // run: single, flush
+
+    // BF16 of sign, unbiased exponent and fraction
+    static function automatic logic [15:0] bf16(bit sign, int exponent, int fraction);
+      return {sign, 8'(127 + exponent), 7'(fraction)};
+    endfunction
+
+    // Contributions to one position whose sum lands on a rounding case at
+    // egress. A value near 2^e plus 2^(e-8) sits on a BF16 tie, and a further
+    // 2^(e-24) or 2^(e-23) moves the FP32 sum onto a tie of its own, so the
+    // FP32 rounding decides the BF16 result.
+    static function automatic void arithmetic_case(int index, ref logic [15:0] values[$]);
+      int e;
+      bit odd;
+      bit sign;
+      int fraction;
+      e = rand_range(-90, 100);
+      odd = index % 2;
+      sign = rand32() % 2;
+      fraction = (rand_range(0, 63) << 1) | odd;
+      values.delete();
+      case (index / 2 % 10)
+        0: values = '{bf16(sign, e, fraction), bf16(sign, e - 8, 0)};
+        1: values = '{bf16(sign, e, fraction), bf16(sign, e - 8, 0), bf16(!sign, e - 24, 0)};
+        2: values = '{bf16(sign, e, fraction), bf16(sign, e - 8, 0), bf16(!sign, e - 23, 0), bf16(sign, e - 24, 0)};
+        3: values = '{bf16(sign, e, fraction), bf16(!sign, e - 8, 0), bf16(sign, e - 24, 0)};
+        4: values = '{bf16(sign, -126, fraction), bf16(!sign, -126, rand_range(0, 127))};
+        5: values = '{bf16(sign, 127, 127), bf16(sign, 119, odd ? 0 : 64)};
+        6: values = '{16'h7F80 ^ 16'(sign) << 15, 16'hFF80 ^ 16'(sign) << 15};
+        7: values = '{{1'b1, 15'd0}, {1'b1, 15'd0}, odd ? 16'h0000 : 16'h8000};
+        8: values = '{bf16(sign, e, fraction), bf16(!sign, e, fraction), {sign, 8'h00, 7'(fraction)}};
+        default: values = '{{odd, 8'hFF, 7'(rand_range(1, 127))}, bf16(sign, e, fraction)};
+      endcase
+    endfunction
+
+    static task automatic run_single();
+      logic [7:0] single;
+      int per_stream[4];
+      real rate;
+      real bound;
+      longint unsigned taken;
+
+      single = 8'h01;
+      set_job(0, 1'b1, single, 6'd1);
+
+      // latency of a lone finishing flit on each stream
+      ordered = 1'b1;
+      for (int s = 0; s < 4; s++) begin
+        send(s, make_flit(random_set(3), normal_values(3), make_addr(3 - s, 9, 1), single));
+        wait_sent(200);
+        taken = accept_cycle[s];
+        settle($sformatf("lone flit on stream %0d", s), 200);
+        if (egress_cycle - taken > EGRESS_LATENCY) begin
+          fail($sformatf("lone flit on stream %0d left %0d cycles after it was taken, limit %0d",
+                         s, egress_cycle - taken, EGRESS_LATENCY));
+        end
+        note($sformatf("stream %0d: flit out %0d cycles after it was taken", s, egress_cycle - taken));
+      end
+
+      // Expected count 1 flushes one flit per op, which holds the engine to
+      // the egress rate. Each block is its flit alone, so order is free.
+      ordered = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < 1000; k++) begin
+          send(s, make_flit(random_set(rand_range(0, 4)), special_values(rand_range(-20, 20)),
+                            24'(rand32()), single));
+        end
+      end
+      measure(800, 2000, 4'hF, per_stream);
+      rate = rate_mblocks(window_accepted, window_cycles);
+      bound = 1000.0 / period_ns;
+      note($sformatf("expected count 1: %0d merges in %0d cycles, %.1f Mblocks/s against a bound of %.1f",
+                     window_accepted, window_cycles, rate, bound));
+      $display("FIGURE egress_bound_mblocks_per_s %0d", $rtoi(rate));
+      if (rate > bound * 1.01 || rate < bound * 0.95) begin
+        fail($sformatf("expected count 1: merge rate %.1f, the egress bound predicts %.1f", rate, bound));
+      end
+      if (!window_saturated) begin
+        fail("expected count 1: a stream ran dry inside the measuring window");
+      end
+      wait_sent(20000);
+      settle("expected count 1");
+
+      check_counters("single");
+    endtask
+
+    static task automatic run_flush();
+      logic [7:0] many;
+      logic [7:0] few;
+      int base;
+      logic [15:0] case_values[$];
+      logic [7:0] arithmetic_job[5];
+      int set_expected;
+
+      many = 8'h3F;
+      few = 8'h05;
+      set_job(1, 1'b1, many, 6'd63);
+      set_job(2, 1'b1, few, 6'd5);
+      for (int count = 2; count <= 4; count++) begin
+        arithmetic_job[count] = 8'(16 * count);
+        set_job(6 + count, 1'b1, arithmetic_job[count], 6'(count));
+      end
+
+      // Overflow, eviction and arithmetic specials, one stream per lane, on
+      // a few rows so that merges overlap often.
+      ordered = 1'b1;
+      for (int s = 0; s < 4; s++) begin
+        base = rand_range(-30, 30);
+        for (int k = 0; k < 260; k++) begin
+          send(s, make_flit(k % 3 == 0 ? random_set(rand_range(0, 4)) : pick_bits(32'h0000_0F0F, rand_range(1, 4)),
+                            k % 2 == 0 ? special_values(base) : normal_values(10),
+                            make_addr(s, rand_range(20, 22), rand_range(0, 1)),
+                            chance(70) ? many : few));
+        end
+
+        // a block that takes all 63 contributions on a row of its own
+        for (int k = 0; k < 63; k++) begin
+          send(s, make_flit(random_set(rand_range(0, 4)), normal_values(2), make_addr(s, 40, 3), many));
+        end
+      end
+      note("overflow, eviction and special-value traffic queued");
+      egr_ready_percent = 60;
+      wait_sent(20000);
+      settle("overflow and specials");
+      egr_ready_percent = 100;
+      if (model.evicted == 0) begin
+        fail("flush: the traffic made no eviction");
+      end
+
+      // directed rounding, subnormal and special cases
+      for (int k = 0; k < 160; k++) begin
+        arithmetic_case(k, case_values);
+        set_expected = case_values.size();
+        for (int i = 0; i < case_values.size(); i++) begin
+          send(k % 4, make_flit(32'(1) << (k % 32), {48'd0, case_values[i]},
+                                make_addr(k % 4, 128 + k / 4, 1), arithmetic_job[set_expected]));
+        end
+      end
+      note("directed arithmetic cases queued");
+      wait_sent(5000);
+      settle("directed arithmetic cases");
+
+      drain_and_check(1'b1, 8'd0, "flush drain");
+      check_counters("flush");
+    endtask
+
+    // run: reuse
+
+    // Job 5 expects 4, and X = 0x000010 and Y = 0x000410 share lane 0,
+    // row 4. The flits arrive as X1 X2 Y1 Y2 Y3 Y4 X3 X4, so Y evicts X after
+    // two contributions and X3 opens X again. The drain of job 5 flushes the
+    // rest of X, and only then does the next step send X again. A block of
+    // job 6 on the next row must outlive that drain. The egress flits of
+    // each address add up to its contributions.
+    static task automatic run_reuse();
+      logic [23:0] x;
+      logic [23:0] y;
+      logic [23:0] neighbour;
+      logic [31:0] bits_x;
+      logic [31:0] bits_y;
+      logic [31:0] bits_n;
+
+      ordered = 1'b1;
+      check_sums = 1'b1;
+      x = 24'h00_0010;
+      y = 24'h00_0410;
+      neighbour = 24'h00_0014;
+      bits_x = random_set(8);
+      bits_y = random_set(8);
+      bits_n = random_set(8);
+      set_job(0, 1'b1, 8'd5, 6'd4);
+      set_job(1, 1'b1, 8'd6, 6'd4);
+      send(0, make_flit(pick_bits(bits_x, 4), int_values(), x, 8'd5));
+      send(0, make_flit(pick_bits(bits_x, 4), int_values(), x, 8'd5));
+      send(0, make_flit(pick_bits(bits_n, 4), int_values(), neighbour, 8'd6));
+      for (int k = 0; k < 4; k++) begin
+        send(0, make_flit(pick_bits(bits_y, 4), int_values(), y, 8'd5));
+      end
+      send(0, make_flit(pick_bits(bits_x, 4), int_values(), x, 8'd5));
+      send(0, make_flit(pick_bits(bits_x, 4), int_values(), x, 8'd5));
+      wait_sent(500);
+      settle("first step");
+      if (model.evicted != 1 || model.live_entries() != 2) begin
+        fail($sformatf("reuse: first step left %0d evictions and %0d live blocks, expected 1 and 2",
+                       model.evicted, model.live_entries()));
+      end
+
+      drain_and_check(1'b0, 8'd5, "drain of job 5");
+      if (model.live_entries() != 1) begin
+        fail("reuse: the drain of job 5 touched the block of job 6");
+      end
+
+      set_ctrl(CTRL_INGRESS_ENABLE);
+      for (int k = 0; k < 4; k++) begin
+        send(0, make_flit(pick_bits(bits_x, 4), int_values(), x, 8'd5));
+      end
+      for (int k = 0; k < 3; k++) begin
+        send(0, make_flit(pick_bits(bits_n, 4), int_values(), neighbour, 8'd6));
+      end
+      wait_sent(500);
+      settle("second step");
+      if (model.live_entries() != 0) begin
+        fail($sformatf("reuse: %0d blocks still live after the second step", model.live_entries()));
+      end
+      check_counters("reuse");
+    endtask
+
+    // run: drain
+    static task automatic run_drain();
+      logic [7:0] jobs[2];
+      logic [31:0] status;
+      logic [31:0] value;
+      logic [23:0] used[$];
+      longint unsigned start;
+
+      // drain under saturated traffic
+      ordered = 1'b0;
+      check_sums = 1'b1;
+      jobs[0] = 8'h3C;
+      jobs[1] = 8'hC3;
+      set_job(0, 1'b1, jobs[0], 6'd4);
+      set_job(1, 1'b1, jobs[1], 6'd4);
+      queue_workload(600, jobs, 9);
+      for (int s = 0; s < 4; s++) begin
+        foreach (ing_queue[s][i]) begin
+          used.push_back(ing_queue[s][i][119:96]);
+        end
+      end
+      repeat (rand_range(500, 700)) @(negedge core_clk);
+      note($sformatf("drain starts with %0d flits still queued", queued()));
+
+      // a slow receiver keeps flushes in flight when the walk ends
+      egr_ready_percent = 30;
+      drain_and_check(1'b1, 8'd0, "drain under traffic");
+      egr_ready_percent = 100;
+      if (model.live_entries() != 0) begin
+        fail("drain: live blocks after a full drain");
+      end
+      reg_expect(REG_CTRL, 32'h4, "CTRL after the drain");
+      discard_ingress();
+      expect_closed(200, "after the drain");
+
+      // Every address gets one more flit of a job that expects one. A block
+      // left live by the drain would turn this into a hit or a conflict.
+      set_job(0, 1'b1, jobs[0], 6'd1);
+      set_job(1, 1'b1, jobs[1], 6'd1);
+      set_ctrl(CTRL_INGRESS_ENABLE);
+      foreach (used[i]) begin
+        if (i % 4 == 0) begin
+          send(int'(used[i][1:0]), make_flit(random_set(2), int_values(), used[i],
+                                             jobs[(used[i][9:2] + used[i][1:0]) % 2]));
+        end
+      end
+      wait_sent(10000);
+      settle("one flit per drained address");
+      if (model.evicted != 0) begin
+        fail("drain: the probe flits hit blocks that the drain left");
+      end
+
+      // A drain of a few blocks with the egress held, small enough that
+      // every flush fits in the buffers. Done must still wait for them.
+      set_job(0, 1'b1, jobs[0], 6'd4);
+      for (int k = 0; k < 6; k++) begin
+        send(k % 4, make_flit(pick_bits(32'h00FF_0000, 3), int_values(), make_addr(k % 4, 200 + k, 2), jobs[0]));
+      end
+      wait_sent(1000);
+      settle("a few live blocks");
+      set_ctrl(32'h0);
+      wait_idle("before the small held drain");
+      egr_hold = 1'b1;
+      start_drain(1'b1, 8'd0);
+      start = cycle;
+      while (cycle - start < HELD_CYCLES) begin
+        reg_read(REG_STATUS, status);
+        if (status[ST_DRAIN_DONE] !== 1'b0) begin
+          fail($sformatf("small held drain: STATUS %h while the egress is held", status));
+          break;
+        end
+      end
+      model.drain(1'b1, 8'd0, model_out);
+      expect_all(model_out);
+      egr_hold = 1'b0;
+      wait_status(ST_DRAIN_DONE, 1'b1, 2000, "small held drain", status);
+      settle("small held drain");
+      set_ctrl(CTRL_INGRESS_ENABLE);
+
+      // A drain of one job with the egress held. It must not end while flits
+      // wait, a second start is ignored, and a write of ingress_enable during
+      // the drain opens the streams when it ends.
+      set_job(0, 1'b1, jobs[0], 6'd4);
+      set_job(1, 1'b1, jobs[1], 6'd4);
+      for (int k = 0; k < 400; k++) begin
+        send(k % 4, make_flit(pick_bits(32'h00FF_0000, 3), int_values(),
+                              make_addr(k % 4, 100 + (k / 4) % 40, 2), jobs[(k / 4) % 2]));
+      end
+      wait_sent(5000);
+      settle("live blocks of two jobs");
+      set_ctrl(32'h0);
+      wait_idle("before the held drain");
+      egr_hold = 1'b1;
+      start_drain(1'b0, jobs[0]);
+      set_ctrl(CTRL_DRAIN_START | CTRL_DRAIN_ALL);
+      set_ctrl(CTRL_INGRESS_ENABLE);
+      start = cycle;
+      while (cycle - start < HELD_CYCLES) begin
+        reg_read(REG_STATUS, status);
+        if (status[ST_DRAIN_DONE] !== 1'b0 || status[ST_DRAIN_BUSY] !== 1'b1) begin
+          fail($sformatf("held drain: STATUS %h while the egress is held", status));
+          break;
+        end
+      end
+      model.drain(1'b0, jobs[0], model_out);
+      note($sformatf("held drain: %0d flits wait, %0d were let out before the hold", model_out.size(), outstanding));
+      expect_all(model_out);
+      egr_hold = 1'b0;
+      wait_status(ST_DRAIN_DONE, 1'b1, 4000, "held drain", status);
+      if (outstanding > 0) begin
+        fail($sformatf("held drain: done with %0d flits not yet out", outstanding));
+      end
+      settle("held drain");
+      reg_read(REG_CTRL, value);
+      if (value[0] !== 1'b1) begin
+        fail($sformatf("held drain: CTRL %h, the write of ingress_enable during the drain was lost", value));
+      end
+      wait_status(ST_INGRESS_OPEN, 1'b1, 200, "held drain", status);
+      if (model.live_entries() == 0) begin
+        fail("held drain: the blocks of the other job are gone");
+      end
+
+      // finish the other job's blocks through the reopened streams
+      for (int k = 0; k < 400; k++) begin
+        if ((k / 4) % 2 == 1) begin
+          send(k % 4, make_flit(pick_bits(32'h00FF_0000, 3), int_values(),
+                                make_addr(k % 4, 100 + (k / 4) % 40, 2), jobs[1]));
+        end
+      end
+      wait_sent(5000);
+      settle("other job finished");
+      drain_and_check(1'b1, 8'd0, "final drain");
+      check_counters("drain");
+    endtask
+
+    // run: bist
+    static task automatic run_bist_once(string label, output logic [31:0] fail_bits, output int cycles_taken);
+      logic [31:0] status;
+      longint unsigned start;
+
+      in_bist = 1'b1;
+      start = cycle;
+      set_ctrl(CTRL_BIST_START);
+      reg_read(REG_STATUS, status);
+      if (status[ST_BIST_BUSY] !== 1'b1 || status[ST_BIST_REFUSED] !== 1'b0) begin
+        fail($sformatf("%s: start not accepted on an idle engine, STATUS %h", label, status));
+      end
+
+      // Inside the run: a second start and a drain start are ignored, and a
+      // write of ingress_enable is undone at the end.
+      set_ctrl(CTRL_BIST_START);
+      set_ctrl(CTRL_DRAIN_START | CTRL_DRAIN_ALL);
+      set_ctrl(CTRL_INGRESS_ENABLE);
+      reg_read(REG_STATUS, status);
+      if (status[ST_BIST_REFUSED] !== 1'b0 || status[ST_DRAIN_BUSY] !== 1'b0) begin
+        fail($sformatf("%s: a start inside the run was not ignored, STATUS %h", label, status));
+      end
+      expect_closed(200, label);
+      wait_status(ST_BIST_DONE, 1'b1, BIST_LIMIT + 2000, label, status);
+      in_bist = 1'b0;
+      if (status[ST_BIST_BUSY] !== 1'b0 || status[ST_INGRESS_OPEN] !== 1'b0) begin
+        fail($sformatf("%s: STATUS %h at the end", label, status));
+      end
+      reg_read(REG_BIST_FAIL, fail_bits);
+      reg_read(REG_BIST_CYCLES, status);
+      cycles_taken = int'(status);
+      if (cycles_taken <= 0 || cycles_taken >= BIST_LIMIT || longint'(cycles_taken) > cycle - start) begin
+        fail($sformatf("%s: BIST_CYCLES %0d, run seen over %0d cycles", label, cycles_taken, cycle - start));
+      end
+      reg_read(REG_STATUS, status);
+      if (status[ST_BIST_PASS] !== (fail_bits == 0)) begin
+        fail($sformatf("%s: bist_pass %b with BIST_FAIL %h", label, status[ST_BIST_PASS], fail_bits));
+      end
+      reg_expect(REG_CTRL, 32'h0, {label, ": CTRL after the run"});
+      note($sformatf("%s: %0d cycles, BIST_FAIL %h", label, cycles_taken, fail_bits));
+    endtask
+
+    static task automatic run_bist();
+      logic [7:0] job;
+      logic [31:0] status;
+      logic [31:0] fail_bits;
+      int cycles_taken;
+      int bad;
+      int mark;
+
+      ordered = 1'b1;
+      job = 8'hB1;
+      set_job(0, 1'b1, job, 6'd3);
+
+      // refused under traffic, with the traffic intact
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < 300; k++) begin
+          send(s, make_flit(random_set(rand_range(0, 4)), normal_values(6),
+                            make_addr(s, rand_range(0, 63), 1), job));
+        end
+      end
+      repeat (150) @(negedge core_clk);
+      reg_write(REG_CTRL, CTRL_BIST_START, 4'b0100);
+      reg_read(REG_STATUS, status);
+      if (status[ST_BIST_REFUSED] !== 1'b1 || status[ST_BIST_BUSY] !== 1'b0) begin
+        fail($sformatf("BIST start under traffic not refused, STATUS %h", status));
+      end
+      if (queued() == 0) begin
+        fail("bist: traffic ended before the start under traffic");
+      end
+      wait_sent(10000);
+      settle("traffic around a refused start");
+
+      // refused on an idle engine with the streams open
+      wait_idle("idle with open streams");
+      reg_write(REG_CTRL, CTRL_BIST_START, 4'b0100);
+      reg_read(REG_STATUS, status);
+      if (status[ST_BIST_REFUSED] !== 1'b1 || status[ST_BIST_BUSY] !== 1'b0 || status[ST_BIST_DONE] !== 1'b0) begin
+        fail($sformatf("BIST start with the streams open not refused, STATUS %h", status));
+      end
+
+      // refused with the streams closed while blocks are live
+      set_ctrl(CTRL_BIST_START);
+      reg_read(REG_STATUS, status);
+      if (status[ST_BIST_REFUSED] !== 1'b1 || status[ST_BIST_BUSY] !== 1'b0) begin
+        fail($sformatf("BIST start with live blocks not refused, STATUS %h", status));
+      end
+      if (model.live_entries() == 0) begin
+        fail("bist: no live block for the refusal case");
+      end
+
+      // accepted after a full drain
+      drain_and_check(1'b1, 8'd0, "drain before BIST");
+      set_ctrl(32'h0);
+      run_bist_once("clean BIST", fail_bits, cycles_taken);
+      if (fail_bits !== 32'h0) begin
+        fail($sformatf("clean BIST reports failing macros %h", fail_bits));
+      end
+      $display("FIGURE bist_cycles %0d", cycles_taken);
+
+      // One directory bank and then one lane macro get a bit stuck at zero.
+      for (int round = 0; round < 2; round++) begin
+        bad = round == 0 ? rand_range(0, 3) : rand_range(4, ALL_MACROS - 1);
+        sre_sram_fault_pkg::fault_path = macro_path[bad];
+        sre_sram_fault_pkg::fault_row = chance(50) ? -1 : rand_range(0, 255);
+        sre_sram_fault_pkg::fault_bit = rand_range(0, bad < 4 ? 33 : (bad % 5 == 4 ? 31 : 63));
+        sre_sram_fault_pkg::fault_value = 1'b0;
+        mark = sre_sram_fault_pkg::fault_hits;
+        note($sformatf("macro %0d (%s) row %0d bit %0d stuck at 0", bad, macro_path[bad],
+                       sre_sram_fault_pkg::fault_row, sre_sram_fault_pkg::fault_bit));
+        run_bist_once("faulty BIST", fail_bits, cycles_taken);
+        if (sre_sram_fault_pkg::fault_hits == mark) begin
+          fail($sformatf("faulty BIST: macro %s was never read, check the path", macro_path[bad]));
+        end
+        if (fail_bits !== 32'(1) << bad) begin
+          fail($sformatf("faulty BIST: BIST_FAIL %h, expected %h", fail_bits, 32'(1) << bad));
+        end
+        sre_sram_fault_pkg::fault_path = "";
+      end
+
+      // A refused start clears the done and pass bits and leaves the results.
+      reg_write(REG_CTRL, CTRL_INGRESS_ENABLE | CTRL_BIST_START);
+      reg_read(REG_STATUS, status);
+      if (status[ST_BIST_REFUSED] !== 1'b1 || status[ST_BIST_DONE] !== 1'b0 || status[ST_BIST_PASS] !== 1'b0) begin
+        fail($sformatf("refused start after a run: STATUS %h", status));
+      end
+      reg_expect(REG_BIST_FAIL, fail_bits, "BIST_FAIL after a refused start");
+      reg_expect(REG_BIST_CYCLES, 32'(cycles_taken), "BIST_CYCLES after a refused start");
+
+      // One write with both starts runs the drain and refuses BIST.
+      set_ctrl(32'h0);
+      wait_idle("before both starts");
+      set_ctrl(CTRL_DRAIN_START | CTRL_DRAIN_ALL | CTRL_BIST_START);
+      reg_read(REG_STATUS, status);
+      if (status[ST_BIST_REFUSED] !== 1'b1 || status[ST_BIST_BUSY] !== 1'b0) begin
+        fail($sformatf("both starts in one write: BIST not refused, STATUS %h", status));
+      end
+      wait_status(ST_DRAIN_DONE, 1'b1, 2000, "both starts in one write", status);
+
+      // The stuck bit agrees with the solid zero background, so every macro
+      // holds zero again and traffic can resume.
+      set_ctrl(CTRL_INGRESS_ENABLE);
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < 150; k++) begin
+          send(s, make_flit(random_set(rand_range(0, 4)), normal_values(6),
+                            make_addr(s, rand_range(0, 255), 2), job));
+        end
+      end
+      wait_sent(10000);
+      settle("traffic after BIST");
+      drain_and_check(1'b1, 8'd0, "drain after BIST");
+      check_counters("bist");
+    endtask
+
+    // run: reset
+
+    // Core reset of the given length at the next falling edge; the scoreboard
+    // forgets what was in flight and one flit per stream is offered in the
+    // first cycle after the release.
+    static task automatic pulse_core_reset(int length, string label, bit with_axi = 1'b0,
+                                           bit reopen = 1'b1);
+      longint unsigned asserted;
+      longint unsigned released;
+      logic [31:0] id;
+
+      @(negedge core_clk);
+      #(2 * sample_ns);
+      core_rst_n = 1'b0;
+      if (with_axi) begin
+        axi_abort = 1'b1;
+        axi_rst_n = 1'b0;
+      end
+      asserted = cycle;
+      watching = 1'b0;
+      driving = 1'b0;
+      discard_ingress();
+
+      // offer noise once the reset has reached the ports
+      repeat (length) begin
+        @(negedge core_clk);
+        #(sample_ns);
+        check_closed_in_reset(asserted, 1'b1, with_axi);
+        ing_noise = cycle - asserted >= RESET_ACTS;
+      end
+      #(sample_ns);
+      core_rst_n = 1'b1;
+      axi_rst_n = 1'b1;
+      released = cycle;
+      ing_noise = 1'b0;
+      scoreboard_drop();
+      for (int s = 0; s < 4; s++) begin
+        ing_valid[s] = 1'b0;
+        if (reopen) begin
+          send(s, make_flit(32'h1, 64'h3F80, make_addr(s, 0, 0), 8'hEE));
+        end
+      end
+      driving = 1'b1;
+      watching = 1'b1;
+      fork
+        if (reopen) begin
+          wait_open(released, label);
+        end
+        begin
+          while (axi_busy) begin
+            @(negedge core_clk);
+          end
+          axi_abort = 1'b0;
+          reg_read(REG_ID, id);
+          if (id !== ID_VALUE) begin
+            fail($sformatf("%s: ID read after the reset returned %h", label, id));
+          end
+          reg_read(REG_STATUS, id);
+          if (cycle - released < CLEAR_CYCLES - 16 && id !== STATUS_CLEARING) begin
+            fail($sformatf("%s: STATUS %h during the directory clear", label, id));
+          end
+        end
+      join
+      if (reopen) begin
+        wait_sent(100);
+      end
+      note($sformatf("%s: %0d cycles of reset", label, length));
+    endtask
+
+    static task automatic pulse_axi_reset(int axi_cycles, string label);
+      longint unsigned asserted;
+      @(negedge core_clk);
+      #(2 * sample_ns);
+      axi_abort = 1'b1;
+      axi_rst_n = 1'b0;
+      asserted = cycle;
+      repeat (axi_cycles) begin
+        @(posedge axi_clk);
+        @(negedge core_clk);
+        #(sample_ns);
+        check_closed_in_reset(asserted, 1'b0, 1'b1);
+      end
+      #(sample_ns);
+      axi_rst_n = 1'b1;
+      while (axi_busy) begin
+        @(negedge core_clk);
+      end
+      axi_abort = 1'b0;
+    endtask
+
+    // background traffic that must not notice an AXI reset
+    static task automatic queue_background(logic [7:0] job, int count);
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < count; k++) begin
+          send(s, make_flit(random_set(rand_range(0, 4)), normal_values(4),
+                            make_addr(s, rand_range(0, 31), 3), job));
+        end
+      end
+    endtask
+
+    static task automatic run_reset();
+      logic [7:0] job;
+      logic [31:0] value;
+      logic [31:0] before_value;
+      logic [31:0] written;
+      logic [1:0] resp;
+      bit done;
+      longint unsigned taken;
+      longint unsigned answered;
+      int span;
+
+      // power-on already used the minimum lengths with noise on the streams
+      check_reset_values("power-on");
+      job = 8'h5D;
+
+      // core reset alone in the middle of traffic
+      ordered = 1'b0;
+      check_sums = 1'b0;
+      set_job(0, 1'b1, job, 6'd2);
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < 400; k++) begin
+          send(s, make_flit(random_set(3), int_values(), 24'(rand32()), job));
+        end
+      end
+      repeat (rand_range(200, 300)) @(negedge core_clk);
+      pulse_core_reset(CORE_RESET_MIN, "core reset in traffic");
+      settle("after the core reset");
+      check_counters("after the core reset");
+      check_reset_values("after the core reset");
+
+      // Length of a register access, from the request to its response.
+      // Each sweep below starts a reset at every cycle of that span and a few
+      // cycles past it, because a reset reaches the logic through its
+      // synchronizer.
+      set_job(15, 1'b1, 8'h11, 6'd1);
+      taken = cycle;
+      reg_write(REG_JOB + 12'd60, 32'h8000_2203);
+      span = int'(cycle - taken);
+      taken = cycle;
+      reg_read(REG_JOB + 12'd60, value);
+      if (int'(cycle - taken) > span) begin
+        span = int'(cycle - taken);
+      end
+      note($sformatf("a register access takes up to %0d cycles from request to response", span));
+
+      // core reset in each cycle of a write and of a read
+      for (int k = 0; k <= 2 * (span + RESET_ACTS); k++) begin
+        set_job(0, 1'b1, job, 6'd2);
+        set_job(15, 1'b1, 8'h11, 6'd1);
+        queue_background(job, 40);
+        repeat (30) @(negedge core_clk);
+        written = {1'b1, 15'd0, 8'(k), 8'h02};
+        fork
+          begin
+            if (k % 2 == 0) begin
+              axi_write_raw(REG_JOB + 12'd60, written, 4'hF, resp, done);
+            end else begin
+              axi_read_raw(REG_JOB + 12'd60, value, resp, done);
+            end
+          end
+          begin
+            wait (axi_request);
+            repeat (k / 2) @(negedge core_clk);
+            pulse_core_reset(CORE_RESET_MIN, $sformatf("core reset %0d cycles into a %s", k / 2,
+                                                       choose(k % 2 == 0, "write", "read")));
+          end
+        join
+        if (!done || resp !== RESP_OKAY) begin
+          fail($sformatf("access cut by a core reset at %0d: done %b response %b", k / 2, done, resp));
+        end
+        if (k % 2 == 1 && value !== 32'h8000_1101 && value !== 32'h0) begin
+          fail($sformatf("read cut by a core reset at %0d returned %h, expected 80001101 or 0", k / 2, value));
+        end
+        reg_read(REG_JOB + 12'd60, value);
+        if (k % 2 == 0 && value !== 32'h0 && value !== (written & JOB_MASK)) begin
+          fail($sformatf("write cut by a core reset at %0d left JOB[15] = %h", k / 2, value));
+        end
+        settle($sformatf("core reset at %0d", k / 2));
+        check_counters($sformatf("core reset at %0d", k / 2));
+      end
+
+      // AXI reset alone, in each cycle of a write and of a read, under traffic
+      // that must not notice
+      ordered = 1'b1;
+      set_job(0, 1'b1, job, 6'd3);
+      set_job(15, 1'b1, 8'h11, 6'd1);
+      before_value = 32'h8000_1101;
+      queue_background(job, 8 * (span + 2 * RESET_ACTS));
+      for (int k = 0; k <= 2 * (span + 2 * RESET_ACTS); k++) begin
+        written = {1'b1, 15'd0, 8'(k + 64), 8'h03};
+        fork
+          begin
+            if (k % 2 == 0) begin
+              axi_write_raw(REG_JOB + 12'd60, written, 4'hF, resp, done);
+            end else begin
+              axi_read_raw(REG_ID, value, resp, done);
+            end
+          end
+          begin
+            wait (axi_request);
+            repeat (k / 2) @(negedge core_clk);
+            pulse_axi_reset(AXI_RESET_MIN, "AXI reset");
+          end
+        join
+        if (done && (resp !== RESP_OKAY || (k % 2 == 1 && value !== ID_VALUE))) begin
+          fail($sformatf("access answered across an AXI reset at %0d: response %b data %h", k / 2, resp, value));
+        end
+
+        // an access in the first cycle after the release
+        reg_read(REG_JOB + 12'd60, value);
+        if (value !== before_value && !(k % 2 == 0 && value === (written & JOB_MASK))) begin
+          fail($sformatf("access cut by an AXI reset at %0d left JOB[15] = %h, expected %h or %h",
+                         k / 2, value, before_value, written & JOB_MASK));
+        end
+        before_value = value;
+        model.set_job(15, value[31], value[15:8], value[5:0]);
+      end
+      note("AXI resets done, checking the traffic that ran through them");
+      wait_sent(10000);
+      settle("traffic through AXI resets");
+      check_counters("traffic through AXI resets");
+
+      // both resets together, in traffic and in a write
+      ordered = 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        set_job(0, 1'b1, job, 6'd2);
+        queue_background(job, 80);
+        repeat (60) @(negedge core_clk);
+        fork
+          axi_write_raw(REG_JOB + 12'd4, 32'h8000_4401, 4'hF, resp, done);
+          begin
+            wait (axi_taken);
+            repeat (k) @(negedge core_clk);
+            pulse_core_reset(CORE_RESET_MIN, "both resets", 1'b1);
+          end
+        join
+        check_reset_values("after both resets");
+        settle("after both resets");
+      end
+      set_job(0, 1'b1, job, 6'd2);
+      queue_background(job, 40);
+      wait_sent(5000);
+      settle("traffic after both resets");
+      check_counters("reset");
+
+      // A drain start during the directory clear is ignored, and the rest of
+      // the write is stored as written, so ingress_enable 0 keeps the streams
+      // closed after the clear.
+      pulse_core_reset(CORE_RESET_MIN, "core reset before a drain start", 1'b0, 1'b0);
+      set_ctrl(CTRL_DRAIN_START | CTRL_DRAIN_ALL);
+      reg_read(REG_STATUS, value);
+      if (value !== STATUS_CLEARING) begin
+        fail($sformatf("drain start during the clear: STATUS %h", value));
+      end
+      repeat (OPEN_LIMIT) @(negedge core_clk);
+      reg_expect(REG_CTRL, CTRL_DRAIN_ALL, "CTRL after a drain start during the clear");
+      reg_expect(REG_STATUS, 32'h0000_0040, "STATUS after a drain start during the clear");
+      discard_ingress();
+      expect_closed(100, "after a drain start during the clear");
+      set_ctrl(CTRL_INGRESS_ENABLE);
+      reg_expect(REG_STATUS, STATUS_READY, "STATUS reopened after the clear");
+    endtask
+
+    // run: csr
+
+    // Offer a write and a read together and take both responses. The read
+    // may see the register before or after the write.
+    static task automatic concurrent_access(logic [11:0] addr, logic [31:0] old_value,
+                                            logic [31:0] data);
+      bit aw_done;
+      bit w_done;
+      bit ar_done;
+      bit b_done;
+      bit r_done;
+      bit b_fire;
+      bit r_fire;
+      logic [1:0] b_resp;
+      logic [31:0] r_data;
+      int waited;
+
+      axi_claim();
+      axi_step();
+      aw_done = 1'b0;
+      w_done = 1'b0;
+      ar_done = 1'b0;
+      b_done = 1'b0;
+      r_done = 1'b0;
+      waited = 0;
+      while (!(b_done && r_done) && waited < axi_timeout) begin
+        s_axi_awvalid = !aw_done;
+        s_axi_awaddr = addr;
+        s_axi_wvalid = !w_done;
+        s_axi_wdata = data;
+        s_axi_wstrb = 4'hF;
+        s_axi_arvalid = !ar_done;
+        s_axi_araddr = addr;
+        s_axi_bready = 1'b1;
+        s_axi_rready = 1'b1;
+        #(sample_ns);
+        aw_done |= s_axi_awvalid && s_axi_awready === 1'b1;
+        w_done |= s_axi_wvalid && s_axi_wready === 1'b1;
+        ar_done |= s_axi_arvalid && s_axi_arready === 1'b1;
+        b_fire = s_axi_bvalid === 1'b1;
+        r_fire = s_axi_rvalid === 1'b1;
+        if (b_fire) begin
+          b_resp = s_axi_bresp;
+        end
+        if (r_fire) begin
+          r_data = s_axi_rdata;
+        end
+        axi_step();
+        if (b_fire) begin
+          if (b_done || b_resp !== RESP_OKAY) begin
+            fail($sformatf("concurrent write to %h: response %b (second %b)", addr, b_resp, b_done));
+          end
+          b_done = 1'b1;
+        end
+        if (r_fire) begin
+          if (r_done || (r_data !== old_value && r_data !== data)) begin
+            fail($sformatf("concurrent read of %h returned %h, expected %h or %h", addr, r_data,
+                           old_value, data));
+          end
+          r_done = 1'b1;
+        end
+        waited++;
+      end
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_arvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      s_axi_rready = 1'b0;
+      axi_busy = 1'b0;
+      if (!(b_done && r_done)) begin
+        fail($sformatf("concurrent access to %h: write answered %b, read answered %b", addr, b_done, r_done));
+      end
+    endtask
+
+    static task automatic run_csr();
+      logic [31:0] value;
+      logic [31:0] shadow[JOB_ENTRIES];
+      logic [31:0] data;
+      logic [31:0] status;
+      logic [3:0] strb;
+      logic [7:0] job;
+      logic [7:0] second;
+      logic [11:0] unmapped[$];
+      int index;
+
+      check_reset_values("csr");
+
+      // read-only registers refuse writes and keep their values
+      reg_write(REG_ID, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+      reg_expect(REG_ID, ID_VALUE, "ID after a write");
+      reg_write(REG_STATUS, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+      reg_write(REG_BIST_FAIL, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+      reg_write(REG_BIST_CYCLES, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+      for (int s = 0; s < 4; s++) begin
+        reg_write(REG_DROP_WEIGHT + 12'(4 * s), 32'h1234_5678, 4'hF, RESP_SLVERR);
+        reg_write(REG_DROP_JOB + 12'(4 * s), 32'h1234_5678, 4'hF, RESP_SLVERR);
+      end
+      reg_write(REG_ACCEPTED, 32'h1, 4'hF, RESP_SLVERR);
+      reg_write(REG_EGRESS, 32'h1, 4'hF, RESP_SLVERR);
+      reg_write(REG_EVICTED, 32'h1, 4'hF, RESP_SLVERR);
+      check_reset_values("csr after writes to read-only registers");
+
+      // unmapped addresses
+      unmapped = '{12'h014, 12'h018, 12'h01C, 12'h04C, 12'h050, 12'h0FC, 12'h140, 12'h200,
+                   12'h800, 12'hFFC};
+      foreach (unmapped[i]) begin
+        reg_read(unmapped[i], value, RESP_SLVERR);
+        if (value !== 32'h0) begin
+          fail($sformatf("unmapped read of %h returned data %h", unmapped[i], value));
+        end
+        reg_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+      end
+      check_reset_values("csr after unmapped writes");
+
+      // a write and a read offered together
+      for (int k = 0; k < 6; k++) begin
+        data = rand32() & JOB_MASK;
+        reg_read(REG_JOB + 12'(4 * k), value);
+        concurrent_access(REG_JOB + 12'(4 * k), value, data);
+        reg_expect(REG_JOB + 12'(4 * k), data, "JOB after a concurrent write");
+      end
+      note("concurrent write and read answered");
+
+      // low address bits are ignored
+      reg_expect(12'h003, ID_VALUE, "ID at byte offset 3");
+      reg_read(12'h104, value);
+      reg_expect(12'h106, value, "JOB[1] at byte offset 2");
+
+      // job table words, with channel order varied
+      for (int i = 0; i < JOB_ENTRIES; i++) begin
+        aw_delay = rand_range(0, 3);
+        w_delay = rand_range(0, 3);
+        b_delay = rand_range(0, 2);
+        r_delay = rand_range(0, 2);
+        shadow[i] = rand32();
+        reg_write(REG_JOB + 12'(4 * i), shadow[i]);
+      end
+      for (int i = 0; i < JOB_ENTRIES; i++) begin
+        reg_expect(REG_JOB + 12'(4 * i), shadow[i] & JOB_MASK, $sformatf("JOB[%0d]", i));
+      end
+      aw_delay = 0;
+      w_delay = 0;
+      b_delay = 0;
+      r_delay = 0;
+
+      // byte strobes
+      for (int k = 0; k < 24; k++) begin
+        index = rand_range(0, JOB_ENTRIES - 1);
+        strb = 4'(k < 16 ? k : rand32());
+        data = rand32();
+        reg_write(REG_JOB + 12'(4 * index), data, strb);
+        for (int b = 0; b < 4; b++) begin
+          if (strb[b]) begin
+            shadow[index][8*b +: 8] = data[8*b +: 8];
+          end
+        end
+        reg_expect(REG_JOB + 12'(4 * index), shadow[index] & JOB_MASK,
+                   $sformatf("JOB[%0d] after strobes %b", index, strb));
+      end
+      reg_write(REG_CTRL, 32'hFFFF_FFFF, 4'b0010);
+      reg_expect(REG_CTRL, 32'h0000_FF01, "CTRL after a write of byte 1");
+      reg_write(REG_CTRL, 32'hFFFF_FFFF, 4'b1000);
+      reg_expect(REG_CTRL, 32'h0000_FF01, "CTRL after a write of byte 3");
+      reg_write(REG_CTRL, 32'h0000_0004, 4'b0001);
+      reg_expect(REG_CTRL, 32'h0000_FF04, "CTRL after a write of byte 0");
+      reg_read(REG_STATUS, status);
+      if (status[ST_INGRESS_OPEN] !== 1'b0) begin
+        fail($sformatf("STATUS %h with ingress_enable 0", status));
+      end
+      repeat (FOLLOW_CYCLES) @(negedge core_clk);
+      expect_closed(50, "ingress_enable 0");
+      reg_write(REG_CTRL, 32'h0000_0001);
+      repeat (FOLLOW_CYCLES) @(negedge core_clk);
+      #(sample_ns);
+      if (ing_ready !== 4'b1111) begin
+        fail($sformatf("ing_ready %b %0d cycles after ingress_enable was written 1", ing_ready, FOLLOW_CYCLES));
+      end
+      reg_expect(REG_CTRL, 32'h0000_0001, "CTRL reopened");
+      reg_expect(REG_STATUS, STATUS_READY, "STATUS reopened");
+
+      // Job matching: the lowest valid index with a nonzero count wins.
+      for (int i = 0; i < JOB_ENTRIES; i++) begin
+        set_job(i, 1'b0, 8'h00, 6'd0);
+      end
+      job = 8'hA7;
+      second = 8'h3E;
+      set_job(2, 1'b1, second, 6'd0);
+      set_job(3, 1'b1, job, 6'd3);
+      set_job(7, 1'b1, job, 6'd5);
+      set_job(9, 1'b0, second, 6'd2);
+      set_job(10, 1'b1, second, 6'd2);
+      ordered = 1'b1;
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < 24; k++) begin
+          send(s, make_flit(random_set(rand_range(0, 4)), normal_values(4),
+                            make_addr(s, k % 8, 1), k % 3 == 0 ? second : job));
+        end
+      end
+      wait_sent(2000);
+      settle("job match");
+
+      // rewrite the count while blocks of the job are live
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < 8; k++) begin
+          send(s, make_flit(random_set(2), normal_values(4), make_addr(s, 16 + k, 1), job));
+        end
+      end
+      wait_sent(2000);
+      settle("blocks before the rewrite");
+      set_job(3, 1'b1, job, 6'd2);
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < 8; k++) begin
+          send(s, make_flit(random_set(2), normal_values(4), make_addr(s, 16 + k, 1), job));
+          send(s, make_flit(random_set(2), normal_values(4), make_addr(s, 32 + k, 1), job));
+          send(s, make_flit(random_set(2), normal_values(4), make_addr(s, 32 + k, 1), job));
+        end
+      end
+      wait_sent(2000);
+      settle("blocks after the rewrite");
+
+      // invalidating the lower entry makes the higher one match
+      set_job(3, 1'b0, job, 6'd2);
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < 10; k++) begin
+          send(s, make_flit(random_set(1), normal_values(4), make_addr(s, 48, 1), job));
+        end
+      end
+      wait_sent(2000);
+      settle("higher entry");
+      set_job(7, 1'b0, job, 6'd5);
+      for (int s = 0; s < 4; s++) begin
+        send(s, make_flit(random_set(1), normal_values(4), make_addr(s, 48, 1), job));
+      end
+      wait_sent(2000);
+      settle("job invalid");
+      drain_and_check(1'b1, 8'd0, "csr drain");
+      check_counters("csr");
+    endtask
+
+  endclass
+
+  // axi_clk toggles in the same step as each core rising edge, so its rising
+  // edges fall on every other core rising edge.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns);
+      core_clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(high_ns);
+      core_clk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  initial begin
+    for (int s = 0; s < 4; s++) begin
+      ing_data[s] = '0;
+    end
+  end
+
+  // stop once errors pile up
+  always @(posedge core_clk) begin
+    if (error_count >= error_limit) begin
+      $display("BENCH FAIL too many errors, stopping");
+      $finish;
+    end
+  end
+
+  // Drive at the falling edge and sample just after it, so each handshake is
+  // decided on values that hold across the next rising edge.
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      for (int s = 0; s < 4; s++) begin
+        if (ing_fire[s]) begin
+          if (driving) begin
+            bench::on_accept(s, ing_data[s]);
+            void'(ing_queue[s].pop_front());
+          end
+          ing_valid[s] = 1'b0;
+        end
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (!driving) begin
+          ing_valid[s] = ing_noise ? 1'(bench::rand32(RNG_INGRESS)) : 1'b0;
+          ing_data[s] = {bench::rand32(RNG_INGRESS), bench::rand32(RNG_INGRESS),
+                         bench::rand32(RNG_INGRESS), bench::rand32(RNG_INGRESS)};
+        end else if (ing_valid[s] && !bench::chance(ing_withdraw, RNG_INGRESS)) begin
+          ing_valid[s] = 1'b1;
+        end else if (ing_queue[s].size() > 0 && bench::chance(ing_duty[s], RNG_INGRESS)) begin
+          ing_valid[s] = 1'b1;
+          ing_data[s] = ing_queue[s][0];
+        end else begin
+          ing_valid[s] = 1'b0;
+          ing_data[s] = {bench::rand32(RNG_INGRESS), bench::rand32(RNG_INGRESS),
+                         bench::rand32(RNG_INGRESS), bench::rand32(RNG_INGRESS)};
+        end
+      end
+      #(sample_ns);
+      for (int s = 0; s < 4; s++) begin
+        if (ing_closed && ing_ready[s] !== 1'b0 && !closed_reported) begin
+          bench::fail($sformatf("ing%0d_ready is %b while the stream must be closed", s, ing_ready[s]));
+          closed_reported = 1'b1;
+        end
+        ing_fire[s] = ing_valid[s] === 1'b1 && ing_ready[s] === 1'b1;
+        if (ing_fire[s] && ing_noise) begin
+          bench::fail($sformatf("stream %0d took a flit during reset", s));
+        end
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      if (egr_fire) begin
+        bench::on_egress(egr_sampled);
+        egress_cycle = cycle;
+      end
+      egr_ready = !egr_hold && bench::chance(egr_ready_percent, RNG_EGRESS);
+      #(sample_ns);
+      if (watching && $isunknown(egr_valid)) begin
+        bench::fail("egr_valid is unknown");
+      end
+
+      // a flit on offer stays unchanged until it is taken
+      if (watching && egr_waiting && (egr_valid !== 1'b1 || egr_data !== egr_sampled)) begin
+        bench::fail($sformatf("egress flit changed or withdrew before it was taken: %s",
+                              bench::show_egress(egr_sampled)));
+      end
+      egr_fire = watching && egr_valid === 1'b1 && egr_ready === 1'b1;
+      egr_waiting = watching && egr_valid === 1'b1 && egr_ready !== 1'b1;
+      egr_sampled = egr_data;
+    end
+  end
+
+  initial begin
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+    bit aw_fire;
+    bit w_fire;
+    bit ar_fire;
+    bit reply_fire;
+    logic [31:0] reply_data;
+    logic [1:0] reply_resp;
+    int waited;
+    logic [11:0] addr;
+
+    forever begin
+      wait (axi_request);
+      addr = axi_request_addr;
+      bench::axi_step();
+      aw_done = 1'b0;
+      w_done = 1'b0;
+      ar_done = 1'b0;
+      waited = 0;
+      axi_reply_data = 'x;
+      axi_reply_resp = 2'bxx;
+      axi_reply_done = 1'b0;
+      while (!axi_reply_done && !axi_abort) begin
+        if (axi_request_write) begin
+          s_axi_awvalid = !aw_done && waited >= aw_delay;
+          s_axi_awaddr = s_axi_awvalid ? addr : 12'(bench::rand32(RNG_AXI));
+          s_axi_wvalid = !w_done && waited >= w_delay;
+          s_axi_wdata = s_axi_wvalid ? axi_request_data : bench::rand32(RNG_AXI);
+          s_axi_wstrb = s_axi_wvalid ? axi_request_strb : 4'(bench::rand32(RNG_AXI));
+          s_axi_bready = waited >= b_delay;
+        end else begin
+          s_axi_arvalid = !ar_done;
+          s_axi_araddr = s_axi_arvalid ? addr : 12'(bench::rand32(RNG_AXI));
+          s_axi_rready = waited >= r_delay;
+        end
+        #(sample_ns);
+        aw_fire = s_axi_awvalid && s_axi_awready === 1'b1;
+        w_fire = s_axi_wvalid && s_axi_wready === 1'b1;
+        ar_fire = s_axi_arvalid && s_axi_arready === 1'b1;
+        if (axi_request_write) begin
+          reply_fire = s_axi_bready && s_axi_bvalid === 1'b1;
+          reply_data = '0;
+          reply_resp = s_axi_bresp;
+        end else begin
+          reply_fire = s_axi_rready && s_axi_rvalid === 1'b1;
+          reply_data = s_axi_rdata;
+          reply_resp = s_axi_rresp;
+        end
+        if (axi_rst_n === 1'b1) begin
+          if (s_axi_bvalid === 1'b1 && !(axi_request_write && aw_done && w_done)) begin
+            bench::fail($sformatf("access to %h: bvalid before both address and data of a write were taken", addr));
+          end
+          if (s_axi_rvalid === 1'b1 && !(!axi_request_write && ar_done)) begin
+            bench::fail($sformatf("access to %h: rvalid before a read address was taken", addr));
+          end
+          if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid})) begin
+            bench::fail($sformatf("access to %h: unknown handshake output", addr));
+          end
+        end
+        bench::axi_step();
+        aw_done |= aw_fire;
+        w_done |= w_fire;
+        ar_done |= ar_fire;
+        if (!axi_taken && (axi_request_write ? aw_done && w_done : ar_done)) begin
+          axi_address_cycle = cycle;
+        end
+        axi_taken = axi_request_write ? aw_done && w_done : ar_done;
+        if (reply_fire) begin
+          axi_reply_cycle = cycle;
+          axi_reply_data = reply_data;
+          axi_reply_resp = reply_resp;
+          axi_reply_done = 1'b1;
+        end
+        waited++;
+        if (waited > axi_timeout) begin
+          bench::fail($sformatf("access to %h: no response after %0d AXI cycles", addr, waited));
+          break;
+        end
+      end
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      s_axi_arvalid = 1'b0;
+      s_axi_rready = 1'b0;
+      axi_request = 1'b0;
+    end
+  end
+
+  // fill the macro paths
+  initial begin
+    for (int bank = 0; bank < 4; bank++) begin
+      macro_path[bank] = $sformatf("g_bank[%0d].u_bank.u_sram.g_macro.u_macro", bank);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      macro_path[4 + 5 * lane] = $sformatf("u_lane%0d.u_bitmap_sram.g_macro.u_macro", lane);
+      for (int m = 0; m < SUM_MACROS; m++) begin
+        macro_path[5 + 5 * lane + m] = $sformatf("u_lane%0d.g_sum[%0d].u_sum_sram.g_macro.u_macro", lane, m);
+      end
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    for (int source = 0; source < 4; source++) begin
+      rng_state[source] = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed * 4 + source) * 64'h2545_F491_4F6C_DD1D);
+      repeat (4) begin
+        void'(bench::rand32(source));
+      end
+    end
+    model = new();
+    bench::note($sformatf("seed %0d, period %.3f ns", seed, period_ns));
+    if (test_name == "reset") begin
+      bench::power_on(CORE_RESET_MIN, AXI_RESET_MIN, 1'b1);
+    end else begin
+      bench::power_on(2 * CORE_RESET_MIN, 2 * AXI_RESET_MIN, 1'b0);
+    end
+    case (test_name)
+      "workload": bench::run_workload();
+      "skew": bench::run_skew();
+      "samerow": bench::run_samerow();
+      "single": bench::run_single();
+      "reuse": bench::run_reuse();
+      "drops": bench::run_drops();
+      "flush": bench::run_flush();
+      "drain": bench::run_drain();
+      "bist": bench::run_bist();
+      "reset": bench::run_reset();
+      "csr": bench::run_csr();
+      default: bench::fail($sformatf("unknown test %s", test_name));
+    endcase
+    bench::finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    int limit;
+    limit = 80000;
+    void'($value$plusargs("watchdog=%d", limit));
+    repeat (limit) @(posedge core_clk);
+    bench::fail($sformatf("watchdog: run still going after %0d cycles", limit));
+    bench::finish_run();
+  end
+
+endmodule
