@@ -564,8 +564,8 @@ CTRL
      - RW
      - 1
      - Opens the ingress streams. A drain that starts clears it, whatever
-       bit 0 of the starting write holds. Otherwise only software writes
-       it.
+       bit 0 of the starting write holds, and the end of a BIST run clears
+       it. Otherwise only software writes it.
    * - 1
      - ``drain_start``
      - write 1, reads 0
@@ -743,9 +743,9 @@ start during a run leaves that run going. An accepted run sets
 ingress streams stay closed and no egress flit is sent. When it ends,
 ``bist_busy`` clears, BIST_FAIL and BIST_CYCLES hold its results,
 ``bist_pass`` is 1 if BIST_FAIL is zero, and ``bist_done`` sets. A run takes
-fewer than 20,000 cycles. A run does not change ``ingress_enable``. Since it
-starts only with the bit at 0, the bit is still 0 when the run ends unless
-software wrote it during the run.
+fewer than 20,000 cycles. The end of a run clears ``ingress_enable``, so a
+write of 1 during the run is undone and the streams stay closed until you
+write ``ingress_enable`` 1 after ``bist_done``.
 
 Under traffic a start is refused, because ``ingress_enable`` is 1 or the
 engine is busy, and the traffic is not disturbed. To run BIST, write
@@ -881,8 +881,11 @@ Where requests meet
        ends.
    * - One write sets ``drain_start`` and ``bist_start``.
      - The drain starts if it can, and the BIST run is refused.
-   * - A write sets ``ingress_enable`` during a drain or BIST run.
-     - The bit is stored, and the streams open when the run ends.
+   * - A write sets ``ingress_enable`` during a drain.
+     - The bit is stored, and the streams open when the drain ends.
+   * - A write sets ``ingress_enable`` during a BIST run.
+     - The bit is stored and then cleared when the run ends, so the streams
+       stay closed.
    * - A read and a write wait together on the AXI4-Lite port.
      - Performed one after the other, order free.
    * - ``core_rst_n`` asserts during a drain or a BIST run.
