@@ -1,0 +1,18 @@
+# Lane constraints, at-speed BIST mode
+
+# core clock
+set lane_clock core_clk
+create_clock -name core_clk -period 1111 [get_ports core_clk]
+
+# test controls
+# BIST runs at speed with scan and the test bypasses off.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# collar select
+# The top holds bist_en high through a BIST run, so the lane's registered copy is held too and only the collar
+# paths into the macros are timed here. The register keeps its polarity and drives its value inverted on QN.
+set collar_select [get_pins -of_objects [get_cells bist_en_q*] -filter "direction == output"]
+set_case_analysis 0 $collar_select
+
+source [file join [file dirname [info script]] common.sdc]
