@@ -1,0 +1,23 @@
+# Plinth-SRE build
+
+.DEFAULT_GOAL := all
+
+# Each level's rules add their own build, continuous integration and sign-off targets to these lists.
+ALL_TARGETS :=
+CI_TARGETS :=
+SIGNOFF_TARGETS :=
+
+include tools/tools.mk $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
+include flow/common.mk
+include $(sort $(wildcard flow/*/rules.mk))
+-include tests/tests.mk
+include scripts/checks.mk
+
+.PHONY: all ci signoff
+all: $(ALL_TARGETS)
+
+# Take every level through placement with its checks, as continuous integration does.
+ci: $(CI_TARGETS)
+
+# Rebuild every level to GDS and run the sign-off command and the project's own checks on it.
+signoff: $(SIGNOFF_TARGETS)

@@ -1,0 +1,39 @@
+# Flow settings shared by every block
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+THREADS ?= 4
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export THREADS PLATFORM_DIR
+
+# cell libraries by corner
+cell_groups = AO_$(1)VT_$(2)_nldm_211120.lib.gz INVBUF_$(1)VT_$(2)_nldm_220122.lib.gz \
+  OA_$(1)VT_$(2)_nldm_211120.lib.gz SEQ_$(1)VT_$(2)_nldm_220123.lib SIMPLE_$(1)VT_$(2)_nldm_211120.lib.gz
+corner_libs = $(foreach vt,L R SL,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(call cell_groups,$(vt),$(1))))
+SLOW_CELL_LIBS = $(call corner_libs,SS)
+FAST_CELL_LIBS = $(call corner_libs,FF)
+TYPICAL_CELL_LIBS = $(call corner_libs,TT)
+macro_libs = $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(1)))
+macro_lefs = $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(1)))
+export SLOW_CELL_LIBS FAST_CELL_LIBS TYPICAL_CELL_LIBS
+
+# content stamps
+# $(call content_stamp,STAMP,FILES,WORDS) makes STAMP hold the sums of FILES and the WORDS, and rewrites it only
+# when they change, so a stage that depends on its stamp is redone on a change of content, never of date.
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) | sed 's|$(ROOT)/||'; echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "stamp: $$(notdir $$@) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Print the exported settings as shell lines, for a session started by hand.
+.PHONY: flow-env
+flow-env:
+	@echo "export PLATFORM_DIR='$(PLATFORM_DIR)' THREADS=$(THREADS)"
+	@echo "export SLOW_CELL_LIBS='$(SLOW_CELL_LIBS)'"
+	@echo "export FAST_CELL_LIBS='$(FAST_CELL_LIBS)'"
+	@echo "export TYPICAL_CELL_LIBS='$(TYPICAL_CELL_LIBS)'"

@@ -1,0 +1,42 @@
+# Lane placement
+
+source flow/lib/platform.tcl
+source flow/lib/stage.tcl
+source flow/lib/scan.tcl
+load_stage 2_floorplan
+
+# cells for repair
+# Repair adds no flops, latches or clock gates, and leaves the platform's weakest sizes alone.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG* SDFL*}
+
+# global placement
+global_placement -timing_driven -density 0.60
+
+# Drop the thinned areas at the macro pins: they serve global placement only, and the taps stand in them.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# scan chains
+stitch_scan_chains [bus_names scan_in] [bus_names scan_out] *sync*stage*0*
+
+# electrical repair
+# The scan enable is held by case analysis in every mode but shift, and still needs its buffer tree.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# setup repair
+repair_timing -setup
+detailed_placement
+check_placement
+
+# reports
+estimate_parasitics -placement
+check_constrained $block_dir/3_place.unconstrained.rpt
+report_timing_summary $block_dir/3_place
+check_supplies
+check_macros
+save_stage 3_place {def verilog}
