@@ -27,6 +27,13 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 
+# tester budgets in scan shift, a fifth of the shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[macro]]
 name = "fakeram7_256x34"
 model = ["model/sram/sre_sram_fault_pkg.sv", "model/sram/fakeram7_256x34.v"]
@@ -51,3 +58,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan chains are stitched by location after the first global placement"
+
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"

@@ -39,3 +39,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane has no reset synchronizer or clock gate, so scan needs only scan_en; the port keeps the lane's pin list equal to the top's scan interface"
+
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
