@@ -266,7 +266,7 @@ module sre_csr
         read_word[5] = bist_refused_flag;
         read_word[6] = idle;
         read_word[7] = ingress_open;
-        read_word[8] = bist_pass;
+        read_word[8] = bist_pass && bist_done_flag;
       end
       WORD_BIST_FAIL: begin
         read_word[ALL_MACROS-1:0] = bist_fail;
