@@ -7,6 +7,12 @@ who had no part in it. Each finding below was shown with a concrete failing
 case. The fix is in the specification and the interface document, and the
 last column names the testbench run, RTL assertion, sign-off check or run
 record that covers it. Testbench runs are named by their plusargs.
+Findings R1 to R8 come from the first round and R9 to R13 from the second.
+
+Rows R14 to R18 record the changes to the architecture that were made
+after the review, during synthesis and layout. Each gives the case or the
+figure that led to the change. They have not yet been through an
+independent review of their own.
 
 .. list-table::
    :header-rows: 1
@@ -86,10 +92,12 @@ record that covers it. Testbench runs are named by their plusargs.
      - medium
      - The specification states the bound of 0.9 G divided by flits per
        op. The workload states its expected count and bitmap statistics
-       within that bound. Every egress stage has a full-rate skid buffer.
+       within that bound. Every egress stage moves one flit per cycle (see
+       R14 for the stages as built).
      - ``+test=workload`` prints ``FIGURE merge_mblocks_per_s`` (at least
-       1800) and the flits per op. ``+test=single`` shows the predicted
-       egress-bound rate for one expected contribution.
+       1800, measured 1,800) and the flits per op. ``+test=single`` shows
+       the egress-bound rate for one expected contribution (measured 900
+       to 904 against a bound of 900.1 M blocks/s).
    * - R7
      - The pipeline holds about 5,000 flops, 1,820 um2 as scan flops.
        With 19,000 other cells the lane has 3,720 um2 of cells, which
@@ -97,7 +105,8 @@ record that covers it. Testbench runs are named by their plusargs.
      - medium
      - The lane is planned at about 150 x 86 um and the strip at about
        730 x 118 um. The outline is derived again from the first synthesis
-       before the lane pins are fixed.
+       before the lane pins are fixed. As built, the lane is 154.71 x
+       86.4 um at 54.0% of the first synthesis.
      - The first synthesis run record (cells, flops, area per level) and
        the floorplan check script's utilization at placement and after
        routing.
@@ -121,8 +130,9 @@ record that covers it. Testbench runs are named by their plusargs.
      - Workers send nothing for a reused job and address until that job's
        drain is done, and the receiver adds all egress flits of an address
        up to then.
-     - ``+test=reuse``: a conflict in one step, a drain, and the next step
-       on the same addresses. The receiver's totals match the model.
+     - Bench run ``+test=reuse``: a conflict in one step, a drain, and the
+       next step on the same addresses. The receiver's totals match the
+       model.
    * - R10
      - ``drain_done`` and the BIST idle check looked only at the top's
        buffers, so they could pass while ops were still in a lane pipeline
@@ -131,9 +141,9 @@ record that covers it. Testbench runs are named by their plusargs.
      - high
      - Engine idle includes every lane's ``op_idle``, all op credits back,
        empty flush buffers and egress stages, and ``egr_valid`` low.
-     - ``+test=drain`` holds ``egr_ready`` low at the end of a drain and
-       checks that ``drain_done`` waits for the last flit. ``+test=bist``
-       starts right after the last contribution.
+     - Bench run ``+test=drain`` holds ``egr_ready`` low at the end of a
+       drain and checks that ``drain_done`` waits for the last flit. Bench
+       run ``+test=bist`` starts right after the last contribution.
    * - R11
      - The reset synchronizers asserted asynchronously, so an assertion
        reached flops with synchronous reset at any point of the cycle,
@@ -142,10 +152,11 @@ record that covers it. Testbench runs are named by their plusargs.
      - Assertion and release both pass three plain flops. The delay is
        counted in each reset's minimum length (12 core cycles, 6 AXI
        cycles).
-     - ``+test=reset``: each reset alone and both together at the minimum
-       length, from a random start, in mid-traffic and in each cycle of an
-       AXI4-Lite transfer, with an access in the first cycle after each
-       reset. The four-state reset check and the sign-off crossing check.
+     - Bench run ``+test=reset``: each reset alone and both together at
+       the minimum length, from a random start, in mid-traffic and in each
+       cycle of an AXI4-Lite transfer, with an access in the first cycle
+       after each reset. The four-state reset check ``make check-xprop``
+       on RTL and netlists, and the sign-off crossing check.
    * - R12
      - The plan assumed zero skew between ``core_clk`` and ``axi_clk`` at
        the ports, in function and in scan shift, where both carry
@@ -154,8 +165,12 @@ record that covers it. Testbench runs are named by their plusargs.
      - A maximum skew of 20 ps between the two ports, added to the
        uncertainty of paths between them in every mode, and a lock-up
        latch wherever a scan chain changes clock port.
-     - Sign-off timing in ``func``, ``bist`` and ``shift``, and the scan
-       shift simulation through every chain.
+     - The constraints of modes ``func`` and ``bist`` add the 20 ps port
+       skew to every path between the clocks (53 ps setup, 28 ps hold
+       uncertainty). The top's scan stitching puts a lock-up latch where a
+       chain passes from ``axi_clk`` flops to ``core_clk`` flops (one in
+       the top placement). Sign-off timing in all three modes and
+       ``make check-scan-shift`` through every chain.
    * - R13
      - The plan did not say when the ingress reopens after a drain, and
        BIST needs it closed.
@@ -163,6 +178,72 @@ record that covers it. Testbench runs are named by their plusargs.
      - CTRL.ingress_enable, reset value 1. A drain clears it and the
        ingress stays closed until software sets it. BIST requires it clear
        and leaves it clear.
-     - ``+test=drain`` and ``+test=csr``: ingress stays closed after a
-       drain until the bit is written, and a BIST start with the bit set
-       is refused.
+     - Bench runs ``+test=drain`` and ``+test=csr``: ingress stays closed
+       after a drain until the bit is written, and a BIST start with the
+       bit set is refused. Bench run ``+test=bist``: a write of the bit
+       during a run is undone when the run ends.
+   * - R14
+     - The plan gave every egress stage its own skid buffer, 193 flops and
+       about 600 cells each, about 1,700 cells for the three 2:1 stages,
+       while the top synthesis came out over its planned size. A 2:1 stage
+       whose output register takes a new flit whenever it is empty or
+       moves on already passes one flit per cycle without one.
+     - low
+     - The three stages have no skid buffer of their own. The egress port
+       keeps its register and skid buffer, so ``egr_ready`` still reaches
+       only registers. The price is a combinational ready chain from the
+       port's skid buffer through the final and pair stages to the flush
+       buffers, about 250 um along the south band. If the layout misses
+       timing on it, a skid buffer in the final stage can be put back for
+       about 600 cells.
+     - Bench runs ``+test=workload`` and ``+test=single`` (egress at one
+       flit per cycle, 900 to 904 M flits/s against 900.1). Top timing
+       after placement, clock tree and routing.
+   * - R15
+     - The plan's south band was 8 um, about 30 rows, for the egress tree
+       alone. The per-lane flush buffers also stand in it (4 x 3 entries
+       of 192 bits), and the first top placement overflowed the band.
+     - medium
+     - The south band is 15.12 um (56 rows), which holds the flush buffers
+       and the three stages and carries the about 470 nets that meet at
+       the centre. The strip grows to 123.12 um.
+     - The top floorplan and placement records, global route of the top,
+       and the floorplan check script (utilization, pin sides).
+   * - R16
+     - The north band was first laid out at 19.44 um (72 rows), narrower
+       than the plan's 24 um, so that the strip kept its height with the
+       wider south band. The 689 band wires fit its M4 and M6 tracks on
+       paper, but global routing of the top overflowed where about 800
+       nets leave the west end.
+     - medium
+     - The north band is 21.6 um (80 rows). The strip is 743.958 x
+       123.12 um, 6.04:1.
+     - Global route and detailed route of the top, and the floorplan
+       check script.
+   * - R17
+     - With four flush credits per lane the top synthesized to about
+       34,000 cells (10,182 flops), and the flush buffers alone took 9,407
+       cells, against the planned 15,000 and the locked 30,000.
+     - medium
+     - FL_CREDITS is 3, with a three-entry flush buffer per lane. The
+       credit loop takes five cycles, so three credits carry 0.6 flit per
+       cycle from each lane, above the 0.5 flit per cycle that one op per
+       two cycles needs at one flit per op.
+     - Bench runs ``+test=workload`` (1,800 M blocks/s), ``+test=flush``
+       and ``+test=single``. Assertions in the lane (no flit without a
+       credit, credits never above FL_CREDITS) and in the top (no flit
+       into a full buffer).
+   * - R18
+     - The plan sets SLOTS to the even value whose total comes nearest
+       111,000 cells. Lane synthesis gives 24,373 cells and top synthesis
+       33,561, about 131,000 in all, so the rule points at SLOTS = 6. That
+       gives 20 macros, while the requirements fix 24 macros and a BIST
+       over all 24.
+     - medium
+     - None to the design. SLOTS stays 8, inside the range of 6 to 12
+       that the requirements accept, and the plan's sizing rule gives way
+       to the macro count. The total stands about 18% over the
+       requirement's estimate of 111,000 cells.
+     - Lane and top synthesis records. Bench run ``+test=bist`` reports
+       all 24 macros (``FIGURE bist_cycles``), and ``make check-bist``
+       runs BIST over AXI4-Lite on the netlists with one faulty macro.

@@ -213,14 +213,14 @@ until its valid signal is high, so a testbench must not compare it.
        shift and capture.
    * - ``scan_in``
      - in
-     - 24
+     - 23
      - ``scan_clk``
      -
      - Scan chain inputs. Bit 4l+c is chain c of lane l, and bit 16+k is
-       chain k of the top.
+       chain k of the top (k = 0 to 6).
    * - ``scan_out``
      - out
-     - 24
+     - 23
      - ``scan_clk``
      - undefined
      - Scan chain outputs, numbered as ``scan_in``.
@@ -464,12 +464,17 @@ it.
 Register map
 ============
 
-The AXI4-Lite slave serves one write and one read at a time. It takes the
-write address and the write data in either order or together, and answers
-with one response after the core domain has performed the write. A write
-and a read that wait together are performed one after the other in a free
-order. The slave can hold a ready output high or low while nothing is
-offered, so a master must not wait for ready before it raises valid.
+The AXI4-Lite slave handles one access at a time, a write or a read. It
+takes a write only when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both
+high, and then raises ``s_axi_awready`` and ``s_axi_wready`` together for
+one cycle, so a master that offers the address and the data at different
+times waits until it offers both. The ready outputs come from registers
+and rise one AXI cycle after the slave sees valid. The slave then passes
+the access to the core domain, which performs it, and answers with one
+response. An access takes about 5 AXI cycles from valid to response. A
+write and a read that wait together are served one after the other, the
+kind that was not served last first, and you must accept either order. No
+access is taken while the core domain is in reset (`Resets`_).
 
 Addresses are 12-bit byte addresses of 32-bit words. Reserved bits read 0
 and ignore writes. A read of an unmapped address answers SLVERR with
@@ -727,23 +732,25 @@ BIST
 
 A BIST run tests all 24 macros with March C- over two data backgrounds and
 ends with every macro holding zero, so the directory is empty afterwards.
-You start it by writing CTRL with ``bist_start`` 1. Every start clears
+You start it by writing CTRL with ``bist_start`` 1. A start during a
+BIST run is ignored and changes no STATUS bit. Any other start clears
 ``bist_done``, ``bist_refused`` and ``bist_pass``, and is accepted only when
 all of these hold:
 
 - ``ingress_enable`` is 0 after the same write,
 - the engine is idle (`Engine idle`_),
-- no directory clear, drain or BIST run is in progress,
+- no directory clear or drain is in progress,
 - the directory holds no live block, as after the clear, a drain with
   ``drain_all`` 1, or once every block has finished.
 
-Otherwise it sets ``bist_refused`` and changes nothing else, so a refused
-start during a run leaves that run going. An accepted run sets
+Otherwise it sets ``bist_refused`` and changes nothing else. An accepted
+run sets
 ``bist_busy`` and clears BIST_FAIL and BIST_CYCLES. While it runs the
 ingress streams stay closed and no egress flit is sent. When it ends,
 ``bist_busy`` clears, BIST_FAIL and BIST_CYCLES hold its results,
 ``bist_pass`` is 1 if BIST_FAIL is zero, and ``bist_done`` sets. A run takes
-fewer than 20,000 cycles. The end of a run clears ``ingress_enable``, so a
+5,126 cycles, which BIST_CYCLES then holds, against a bound of 20,000. The
+end of a run clears ``ingress_enable``, so a
 write of 1 during the run is undone and the streams stay closed until you
 write ``ingress_enable`` 1 after ``bist_done``.
 
@@ -759,8 +766,9 @@ Engine idle
 The engine is idle when every ingress buffer, arbiter FIFO and bank
 pipeline is empty, no op is on its way to a lane, every op credit has come
 back, every lane reports ``op_idle``, every per-lane flush buffer is empty
-and no flit waits in an egress stage or on ``egr_valid``. STATUS.idle adds
-that no clear, drain or BIST run is in progress.
+and no flit waits in an egress stage or on ``egr_valid``, and all of this
+has held for four consecutive cycles. STATUS.idle adds that no clear,
+drain or BIST run is in progress.
 
 
 Counter reads
@@ -877,8 +885,8 @@ Where requests meet
        progress.
      - Ignored. The rest of the write is stored as written.
    * - A BIST start arrives while a BIST run is in progress.
-     - Refused. The running BIST run goes on and sets ``bist_done`` when it
-       ends.
+     - Ignored, and ``bist_refused`` stays as it was. The running BIST run
+       goes on and sets ``bist_done`` when it ends.
    * - One write sets ``drain_start`` and ``bist_start``.
      - The drain starts if it can, and the BIST run is refused.
    * - A write sets ``ingress_enable`` during a drain.
@@ -888,6 +896,8 @@ Where requests meet
        stay closed.
    * - A read and a write wait together on the AXI4-Lite port.
      - Performed one after the other, order free.
+   * - A write offers its address before its data, or the other way round.
+     - The slave waits until both are valid and takes them in one cycle.
    * - ``core_rst_n`` asserts during a drain or a BIST run.
      - The run is abandoned, and STATUS returns to its reset value. The
        directory clear after the reset empties the directory, whatever
@@ -1076,17 +1086,17 @@ each row in the order of arrival, as the table in `Block life cycle`_ says.
 ``op_idle`` is high in a cycle only if, in the cycle before, the lane held
 no op in its port register, queue or stages L2 to L10, its flush FIFO was
 empty and ``fl_valid`` was low. It is low in every cycle in which
-``op_credit`` pulses. The top passes ``op_idle``, ``op_credit`` and
-``fl_*`` through the same number of register stages, so that it sees the
-lane idle only when every op it has sent has been handled and every flush
-has reached its buffer.
+``op_credit`` pulses. The top registers ``op_idle`` once more and counts
+the engine idle only after four consecutive idle cycles, because an op
+credit or a flush flit can be on its way for a cycle or two where neither
+side shows it.
 
 Flush protocol
 --------------
 
-After reset the lane holds FL_CREDITS = 4 flush credits. It raises
+After reset the lane holds FL_CREDITS = 3 flush credits. It raises
 ``fl_valid`` for one cycle for each flit, only while it holds a credit,
-and spends one per flit. The top keeps a four-entry buffer per lane and
+and spends one per flit. The top keeps a three-entry buffer per lane and
 pulses ``fl_credit`` once for each flit that it moves on into the egress
 tree. The lane sends the flits of its ops in op order, the partial of an op
 before its finished block.

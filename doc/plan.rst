@@ -56,9 +56,10 @@ Units
        credits.
    * - ``sre_egress``
      - top
-     - A four-entry flush buffer per lane, 2:1 round-robin stages for lanes
-       0 and 1 and for lanes 2 and 3, a final 2:1 stage at the centre of
-       the south band, and the egress register with its skid buffer.
+     - A three-entry flush buffer per lane, 2:1 round-robin stages for
+       lanes 0 and 1 and for lanes 2 and 3, a final 2:1 stage at the centre
+       of the south band, and the egress register with its skid buffer.
+       The stages have no skid buffer of their own.
    * - ``sre_csr``
      - top
      - AXI4-Lite slave in the ``axi_clk`` domain. Registers and counters in
@@ -120,7 +121,10 @@ at edge 6, against a bound of 7.
      - Lane port register (L1).
 
 The spare cycle under the bound is kept for a second transport stage to the
-far lanes, should the north band need one after placement.
+far lanes, should the north band need one after placement. The top's
+parameter TRANSPORT_STAGES sets it per lane and is 1 for every lane in the
+built design. A second stage meets the bound of 7 but leaves the op credit
+loop no spare cycle.
 
 The bank writes the updated entry at edge 5, three edges after its read. A
 bank reads in every cycle in which it does not write and holds an op credit
@@ -263,7 +267,14 @@ when a finished block splits. An op issues only when the flush FIFO has
 room for all the flushes it can still make. A HIT reserves a place for a
 possible overflow at L2 and returns it at L5 when the union fits. The FIFO
 has eight entries, so that issue does not wait while flushes average one
-per two ops. The FIFO feeds ``fl_*`` under the four flush credits.
+per two ops. The FIFO feeds ``fl_*`` under FL_CREDITS = 3 flush credits.
+A credit comes back five cycles after the lane spent it: the lane's
+``fl_valid`` register, the push into the top's flush buffer, the pop into
+the first egress stage with the ``fl_credit`` register, the lane's input
+register, and its credit counter. Three credits therefore carry 0.6 flit
+per cycle from each lane, above the 0.5 flit per cycle of one op per two
+cycles at one flit per op. The fourth credit of the plan cost a 192-bit
+buffer entry per lane and was dropped (design review, R17).
 
 
 Memories
@@ -385,12 +396,23 @@ positions so that no merge overflows, and prints the flits per op beside
 the merge rate.
 
 Without contention a contribution that finishes its block leaves in an
-egress transfer at most 23 cycles after the ingress edge that took it: 6
-to the lane port, at most 10 to the write-back, whose edge also writes the
-flush FIFO, then the lane's ``fl_*`` register, the top's band register and
-flush buffer, two 2:1 stages, the egress register and the transfer. The
-interface document's bound of 26 leaves three cycles for band registers
+egress transfer at most 22 cycles after the ingress edge that took it.
+That is 6 cycles to the lane port and at most 10 to the write-back, whose
+edge also writes the flush FIFO (edge 16). The lane's ``fl_*`` register
+loads at edge 17, the top's flush buffer at 18, the pair stage at 19, the
+final stage at 20 and the egress register at 21, and the transfer takes
+place at edge 22. The bench measures 22 cycles for a lone flit. The
+interface document's bound of 26 leaves four cycles for band registers
 that placement may add.
+
+Every egress stage passes one flit per cycle. A stage's output register
+takes a new flit whenever it is empty or moves on, so the stages need no
+skid buffer of their own, and the ready signal runs combinationally from
+the egress port's skid buffer back through the final and pair stages to
+the flush buffers, about 250 um along the south band. Only the egress port
+has a skid buffer, so ``egr_ready`` reaches registers alone. Should the
+layout miss timing on the ready chain, a skid buffer in the final stage
+can be put back for about 600 cells.
 
 
 Use of the engine
@@ -427,9 +449,11 @@ The top's drain control runs a drain as follows:
    live entry of a selected job send a DRAIN op with the entry's tag and
    job and write the entry empty. The walk uses the bank's read and write
    slots and the op credits like ordinary flits.
-#. Wait until the engine is idle. This includes every lane's ``op_idle``,
-   every op credit back, the per-lane flush buffers and every egress stage
-   and ``egr_valid``.
+#. Wait until the engine is idle. This includes every lane's ``op_idle``
+   (registered once more at the top), every op credit back, the per-lane
+   flush buffers and every egress stage and ``egr_valid``, all for four
+   consecutive cycles, because a credit or a flush can be on its way for
+   a cycle or two where neither side shows it.
 #. Set ``drain_done``.
 
 The walk takes at least 512 cycles (a read and a write per row). With all
@@ -476,14 +500,22 @@ background and then again with the solid background:
      - 256
 
 Here 0 is the background word and 1 its inverse. One background takes
-2,560 cycles and both take 5,120. With about 30 cycles of pipeline fill and
-result collection a run takes about 5,150 cycles, under the bound of
-20,000. The solid background runs last, and its M4 writes zero, so every
-macro ends all zero and the directory is empty. Each lane and each bank
-compares the data of its first functional read-data register with the
-pattern and keeps a sticky fail flag per macro. The controller waits for
-the fixed latency of the broadcast and compare before it reads the flags.
-Mode ``bist`` holds the collar select by case analysis.
+2,560 cycles and both take 5,120. A run is one cycle to clear the fail
+flags, the 5,120 operations, and 5 cycles for the last compare to reach
+the controller, 5,126 cycles in all, under the bound of 20,000. The solid
+background runs last, and its M4 writes zero, so every macro ends all zero
+and the directory is empty. Each lane and each bank compares the data of
+its first functional read-data register with the pattern and keeps a
+sticky fail flag per macro. The controller counts the fixed latency from a
+command to its result: 3 cycles to a directory bank's read-data register
+(the bank's command register, the macro and the read-data register), and 5
+to a lane's flag (the north band register, the lane's input register, the
+macro, the read-data register and the sticky flag). A register added on
+either path must be counted there too. Mode ``bist`` holds the collar
+select by case analysis.
+
+The end of a run clears CTRL.ingress_enable, so that traffic resumes only
+when software opens the streams again.
 
 
 Resets
@@ -495,7 +527,10 @@ logic on a clock edge, so no asynchronous assertion can reach a
 synchronous-reset flop while the other domain runs. In ``test_mode`` the
 synchronizer's output follows the pin. Every other flop has a synchronous
 reset or none. The top registers the core reset once more and sends it to
-each lane's ``rst_n``, and the lane registers it again. The AXI4-Lite
+each lane's ``rst_n``, and the lane registers it again. The top holds its
+own reset one cycle longer than the lanes', so that both levels leave
+reset at the same edge, and a lane never sends a credit or a flush into a
+top that has just been cleared. The AXI4-Lite
 slave also samples the synchronized core reset, so that it holds its ready
 outputs low while the core domain is in reset. What a reset of each domain
 alone does at the ports is given in the interface document, section Resets.
@@ -581,12 +616,15 @@ Clocks
 The two functional clocks are related with a fixed phase, so no
 synchronizer is used between them, and every path between them is timed.
 The skew between the two clock ports at the block boundary is specified
-as at most 20 ps. The constraints add it to the uncertainty of every path
-between the two port trees in every mode: setup 33 + 20 = 53 ps and hold
-8 + 20 = 28 ps. In mode ``shift`` both ports carry ``scan_clk``, and the
-same addition applies between their trees. Wherever a scan chain passes
-from flops on one port's tree to flops on the other's, a lock-up latch,
-transparent while the launching clock is low, is placed between them.
+as at most 20 ps. In modes ``func`` and ``bist`` the constraints add it to
+the uncertainty of every path between the two clocks: setup 33 + 20 =
+53 ps and hold 8 + 20 = 28 ps. In mode ``shift`` both ports carry one
+``scan_clk``, and the constraints keep the plain 33 ps and 8 ps. Wherever a scan chain
+passes from flops on one port's tree to flops on the other's, a lock-up
+latch, transparent while the launching clock is low, is placed between
+them, which gives the hold check of that step half a shift period. The
+top's stitching puts the ``axi_clk`` flops of a chain first, so a chain
+changes trees at most once, and the top placement has one such latch.
 
 ``core_clk`` enters on the west edge and runs as a spine along the north
 band to the top's registers and to each lane's clock pin, which is at the
@@ -622,7 +660,8 @@ Lane port budgets
 =================
 
 Every lane port is registered inside the lane, so the budgets mostly keep
-time for the top's bands. Both levels' constraints use them.
+time for the top's bands. Both levels' constraints use them, counted from
+the mean clock arrival at the lane's registers.
 
 .. list-table::
    :header-rows: 1
@@ -635,58 +674,88 @@ time for the top's bands. Both levels' constraints use them.
    * - inputs
      - 0.60 ns
      - 0.00 ns
-     - The top keeps 0.60 ns for its launch register and up to 640 um of
-       buffered band wire to lane 3. The lane has 1.111 - 0.60 - 0.033 =
-       0.478 ns from pin to input register.
+     - The top keeps 0.60 ns for its launch register and the buffered band
+       wire. The farthest pins are lane 3's ``op_*``, about 550 um east of
+       the west end. The lane has 1.111 - 0.60 - 0.033 = 0.478 ns from pin
+       to input register.
    * - outputs
      - 0.55 ns
      - 0.00 ns
      - The lane's output registers must reach the pin within 1.111 - 0.55 -
        0.033 = 0.528 ns. The top keeps 0.55 ns for the wire to its capture
-       register.
+       register, which for ``op_credit`` and ``op_idle`` of lane 3 runs back
+       along the north band to the west end.
 
 Both minimums are zero, so each level fixes its own hold at its own
-registers. The far lanes may take one band register more in each
-direction. The four op credits cover a round trip of eight cycles at one op
-per two cycles, so one more register each way still does not slow a lane.
+registers. The lane's constraints drive its inputs from a BUFx4 cell and
+load every output with 10 fF at a maximum transition of 100 ps, because
+the top captures each lane output in a band register some distance away.
+The far lanes may take one band register more in each direction. The four
+op credits cover a round trip of eight cycles at one op per two cycles.
+One more transport register keeps a lane at full rate but uses the last
+spare cycle of that loop.
 
 
 Floorplan
 =========
 
-The strip is about 730 x 118 um (6.2:1). The four lanes stand in a row
-with 12 um plain channels between them, and the west end holds the rest of
-the top.
+The strip is 743.958 x 123.12 um (6.04:1). The west end holds the rest of
+the top, and the four lanes stand in a row east of it with 11.61 um plain
+channels between them, under the north band and over the south band. The
+outline was derived again from the first synthesis, as the plan required.
 
 ::
 
    north edge: ingress pins over the west end
-   +---------+--------------------------------------------------------+
-   |         | north band, 24 um: op transport, BIST broadcast, clock |
-   |  west   +-----------+--+-----------+--+-----------+--+-----------+
-   |  end    |  u_lane0  |12|  u_lane1  |12|  u_lane2  |12|  u_lane3  |
-   |  90 um  |  150 x 86 |  |           |  |           |  |           |
-   |         +-----------+--+-----------+--+-----------+--+-----------+
-   |         | south band, 8 um: flush buffers, egress tree, pins     |
-   +---------+--------------------------------------------------------+
+   +--------+--------------------------------------------------------------+
+   |        | north band, 21.6 um: op transport, BIST broadcast, clock     |
+   |  west  +-----------+-----+-----------+-----+-----------+-----+--------+
+   |  end   |  u_lane0  |     |  u_lane1  |     |  u_lane2  |     |u_lane3 |
+   | 90.288 | 154.71 x  |11.61|           |     |           |     |        |
+   |   um   |  86.4 um  |     |           |     |           |     |        |
+   |        +-----------+-----+-----------+-----+-----------+-----+--------+
+   |        | south band, 15.12 um: flush buffers, egress tree, pins       |
+   +--------+--------------------------------------------------------------+
    west edge: AXI4-Lite, clocks, resets and test pins
+
+Lane and SRAM positions step by 0.432 um, the least common multiple of
+the 0.054 um site and the 0.048 um M5 pitch, so that every lane pin lies
+on a top M5 track. Every height is a whole number of 0.27 um rows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 78
 
    * - dimension
      - derivation
-   * - strip width
-     - 90 + 4 x 150 + 3 x 12 = 726 um, about 730 um.
-   * - strip height
-     - 24 (north band) + 86 (lane) + 8 (south band) = 118 um.
    * - lane height
-     - Two rows of 42 um macros = 84 um, plus 2 um.
+     - Two 42 um sums macros and a 2.4 um gap, 86.4 um (320 rows).
    * - lane width
-     - Two columns of two 256x64 macros at the west and east sides, 2 x
-       16.72 = 33.4 um, halos of about 4 um, and 108 um of logic in the
-       middle.
+     - 7,223 um2 of cells, taps and macros (below) at 54% need 13,376 um2,
+       which at 86.4 um is 154.8 um. The lane is 2,865 sites wide,
+       154.71 um, and lands at 54.0%.
+   * - lane pitch and channel
+     - 154.71 + 12 um rounded down to the 0.432 um step is 166.32 um, so
+       the channels are 11.61 um, under the limit of 12 um.
+   * - west end
+     - 90.288 um (209 steps). The 520 ingress pins above it take 75.8 um
+       at 0.144 um. Below them stand the two stacked pairs of 8.93 um
+       directory banks with the directory logic between them, and an
+       18 um column for the CSR and BIST controller at the west edge.
+   * - strip width
+     - 90.288 + 3 x 166.32 + 154.71 = 743.958 um.
+   * - north band
+     - 21.6 um (80 rows), from the wire count below.
+   * - south band
+     - 15.12 um (56 rows), from its cells and the wires at the centre.
+   * - strip height
+     - 21.6 + 86.4 + 15.12 = 123.12 um.
+
+The lane outline rests on the first lane synthesis: 5,946 flops, which as
+scan flops bring the standard cells to 4,018 um2, 45 um2 of taps and end
+caps, and 4 x 702.2 + 351.1 = 3,160 um2 of macros, 7,223 um2 in all.
+Utilization counts cells, taps and macros over the lane's core, which is
+also its die. Lane placement measured 54.8%.
 
 The macro sizes come from the kit's LEF views:
 
@@ -717,41 +786,38 @@ The macro sizes come from the kit's LEF views:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 66
+   :widths: 18 20 62
 
    * - region
      - size (um)
      - contents
    * - lane
-     - 150 x 86
-     - Sums macros in two columns of two at the west and east sides, pins
-       facing the centre. Bitmap macro at the centre of the north side.
-       Logic in the middle 108 um.
+     - 154.71 x 86.4
+     - Sums macros in two columns of two against the west and east edges,
+       the west column mirrored so that both face the logic between them.
+       Bitmap macro at the north edge, its pins 4 um west of the centre
+       line. Logic in the middle, with placement thinned to 50% along every
+       macro pin edge.
    * - west end
-     - 90 x 118
-     - Directory banks as two stacked pairs facing the directory logic.
-       Ingress checks and steering at the north, under the ingress pins.
-       CSR and BIST controller against the west edge.
+     - 90.288 x 123.12
+     - Directory banks in two stacked pairs on the south edge, facing the
+       directory logic between them. Ingress checks and steering at the
+       north, under the ingress pins. CSR and BIST controller against the
+       west edge.
    * - north band
-     - 24 high
+     - 21.6 high
      - Op transport, BIST broadcast, clock spine.
    * - south band
-     - 8 high
-     - Flush buffers, the egress tree, the egress register and its pins
-       at the centre.
+     - 15.12 high
+     - Flush buffers of lanes 0 and 1 with their stage, the same for lanes
+       2 and 3, and the final stage and egress register at the centre.
 
-Lane utilization counts cells, taps and macros over the lane's core. The
-lane is 150 x 86 = 12,900 um2. Its macros take 4 x 702.2 + 351.1 =
-3,160 um2. Its cells are estimated at 5,000 scan flops of 0.3645 um2 and
-19,000 other cells of 0.10 um2, 3,720 um2. Cells and macros then fill
-6,880 um2, 53.3%, and the taps bring it to the 54% target. The outline is
-derived again from the first synthesis before the lane pins are fixed.
-
-Lane pins are on the north edge (``op_*``, ``op_credit``, ``op_idle``,
-``bist_*``, ``rst_n``, scan and the clock at the centre) and on the south
-edge (``fl_*``). Lanes route M1 to M6, and the top M1 to M7. M7 is
-vertical, so the top has no horizontal layer over a lane, and every top bus
-that runs the strip's length runs in a band.
+Lane pins are on M5, on the north edge (``op_*``, ``op_credit``,
+``op_idle``, ``rst_n``, ``bist_*``, scan and the clock at the centre) and on
+the south edge (``fl_*``). Lanes route M2 to M6, and the top M2 to M7. M7
+is vertical, so the top has no horizontal layer over a lane, and every top
+bus that runs the strip's length runs in a band. The integration notes
+give the pin order of both levels.
 
 At the first lane boundary east of the west end, the north band carries
 these wires:
@@ -788,30 +854,46 @@ these wires:
      -
      - 689
 
-That is 689 / 24 = 29 wires per um of band height. The horizontal layers
-give 27.8 (M2), 20.8 (M4) and 15.6 (M6) tracks per um, 64 in all, so the
-band needs M4 and M6 at 80%, or a share of M2 as well, about 45% of all
-horizontal tracks. The south band carries one 194-wire segment at any
-cut (``fl_valid``, ``fl_data`` and ``fl_credit`` of one lane, or one tree
-stage's valid, data and ready), 24 wires per um of its 8 um.
+The horizontal layers give 25.9 (M2), 20.8 (M4) and 15.6 (M6) tracks per
+um. At 21.6 um the band has 786 tracks on M4 and M6, less about 20 under
+its two M6 strap pairs, so the 689 bus wires take about 90% of them, and
+M2 carries the rest beside the band's own cells. Where the band leaves the
+west end, buffering and the nets of the top's own logic bring the count
+to about 800. The band was laid out first at 19.44 um (72 rows), and
+global routing overflowed at that crossing (design review, R16).
 
-The ingress pins (4 x 130) stand on the north edge over the west end,
-5.8 pins per um of its 90 um. The 194 egress pins stand at the centre of
-the south edge. The 162 AXI4-Lite, clock, reset and test pins stand on the
-west edge.
+The south band holds the three-entry flush buffer of every lane, 2,304
+flops of flit, besides the three stages and the egress register, and at
+the centre about 470 nets meet: the two 194-wire stage outputs and the
+egress register's way to the pins. At 15.12 um it has 550 tracks on M4
+and M6. The plan's 8 um band could not hold the flush buffers (design
+review, R15).
+
+The 520 ingress pins stand on the north edge over the west end, from 1.0
+to 76.8 um. The 194 egress pins stand at the centre of the south edge,
+from 389.2 to 444.1 um, six M5 tracks apart. The 158 AXI4-Lite, clock,
+reset and test pins stand on the west edge.
 
 
 Power
 =====
 
-The lane grid is M1 and M2 rails with M5 and M6 straps, and the lane's
-supply pins are its M6 straps. The top adds M7 straps over the whole strip
-as its supply pins. Static IR drop adds over the two levels, so the 3%
-limit per rail is split into 1.5% inside the lane and 1.5% in the top, from
-the top's pins to the lane's pins and to the top's own cells. At 0.63 V
-each share is 9.45 mV. Each 256x64 macro counts 2.5 mW and each smaller
-macro 1.5 mW, so a lane's macros draw 4 x 2.5 + 1.5 = 11.5 mW and the
-directory banks 6 mW.
+The lane grid is M1 and M2 rails with M5 and M6 straps at a 5.4 um pitch,
+and the lane's supply pins are its M6 straps, which cross the whole lane.
+M5 straps at a 2.7 um pitch over each macro land on the macro's M4 supply
+bars. The top has the same rails and M5 straps, M6 straps at 10.8 um so
+that each band keeps most of its M6 tracks, and M7 straps over the whole
+strip at 10.8 um, which are the top's supply pins and land on the lanes'
+M6 straps.
+
+Static IR drop adds over the two levels, so the 3% limit per rail is split
+into 1.5% inside the lane, from its M6 pins to its cells and macros, and
+1.5% in the top, from its M7 pins to the lanes' pins and to its own cells.
+At 0.63 V each share is 9.45 mV. Each 256x64 macro counts 2.5 mW and each
+smaller macro 1.5 mW, so a lane's macros draw 4 x 2.5 + 1.5 = 11.5 mW and
+the directory banks 6 mW. Sign-off of an earlier lane build gave 36.6 mW
+and a drop of 0.39% inside the lane. Both are estimates, because the SRAM
+views are typical only. The top's drop has not been analysed yet.
 
 
 Test
@@ -819,13 +901,35 @@ Test
 
 Every flop is on a scan chain. Each lane has four chains through its own
 ``scan_in`` and ``scan_out`` ports, which the top wires straight to its own
-scan ports, so no chain crosses a lane boundary except at those ports. The
-top has eight chains of its own flops. Every chain is within 10% of the
-others' length: with about 5,000 flops per lane, a chain holds about 1,250
-flops, and the top's estimated 10,000 flops make eight chains of that
-length. ``scan_en`` gets a buffer tree, and clock gates take it on their
-test enable. ASAP7 scan flops have no asynchronous reset, which is why the
-functional logic uses synchronous reset.
+scan ports 0 to 15, so no chain crosses a lane boundary except at those
+ports. The top has TOP_SCAN_CHAINS = 7 chains of its own flops on scan
+ports 16 to 22, 23 scan ports in all. Every chain is within 10% of the
+others' length:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 20 35
+
+   * - level
+     - chains
+     - flops per chain
+     - stage
+   * - ``sre_lane``
+     - 4
+     - 1,486 to 1,487
+     - lane placement, final lane build
+   * - ``plinth_sre`` own
+     - 7
+     - 1,344 to 1,345
+     - top placement, 9,414 flops
+
+The shortest chain is 9.6% shorter than the longest, so the margin is
+small, and a top build with more flops lengthens its chains. The top's
+chains include one lock-up latch where ``axi_clk`` flops hand over to
+``core_clk`` flops. ``scan_en`` gets a buffer tree, and clock gates take
+it on their test enable. Scan shift runs at 100 MHz. ASAP7 scan flops have
+no asynchronous reset, which is why the functional logic uses synchronous
+reset.
 
 The BIST collar muxes only address, data in, write enable and chip enable.
 Read data goes from the macro straight to its first functional register,
@@ -835,40 +939,48 @@ which the timing reports of mode ``bist`` show.
 Sizes
 =====
 
-These are estimates, to be replaced by the first synthesis figures.
-
 .. list-table::
    :header-rows: 1
-   :widths: 30 25 25 20
+   :widths: 24 16 14 22 24
 
    * - level
-     - cells (estimate)
-     - flops (estimate)
-     - locked ceiling
+     - cells
+     - flops
+     - area (um2)
+     - locked ceiling (cells)
    * - ``sre_lane``
-     - 24,000
-     - 5,000
+     - 24,373
+     - 5,946
+     - 6,641.7
      - 48,000
    * - ``plinth_sre`` own
-     - 15,000
-     - 10,000
+     - 33,561
+     - 9,414
+     - 35,971
      - 30,000
    * - all levels
-     - 111,000
+     - about 131,000
+     -
      -
      -
 
-The top's flops are estimated from its registers: about 1,600 in the
-ingress ports, 2,240 in the bank FIFOs, 1,220 in the op and transport
-registers, 3,090 in the flush buffers, 1,000 in the egress tree and 700 in
-the registers and counters, about 10,000 in all. That leaves only about
-5,000 other cells within the 15,000-cell estimate, so the top's own count
-will likely come out higher.
+The figures come from lane synthesis and from top synthesis of the same
+RTL with the lanes as black boxes. The lane's cells include its 5 macros,
+and its 6,641.7 um2 include 3,545.8 um2 of standard cells before the scan
+flops are swapped in. SLVT cells are 5.2% of the lane's cells. The plan
+estimated 24,000 cells per lane and 15,000 for the top's own logic. The
+top came out larger, mostly in its flush buffers (9,407 cells with four
+credits, before FL_CREDITS was lowered to 3) and in the inverters that
+follow flops which keep their RTL polarity. It stands over its planned
+ceiling of 30,000 but within the 1.5 times that the size check allows.
 
-After the first synthesis SLOTS is set to the even value whose total comes
-nearest 111,000 cells. The macro count 8 + 4 x (1 + SLOTS/2), 24 at
-SLOTS = 8, the BIST and the lane floorplan follow it. The egress flit does
-not change.
+The plan's sizing rule sets SLOTS to the even value whose total comes
+nearest 111,000 cells, which would be SLOTS = 6. That gives 8 + 4 x (1 +
+6/2) = 20 macros, while the requirements fix 24 SRAM macros and a BIST
+over all 24. SLOTS therefore stays 8, inside the range of 6 to 12 that the
+requirements accept, and the total stands about 18% over the requirement's
+estimate of 111,000 cells (design review, R18). The egress flit does not
+depend on SLOTS.
 
 
 Verification
@@ -886,4 +998,31 @@ workload run prints ``FIGURE merge_mblocks_per_s``, at least 1800, and the
 BIST run prints ``FIGURE bist_cycles``, under 20,000.
 RTL assertions cover the pipeline bounds: ingress port to lane port within
 7 cycles, lane port to write-back within 10, and no macro read and written
-on one edge.
+on one edge. The bench measures 6 cycles from ingress port to lane port on
+every lane, 9 and 10 cycles from lane port to write-back, 1,800 M blocks/s
+in the workload run and 900 to 904 M blocks/s against the egress bound of
+900.1 in the single run.
+
+The project's own checks beside sign-off are run by make:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - target
+     - check
+   * - ``check-xprop``
+     - Four-state simulation of RTL and netlists from reset at the minimum
+       reset lengths, in which no control output may be unknown.
+   * - ``check-bist``
+     - BIST over AXI4-Lite on the synthesized netlists, once clean and once
+       with one faulty macro, with the result per macro.
+   * - ``check-scan-shift``
+     - Shift simulation through every chain of both levels' netlists.
+   * - ``check-flat-timing``
+     - Timing of the whole strip with the lanes flattened in, on extracted
+       parasitics of both levels.
+   * - ``check-figures``
+     - The targets that sign-off does not measure: lane utilization,
+       channel widths, SLVT share, hold buffer share, chain length spread
+       and BIST cycles.
