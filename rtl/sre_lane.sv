@@ -140,6 +140,8 @@ module sre_lane
   logic [ROW_BITS-1:0] s3_row;
   logic [ROW_BITS-1:0] s5_row;
   logic [ROW_BITS-1:0] s7_row;
+  logic [31:0]         s7_bitmap;
+  logic                s7_final;
 
   // declare flush FIFO status
   logic [FLUSH_COUNT_BITS-1:0] committed;
@@ -368,20 +370,25 @@ module sre_lane
     s4_fwd_three <= s3_fwd_three;
   end
 
+  // Take a forwarded bitmap into L4 already, from the op two slots ahead
+  // (then at L7) or three slots ahead (in the write data register), so that
+  // L5 has only one select in front of its popcounts.
+  logic [31:0] s4_fwd_bits;
+  logic        s4_fwd_any;
+
+  always_ff @(posedge core_clk) begin
+    if (s3_fwd_two) begin
+      s4_fwd_bits <= s7_final ? '0 : s7_bitmap;
+    end else begin
+      s4_fwd_bits <= wd_final ? '0 : wd_bitmap;
+    end
+    s4_fwd_any <= s3_fwd_two || s3_fwd_three;
+  end
+
   // pick the newest stored bitmap at L5
-  logic [31:0] s8_bitmap;
-  logic        s8_final;
   logic [31:0] stored_bits;
 
-  always_comb begin
-    if (s4_fwd_two) begin
-      stored_bits = s8_final ? '0 : s8_bitmap;
-    end else if (s4_fwd_three) begin
-      stored_bits = wd_final ? '0 : wd_bitmap;
-    end else begin
-      stored_bits = s4_rd_bitmap;
-    end
-  end
+  assign stored_bits = s4_fwd_any ? s4_fwd_bits : s4_rd_bitmap;
 
   // rank incoming bits among stored ones
   logic [31:0]       below_mask [VALUES];
@@ -580,11 +587,11 @@ module sre_lane
   logic [TAG_BITS-1:0]        s6_tag;
   logic [JOB_BITS-1:0]        s6_job;
   logic [FLUSH_SLOT_BITS-1:0] s6_slot;
-  logic [31:0]                s7_bitmap;
-  logic                       s7_final;
   logic [TAG_BITS-1:0]        s7_tag;
   logic [JOB_BITS-1:0]        s7_job;
   logic [FLUSH_SLOT_BITS-1:0] s7_slot;
+  logic [31:0]                s8_bitmap;
+  logic                       s8_final;
   logic [ROW_BITS-1:0]        s8_row;
   logic [TAG_BITS-1:0]        s8_tag;
   logic [JOB_BITS-1:0]        s8_job;
@@ -698,14 +705,27 @@ module sre_lane
   a_write_odd_phase: assert property (@(posedge core_clk) disable iff (reset)
     macro_write |-> phase);
 
+  // Ignore windows that a reset cuts, since the reset drops the op.
   a_issue_to_write: assert property (@(posedge core_clk) disable iff (reset)
-    $past(s2_valid, 7) |-> (macro_write && (wd_row == $past(s2_op.row, 7))));
+    ($past(s2_valid, 7)
+     && !$past(reset, 1) && !$past(reset, 2) && !$past(reset, 3)
+     && !$past(reset, 4) && !$past(reset, 5) && !$past(reset, 6)
+     && !$past(reset, 7))
+    |-> (macro_write && (wd_row == $past(s2_op.row, 7))));
 
   a_port_to_write_at_9: assert property (@(posedge core_clk) disable iff (reset)
-    $past(port_live && uncontended && phase, 8) |-> (macro_write && (wd_row == $past(port_op.row, 8))));
+    ($past(port_live && uncontended && phase, 8)
+     && !$past(reset, 1) && !$past(reset, 2) && !$past(reset, 3)
+     && !$past(reset, 4) && !$past(reset, 5) && !$past(reset, 6)
+     && !$past(reset, 7) && !$past(reset, 8))
+    |-> (macro_write && (wd_row == $past(port_op.row, 8))));
 
   a_port_to_write_at_10: assert property (@(posedge core_clk) disable iff (reset)
-    $past(port_live && uncontended && !phase, 9) |-> (macro_write && (wd_row == $past(port_op.row, 9))));
+    ($past(port_live && uncontended && !phase, 9)
+     && !$past(reset, 1) && !$past(reset, 2) && !$past(reset, 3)
+     && !$past(reset, 4) && !$past(reset, 5) && !$past(reset, 6)
+     && !$past(reset, 7) && !$past(reset, 8) && !$past(reset, 9))
+    |-> (macro_write && (wd_row == $past(port_op.row, 9))));
 
   a_incoming_weight: assert property (@(posedge core_clk) disable iff (reset)
     (port_live && (port_op.kind != OP_DRAIN)) |-> $countones(port_op.bitmap) <= MAX_INGRESS_WEIGHT);
