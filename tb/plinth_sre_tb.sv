@@ -190,6 +190,7 @@ module plinth_sre_tb;
   logic [191:0] model_out[$];
   longint unsigned accept_log[$];
   longint unsigned egress_log[$];
+  int egress_lanes[$];
 
   // Egress monitor
 
@@ -228,6 +229,7 @@ module plinth_sre_tb;
   // Throughput windows
 
   int window_accepted;
+  int window_egress;
   int window_cycles;
   bit window_saturated;
   longint unsigned window_start = 0;
@@ -236,8 +238,20 @@ module plinth_sre_tb;
 
   localparam int AHEAD = 9;
 
+  // BIST run length, which every run must repeat
+  int bist_length = 0;
+
   // macro instance paths, in BIST_FAIL order
   string macro_path[ALL_MACROS];
+
+  // Ops sent to each lane, and the read count of one watched macro. A row
+  // number past the last row arms the fault package without a fault, so it
+  // only counts reads.
+  localparam int NO_ROW = 1 << 20;
+  int lane_ops[4] = '{0, 0, 0, 0};
+  int watched_macro = -1;
+  int read_mark = 0;
+  int ops_mark = 0;
 
   class bench;
 
@@ -495,6 +509,7 @@ module plinth_sre_tb;
       string key;
       egress_seen++;
       egress_log.push_back(cycle);
+      egress_lanes.push_back(flit_lane(flit));
       check_format(flit);
       if (in_bist) begin
         fail($sformatf("egress flit during BIST: %s", show_egress(flit)));
@@ -581,7 +596,45 @@ module plinth_sre_tb;
       egress_seen = 0;
       accept_log.delete();
       egress_log.delete();
+      egress_lanes.delete();
       model.reset();
+    endfunction
+
+    // Drain the model and count the DRAIN op of every live block it evicts
+    static function automatic void model_drain(bit all_jobs, logic [7:0] job);
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int row = 0; row < ROWS; row++) begin
+          if (model.directory[lane][row].received != '0 && (all_jobs || model.directory[lane][row].job == job)) begin
+            lane_ops[lane]++;
+          end
+        end
+      end
+      model.drain(all_jobs, job, model_out);
+    endfunction
+
+    // Every op reads its row once, and nothing else reads a lane macro
+    // outside BIST. The watched macro's reads must match its lane's ops.
+    static function automatic void watch_reads(int macro);
+      watched_macro = macro;
+      sre_sram_fault_pkg::fault_path = macro_path[macro];
+      sre_sram_fault_pkg::fault_row = NO_ROW;
+      read_mark = sre_sram_fault_pkg::fault_hits;
+      ops_mark = lane_ops[(macro - 4) / 5];
+    endfunction
+
+    static function automatic void check_reads(string label);
+      int reads;
+      int ops;
+      reads = sre_sram_fault_pkg::fault_hits - read_mark;
+      ops = lane_ops[(watched_macro - 4) / 5] - ops_mark;
+      if (reads != ops) begin
+        fail($sformatf("%s: macro %0d (%s) read %0d times for %0d ops of its lane", label,
+                       watched_macro, macro_path[watched_macro], reads, ops));
+      end else begin
+        note($sformatf("%s: macro %0d read once for each of %0d ops", label, watched_macro, ops));
+      end
+      sre_sram_fault_pkg::fault_path = "";
+      watched_macro = -1;
     endfunction
 
     // ingress
@@ -597,6 +650,7 @@ module plinth_sre_tb;
       accept_cycle[stream] = cycle;
       if (model.accepted != previous) begin
         accepted_total++;
+        lane_ops[flit[97:96]]++;
         accept_log.push_back(cycle);
         if (check_sums) begin
           add_sums(flit[127:120], flit[119:96], flit[31:0], {64'd0, flit[95:32]}, 1.0);
@@ -942,6 +996,7 @@ module plinth_sre_tb;
       end
       window_saturated = 1'b1;
       window_start = cycle;
+      window_egress = egress_seen;
       for (int c = 0; c < length_cycles; c++) begin
         @(negedge core_clk);
         for (int s = 0; s < 4; s++) begin
@@ -958,6 +1013,7 @@ module plinth_sre_tb;
         end
       end
       window_cycles = length_cycles;
+      window_egress = egress_seen - window_egress;
     endtask
 
     static function automatic real rate_mblocks(int flits, int cycles);
@@ -979,7 +1035,7 @@ module plinth_sre_tb;
       if (status[ST_DRAIN_BUSY] !== 1'b0 || status[ST_INGRESS_OPEN] !== 1'b0) begin
         fail($sformatf("%s: STATUS %h at drain done", label, status));
       end
-      model.drain(all_jobs, job, model_out);
+      model_drain(all_jobs, job);
       expect_all(model_out);
 
       // every flit of the drain has left by the time done is seen
@@ -1023,6 +1079,7 @@ module plinth_sre_tb;
       jobs[1] = jobs[0] + 8'd128;
       set_job(0, 1'b1, jobs[0], 6'd4);
       set_job(5, 1'b1, jobs[1], 6'd4);
+      watch_reads(5);
       queue_workload(1024 - 3 * AHEAD, jobs, 16);
       note($sformatf("%0d contributions queued, expected count 4, bits from a set of 8 per block", queued()));
 
@@ -1047,6 +1104,7 @@ module plinth_sre_tb;
                      real'(egress_seen) / real'(accepted_total), egress_seen, accepted_total));
       drain_and_check(1'b1, 8'd0, "workload drain");
       check_counters("workload");
+      check_reads("workload");
     endtask
 
     // run: skew
@@ -1135,6 +1193,7 @@ module plinth_sre_tb;
       other = job ^ 8'h5A;
       set_job(1, 1'b1, job, 6'd4);
       set_job(2, 1'b1, other, 6'd3);
+      watch_reads(4 + SUM_MACROS);
 
       // consecutive ops on one row: hits, overflows and conflicts
       for (int lane = 0; lane < 4; lane++) begin
@@ -1183,6 +1242,7 @@ module plinth_sre_tb;
       end
       drain_and_check(1'b1, 8'd0, "samerow drain");
       check_counters("samerow");
+      check_reads("samerow");
     endtask
 
     // run: drops
@@ -1278,6 +1338,81 @@ module plinth_sre_tb;
       endcase
     endfunction
 
+    // Cases for one slot: the values that its position receives, one per op.
+    // The first twenty are the rounding cases above, the rest put NaN and
+    // infinity in the stored and in the incoming operand, and the last one
+    // overflows to infinity.
+    localparam int SLOT_CASES = 33;
+
+    static function automatic void slot_case(int kind, ref logic [15:0] values[$]);
+      logic [15:0] normal;
+      logic [15:0] nan;
+      logic [15:0] inf;
+      if (kind < 20) begin
+        arithmetic_case(kind, values);
+        return;
+      end
+      normal = random_normal(20);
+      nan = {1'(rand32()), 8'hFF, 7'(rand_range(1, 127))};
+      inf = {1'(rand32()), 8'hFF, 7'd0};
+      values.delete();
+      case (kind - 20)
+        0: values = '{inf, normal};
+        1: values = '{normal, inf};
+        2: values = '{inf, inf};
+        3: values = '{inf, inf ^ 16'h8000};
+        4: values = '{nan, normal};
+        5: values = '{normal, nan};
+        6: values = '{nan, inf};
+        7: values = '{inf, nan};
+        8: values = '{nan};
+        9: values = '{inf};
+        10: values = '{normal, inf, normal};
+        11: values = '{normal, nan, normal, inf};
+        default: values = '{{normal[15], 8'hFE, normal[6:0]}, {normal[15], 8'hFE, 7'(rand32())}};
+      endcase
+    endfunction
+
+    // Each block holds eight positions, one case in each slot, and block b
+    // puts case (b + s) in slot s, so every slot meets every case on every
+    // lane. Each round sends two flits that split the positions at random,
+    // and a flit carries the next value of each of its cases that has one.
+    static task automatic queue_slot_sweep(logic [7:0] job, int tag, int first_row);
+      logic [31:0] positions;
+      logic [31:0] first_half;
+      logic [31:0] bitmap;
+      logic [63:0] values;
+      logic [15:0] cases[8][$];
+      logic [15:0] one[$];
+      int count;
+
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int block = 0; block < SLOT_CASES; block++) begin
+          positions = random_set(8);
+          first_half = pick_bits(32'hFF, 4);
+          for (int slot = 0; slot < 8; slot++) begin
+            slot_case((block + slot) % SLOT_CASES, one);
+            cases[slot] = one;
+          end
+          for (int round = 0; round < 4; round++) begin
+            for (int half = 0; half < 2; half++) begin
+              bitmap = '0;
+              values = '0;
+              count = 0;
+              for (int slot = 0; slot < 8; slot++) begin
+                if (first_half[slot] == (half == 0) && cases[slot].size() > round) begin
+                  bitmap[nth_set_bit(positions, slot)] = 1'b1;
+                  values[16*count +: 16] = cases[slot][round];
+                  count++;
+                end
+              end
+              send(lane, make_flit(bitmap, values, make_addr(lane, first_row + block, tag), job));
+            end
+          end
+        end
+      end
+    endtask
+
     static task automatic run_single();
       logic [7:0] single;
       int per_stream[4];
@@ -1302,6 +1437,33 @@ module plinth_sre_tb;
         note($sformatf("stream %0d: flit out %0d cycles after it was taken", s, egress_cycle - taken));
       end
 
+      // With the egress held, every lane fills its flush buffers. Once the
+      // receiver takes a flit in every cycle, the round-robin stages must
+      // serve all four lanes in every eight flits while they all wait.
+      egr_hold = 1'b1;
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < 24; k++) begin
+          send(s, make_flit(random_set(rand_range(0, 4)), normal_values(3), make_addr(s, 32 + k, 1), single));
+        end
+      end
+      repeat (400) @(negedge core_clk);
+      egress_lanes.delete();
+      egr_hold = 1'b0;
+      wait_sent(1000);
+      settle("egress held with every lane full");
+      for (int group = 0; group < 4; group++) begin
+        bit [3:0] served;
+        served = '0;
+        for (int k = 8 * group; k < 8 * group + 8 && k < egress_lanes.size(); k++) begin
+          served[egress_lanes[k]] = 1'b1;
+        end
+        if (served !== 4'hF) begin
+          fail($sformatf("egress flits %0d to %0d after the hold came from lanes %b only", 8 * group,
+                         8 * group + 7, served));
+        end
+      end
+      note("the egress served every waiting lane in turn");
+
       // Expected count 1 flushes one flit per op, which holds the engine to
       // the egress rate. Each block is its flit alone, so order is free.
       ordered = 1'b0;
@@ -1311,14 +1473,21 @@ module plinth_sre_tb;
                             24'(rand32()), single));
         end
       end
+      // Judge the rate at the egress, where the bound lies. Merges taken in
+      // the window can run ahead of it while the buffers behind the ingress
+      // still fill, so they are held to the bound with that slack only.
       measure(800, 2000, 4'hF, per_stream);
-      rate = rate_mblocks(window_accepted, window_cycles);
+      rate = rate_mblocks(window_egress, window_cycles);
       bound = 1000.0 / period_ns;
-      note($sformatf("expected count 1: %0d merges in %0d cycles, %.1f Mblocks/s against a bound of %.1f",
-                     window_accepted, window_cycles, rate, bound));
+      note($sformatf("expected count 1: %0d egress flits and %0d merges in %0d cycles, %.1f Mblocks/s against a bound of %.1f",
+                     window_egress, window_accepted, window_cycles, rate, bound));
       $display("FIGURE egress_bound_mblocks_per_s %0d", $rtoi(rate));
-      if (rate > bound * 1.01 || rate < bound * 0.95) begin
-        fail($sformatf("expected count 1: merge rate %.1f, the egress bound predicts %.1f", rate, bound));
+      if (rate > bound * 1.001 || rate < bound * 0.95) begin
+        fail($sformatf("expected count 1: egress rate %.1f, the egress bound predicts %.1f", rate, bound));
+      end
+      if (rate_mblocks(window_accepted, window_cycles) > bound * 1.05) begin
+        fail($sformatf("expected count 1: merge rate %.1f above the egress bound %.1f",
+                       rate_mblocks(window_accepted, window_cycles), bound));
       end
       if (!window_saturated) begin
         fail("expected count 1: a stream ran dry inside the measuring window");
@@ -1332,19 +1501,15 @@ module plinth_sre_tb;
     static task automatic run_flush();
       logic [7:0] many;
       logic [7:0] few;
+      logic [7:0] sweep;
       int base;
-      logic [15:0] case_values[$];
-      logic [7:0] arithmetic_job[5];
-      int set_expected;
 
       many = 8'h3F;
       few = 8'h05;
-      set_job(1, 1'b1, many, 6'd63);
+      sweep = 8'h5C;
+      set_job(8, 1'b1, many, 6'd63);
       set_job(2, 1'b1, few, 6'd5);
-      for (int count = 2; count <= 4; count++) begin
-        arithmetic_job[count] = 8'(16 * count);
-        set_job(6 + count, 1'b1, arithmetic_job[count], 6'(count));
-      end
+      set_job(9, 1'b1, sweep, 6'd8);
 
       // Overflow, eviction and arithmetic specials, one stream per lane, on
       // a few rows so that merges overlap often.
@@ -1372,16 +1537,9 @@ module plinth_sre_tb;
         fail("flush: the traffic made no eviction");
       end
 
-      // directed rounding, subnormal and special cases
-      for (int k = 0; k < 160; k++) begin
-        arithmetic_case(k, case_values);
-        set_expected = case_values.size();
-        for (int i = 0; i < case_values.size(); i++) begin
-          send(k % 4, make_flit(32'(1) << (k % 32), {48'd0, case_values[i]},
-                                make_addr(k % 4, 128 + k / 4, 1), arithmetic_job[set_expected]));
-        end
-      end
-      note("directed arithmetic cases queued");
+      // directed rounding, subnormal and special cases in every slot
+      queue_slot_sweep(sweep, 1, 128);
+      note($sformatf("%0d cases in each of 8 slots queued on every lane", SLOT_CASES));
       wait_sent(5000);
       settle("directed arithmetic cases");
 
@@ -1465,6 +1623,7 @@ module plinth_sre_tb;
       jobs[1] = 8'hC3;
       set_job(0, 1'b1, jobs[0], 6'd4);
       set_job(1, 1'b1, jobs[1], 6'd4);
+      watch_reads(4);
       queue_workload(600, jobs, 9);
       for (int s = 0; s < 4; s++) begin
         foreach (ing_queue[s][i]) begin
@@ -1522,7 +1681,7 @@ module plinth_sre_tb;
           break;
         end
       end
-      model.drain(1'b1, 8'd0, model_out);
+      model_drain(1'b1, 8'd0);
       expect_all(model_out);
       egr_hold = 1'b0;
       wait_status(ST_DRAIN_DONE, 1'b1, 2000, "small held drain", status);
@@ -1554,7 +1713,7 @@ module plinth_sre_tb;
           break;
         end
       end
-      model.drain(1'b0, jobs[0], model_out);
+      model_drain(1'b0, jobs[0]);
       note($sformatf("held drain: %0d flits wait, %0d were let out before the hold", model_out.size(), outstanding));
       expect_all(model_out);
       egr_hold = 1'b0;
@@ -1583,18 +1742,74 @@ module plinth_sre_tb;
       settle("other job finished");
       drain_and_check(1'b1, 8'd0, "final drain");
       check_counters("drain");
+      check_reads("drain");
+    endtask
+
+    // Read the whole low register space and the job table. Unmapped words
+    // answer SLVERR with data 0. The engine must be idle.
+    static task automatic check_register_map(logic [31:0] ctrl, logic [31:0] status,
+                                             logic [31:0] fail_bits, logic [31:0] cycles_taken);
+      logic [11:0] addr;
+      logic [31:0] want;
+      logic [31:0] value;
+      logic [1:0] want_resp;
+      int index;
+      for (int word = 0; word < 96; word++) begin
+        addr = 12'(4 * word);
+        want_resp = RESP_OKAY;
+        index = word % 4;
+        if (addr == REG_ID) begin
+          want = ID_VALUE;
+        end else if (addr == REG_CTRL) begin
+          want = ctrl;
+        end else if (addr == REG_STATUS) begin
+          want = status;
+        end else if (addr == REG_BIST_FAIL) begin
+          want = fail_bits;
+        end else if (addr == REG_BIST_CYCLES) begin
+          want = cycles_taken;
+        end else if (addr >= REG_DROP_WEIGHT && addr < REG_DROP_WEIGHT + 12'h10) begin
+          want = model.drop_weight[index];
+        end else if (addr >= REG_DROP_JOB && addr < REG_DROP_JOB + 12'h10) begin
+          want = model.drop_job[index];
+        end else if (addr == REG_ACCEPTED) begin
+          want = model.accepted;
+        end else if (addr == REG_EGRESS) begin
+          want = model.egress;
+        end else if (addr == REG_EVICTED) begin
+          want = model.evicted;
+        end else if (addr >= REG_JOB && addr < REG_JOB + 12'(4 * JOB_ENTRIES)) begin
+          index = (word - 64) % JOB_ENTRIES;
+          want = {model.job_table[index].valid, 15'd0, model.job_table[index].job, 2'd0,
+                  model.job_table[index].expected};
+        end else begin
+          want = 32'h0;
+          want_resp = RESP_SLVERR;
+        end
+        reg_read(addr, value, want_resp);
+        if (value !== want) begin
+          fail($sformatf("register map: word %h reads %h, expected %h", addr, value, want));
+        end
+      end
+      note("register map read with a value of its own in every register");
     endtask
 
     // run: bist
     static task automatic run_bist_once(string label, output logic [31:0] fail_bits, output int cycles_taken);
       logic [31:0] status;
       longint unsigned start;
+      longint unsigned answered;
+      longint unsigned polled;
+      longint unsigned busy_seen;
 
       in_bist = 1'b1;
       start = cycle;
       set_ctrl(CTRL_BIST_START);
+      answered = cycle;
+      busy_seen = answered;
       reg_read(REG_STATUS, status);
-      if (status[ST_BIST_BUSY] !== 1'b1 || status[ST_BIST_REFUSED] !== 1'b0) begin
+      if (status[ST_BIST_BUSY] !== 1'b1 || status[ST_BIST_REFUSED] !== 1'b0
+          || status[ST_BIST_DONE] !== 1'b0 || status[ST_BIST_PASS] !== 1'b0) begin
         fail($sformatf("%s: start not accepted on an idle engine, STATUS %h", label, status));
       end
 
@@ -1608,7 +1823,21 @@ module plinth_sre_tb;
         fail($sformatf("%s: a start inside the run was not ignored, STATUS %h", label, status));
       end
       expect_closed(200, label);
-      wait_status(ST_BIST_DONE, 1'b1, BIST_LIMIT + 2000, label, status);
+
+      // The run ended between the last STATUS read that saw it busy and the
+      // read that sees it done.
+      forever begin
+        polled = cycle;
+        reg_read(REG_STATUS, status);
+        if (status[ST_BIST_DONE] === 1'b1) begin
+          break;
+        end
+        busy_seen = polled;
+        if (cycle - start > BIST_LIMIT + 2000) begin
+          fail($sformatf("%s: bist_done not set after %0d cycles (STATUS %h)", label, cycle - start, status));
+          break;
+        end
+      end
       in_bist = 1'b0;
       if (status[ST_BIST_BUSY] !== 1'b0 || status[ST_INGRESS_OPEN] !== 1'b0) begin
         fail($sformatf("%s: STATUS %h at the end", label, status));
@@ -1616,8 +1845,15 @@ module plinth_sre_tb;
       reg_read(REG_BIST_FAIL, fail_bits);
       reg_read(REG_BIST_CYCLES, status);
       cycles_taken = int'(status);
-      if (cycles_taken <= 0 || cycles_taken >= BIST_LIMIT || longint'(cycles_taken) > cycle - start) begin
-        fail($sformatf("%s: BIST_CYCLES %0d, run seen over %0d cycles", label, cycles_taken, cycle - start));
+      if (cycles_taken <= 0 || cycles_taken >= BIST_LIMIT || longint'(cycles_taken) > cycle - start
+          || longint'(cycles_taken) + 8 < busy_seen - answered) begin
+        fail($sformatf("%s: BIST_CYCLES %0d, run seen over %0d to %0d cycles", label, cycles_taken,
+                       busy_seen - answered, cycle - start));
+      end
+      if (bist_length == 0) begin
+        bist_length = cycles_taken;
+      end else if (cycles_taken != bist_length) begin
+        fail($sformatf("%s: BIST_CYCLES %0d, an earlier run took %0d", label, cycles_taken, bist_length));
       end
       reg_read(REG_STATUS, status);
       if (status[ST_BIST_PASS] !== (fail_bits == 0)) begin
@@ -1634,6 +1870,10 @@ module plinth_sre_tb;
       int cycles_taken;
       int bad;
       int mark;
+      int row;
+      int faulty_row;
+      logic [31:0] want_bits;
+      longint unsigned start;
 
       ordered = 1'b1;
       job = 8'hB1;
@@ -1685,22 +1925,73 @@ module plinth_sre_tb;
       end
       $display("FIGURE bist_cycles %0d", cycles_taken);
 
-      // One directory bank and then one lane macro get a bit stuck at zero.
+      // A fault that lasts for one read of element M1 (ascending, read 0 of
+      // the checkerboard) shows only if that read goes to the fault's row with
+      // the expected pattern. The macro's read count marks the read, which is
+      // read number r for row r. The fault sits on row r in the first round
+      // and on its neighbour r + 1 in the second, which must then pass.
       for (int round = 0; round < 2; round++) begin
-        bad = round == 0 ? rand_range(0, 3) : rand_range(4, ALL_MACROS - 1);
+        bad = 4 + rand_range(0, LANE_MACROS - 1);
+        row = 2 * rand_range(1, 126);
+        faulty_row = row + round;
         sre_sram_fault_pkg::fault_path = macro_path[bad];
+        sre_sram_fault_pkg::fault_row = NO_ROW;
+        sre_sram_fault_pkg::fault_bit = rand_range(0, bad == 4 ? 31 : 63);
+        sre_sram_fault_pkg::fault_value = !(sre_sram_fault_pkg::fault_bit[0] ^ faulty_row[0]);
+        mark = sre_sram_fault_pkg::fault_hits;
+        note($sformatf("macro %0d (%s) bit %0d reads as %0d on row %0d during read %0d of M1", bad,
+                       macro_path[bad], sre_sram_fault_pkg::fault_bit, sre_sram_fault_pkg::fault_value,
+                       faulty_row, row));
+        fork
+          run_bist_once(choose(round == 0, "one faulty read", "faulty read of the neighbour"), fail_bits,
+                        cycles_taken);
+          begin
+            start = cycle;
+            while (sre_sram_fault_pkg::fault_hits - mark < row && cycle - start < BIST_LIMIT) begin
+              @(negedge core_clk);
+            end
+            sre_sram_fault_pkg::fault_row = faulty_row;
+            while (sre_sram_fault_pkg::fault_hits - mark < row + 1 && cycle - start < BIST_LIMIT) begin
+              @(negedge core_clk);
+            end
+            sre_sram_fault_pkg::fault_row = NO_ROW;
+          end
+        join
+        sre_sram_fault_pkg::fault_path = "";
+        want_bits = round == 0 ? 32'(1) << bad : 32'h0;
+        if (fail_bits !== want_bits) begin
+          fail($sformatf("faulty read of row %0d: BIST_FAIL %h, expected %h", faulty_row, fail_bits, want_bits));
+        end
+      end
+
+      // A refused start after a passing run clears the done and pass bits.
+      reg_write(REG_CTRL, CTRL_INGRESS_ENABLE | CTRL_BIST_START);
+      reg_read(REG_STATUS, status);
+      if (status[ST_BIST_REFUSED] !== 1'b1 || status[ST_BIST_DONE] !== 1'b0 || status[ST_BIST_PASS] !== 1'b0) begin
+        fail($sformatf("refused start after a passing run: STATUS %h", status));
+      end
+      reg_expect(REG_BIST_FAIL, 32'h0, "BIST_FAIL after a refused start");
+      set_ctrl(32'h0);
+
+      // One directory bank, then one lane macro and then every macro get a
+      // bit stuck at zero. The tail "u_macro" selects all 24 macros, so the
+      // last run sets every bit of BIST_FAIL.
+      for (int round = 0; round < 3; round++) begin
+        bad = round == 0 ? rand_range(0, 3) : rand_range(4, ALL_MACROS - 1);
+        want_bits = round == 2 ? (32'(1) << ALL_MACROS) - 32'd1 : 32'(1) << bad;
+        sre_sram_fault_pkg::fault_path = round == 2 ? "u_macro" : macro_path[bad];
         sre_sram_fault_pkg::fault_row = chance(50) ? -1 : rand_range(0, 255);
-        sre_sram_fault_pkg::fault_bit = rand_range(0, bad < 4 ? 33 : (bad % 5 == 4 ? 31 : 63));
+        sre_sram_fault_pkg::fault_bit = rand_range(0, round == 2 ? 31 : (bad < 4 ? 33 : (bad % 5 == 4 ? 31 : 63)));
         sre_sram_fault_pkg::fault_value = 1'b0;
         mark = sre_sram_fault_pkg::fault_hits;
-        note($sformatf("macro %0d (%s) row %0d bit %0d stuck at 0", bad, macro_path[bad],
+        note($sformatf("macro %s row %0d bit %0d stuck at 0", sre_sram_fault_pkg::fault_path,
                        sre_sram_fault_pkg::fault_row, sre_sram_fault_pkg::fault_bit));
         run_bist_once("faulty BIST", fail_bits, cycles_taken);
         if (sre_sram_fault_pkg::fault_hits == mark) begin
-          fail($sformatf("faulty BIST: macro %s was never read, check the path", macro_path[bad]));
+          fail($sformatf("faulty BIST: macro %s was never read, check the path", sre_sram_fault_pkg::fault_path));
         end
-        if (fail_bits !== 32'(1) << bad) begin
-          fail($sformatf("faulty BIST: BIST_FAIL %h, expected %h", fail_bits, 32'(1) << bad));
+        if (fail_bits !== want_bits) begin
+          fail($sformatf("faulty BIST: BIST_FAIL %h, expected %h", fail_bits, want_bits));
         end
         sre_sram_fault_pkg::fault_path = "";
       end
@@ -1725,18 +2016,32 @@ module plinth_sre_tb;
       wait_status(ST_DRAIN_DONE, 1'b1, 2000, "both starts in one write", status);
 
       // The stuck bit agrees with the solid zero background, so every macro
-      // holds zero again and traffic can resume.
+      // holds zero again and traffic can resume. Stream s also sends s + 1
+      // flits that are too heavy and s + 5 of an unknown job, and one block
+      // is evicted, so every counter ends with a value of its own.
       set_ctrl(CTRL_INGRESS_ENABLE);
       for (int s = 0; s < 4; s++) begin
         for (int k = 0; k < 150; k++) begin
           send(s, make_flit(random_set(rand_range(0, 4)), normal_values(6),
                             make_addr(s, rand_range(0, 255), 2), job));
         end
+        for (int k = 0; k < s + 1; k++) begin
+          send(s, make_flit(random_set(5 + k), normal_values(6), make_addr(s, 3, 2), job));
+        end
+        for (int k = 0; k < s + 5; k++) begin
+          send(s, make_flit(random_set(2), normal_values(6), make_addr(s, 3, 2), 8'h4B));
+        end
       end
+      send(0, make_flit(random_set(2), normal_values(6), make_addr(1, 250, 5), job));
+      send(0, make_flit(random_set(2), normal_values(6), make_addr(1, 250, 6), job));
       wait_sent(10000);
       settle("traffic after BIST");
       drain_and_check(1'b1, 8'd0, "drain after BIST");
       check_counters("bist");
+      for (int i = 1; i < JOB_ENTRIES; i++) begin
+        set_job(i, i % 3 != 0, 8'(8'h10 + 8'(i)), 6'(i + 16));
+      end
+      check_register_map(CTRL_DRAIN_ALL, 32'h0000_0064, fail_bits, cycles_taken);
     endtask
 
     // run: reset
@@ -2000,6 +2305,68 @@ module plinth_sre_tb;
       expect_closed(100, "after a drain start during the clear");
       set_ctrl(CTRL_INGRESS_ENABLE);
       reg_expect(REG_STATUS, STATUS_READY, "STATUS reopened after the clear");
+
+      // A write and then a read offered inside a core reset are not taken
+      // until the reset ends, and are then performed once on the registers as
+      // reset. The ready outputs are checked low through the reset.
+      for (int k = 0; k < 2; k++) begin
+        set_ctrl(32'h0000_3305);
+        written = {1'b1, 15'd0, 8'h77, 2'd0, 6'd9};
+        value = 'x;
+        fork
+          pulse_core_reset(3 * CORE_RESET_MIN, $sformatf("core reset with a %s waiting",
+                                                         choose(k == 0, "write", "read")), 1'b0, 1'b0);
+          begin
+            wait (core_rst_n === 1'b0);
+            repeat (RESET_ACTS + 2) @(negedge core_clk);
+            taken = cycle;
+            if (k == 0) begin
+              axi_write_raw(REG_JOB + 12'd20, written, 4'hF, resp, done);
+            end else begin
+              axi_read_raw(REG_CTRL, value, resp, done);
+            end
+            answered = cycle;
+          end
+        join
+        if (!done || resp !== RESP_OKAY) begin
+          fail($sformatf("access offered in a core reset: done %b response %b", done, resp));
+        end
+        if (core_rst_n !== 1'b1 || answered - taken < longint'(2 * CORE_RESET_MIN)) begin
+          fail($sformatf("access offered in a core reset was answered after %0d cycles, inside the reset",
+                         answered - taken));
+        end
+        if (k == 0) begin
+          reg_expect(REG_JOB + 12'd20, written & JOB_MASK, "JOB[5] written during a core reset");
+          model.set_job(5, 1'b1, 8'h77, 6'd9);
+        end else if (value !== 32'h1) begin
+          fail($sformatf("CTRL read during a core reset returned %h, expected the reset value 1", value));
+        end
+      end
+      note("accesses offered in a core reset waited for its end");
+
+      // In test mode each reset pin reaches the logic directly, so a core
+      // reset clears the registers and an AXI reset drops a waiting response
+      // at once.
+      test_mode = 1'b1;
+      set_ctrl(32'h0000_5A05);
+      set_job(6, 1'b1, 8'h66, 6'd7);
+      pulse_core_reset(CORE_RESET_MIN, "core reset in test mode");
+      check_reset_values("after a core reset in test mode");
+      r_delay = 40;
+      fork
+        axi_read_raw(REG_ID, value, resp, done);
+        begin
+          wait (s_axi_rvalid === 1'b1);
+          pulse_axi_reset(AXI_RESET_MIN, "AXI reset in test mode");
+        end
+      join
+      r_delay = 0;
+      if (done) begin
+        fail("a read response held by the master survived an AXI reset in test mode");
+      end
+      test_mode = 1'b0;
+      reg_expect(REG_ID, ID_VALUE, "ID after the test mode resets");
+      note("both resets act directly in test mode");
     endtask
 
     // run: csr
@@ -2130,22 +2497,27 @@ module plinth_sre_tb;
       reg_read(12'h104, value);
       reg_expect(12'h106, value, "JOB[1] at byte offset 2");
 
-      // job table words, with channel order varied
-      for (int i = 0; i < JOB_ENTRIES; i++) begin
-        aw_delay = rand_range(0, 3);
-        w_delay = rand_range(0, 3);
-        b_delay = rand_range(0, 2);
-        r_delay = rand_range(0, 2);
-        shadow[i] = rand32();
-        reg_write(REG_JOB + 12'(4 * i), shadow[i]);
-      end
-      for (int i = 0; i < JOB_ENTRIES; i++) begin
-        reg_expect(REG_JOB + 12'(4 * i), shadow[i] & JOB_MASK, $sformatf("JOB[%0d]", i));
+      // Write the job table with random words and then their complements, so
+      // every bit of every entry is read back as 0 and as 1. The master varies
+      // the channel order and holds its response ready low for a while.
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int i = 0; i < JOB_ENTRIES; i++) begin
+          aw_delay = rand_range(0, 3);
+          w_delay = rand_range(0, 3);
+          b_delay = rand_range(0, 4);
+          shadow[i] = pass == 0 ? rand32() : ~shadow[i];
+          reg_write(REG_JOB + 12'(4 * i), shadow[i]);
+        end
+        for (int i = 0; i < JOB_ENTRIES; i++) begin
+          r_delay = rand_range(0, 4);
+          reg_expect(REG_JOB + 12'(4 * i), shadow[i] & JOB_MASK, $sformatf("JOB[%0d]", i));
+        end
       end
       aw_delay = 0;
       w_delay = 0;
       b_delay = 0;
       r_delay = 0;
+      note("job table read back with every bit at 0 and at 1");
 
       // byte strobes
       for (int k = 0; k < 24; k++) begin
@@ -2431,6 +2803,64 @@ module plinth_sre_tb;
       s_axi_arvalid = 1'b0;
       s_axi_rready = 1'b0;
       axi_request = 1'b0;
+    end
+  end
+
+  // A response waits unchanged until it is taken, and each taken access
+  // gets exactly one. An AXI reset drops whatever was in flight.
+  initial begin
+    int writes;
+    int reads;
+    bit b_waiting;
+    bit r_waiting;
+    logic [1:0] b_held;
+    logic [1:0] r_held;
+    logic [31:0] r_held_data;
+
+    writes = 0;
+    reads = 0;
+    b_waiting = 1'b0;
+    r_waiting = 1'b0;
+    forever begin
+      bench::axi_step();
+      #(sample_ns);
+      if (axi_rst_n !== 1'b1) begin
+        writes = 0;
+        reads = 0;
+        b_waiting = 1'b0;
+        r_waiting = 1'b0;
+        continue;
+      end
+      if (b_waiting && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_held)) begin
+        bench::fail($sformatf("write response withdrew or changed before it was taken: bvalid %b bresp %b, was %b",
+                              s_axi_bvalid, s_axi_bresp, b_held));
+      end
+      if (r_waiting && (s_axi_rvalid !== 1'b1 || s_axi_rresp !== r_held || s_axi_rdata !== r_held_data)) begin
+        bench::fail($sformatf("read response withdrew or changed before it was taken: rvalid %b rdata %h, was %h",
+                              s_axi_rvalid, s_axi_rdata, r_held_data));
+      end
+
+      // count answers against taken accesses
+      if (s_axi_bvalid === 1'b1 && writes == 0) begin
+        bench::fail("write response offered with no write waiting for one");
+      end
+      if (s_axi_rvalid === 1'b1 && reads == 0) begin
+        bench::fail("read response offered with no read waiting for one");
+      end
+      if (s_axi_bvalid === 1'b1 && s_axi_bready && writes > 0) begin
+        writes--;
+      end
+      if (s_axi_rvalid === 1'b1 && s_axi_rready && reads > 0) begin
+        reads--;
+      end
+      writes += int'(s_axi_awvalid && s_axi_awready === 1'b1);
+      reads += int'(s_axi_arvalid && s_axi_arready === 1'b1);
+
+      b_waiting = s_axi_bvalid === 1'b1 && !s_axi_bready;
+      r_waiting = s_axi_rvalid === 1'b1 && !s_axi_rready;
+      b_held = s_axi_bresp;
+      r_held = s_axi_rresp;
+      r_held_data = s_axi_rdata;
     end
   end
 
