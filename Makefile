@@ -21,3 +21,10 @@ ci: $(CI_TARGETS)
 
 # Rebuild every level to GDS and run the sign-off command and the project's own checks on it.
 signoff: $(SIGNOFF_TARGETS)
+
+# README picture of the routed top
+# doc/layout.png is committed; this rule makes it again from the routed strip.
+.PHONY: readme-picture
+readme-picture: build/top_flow/7_final.def scripts/readme_picture.tcl
+	PICTURE_LEFS='$(TOP_PICTURE_LEFS)' PICTURE_DEF=$< PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/readme_picture.tcl > build/readme_picture.log 2>&1
