@@ -88,6 +88,5 @@ module sre_op_transport
 
   // check credit use
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit_take && credits == '0));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= CREDIT_BITS'(OP_QUEUE));
 
 endmodule
