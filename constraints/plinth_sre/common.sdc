@@ -16,5 +16,5 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x34]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x34]
 
-# Load the mean clock arrival helper
+# Load the mean clock arrival procedures
 source /opt/signoff/sdc.tcl

@@ -14,7 +14,7 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 
 # Take the directory SRAMs off the tree
 # The builder would put them on a tree of their own with the lanes, clocked apart from their registers. They
-# are hung on the leaf of their nearest bank register once the tree stands.
+# get leaves of their own once the tree stands.
 set block [ord::get_db_block]
 set srams {}
 foreach inst [$block getInsts] {
@@ -75,7 +75,7 @@ foreach sram $srams {
     }
   }
   set leaf [odb::dbInst_create $block [$leaf_driver getMaster] sram_clock_leaf_$sram_leaves]
-  set leaf_net [odb::dbNet_create $block sram_clock_leaf_$sram_leaves]
+  set leaf_net [odb::dbNet_create $block sram_clock_$sram_leaves]
   foreach iterm [$leaf getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm connect $leaf_input

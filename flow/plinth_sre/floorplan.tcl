@@ -37,7 +37,8 @@ proc snap_down {value grid} {
 # Lanes and SRAMs step by 0.432 um in x (site and M5 pitch), so every lane pin lies on a top M5 track, and
 # the bands are whole rows on the M4 pitch. The north band carries some 800 nets where it leaves the west
 # end, which overflowed the crossing at 19.44 um, and the south band about 470 where the egress tree meets
-# at the centre. Channels are the widest under 12 um that keep the step. Die and core coincide, so the SRAMs stand flush with the south edge and leave no short rows.
+# at the centre. Channels are the widest under 12 um that keep the step. Die and core coincide, so the
+# SRAMs stand flush with the south edge and leave no short rows.
 set x_step 0.432
 set west_end 90.288
 set south_band 15.12

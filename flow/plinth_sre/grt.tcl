@@ -33,6 +33,7 @@ report_clock_spread {core_clk axi_clk}
 load_modes {estimate_parasitics -global_routing}
 repair_timing -setup
 repair_timing -hold -hold_margin 12
+
 detailed_placement
 check_placement
 global_route -start_incremental

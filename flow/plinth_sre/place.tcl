@@ -107,7 +107,7 @@ proc stitch_top_chains {scan_in scan_out core_port avoid_last} {
         set latch [odb::dbInst_create $block $latch_master scan_lockup_$latches]
         [$latch findITerm D] connect $net
         [$latch findITerm CLK] connect $clock
-        set net [odb::dbNet_create $block scan_lockup_$latches]
+        set net [odb::dbNet_create $block scan_lockup_q_$latches]
         [$latch findITerm Q] connect $net
         $latch setLocation {*}[$previous getLocation]
         $latch setPlacementStatus PLACED
@@ -152,9 +152,16 @@ set lengths [stitch_top_chains [lrange [bus_names scan_in] 16 end] [lrange [bus_
 global_connect
 
 # Repair slew, capacitance and fanout
-# The scan enable is held by case analysis in every mode but shift, and still needs its buffer tree.
+# The test pins and the SRAM collar selects are held by case analysis here, which hides their loads from
+# repair, and sign-off found the test mode net at 2.8 ns of slew. Their case analysis is lifted for this step
+# alone and set again as the constraints give it.
+set held_pins [concat [get_ports {test_mode scan_en}] [get_pins {lane_bist_en*/QN g_bank*u_bank.bist_en_q*/QN}]]
+unset_case_analysis $held_pins
 estimate_parasitics -placement
 repair_design -case_ports
+foreach pin $held_pins {
+  set_case_analysis [string match *N [get_name $pin]] $pin
+}
 detailed_placement
 
 # Repair setup

@@ -115,3 +115,14 @@ top-route: $(TOP)/6_route.odb
 top-final: $(TOP)/7_final.odb
 top-gds: $(TOP)/final.gds
 top-picture: $(TOP)/3_place.png $(TOP)/7_final.png
+
+# sign-off runs
+.PHONY: top-early top-signoff
+top-early: $(TOP)/3_place.odb
+	signoff run -j $(THREADS) signoff/plinth_sre.toml --early $(TOP)/3_place.def
+
+top-signoff: top-gds
+	signoff run -j $(THREADS) signoff/plinth_sre.toml
+
+CI_TARGETS += top-early
+SIGNOFF_TARGETS += top-signoff

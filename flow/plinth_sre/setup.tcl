@@ -77,7 +77,9 @@ proc report_clock_spread {clocks} {
 # large buffer slow down less from the fast to the slow corner than the core tree does, and short stages of a
 # small buffer more, so a mix of the two matches the tree at both corners. Each step solves for the mix that
 # leaves the smallest gap with the stage delays seen so far, adds one stage of it, long ones first, and
-# measures again. New stages go between the clock port and the earlier ones.
+# measures again. A stage must gain half a short stage's delay, because routing moves the gap by about that
+# much. New stages go between the clock port and the earlier ones, and long ones stand 100 um
+# apart in the column along the west edge.
 proc clock_gaps {} {
   list [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}] \
     [expr {[mean_clock_arrival core_clk fast] - [mean_clock_arrival axi_clk fast]}]
@@ -96,7 +98,7 @@ proc balance_axi_clock {estimate} {
     lassign [dict get $delays long] long_slow long_fast
     lassign [dict get $delays short] short_slow short_fast
     lassign $gaps gap_slow gap_fast
-    set best [list [expr {max(abs($gap_slow), abs($gap_fast))}] 0 0]
+    set best [list [expr {max(abs($gap_slow), abs($gap_fast)) - $short_slow / 2}] 0 0]
     for {set long 0} {$long <= 15} {incr long} {
       for {set short 0} {$short <= 15} {incr short} {
         set miss [expr {max(abs($gap_slow - $long * $long_slow - $short * $short_slow), \
