@@ -63,3 +63,30 @@ reason = "the top's own scan chains are stitched by location after the first glo
 workload = "test=workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]"]
+reason = "address bits [1:0] are ignored for word access, and these write data bits belong to no register field"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY and SLVERR, whose low response bit is 0"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lock-up latch where a top scan chain passes from the axi_clk flops to the core_clk flops"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bist"]
+from = ["core_rst_n", "axi_rst_n"]
+reason = "each reset pin enters its own three-flop synchronizer; the test_mode bypass is held off by case analysis"
+
+[[crossing]]
+scheme = "static"
+modes = ["func", "bist"]
+from = ["scan_in"]
+reason = "scan inputs feed only scan data pins, which scan_en, held at 0 outside shift, deselects"

@@ -1,0 +1,87 @@
+====
+Runs
+====
+
+One row for each run that decided something. Runs from lane 3 and top 13 on are at commit 0b95c48 or its parent flow state. Timing is the flow's own at SS
+(setup) and FF (hold) with 5% derates and the specification's uncertainty,
+unless the row says sign-off. Figures that depend on the SRAM views rest on
+typical-only Liberty derated by 10% and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 10 9 9 10 10 8 12
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - lane 1, first synthesis
+     - placement
+     - +31.5
+     - 0
+     - -7.6 (no tree)
+     - not routed
+     - not run
+     - 24,578
+     - 6,673 incl. macros
+   * - lane 2, outline 154.71 x 86.4 um
+     - GDS
+     - +30.9
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 27,432 placed
+     - 4,256 cells
+   * - lane 3, sign-off (`lane-signoff`)
+     - sign-off
+     - +67.3
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 27,902 placed
+     - see record
+   * - top 1, first placement
+     - placement
+     - +86.0
+     - 0
+     - +12.4 (ideal)
+     - 1,329 edges
+     - not run
+     - 41,471
+     - 6,850
+   * - top 2, fenced egress, wider bands
+     - global route
+     - +56.9
+     - 0
+     - +29.1
+     - 17 tracks
+     - not run
+     - 
+     - 
+   * - top 13, balanced trees
+     - GDS
+     - +98.2
+     - 0
+     - +9.8 (shift FF)
+     - 31 tracks
+     - 0
+     - 44,683
+     - 6,923
+   * - top 14, test_mode buffered
+     - GDS
+     - +6.5
+     - 0
+     - +2.7
+     - not read
+     - 0
+     - 
+     - 
+
+Records: `lane_first_pass.rst`, `top_first_pass.rst`, `bench_and_mutants.rst`.
