@@ -15,9 +15,9 @@ package sre_sram_fault_pkg;
   int fault_hits = 0;
 
   // Reduce an instance path to its plain components: escapes and their
-  // closing spaces go, and so does a leading "u_" of every component,
+  // closing spaces go, and so do the leading "u_" of every component,
   // because a flat netlist names a macro with one escaped identifier that
-  // holds the whole RTL path, and flattening may prefix it with "u_".
+  // holds the whole RTL path, and flattening may prefix names with "u_".
   function automatic string plain(string name);
     string result;
     int start;
@@ -29,7 +29,6 @@ package sre_sram_fault_pkg;
       end
       if (start && i + 1 < name.len() && name.getc(i) == "u" && name.getc(i + 1) == "_") begin
         i++;
-        start = 0;
         continue;
       end
       start = name.getc(i) == "." ? 1 : 0;
