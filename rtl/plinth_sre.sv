@@ -634,8 +634,19 @@ module plinth_sre
                                          && queue_empty[lane] && pipe_empty[lane] && credits_home[lane]
                                          && !walk_busy[lane] && !clear_active;
 
+  // arm the checks at the first reset, because the power-up state before it is not judged
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (rst_n !== 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
       // the flit shows on the lane inputs, so the lane port register takes it at the next edge
-      assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+      assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed)
         $past(accepted_alone[stream], 5 + TRANSPORT_STAGES[lane]) && $past(uncontended[stream][lane], 4 + TRANSPORT_STAGES[lane])
         |-> op_valid[lane]
             && {op_tag[lane], op_row[lane]} == $past(ingress_data[stream][119:98], 5 + TRANSPORT_STAGES[lane])

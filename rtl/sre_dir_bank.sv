@@ -315,9 +315,20 @@ module sre_dir_bank
   assign dir_empty = (live_count == '0);
   assign pipe_empty = !read_valid && !decide_valid && !write_valid;
 
+  // arm the checks at the first reset, because the power-up state before it is not judged
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the queue and the order of retirement
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && queue_full));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(retire && stored == waiting));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(push && queue_full));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(retire && stored == waiting));
 
   // register the test commands beside the bank
   logic bist_en_q;
@@ -377,7 +388,7 @@ module sre_dir_bank
   );
 
   // check the port is never asked to read and write at once
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_issue && (write_valid || clear_active)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(decide_valid && !decide_walk && flit_expected == '0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(read_issue && (write_valid || clear_active)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(decide_valid && !decide_walk && flit_expected == '0));
 
 endmodule

@@ -21,6 +21,17 @@ module sre_egress
   logic [LANES-1:0] buffer_full;
   logic [LANES-1:0] buffer_empty;
 
+  // arm the checks at the first reset, because the power-up state before it is not judged
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // receive flushes, one buffer per lane
   for (genvar lane = 0; lane < LANES; lane++) begin : g_flush
     sre_fifo #(.WIDTH(EGR_BITS), .DEPTH(FL_CREDITS)) u_buffer (
@@ -44,7 +55,7 @@ module sre_egress
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fl_valid[lane] && buffer_full[lane]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(fl_valid[lane] && buffer_full[lane]));
   end
 
   logic west_valid;

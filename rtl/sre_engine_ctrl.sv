@@ -188,8 +188,19 @@ module sre_engine_ctrl
     end
   end
 
+  // arm the checks at the first reset, because the power-up state before it is not judged
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check that BIST never meets traffic and that a full drain leaves no live entry
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bist_busy |-> !(|ingress_ready));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) drain_done && drain_all |-> &dir_empty);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) bist_busy |-> !(|ingress_ready));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) drain_done && drain_all |-> &dir_empty);
 
 endmodule

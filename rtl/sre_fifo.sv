@@ -56,8 +56,19 @@ module sre_fifo #(
   assign full = (count == DEPTH[POINTER_BITS:0]);
   assign empty = (count == '0);
 
+  // arm the checks at the first reset, because the power-up state before it is not judged
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check occupancy
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && full && !pop));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && empty));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(push && full && !pop));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(pop && empty));
 
 endmodule

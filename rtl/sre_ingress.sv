@@ -92,7 +92,18 @@ module sre_ingress
 
   assign empty = !head_valid && !skid_valid;
 
+  // arm the checks at the first reset, because the power-up state before it is not judged
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the skid entry is free when a flit arrives behind a waiting head
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accept && skid_valid && head_valid && !head_leaves));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(accept && skid_valid && head_valid && !head_leaves));
 
 endmodule

@@ -696,38 +696,49 @@ module sre_lane
   assign uncontended = queue_empty && !(s2_valid && (s2_op.row == port_op.row))
                        && !(s3_valid && (s3_row == port_op.row)) && room && !bist_en_q;
 
-  a_macro_read_write: assert property (@(posedge core_clk) disable iff (reset)
+  // arm the checks at the first reset, because the power-up state before it is not judged
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_macro_read_write: assert property (@(posedge core_clk) disable iff (reset || !checks_armed)
     !(macro_read && macro_write));
 
-  a_read_even_phase: assert property (@(posedge core_clk) disable iff (reset)
+  a_read_even_phase: assert property (@(posedge core_clk) disable iff (reset || !checks_armed)
     macro_read |-> !phase);
 
-  a_write_odd_phase: assert property (@(posedge core_clk) disable iff (reset)
+  a_write_odd_phase: assert property (@(posedge core_clk) disable iff (reset || !checks_armed)
     macro_write |-> phase);
 
   // Ignore windows that a reset cuts, since the reset drops the op.
-  a_issue_to_write: assert property (@(posedge core_clk) disable iff (reset)
+  a_issue_to_write: assert property (@(posedge core_clk) disable iff (reset || !checks_armed)
     ($past(s2_valid, 7)
      && !$past(reset, 1) && !$past(reset, 2) && !$past(reset, 3)
      && !$past(reset, 4) && !$past(reset, 5) && !$past(reset, 6)
      && !$past(reset, 7))
     |-> (macro_write && (wd_row == $past(s2_op.row, 7))));
 
-  a_port_to_write_at_9: assert property (@(posedge core_clk) disable iff (reset)
+  a_port_to_write_at_9: assert property (@(posedge core_clk) disable iff (reset || !checks_armed)
     ($past(port_live && uncontended && phase, 8)
      && !$past(reset, 1) && !$past(reset, 2) && !$past(reset, 3)
      && !$past(reset, 4) && !$past(reset, 5) && !$past(reset, 6)
      && !$past(reset, 7) && !$past(reset, 8))
     |-> (macro_write && (wd_row == $past(port_op.row, 8))));
 
-  a_port_to_write_at_10: assert property (@(posedge core_clk) disable iff (reset)
+  a_port_to_write_at_10: assert property (@(posedge core_clk) disable iff (reset || !checks_armed)
     ($past(port_live && uncontended && !phase, 9)
      && !$past(reset, 1) && !$past(reset, 2) && !$past(reset, 3)
      && !$past(reset, 4) && !$past(reset, 5) && !$past(reset, 6)
      && !$past(reset, 7) && !$past(reset, 8) && !$past(reset, 9))
     |-> (macro_write && (wd_row == $past(port_op.row, 9))));
 
-  a_incoming_weight: assert property (@(posedge core_clk) disable iff (reset)
+  a_incoming_weight: assert property (@(posedge core_clk) disable iff (reset || !checks_armed)
     (port_live && (port_op.kind != OP_DRAIN)) |-> $countones(port_op.bitmap) <= MAX_INGRESS_WEIGHT);
 
 endmodule

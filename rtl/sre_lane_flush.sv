@@ -207,20 +207,31 @@ module sre_lane_flush
     end
   end
 
+  // arm the checks at the first reset, because the power-up state before it is not judged
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check depth and credits
-  a_flush_fifo_bound: assert property (@(posedge clk) disable iff (reset)
+  a_flush_fifo_bound: assert property (@(posedge clk) disable iff (reset || !checks_armed)
     committed <= FILL_BITS'(DEPTH));
 
-  a_flush_write_free: assert property (@(posedge clk) disable iff (reset)
+  a_flush_write_free: assert property (@(posedge clk) disable iff (reset || !checks_armed)
     write |-> !ready[write_slot]);
 
-  a_flush_single_write: assert property (@(posedge clk) disable iff (reset)
+  a_flush_single_write: assert property (@(posedge clk) disable iff (reset || !checks_armed)
     !(part_valid && done_valid));
 
-  a_fl_valid_credit: assert property (@(posedge clk) disable iff (reset)
+  a_fl_valid_credit: assert property (@(posedge clk) disable iff (reset || !checks_armed)
     fl_valid |-> $past(credits) != '0);
 
-  a_fl_credit_bound: assert property (@(posedge clk) disable iff (reset)
+  a_fl_credit_bound: assert property (@(posedge clk) disable iff (reset || !checks_armed)
     credits <= CREDIT_BITS'(FL_CREDITS));
 
 endmodule

@@ -54,7 +54,18 @@ module sre_lane_queue #(
     end
   end
 
-  a_queue_room: assert property (@(posedge clk) disable iff (reset)
+  // arm the checks at the first reset, because the power-up state before it is not judged
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_queue_room: assert property (@(posedge clk) disable iff (reset || !checks_armed)
     push |-> push_index < COUNT_BITS'(DEPTH));
 
 endmodule

@@ -86,7 +86,19 @@ module sre_op_transport
   assign {op_kind, op_final, op_bitmap, op_value, op_row, op_tag, op_job, op_evict_tag, op_evict_job} = stage_payload[STAGES-1];
   assign empty = (stage_valid == '0);
 
+  // arm the checks at the first reset, because the power-up state before it is not judged
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check credit use
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit_take && credits == '0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(credit_take && credits == '0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) credits <= CREDIT_BITS'(OP_QUEUE));
 
 endmodule

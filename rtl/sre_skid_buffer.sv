@@ -49,7 +49,18 @@ module sre_skid_buffer #(
 
   assign empty = !out_valid && !skid_valid;
 
+  // arm the checks at the first reset, because the power-up state before it is not judged
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the skid entry is free when a flit is taken
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take && !advance && skid_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(take && !advance && skid_valid));
 
 endmodule
