@@ -20,7 +20,11 @@ all: $(ALL_TARGETS)
 ci: $(CI_TARGETS)
 
 # Rebuild every level to GDS and run the sign-off command and the project's own checks on it.
+# The checks run after both sign-off runs, since they read the netlists and parasitics that those leave.
+SIGNOFF_CHECKS = check-xprop check-bist check-scan-shift check-figures check-flat-timing
+
 signoff: $(SIGNOFF_TARGETS)
+	$(MAKE) -k $(SIGNOFF_CHECKS)
 
 # README picture of the routed top
 # doc/layout.png is committed; this rule makes it again from the routed strip.

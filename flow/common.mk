@@ -2,6 +2,10 @@
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 THREADS ?= 4
+
+# extra sign-off options, such as --record after a change that moves the figures
+SIGNOFF_ARGS ?=
+
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 export THREADS PLATFORM_DIR

@@ -151,6 +151,11 @@ set lengths [stitch_top_chains [lrange [bus_names scan_in] 16 end] [lrange [bus_
   core_clk *sync*stage*0*]
 global_connect
 
+# Buffer the ports
+# Every switching port gets a buffer of its own next to its pin, so the outside sees one known load and
+# repair below starts from the buffer. The test ports are under case analysis and are buffered by repair.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
 # Repair slew, capacitance and fanout
 # The test pins and the SRAM collar selects are held by case analysis here, which hides their loads from
 # repair, and sign-off found the test mode net at 2.8 ns of slew. Their case analysis is lifted for this step
@@ -158,7 +163,7 @@ global_connect
 set held_pins [concat [get_ports {test_mode scan_en}] [get_pins {lane_bist_en*/QN g_bank*u_bank.bist_en_q*/QN}]]
 unset_case_analysis $held_pins
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$case_port_repair_options
 foreach pin $held_pins {
   set_case_analysis [string match *N [get_name $pin]] $pin
 }

@@ -29,8 +29,9 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.sum
 	cp $(TOP)/synth/synth.v $@
 
 # floorplan, power grid, pins and scan flops
-$(eval $(call content_stamp,$(TOP)/2_floorplan.sum,$(TOP)/1_synth.sum $(LANE_VIEWS)/sre_lane.lef flow/lib/platform.tcl \
-  flow/lib/stage.tcl flow/lib/scan.tcl flow/plinth_sre/setup.tcl flow/plinth_sre/floorplan.tcl flow/plinth_sre/pdn.tcl,threads=$(THREADS)))
+$(eval $(call content_stamp,$(TOP)/2_floorplan.sum,$(TOP)/1_synth.sum $(LANE_VIEWS)/sre_lane.lef \
+  $(foreach corner,slow fast typical,$(LANE_VIEWS)/sre_lane_$(corner).lib) flow/lib/platform.tcl \
+  flow/lib/stage.tcl flow/lib/scan.tcl $(LAYOUT_HOOKS) flow/plinth_sre/setup.tcl flow/plinth_sre/floorplan.tcl flow/plinth_sre/pdn.tcl,threads=$(THREADS)))
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum | $(TOP)/1_synth.v
 	@echo "top: floorplan"
@@ -122,7 +123,7 @@ top-early: $(TOP)/3_place.odb
 	signoff run -j $(THREADS) signoff/plinth_sre.toml --early $(TOP)/3_place.def
 
 top-signoff: top-gds
-	signoff run -j $(THREADS) signoff/plinth_sre.toml
+	signoff run -j $(THREADS) signoff/plinth_sre.toml $(SIGNOFF_ARGS)
 
 CI_TARGETS += top-early
 SIGNOFF_TARGETS += top-signoff

@@ -157,7 +157,7 @@ lane-early: $(LANE)/3_place.odb
 	signoff run -j $(THREADS) signoff/sre_lane.toml --early $(LANE)/3_place.def
 
 lane-signoff: lane-gds lane-views
-	signoff run -j $(THREADS) signoff/sre_lane.toml
+	signoff run -j $(THREADS) signoff/sre_lane.toml $(SIGNOFF_ARGS)
 
 ALL_TARGETS += lane-handoff
 CI_TARGETS += lane-ci lane-early
