@@ -519,6 +519,7 @@ domain and is reset by the core reset alone.
      - RO
      - 0
      - Core cycles of the last BIST run, from the accepted start to done.
+       During a run it counts the cycles so far.
    * - 0x020 + 4s
      - DROP_WEIGHT[s]
      - RO

@@ -1801,6 +1801,8 @@ module plinth_sre_tb;
       longint unsigned answered;
       longint unsigned polled;
       longint unsigned busy_seen;
+      logic [31:0] count;
+      logic [31:0] count_seen;
 
       in_bist = 1'b1;
       start = cycle;
@@ -1825,7 +1827,9 @@ module plinth_sre_tb;
       expect_closed(200, label);
 
       // The run ended between the last STATUS read that saw it busy and the
-      // read that sees it done.
+      // read that sees it done. While it runs, BIST_CYCLES counts up and lies
+      // within the cycles seen since the start.
+      count_seen = 0;
       forever begin
         polled = cycle;
         reg_read(REG_STATUS, status);
@@ -1833,6 +1837,12 @@ module plinth_sre_tb;
           break;
         end
         busy_seen = polled;
+        reg_read(REG_BIST_CYCLES, count);
+        if (longint'(count) > cycle - start || longint'(count) + 8 < polled - answered || count < count_seen) begin
+          fail($sformatf("%s: BIST_CYCLES %0d during the run, %0d to %0d cycles after the start, %0d read before",
+                         label, count, polled - answered, cycle - start, count_seen));
+        end
+        count_seen = count;
         if (cycle - start > BIST_LIMIT + 2000) begin
           fail($sformatf("%s: bist_done not set after %0d cycles (STATUS %h)", label, cycle - start, status));
           break;
