@@ -16,6 +16,13 @@ module sre_reset_sync (
   end
 
   // bypass in test mode
-  assign rst_out_n = test_mode ? rst_in_n : stage[2];
+  // The two arms stay apart as kept nets. Merged into one mux, synthesis built a consensus term through which
+  // the raw reset still reached the logic with test_mode held at 0, and the crossing check failed on it.
+  (* keep *) logic test_reset_n;
+  (* keep *) logic mission_reset_n;
+
+  assign test_reset_n = test_mode & rst_in_n;
+  assign mission_reset_n = !test_mode & stage[2];
+  assign rst_out_n = test_reset_n | mission_reset_n;
 
 endmodule
