@@ -525,7 +525,10 @@ Each reset passes through its own ``sre_reset_sync``, three plain flops
 with no asynchronous set or clear. Assertion and release both reach the
 logic on a clock edge, so no asynchronous assertion can reach a
 synchronous-reset flop while the other domain runs. In ``test_mode`` the
-synchronizer's output follows the pin. Every other flop has a synchronous
+synchronizer's output follows the pin. The bypass is built from two kept
+arms (the pin ANDed with ``test_mode``, the last stage with its inverse)
+and an OR, so that with ``test_mode`` held at 0 the pin reaches nothing but
+the first stage. Every other flop has a synchronous
 reset or none. The top registers the core reset once more and sends it to
 each lane's ``rst_n``, and the lane registers it again. The top holds its
 own reset one cycle longer than the lanes', so that both levels leave
