@@ -27,11 +27,12 @@ check-xprop: $(CELL_MODELS)
 	  --cells $(CELL_MODELS) --top-netlist $(XPROP_TOP_NETLIST) --lane-netlist $(XPROP_LANE_NETLIST) \
 	  $(foreach item,$(XPROP_REPLACE),--replace $(item))
 
-# per-macro BIST result on the synthesized netlists, clean and with one faulty macro
+# per-macro BIST result on the netlists, clean and with one faulty macro
 # BIST_FAULT is the BIST_FAIL bit of the faulty macro (13: lane 1 sums macro 3).
 BIST_FAULT ?= 13
-BIST_TOP_NETLIST ?= $(TOP_DIR)/1_synth.v
-BIST_LANE_NETLIST ?= $(LANE_DIR)/1_synth.v
+# Sign-off's final netlists are taken when they exist, else the synthesized ones.
+BIST_TOP_NETLIST ?= $(firstword $(wildcard $(SIGNOFF_DIR)/plinth_sre/layout/final.v) $(TOP_DIR)/1_synth.v)
+BIST_LANE_NETLIST ?= $(firstword $(wildcard $(SIGNOFF_DIR)/sre_lane/layout/final.v) $(LANE_DIR)/1_synth.v)
 
 .PHONY: check-bist
 check-bist: $(CELL_MODELS)
@@ -101,6 +102,7 @@ FLAT_TOP_NETLIST = $(FLAT_ESTIMATE)/plinth_sre.v
 FLAT_LANE_NETLIST = $(FLAT_ESTIMATE)/sre_lane.v
 FLAT_TOP_SPEF = $(FLAT_ESTIMATE)/plinth_sre_CORNER.spef
 FLAT_LANE_SPEF = $(FLAT_ESTIMATE)/sre_lane_CORNER.spef
+FLAT_CORNER_FILES = slow=slow,fast=fast
 FLAT_NOTE = trial on estimated parasitics of $(LANE_ESTIMATE_DB) and $(TOP_ESTIMATE_DB), not a sign-off figure
 FLAT_PREPARE = flat-estimate
 else
@@ -109,6 +111,7 @@ FLAT_LANE_NETLIST = $(SIGNOFF_DIR)/sre_lane/layout/final.v
 FLAT_TOP_SPEF = $(SIGNOFF_DIR)/plinth_sre/parasitics/CORNER.spef
 FLAT_LANE_SPEF = $(SIGNOFF_DIR)/sre_lane/parasitics/CORNER.spef
 FLAT_NOTE = sign-off netlists and extracted parasitics
+FLAT_CORNER_FILES = slow=SS,fast=FF
 FLAT_PREPARE =
 endif
 
@@ -117,7 +120,7 @@ check-flat-timing: $(FLAT_PREPARE)
 	@echo "check-flat-timing: $(FLAT_NOTE)"
 	python3 scripts/flat_timing.py --out $(CHECKS)/flat --session '$(call check_session,1)' \
 	  --top-netlist $(FLAT_TOP_NETLIST) --lane-netlist $(FLAT_LANE_NETLIST) \
-	  --top-spef $(FLAT_TOP_SPEF) --lane-spef $(FLAT_LANE_SPEF) \
+	  --top-spef $(FLAT_TOP_SPEF) --lane-spef $(FLAT_LANE_SPEF) --corner-files $(FLAT_CORNER_FILES) \
 	  --libs-slow '$(SLOW_CELL_LIBS) $(FLAT_MACRO_LIBS)' --libs-fast '$(FAST_CELL_LIBS) $(FLAT_MACRO_LIBS)' \
 	  --note '$(FLAT_NOTE)'
 

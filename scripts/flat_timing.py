@@ -23,6 +23,8 @@ parser.add_argument("--top-spef", required=True, help="path with CORNER for the 
 parser.add_argument("--lane-spef", required=True, help="path with CORNER for the corner name")
 parser.add_argument("--libs-slow", required=True)
 parser.add_argument("--libs-fast", required=True)
+parser.add_argument("--corner-files", default="slow=slow,fast=fast",
+                    help="name that stands for CORNER in the parasitics paths, by corner, such as slow=SS,fast=FF")
 parser.add_argument("--sdc", default="constraints/plinth_sre/MODE.sdc", help="path with MODE for the mode name")
 parser.add_argument("--note", default="", help="said beside the verdict, such as the source of the parasitics")
 parser.add_argument("--out", required=True)
@@ -33,9 +35,12 @@ failures = []
 
 # every input must be there before any session starts
 inputs = {"FLAT_TOP_NETLIST": options.top_netlist, "FLAT_LANE_NETLIST": options.lane_netlist}
+corner_files = dict(item.split("=", 1) for item in options.corner_files.split(","))
+if sorted(corner_files) != sorted(CORNERS):
+    finish(TAG, [f"--corner-files names {sorted(corner_files)}, not {CORNERS}"])
 for corner in CORNERS:
-    inputs[f"FLAT_TOP_SPEF_{corner.upper()}"] = options.top_spef.replace("CORNER", corner)
-    inputs[f"FLAT_LANE_SPEF_{corner.upper()}"] = options.lane_spef.replace("CORNER", corner)
+    inputs[f"FLAT_TOP_SPEF_{corner.upper()}"] = options.top_spef.replace("CORNER", corner_files[corner])
+    inputs[f"FLAT_LANE_SPEF_{corner.upper()}"] = options.lane_spef.replace("CORNER", corner_files[corner])
 for mode in MODES:
     inputs[f"sdc {mode}"] = options.sdc.replace("MODE", mode)
 absent = [path for path in inputs.values() if not os.path.isfile(os.path.join(ROOT, path))]
