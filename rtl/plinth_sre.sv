@@ -634,13 +634,22 @@ module plinth_sre
                                          && queue_empty[lane] && pipe_empty[lane] && credits_home[lane]
                                          && !walk_busy[lane] && !clear_active;
 
-  // arm the checks at the first reset, because the power-up state before it is not judged
+  // arm the checks once reset has been held for 8 cycles
+  // Until then the reset itself may still carry power-up values of the synchronizer and the registers behind
+  // it, which clear within five cycles, and the state is not judged.
   logic checks_armed;
+  logic [3:0] reset_cycles;
 
   initial checks_armed = 1'b0;
+  initial reset_cycles = '0;
 
   always @(posedge core_clk) begin
-    if (rst_n !== 1'b1) begin
+    if (!(rst_n !== 1'b1)) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if ((rst_n !== 1'b1) && reset_cycles == 4'd7) begin
       checks_armed <= 1'b1;
     end
   end

@@ -696,13 +696,22 @@ module sre_lane
   assign uncontended = queue_empty && !(s2_valid && (s2_op.row == port_op.row))
                        && !(s3_valid && (s3_row == port_op.row)) && room && !bist_en_q;
 
-  // arm the checks at the first reset, because the power-up state before it is not judged
+  // arm the checks once reset has been held for 8 cycles
+  // Until then the reset itself may still carry power-up values of the synchronizer and the registers behind
+  // it, which clear within five cycles, and the state is not judged.
   logic checks_armed;
+  logic [3:0] reset_cycles;
 
   initial checks_armed = 1'b0;
+  initial reset_cycles = '0;
 
   always @(posedge core_clk) begin
-    if (reset) begin
+    if (!(reset)) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if ((reset) && reset_cycles == 4'd7) begin
       checks_armed <= 1'b1;
     end
   end

@@ -86,13 +86,22 @@ module sre_op_transport
   assign {op_kind, op_final, op_bitmap, op_value, op_row, op_tag, op_job, op_evict_tag, op_evict_job} = stage_payload[STAGES-1];
   assign empty = (stage_valid == '0);
 
-  // arm the checks at the first reset, because the power-up state before it is not judged
+  // arm the checks once reset has been held for 8 cycles
+  // Until then the reset itself may still carry power-up values of the synchronizer and the registers behind
+  // it, which clear within five cycles, and the state is not judged.
   logic checks_armed;
+  logic [3:0] reset_cycles;
 
   initial checks_armed = 1'b0;
+  initial reset_cycles = '0;
 
   always @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
+    if (!(rst_n !== 1'b1)) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if ((rst_n !== 1'b1) && reset_cycles == 4'd7) begin
       checks_armed <= 1'b1;
     end
   end
