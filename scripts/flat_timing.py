@@ -77,18 +77,16 @@ for mode, code, seconds in runs:
         for line in text.splitlines()[-3:]:
             say(TAG, f"{mode}: {line}")
 
-    # annotation of every driver
-    try:
-        annotation = open(f"{report}.annotation.rpt").read()
-        unannotated = int(re.search(r"Found (\d+) unannotated drivers", annotation).group(1))
-        partial = re.search(r"Found (\d+) partially unannotated drivers", annotation)
-        unannotated += int(partial.group(1)) if partial else 0
-    except (OSError, AttributeError):
-        unannotated = None
-    if unannotated is None:
-        failures.append(f"{mode}: no parasitic annotation report")
-    elif unannotated:
-        failures.append(f"{mode}: {unannotated} drivers without parasitics, see {report}.annotation.rpt")
+    # annotation of every loaded driver
+    found = re.search(r"^flat annotation loaded_without_parasitics (\d+) unloaded_without_parasitics (\d+)$", text, re.M)
+    unannotated = int(found.group(1)) if found else None
+    if not found:
+        failures.append(f"{mode}: no parasitic annotation count, see {report}.out")
+    else:
+        say(TAG, f"{mode}: {found.group(2)} drivers without loads and without parasitics, not timed")
+        if int(found.group(1)):
+            failures.append(f"{mode}: {found.group(1)} loaded drivers without parasitics, "
+                            f"see {report}.unannotated_loaded.rpt")
 
     # unconstrained endpoints, for the record
     try:
@@ -108,7 +106,7 @@ for mode, code, seconds in runs:
         setup_wns, setup_tns, hold_wns, hold_tns = (float(value) for value in found.groups())
         good = setup_wns >= 0 and hold_wns >= 0
         rows.append((mode, corner, f"{setup_wns:.1f}", f"{setup_tns:.1f}", f"{hold_wns:.1f}", f"{hold_tns:.1f}",
-                     "-" if unannotated is None else str(unannotated), "ok" if good else "FAIL"))
+                     "-" if unannotated is None else str(unannotated), "ok" if good and unannotated == 0 else "FAIL"))
         if not good:
             failures.append(f"{mode} {corner}: setup WNS {setup_wns:.1f} ps, hold WNS {hold_wns:.1f} ps")
 

@@ -39,6 +39,44 @@ foreach corner $corners {
 }
 report_parasitic_annotation -report_unannotated > $::env(FLAT_REPORT).annotation.rpt
 
+# Sort the drivers without parasitics. A driver with no load, such as an unused adder output or an unread
+# input port, has no wire to extract and times nothing; one with a load counts against the run.
+set file [open $::env(FLAT_REPORT).annotation.rpt]
+set lines [split [read $file] \n]
+close $file
+set loaded {}
+set unloaded 0
+foreach line $lines {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  if {$driver eq ""} {
+    error "unannotated driver $name is neither a pin nor a port"
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  set loads 0
+  if {$net ne ""} {
+    incr loads [expr {[llength [get_pins -quiet -of_objects $net]] - [llength [get_pins -quiet $name]]}]
+    foreach port [get_ports -quiet -of_objects $net] {
+      if {[get_property $port direction] eq "output"} {
+        incr loads
+      }
+    }
+  }
+  if {$loads > 0} {
+    lappend loaded $name
+  } else {
+    incr unloaded
+  }
+}
+set file [open $::env(FLAT_REPORT).unannotated_loaded.rpt w]
+puts $file [join $loaded \n]
+close $file
+puts "flat annotation loaded_without_parasitics [llength $loaded] unloaded_without_parasitics $unloaded"
+
 # constraints of the mode, with the clock tree built
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)

@@ -16,8 +16,7 @@ check_macros
 save_stage 7_final {def verilog}
 
 # Time every mode on extracted wires
-set_extraction_rules_file $platform/rcx_patterns.rules
-load_modes {extract_parasitics -for_timing}
+load_modes [list extract_wires $platform/rcx_patterns.rules]
 report_clock_spread {core_clk axi_clk}
 report_timing_summary $block_dir/7_final
 report_scenes $block_dir/7_final

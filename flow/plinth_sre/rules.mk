@@ -61,7 +61,8 @@ $(TOP)/5_grt.odb: $(TOP)/5_grt.sum | $(TOP)/4_cts.odb
 	$(top_env) $(call run_layout,flow/plinth_sre/grt.tcl,$(TOP)/5_grt.log)
 
 # detailed route
-$(eval $(call content_stamp,$(TOP)/6_route.sum,$(TOP)/5_grt.sum flow/plinth_sre/route.tcl,threads=$(THREADS)))
+$(eval $(call content_stamp,$(TOP)/6_route.sum,$(TOP)/5_grt.sum flow/plinth_sre/route.tcl \
+  $(foreach corner,slow fast,$(LANE_VIEWS)/sre_lane_$(corner).latency),threads=$(THREADS)))
 
 $(TOP)/6_route.odb: $(TOP)/6_route.sum | $(TOP)/5_grt.odb
 	@echo "top: detailed route"

@@ -103,7 +103,11 @@ $(LANE_VIEWS)/sre_lane_%.lib: $(LANE_VIEWS)/views.sum | $(LANE)/$(LANE_VIEW_STAG
 
 $(LANE_VIEWS)/sre_lane.lef: $(LANE_VIEWS)/sre_lane_slow.lib
 
-$(LANE_VIEWS)/VIEWS_READY: $(LANE_VIEWS)/sre_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/sre_lane_$(corner).lib)
+$(LANE_VIEWS)/sre_lane_%.latency: $(LANE_VIEWS)/sre_lane_%.lib
+	test -s $@
+
+$(LANE_VIEWS)/VIEWS_READY: $(LANE_VIEWS)/sre_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/sre_lane_$(corner).lib \
+  $(LANE_VIEWS)/sre_lane_$(corner).latency)
 	date -u '+%Y-%m-%d %H:%M:%S UTC, views from $(LANE_VIEW_STAGE)' > $@
 
 # stage targets

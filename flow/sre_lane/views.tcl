@@ -22,6 +22,15 @@ if {[scan $::env(VIEW_STAGE) %d] >= 6} {
 write_timing_model -corner $corner -library_name sre_lane_$corner -cell_name sre_lane $views/sre_lane_$corner.lib
 puts "views: wrote sre_lane_$corner.lib from $::env(VIEW_STAGE)"
 
+# mean register latency
+# The top delays each lane's clock pin until the pin's arrival plus this figure meets the mean arrival of its
+# own registers. The timing model's clock tree paths give the spread, not the mean.
+set latency [mean_clock_arrival core_clk]
+set file [open $views/sre_lane_$corner.latency w]
+puts $file [format %.1f $latency]
+close $file
+puts [format "views: mean register latency %.1f ps at %s" $latency $corner]
+
 # abstract
 # Layers M1 to M6 are closed over the whole lane, so the top crosses it on M7 alone. The obstructions are cut
 # back to the outline: the rails and strap ends reach 23 nm past the north and south edges, and an obstruction
