@@ -2,7 +2,7 @@
 Runs
 ====
 
-One row for each run that decided something. Runs from lane 3 and top 13 on are at commit 0b95c48 or its parent flow state. Timing is the flow's own at SS
+One row for each run that decided something. Lane 3 and top 13 to 14 are at commit 0b95c48 or its parent flow state; lane 4 and top 15 to 18 are recorded in ``second_pass.rst``. Timing is the flow's own at SS
 (setup) and FF (hold) with 5% derates and the specification's uncertainty,
 unless the row says sign-off. Figures that depend on the SRAM views rest on
 typical-only Liberty derated by 10% and are estimates.
@@ -83,5 +83,69 @@ typical-only Liberty derated by 10% and are estimates.
      - 0
      - 
      - 
+   * - top 15, every port buffered
+     - GDS
+     - +38.0
+     - 0
+     - +11.5
+     - not read
+     - 0
+     - 
+     - 
+   * - top 17, reset bypass kept apart
+     - GDS
+     - +29.5
+     - 0
+     - +10.1
+     - 59 tracks
+     - 0
+     - 
+     - 
+   * - top 17, flat timing on sign-off parasitics
+     - flat timing
+     - +40.9
+     - 0
+     - -10.0 (ingress ports, TNS -2,420)
+     - 
+     - 
+     - 
+     - 
+   * - top 18, lane clock pins delayed by ECO
+     - GDS
+     - +29.5
+     - 0
+     - +10.1
+     - 59 tracks
+     - 0 (router)
+     - 
+     - 
+   * - lane 4, sign-off (whole, PASS)
+     - sign-off
+     - +67.3
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 27,902 placed
+     - 4,314 cells
+   * - top 18, sign-off (whole, PASS)
+     - sign-off
+     - +41.3
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 46,096 placed
+     - 6,972 cells
+   * - top 18, flat timing on sign-off parasitics
+     - flat timing
+     - +40.9
+     - 0
+     - +9.4
+     - 
+     - 
+     - 
+     - 
 
-Records: `lane_first_pass.rst`, `top_first_pass.rst`, `bench_and_mutants.rst`.
+Records: `lane_first_pass.rst`, `top_first_pass.rst`, `bench_and_mutants.rst`, `second_pass.rst`,
+`signoff_excerpts.rst`.
