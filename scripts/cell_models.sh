@@ -6,7 +6,7 @@
 # cells, whose function is the same. The primitives are kept in the first copy
 # alone, since a second definition of a primitive is an error.
 set -e
-models=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
+models=${PLATFORM_DIR:?PLATFORM_DIR is not set}/verilog/stdcell
 out=${1:?usage: cell_models.sh OUTPUT_FILE}
 
 ls "$models"/asap7sc7p5t_*_RVT_*.v > /dev/null || { echo "cell_models: no cell models in $models"; exit 1; }
