@@ -123,7 +123,8 @@ top-picture: $(TOP)/3_place.png $(TOP)/7_final.png
 top-early: $(TOP)/3_place.odb
 	signoff run -j $(THREADS) signoff/plinth_sre.toml --early $(TOP)/3_place.def
 
-top-signoff: top-gds
+# The top's power, IR and levels checks read the lane's whole run, which must have ended first.
+top-signoff: top-gds lane-signoff
 	signoff run -j $(THREADS) signoff/plinth_sre.toml $(SIGNOFF_ARGS)
 
 CI_TARGETS += top-early
