@@ -259,7 +259,7 @@ Scan
 The block has 22 scan chains between ``scan_in[k]`` and ``scan_out[k]``.
 Chains 0 to 15 are the lanes' own, bit 4l+c being chain c of lane l, and
 chains 16 to 21 are the top's. Each chain holds 1,494 to 1,495 flops in the
-lanes and about 1,569 in the top (top placement). Every
+lanes and 1,569 in the top (top placement). Every
 scan flop's QN drives the next flop's SI, so each flop inverts the shifted
 data, and your patterns must allow for that.
 

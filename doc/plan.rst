@@ -923,7 +923,7 @@ others' length:
      - final lane build
    * - ``plinth_sre`` own
      - 6
-     - about 1,569
+     - 1,569
      - top placement, 9,414 flops
 
 With seven chains the top's were 1,344 to 1,345 flops, 10.1% shorter than

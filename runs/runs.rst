@@ -2,7 +2,7 @@
 Runs
 ====
 
-One row for each run that decided something. Lane 3 and top 13 to 14 are at commit 0b95c48 or its parent flow state; lane 4 and top 15 to 18 are recorded in ``second_pass.rst``. Timing is the flow's own at SS
+One row for each run that decided something. Lane 3 and top 13 to 14 are at commit 0b95c48 or its parent flow state; lane 4 and top 15 to 19 are recorded in ``second_pass.rst``; run 19 is at commit 101231e. Timing is the flow's own at SS
 (setup) and FF (hold) with 5% derates and the specification's uncertainty,
 unless the row says sign-off. Figures that depend on the SRAM views rest on
 typical-only Liberty derated by 10% and are estimates.
@@ -142,6 +142,33 @@ typical-only Liberty derated by 10% and are estimates.
      - +40.9
      - 0
      - +9.4
+     - 
+     - 
+     - 
+     - 
+   * - top 19, six scan chains, flow
+     - GDS
+     - +32.3
+     - 0
+     - +11.1
+     - 
+     - 0 (router)
+     - 
+     - 
+   * - lane 5 and top 19, sign-off (whole, PASS)
+     - sign-off
+     - +46.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 47,114 placed
+     - 7,041 cells
+   * - top 19, flat timing on sign-off parasitics
+     - flat timing
+     - +44.1
+     - 0
+     - +7.9
      - 
      - 
      - 

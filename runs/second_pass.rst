@@ -121,39 +121,50 @@ Gaps are the top's mean arrival less the lane's, on the flow's extraction,
 from the trial build of the route stage. The sign-off record of the
 rebuilt top is in ``signoff_excerpts.rst``.
 
+Scan chain lengths
+==================
+
+``make check-figures`` on the signed-off netlists of run 18 measured the
+top's seven chains at 1,344 to 1,345 flops against the lanes' 1,494 to
+1,495, 10.1% apart against the 10% target. The top's 9,414 flops now form
+six chains of 1,569, 4.8% longer than the lanes'. The change is the package
+constant TOP_SCAN_CHAINS (22 scan ports in place of 23), so both levels were
+rebuilt and run again whole (run 19).
+
 Results
 =======
 
-The whole runs pass: ``SIGNOFF PASS sre_lane`` with 27 checks and
-``SIGNOFF PASS plinth_sre`` with 29 (``signoff_excerpts.rst``). Flat timing
-on the rebuilt top's sign-off netlist and parasitics:
+The whole runs pass on run 19: ``SIGNOFF PASS sre_lane`` with 27 checks
+and ``SIGNOFF PASS plinth_sre`` with 29 (``signoff_excerpts.rst``), as they
+did on run 18 with seven chains. Flat timing on sign-off netlists and
+parasitics:
 
 .. list-table::
    :header-rows: 1
 
-   * - mode
+   * - run
      - setup WNS SS (ps)
      - hold WNS FF (ps)
-     - before the lane clock ECO (hold, ps)
-   * - func
+   * - 17, before the lane clock ECO
+     - +40.9
+     - -10.0
+   * - 18, lane clock ECO
      - +40.9
      - +9.4
-     - -10.0
-   * - bist
-     - +40.9
-     - +9.4
-     - -10.0
-   * - shift
-     - +4,521.6
-     - +9.6
-     - -10.0
+   * - 19, six top chains
+     - +44.1
+     - +7.9
 
-The project's own checks on the signed-off netlists: the scan shift through
-all 16 lane chains and 7 top chains, BIST per macro on the netlists (clean
-and with each macro faulty), and the four-state reset check pass.
-``make check-figures`` misses two targets, both listed in
-``signoff/pending``: the final lane utilization (56.2% against 54 +- 1) and
-the spread of the chain lengths (10.1% against 10%).
+Each run gives the same figures in func, bist and shift, except for setup in
+shift, where the scan clock's period leaves over 4.5 ns. In run 19 the ECO
+put 1, 1, 2 and 0 stages in front of lanes 0 to 3, which left them -16 to
++13 ps off the top's registers at SS and -5 to +7 ps at FF.
+
+The project's own checks on run 19's signed-off netlists: the scan shift
+through all 16 lane chains and 6 top chains, BIST per macro on the netlists
+(clean and with each macro faulty), and the four-state reset check pass.
+``make check-figures`` meets every target but the final lane utilization
+(56.2% against 54 +- 1), which stays in ``signoff/pending``.
 
 Not checked here: DRC outside the windows that sign-off draws (195 of 975
 at the top), IR drop with a bump or package model, and power with SRAM

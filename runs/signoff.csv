@@ -4,19 +4,19 @@ plinth_sre,bench_egress_bound_mblocks_per_s,900
 plinth_sre,bench_merge_mblocks_per_s,1800
 plinth_sre,bench_steady_from_ns,783
 plinth_sre,bench_steady_to_ns,2116
-plinth_sre,cell_area_um2,6971.51
+plinth_sre,cell_area_um2,7040.54
 plinth_sre,core_area_um2,91596.1
 plinth_sre,die_area_um2,91596.1
-plinth_sre,excepted_endpoints,200
+plinth_sre,excepted_endpoints,192
 plinth_sre,exceptions,11
-plinth_sre,hold_slack_ns,0.009581
+plinth_sre,hold_slack_ns,0.009766
 plinth_sre,max_delays_ns,11.111
 plinth_sre,period_ns,1.111
-plinth_sre,power_mw,191.166
-plinth_sre,setup_slack_ns,0.041271
-plinth_sre,synth_cells,33992
-plinth_sre,timed_endpoints,59848
-plinth_sre,wire_length_um,689773
+plinth_sre,power_mw,191.385
+plinth_sre,setup_slack_ns,0.046875
+plinth_sre,synth_cells,34894
+plinth_sre,timed_endpoints,59845
+plinth_sre,wire_length_um,680535
 sre_lane,bench_bist_cycles,5126
 sre_lane,bench_egress_bound_mblocks_per_s,900
 sre_lane,bench_merge_mblocks_per_s,1800
