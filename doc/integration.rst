@@ -256,10 +256,10 @@ the SRAM views are typical only.
 Scan
 ====
 
-The block has 23 scan chains between ``scan_in[k]`` and ``scan_out[k]``.
+The block has 22 scan chains between ``scan_in[k]`` and ``scan_out[k]``.
 Chains 0 to 15 are the lanes' own, bit 4l+c being chain c of lane l, and
-chains 16 to 22 are the top's. Each chain holds 1,486 to 1,487 flops in the
-lanes (lane placement) and 1,344 to 1,345 in the top (top placement). Every
+chains 16 to 21 are the top's. Each chain holds 1,494 to 1,495 flops in the
+lanes and about 1,569 in the top (top placement). Every
 scan flop's QN drives the next flop's SI, so each flop inverts the shifted
 data, and your patterns must allow for that.
 

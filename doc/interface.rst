@@ -213,14 +213,14 @@ until its valid signal is high, so a testbench must not compare it.
        shift and capture.
    * - ``scan_in``
      - in
-     - 23
+     - 22
      - ``scan_clk``
      -
      - Scan chain inputs. Bit 4l+c is chain c of lane l, and bit 16+k is
-       chain k of the top (k = 0 to 6).
+       chain k of the top (k = 0 to 5).
    * - ``scan_out``
      - out
-     - 23
+     - 22
      - ``scan_clk``
      - undefined
      - Scan chain outputs, numbered as ``scan_in``.

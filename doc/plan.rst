@@ -905,8 +905,8 @@ Test
 Every flop is on a scan chain. Each lane has four chains through its own
 ``scan_in`` and ``scan_out`` ports, which the top wires straight to its own
 scan ports 0 to 15, so no chain crosses a lane boundary except at those
-ports. The top has TOP_SCAN_CHAINS = 7 chains of its own flops on scan
-ports 16 to 22, 23 scan ports in all. Every chain is within 10% of the
+ports. The top has TOP_SCAN_CHAINS = 6 chains of its own flops on scan
+ports 16 to 21, 22 scan ports in all. Every chain is within 10% of the
 others' length:
 
 .. list-table::
@@ -919,15 +919,15 @@ others' length:
      - stage
    * - ``sre_lane``
      - 4
-     - 1,486 to 1,487
-     - lane placement, final lane build
+     - 1,494 to 1,495
+     - final lane build
    * - ``plinth_sre`` own
-     - 7
-     - 1,344 to 1,345
+     - 6
+     - about 1,569
      - top placement, 9,414 flops
 
-The shortest chain is 9.6% shorter than the longest, so the margin is
-small, and a top build with more flops lengthens its chains. The top's
+With seven chains the top's were 1,344 to 1,345 flops, 10.1% shorter than
+the lanes', so the top has six, about 5% longer than the lanes'. The top's
 chains include one lock-up latch where ``axi_clk`` flops hand over to
 ``core_clk`` flops. ``scan_en`` gets a buffer tree, and clock gates take
 it on their test enable. Scan shift runs at 100 MHz. ASAP7 scan flops have

@@ -13,7 +13,7 @@ package sre_pkg;
 
   // scan chains
   localparam int LANE_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS = 7;
+  localparam int TOP_SCAN_CHAINS = 6;
   localparam int SCAN_PORTS = LANES * LANE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // credits

@@ -146,7 +146,7 @@ foreach region [$block getRegions] {
 }
 
 # Stitch the scan chains
-# Only the top's own chains (scan ports 16 to 23) are stitched here; the lanes' run straight to their pins.
+# Only the top's own chains (scan ports 16 and up) are stitched here; the lanes' run straight to their pins.
 set lengths [stitch_top_chains [lrange [bus_names scan_in] 16 end] [lrange [bus_names scan_out] 16 end] \
   core_clk *sync*stage*0*]
 global_connect
