@@ -3,8 +3,8 @@ Sign-off report excerpts
 ==========================
 
 Verdict lines of the whole sign-off runs of run 19, each with ``--record``,
-at commit 101231e, whose design files, constraints and flow equal those of
-061b8b3.
+at commit 101231e, whose design files, constraints and layout scripts equal
+those of 061b8b3 (the make rules since order the two runs).
 
 Lane, ``signoff run -j 4 signoff/sre_lane.toml --record``::
 
