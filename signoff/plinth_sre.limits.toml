@@ -55,3 +55,9 @@ min = 1800
 [[goal]]
 figure = "bench_bist_cycles"
 max = 19999
+
+# Strip outline: four lanes at 54% utilization, channels of at most 12 um,
+# the west end and the two bands
+[[goal]]
+figure = "die_area_um2"
+max = 97500

@@ -23,3 +23,10 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# Lane outline at 54% utilization: cells, taps and macros of the final lane
+# (about 7,510 um2) over the die, within 53% to 55%
+[[goal]]
+figure = "die_area_um2"
+min = 13650
+max = 14170
