@@ -1,5 +1,5 @@
 # Plinth-SRE mode func
 
-set collar_registers {*u_bank.bist_en_q* lane_bist_en*}
-set collar_select 0
+# The collar selects are free here, so the paths from each bank's and each lane's BIST enable register through
+# the collar muxes to the macros and to the lanes' bist_en pins are timed at the core period.
 source [file join [file dirname [info script]] mission.sdc]

@@ -21,16 +21,6 @@ set_clock_uncertainty -hold 28 -from [get_clocks axi_clk] -to [get_clocks core_c
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Hold the SRAM collar select, which is 1 through a BIST run and 0 otherwise. It is the output of each
-# bank's and each lane's BIST enable register, which keeps its polarity and drives QN inverted.
-set collar_pins [get_pins -of_objects [get_cells -hierarchical $collar_registers] -filter "direction == output"]
-if {![llength $collar_pins]} {
-  error "no collar select register matches $collar_registers"
-}
-foreach pin $collar_pins {
-  set_case_analysis [expr {$collar_select ^ [string match *N [get_property $pin name]]}] $pin
-}
-
 source [file join [file dirname [info script]] common.sdc]
 
 # Count port budgets from the mean clock arrival
