@@ -27,17 +27,21 @@ check-xprop: $(CELL_MODELS)
 	  --cells $(CELL_MODELS) --top-netlist $(XPROP_TOP_NETLIST) --lane-netlist $(XPROP_LANE_NETLIST) \
 	  $(foreach item,$(XPROP_REPLACE),--replace $(item))
 
-# per-macro BIST result on the netlists, clean and with one faulty macro
-# BIST_FAULT is the BIST_FAIL bit of the faulty macro (13: lane 1 sums macro 3).
-BIST_FAULT ?= 13
+# per-macro BIST result on the netlists, clean and with each macro faulty in turn
+# BIST_FAULTS lists the BIST_FAIL bits of the macros made faulty, such as 13 (lane 1 sums macro 3), or all.
+# BIST_RECORD is written when every macro was made faulty. RECORD_RUN names the run that made the netlists.
+BIST_FAULTS ?= all
+BIST_JOBS ?= 4
+BIST_RECORD ?= runs/bist_record.rst
 # Sign-off's final netlists are taken when they exist, else the synthesized ones.
 BIST_TOP_NETLIST ?= $(firstword $(wildcard $(SIGNOFF_DIR)/plinth_sre/layout/final.v) $(TOP_DIR)/1_synth.v)
 BIST_LANE_NETLIST ?= $(firstword $(wildcard $(SIGNOFF_DIR)/sre_lane/layout/final.v) $(LANE_DIR)/1_synth.v)
 
 .PHONY: check-bist
 check-bist: $(CELL_MODELS)
-	@echo "check-bist: BIST through AXI4-Lite on the netlists"
-	python3 scripts/bist_netlist.py --out $(CHECKS)/bist --fault $(BIST_FAULT) --jobs 2 \
+	@echo "check-bist: BIST through AXI4-Lite on the netlists, faults $(BIST_FAULTS)"
+	python3 scripts/bist_netlist.py --out $(CHECKS)/bist --faults $(BIST_FAULTS) --jobs $(BIST_JOBS) \
+	  --record $(BIST_RECORD) --run '$(RECORD_RUN)' \
 	  --simulate '$(call simulate_netlist,bist_tb,,)' \
 	  --cells $(CELL_MODELS) --top-netlist $(BIST_TOP_NETLIST) --lane-netlist $(BIST_LANE_NETLIST)
 

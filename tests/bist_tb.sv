@@ -307,11 +307,15 @@ module bist_tb;
     reg_read(REG_BIST_CYCLES, cycles_read);
     reg_read(REG_STATUS, status);
     $display("bist: BIST_FAIL %h, BIST_CYCLES %0d, STATUS %h", fail_bits, cycles_read, status);
-    $display("bist: %s %s %s %s", pad("bit", 4), pad("macro", 18), pad("result", 7), "expected");
+    $display("bist: %s %s %s %s %s", pad("bit", 4), pad("macro", 18), pad("result", 7), pad("expected", 9),
+             "instance");
     for (int index = 0; index < ALL_MACROS; index++) begin
-      $display("bist: %s %s %s %s", pad($sformatf("%0d", index), 4), pad(macro_name[index], 18),
+      $display("bist: %s %s %s %s %s", pad($sformatf("%0d", index), 4), pad(macro_name[index], 18),
                pad(fail_bits[index] === 1'b1 ? "fail" : fail_bits[index] === 1'b0 ? "pass" : "?", 7),
-               expected[index] ? "fail" : "pass");
+               pad(expected[index] ? "fail" : "pass", 9), macro_path[index]);
+    end
+    if (fault >= 0) begin
+      $display("bist: faulty macro read %0d times", hits);
     end
     $display("FIGURE bist_cycles %0d", cycles_read);
 
