@@ -11,7 +11,7 @@ include tools/tools.mk $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)
 include flow/common.mk
 include $(sort $(wildcard flow/*/rules.mk))
 -include tests/tests.mk
-include scripts/checks.mk
+include scripts/checks.mk $(filter-out scripts/checks.mk,$(sort $(wildcard scripts/*.mk)))
 
 .PHONY: all ci signoff
 all: $(ALL_TARGETS)
@@ -21,7 +21,7 @@ ci: $(CI_TARGETS)
 
 # Rebuild every level to GDS and run the sign-off command and the project's own checks on it.
 # The checks run after both sign-off runs, since they read the netlists and parasitics that those leave.
-SIGNOFF_CHECKS = check-xprop check-bist check-scan-shift check-figures check-flat-timing
+SIGNOFF_CHECKS = check-xprop check-bist check-scan-shift check-figures check-flat-timing check-read-path check-pin-order
 
 signoff: $(SIGNOFF_TARGETS)
 	$(MAKE) -k $(SIGNOFF_CHECKS)

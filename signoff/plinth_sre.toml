@@ -90,3 +90,20 @@ scheme = "static"
 modes = ["func", "bist"]
 from = ["scan_in"]
 reason = "scan inputs feed only scan data pins, which scan_en, held at 0 outside shift, deselects"
+
+# hand-off views, built by make handoff from the routed top
+[[rebuilt]]
+committed = "views/plinth_sre/*.lef"
+built = "build/handoff/views/plinth_sre/*.lef"
+
+[[rebuilt]]
+committed = "views/plinth_sre/*.lib"
+built = "build/handoff/views/plinth_sre/*.lib"
+
+[[rebuilt]]
+committed = "views/plinth_sre/*.sdc"
+built = "build/handoff/views/plinth_sre/*.sdc"
+
+[[rebuilt]]
+committed = "views/plinth_sre/pins_*.csv"
+built = "build/handoff/views/plinth_sre/pins_*.csv"

@@ -49,3 +49,20 @@ reason = "the lane has no reset synchronizer or clock gate, so scan needs only s
 workload = "test=workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
+
+# hand-off views, built by make handoff from the routed lane
+[[rebuilt]]
+committed = "views/sre_lane/*.lef"
+built = "build/handoff/views/sre_lane/*.lef"
+
+[[rebuilt]]
+committed = "views/sre_lane/*.lib"
+built = "build/handoff/views/sre_lane/*.lib"
+
+[[rebuilt]]
+committed = "views/sre_lane/*.sdc"
+built = "build/handoff/views/sre_lane/*.sdc"
+
+[[rebuilt]]
+committed = "views/sre_lane/pins_*.csv"
+built = "build/handoff/views/sre_lane/pins_*.csv"
