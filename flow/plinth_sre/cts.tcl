@@ -1,5 +1,10 @@
 # Top clock tree
 
+# Read the lane views whose clock tree paths give the lane's mean register latency
+# The builder feeds each lane's pin early by the lane's clock tree path. In the views these paths lead to the
+# lane's first and last registers, so that the lanes' registers came 13 to 42 ps ahead of the top's in run 19.
+# The copies lead to the mean, which the top's registers are balanced to.
+set lane_timing_views $::env(LANE_VIEWS)/tree
 source flow/plinth_sre/setup.tcl
 load_stage 3_place
 

@@ -47,7 +47,8 @@ $(TOP)/3_place.odb: $(TOP)/3_place.sum | $(TOP)/2_floorplan.odb
 $(TOP)/3_place.def: $(TOP)/3_place.odb
 
 # clock tree
-$(eval $(call content_stamp,$(TOP)/4_cts.sum,$(TOP)/3_place.sum flow/plinth_sre/cts.tcl,threads=$(THREADS)))
+$(eval $(call content_stamp,$(TOP)/4_cts.sum,$(TOP)/3_place.sum flow/plinth_sre/cts.tcl \
+  $(foreach corner,slow fast,$(LANE_VIEWS)/tree/sre_lane_$(corner).lib),threads=$(THREADS)))
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sum | $(TOP)/3_place.odb
 	@echo "top: clock tree"
@@ -125,6 +126,7 @@ top-early: $(TOP)/3_place.odb
 
 # The top's power, IR and levels checks read the lane's whole run, which must have ended first.
 top-signoff: top-gds lane-signoff
+	$(MAKE) handoff
 	signoff run -j $(THREADS) signoff/plinth_sre.toml $(SIGNOFF_ARGS)
 
 CI_TARGETS += top-early

@@ -5,9 +5,13 @@ source flow/lib/stage.tcl
 source flow/lib/scan.tcl
 
 # Read the lane's timing views at the session's corners
+# The clock tree stage names the builder's copies of the views, which differ in the clock tree paths alone.
 set lane_views $::env(LANE_VIEWS)
+if {![info exists lane_timing_views]} {
+  set lane_timing_views $lane_views
+}
 foreach corner $flow_corners {
-  read_liberty -corner $corner $lane_views/sre_lane_$corner.lib
+  read_liberty -corner $corner $lane_timing_views/sre_lane_$corner.lib
 }
 
 # Read the kit's abstracts and the lane's
@@ -23,13 +27,13 @@ proc read_top_lefs {} {
 # again, because each port budget's reference register is picked from the clock arrivals as read. The
 # argument is the command that gives the wire values.
 proc load_modes {parasitics} {
-  global platform lane_views flow_corners
+  global platform lane_timing_views flow_corners
   set_mode func
   foreach mode {bist shift} {
     set_mode $mode
     foreach corner $flow_corners {
       set libs [concat $::env([string toupper $corner]_CELL_LIBS) $platform/lib/NLDM/fakeram7_256x34.lib \
-        $lane_views/sre_lane_$corner.lib]
+        $lane_timing_views/sre_lane_$corner.lib]
       define_scene ${mode}_$corner -mode $mode -liberty $libs
     }
   }

@@ -2,7 +2,6 @@
 
 LANE = build/lane_flow/sre_lane
 LANE_VIEWS = build/lane_flow/views
-LANE_HANDOFF = build/lane_flow/handoff
 LANE_MACROS = fakeram_256x64 fakeram7_256x32
 LANE_MODES = func bist shift
 LANE_SDCS = $(foreach mode,$(LANE_MODES),constraints/sre_lane/$(mode).sdc) constraints/sre_lane/common.sdc
@@ -106,6 +105,11 @@ $(LANE_VIEWS)/sre_lane.lef: $(LANE_VIEWS)/sre_lane_slow.lib
 $(LANE_VIEWS)/sre_lane_%.latency: $(LANE_VIEWS)/sre_lane_%.lib
 	test -s $@
 
+# Copies of the views for the top's clock tree builder, with the clock tree paths at the mean register latency
+$(LANE_VIEWS)/tree/sre_lane_%.lib: $(LANE_VIEWS)/sre_lane_%.lib $(LANE_VIEWS)/sre_lane_%.latency flow/lib/tree_view.py
+	@mkdir -p $(@D)
+	python3 flow/lib/tree_view.py $(LANE_VIEWS)/sre_lane_$*.lib $(LANE_VIEWS)/sre_lane_$*.latency $@
+
 $(LANE_VIEWS)/VIEWS_READY: $(LANE_VIEWS)/sre_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/sre_lane_$(corner).lib \
   $(LANE_VIEWS)/sre_lane_$(corner).latency)
 	date -u '+%Y-%m-%d %H:%M:%S UTC, views from $(LANE_VIEW_STAGE)' > $@
@@ -121,15 +125,6 @@ lane-route: $(LANE)/6_route.odb
 lane-final: $(LANE)/7_final.odb
 lane-gds: $(LANE)/final.gds
 lane-views: $(LANE_VIEWS)/VIEWS_READY
-
-# hand-off views
-.PHONY: lane-handoff
-lane-handoff: lane-gds lane-views
-	rm -rf $(LANE_HANDOFF) && mkdir -p $(LANE_HANDOFF)/sdc
-	cp $(LANE)/final.gds $(LANE)/final.v $(LANE)/final.spef $(LANE)/final.def $(LANE_HANDOFF)/
-	cp $(LANE_VIEWS)/sre_lane.lef $(LANE_VIEWS)/sre_lane_*.lib $(LANE_HANDOFF)/
-	cp $(LANE_SDCS) $(LANE_HANDOFF)/sdc/
-	@echo "lane: hand-off views in $(LANE_HANDOFF)"
 
 # floorplan and scan targets
 .PHONY: lane-check
@@ -160,9 +155,11 @@ lane-ci: lane-check lane-equiv
 lane-early: $(LANE)/3_place.odb
 	signoff run -j $(THREADS) signoff/sre_lane.toml --early $(LANE)/3_place.def
 
-lane-signoff: lane-gds lane-views
+# The hand-off views that sign-off compares with the committed ones are built first. Their pin files need the
+# routed top too.
+lane-signoff: lane-gds lane-views top-gds
+	$(MAKE) handoff
 	signoff run -j $(THREADS) signoff/sre_lane.toml $(SIGNOFF_ARGS)
 
-ALL_TARGETS += lane-handoff
 CI_TARGETS += lane-ci lane-early
 SIGNOFF_TARGETS += lane-signoff
