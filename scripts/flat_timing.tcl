@@ -5,77 +5,8 @@
 #   FLAT_TOP_SPEF_SLOW FLAT_TOP_SPEF_FAST FLAT_LANE_SPEF_SLOW FLAT_LANE_SPEF_FAST FLAT_REPORT
 set mode $::env(FLAT_MODE)
 set corners {slow fast}
-set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
-
-# libraries by corner
-# The lane's own view is left out, so that its netlist is linked in its place. No LEF is read, so the design
-# links from Liberty alone and the tap and fill cells stay empty boxes.
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib $::env(FLAT_LIBS_[string toupper $corner]) {
-    read_liberty -corner $corner $lib
-  }
-}
-
-# both levels' netlists
-read_verilog $::env(FLAT_LANE_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
-link_design -hier plinth_sre
-foreach lane $lanes {
-  if {[get_cells -quiet $lane] eq ""} {
-    error "no instance $lane in the top netlist"
-  }
-}
-puts "flat: linked plinth_sre with [llength [get_cells -hierarchical *]] instances"
-
-# parasitics of every level and corner
-# Read before the constraints, so that the port budgets are counted from the clock arrival with wires.
-foreach corner $corners {
-  set suffix [string toupper $corner]
-  foreach lane $lanes {
-    read_spef -corner $corner -path $lane $::env(FLAT_LANE_SPEF_$suffix)
-  }
-  read_spef -corner $corner $::env(FLAT_TOP_SPEF_$suffix)
-}
-report_parasitic_annotation -report_unannotated > $::env(FLAT_REPORT).annotation.rpt
-
-# Sort the drivers without parasitics. A driver with no load, such as an unused adder output or an unread
-# input port, has no wire to extract and times nothing; one with a load counts against the run.
-set file [open $::env(FLAT_REPORT).annotation.rpt]
-set lines [split [read $file] \n]
-close $file
-set loaded {}
-set unloaded 0
-foreach line $lines {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} continue
-  set driver [get_pins -quiet $name]
-  if {$driver eq ""} {
-    set driver [get_ports -quiet $name]
-  }
-  if {$driver eq ""} {
-    error "unannotated driver $name is neither a pin nor a port"
-  }
-  set net [get_nets -quiet -of_objects $driver]
-  set loads 0
-  if {$net ne ""} {
-    incr loads [expr {[llength [get_pins -quiet -of_objects $net]] - [llength [get_pins -quiet $name]]}]
-    foreach port [get_ports -quiet -of_objects $net] {
-      if {[get_property $port direction] eq "output"} {
-        incr loads
-      }
-    }
-  }
-  if {$loads > 0} {
-    lappend loaded $name
-  } else {
-    incr unloaded
-  }
-}
-set file [open $::env(FLAT_REPORT).unannotated_loaded.rpt w]
-puts $file [join $loaded \n]
-close $file
-puts "flat annotation loaded_without_parasitics [llength $loaded] unloaded_without_parasitics $unloaded"
+source [file join [file dirname [info script]] flat_design.tcl]
+read_flat_design $corners
 
 # constraints of the mode, with the clock tree built
 set ::clock_tree_built 1
@@ -93,6 +24,60 @@ foreach corner $corners {
   set hold_tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]
   puts [format "flat result %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" \
     $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+}
+
+# lane interfaces
+# A lane port belongs to the first interface whose pattern it matches, so op_credit and op_idle leave the
+# op interface. A path counts for an interface when it passes one of its pins on a lane instance.
+set interfaces {
+  clock {core_clk}
+  credit_idle {op_credit op_idle}
+  op {op_*}
+  flush {fl_*}
+  bist {bist_*}
+  reset {rst_n}
+  scan {scan_in* scan_out* scan_en test_mode}
+}
+set groups {}
+foreach lane $lanes {
+  foreach pin [get_pins $lane/*] {
+    set port [string range [get_full_name $pin] [string length $lane/] end]
+    set interface other
+    foreach {name patterns} $interfaces {
+      foreach pattern $patterns {
+        if {[string match $pattern $port]} {
+          set interface $name
+          break
+        }
+      }
+      if {$interface ne "other"} break
+    }
+    if {$interface eq "clock"} continue
+    set direction [get_property $pin direction]
+    dict lappend groups [list $interface $direction $lane] $pin
+    if {$lane eq [lindex $lanes 0]} {
+      puts "flat lane_port $interface $direction $port"
+    }
+  }
+}
+
+# Find the worst path through some pins, as slack, startpoint and endpoint.
+proc worst_through {pins delay scene} {
+  set worst {- - -}
+  foreach end [find_timing_paths -through $pins -path_delay $delay -scenes $scene -group_path_count 1] {
+    set slack [get_property $end slack]
+    if {[lindex $worst 0] eq "-" || $slack < [lindex $worst 0]} {
+      set worst [list [format %.1f $slack] [get_full_name [get_property $end startpoint]] \
+        [get_full_name [get_property $end endpoint]]]
+    }
+  }
+  return $worst
+}
+
+dict for {key pins} $groups {
+  lassign $key interface direction lane
+  puts "flat interface $mode $interface $direction $lane [llength $pins]\
+    setup [join [worst_through $pins max slow]] hold [join [worst_through $pins min fast]]"
 }
 
 # worst paths
