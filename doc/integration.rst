@@ -7,14 +7,13 @@ that sits between the switch's ingress pipes to the north and its egress
 pipes to the south. It contains four copies of the hardened lane
 ``sre_lane`` (154.71 x 86.4 um, one GDS), four directory SRAMs and the top's
 own logic, and it runs on the switch core clock at 900 MHz. These notes tell
-you how to place it in the chip: the views the build writes, where its pins
-are, what its clocks, resets and supplies need, and how to run scan and
-memory BIST. The behaviour at the ports is in the Plinth-SRE interface
-document, and the design with its floorplan and budgets in the Plinth-SRE
-specification.
+you how to place it in the chip and bring it up. The behaviour at the ports
+is specified in the Plinth-SRE interface document, and the design with its
+floorplan and budgets in the Plinth-SRE specification.
 
-The design is not signed off. Every figure below names the stage that
-produced it, and the last section lists what is still open.
+Both levels are signed off in run 19. Figures below name the run that made
+them, and the section Sign-off lists what was measured and what was not
+checked.
 
 
 Hand-off views
@@ -63,69 +62,299 @@ collects its views in one folder.
 Pin order
 =========
 
-Lane pins
----------
-
-Every lane pin is on M5, on a track that keeps one track clear of the
-lane's M5 supply straps, at a pitch of at least 0.336 um. Buses run lowest
-bit first from west to east.
+The pin order toward each neighbour is given in five CSV files under
+``views/``, three for the top and two for the lane. Each file holds the
+pins of one edge that face one neighbour, one row for each pin, in order
+along the edge. North and south edges run from west to east, and the west
+edge from south to north. Every signal port of a level is in exactly one
+file. The supply pins VDD and VSS are not listed, because they are straps of
+the power grid.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 18 82
 
-   * - edge
-     - pins from west to east
-   * - north, west half
-     - ``op_valid``, ``op_kind``, ``op_final``, ``op_bitmap``,
-       ``op_value``, ``op_row``, ``op_tag``, ``op_job``, ``op_evict_tag``,
-       ``op_evict_job``, ``op_credit``, ``op_idle``, ``rst_n``, ending one
-       pitch west of the centre
-   * - north, centre
-     - ``core_clk`` at x = 77.34 um, the M5 track nearest the centre
-   * - north, east half
-     - ``bist_en``, ``bist_ce``, ``bist_we``, ``bist_addr``,
-       ``bist_pattern``, ``bist_check``, ``bist_clear``, ``bist_fail``,
-       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, starting one
-       pitch east of the centre
-   * - south, centred
-     - ``fl_valid``, ``fl_data``, ``fl_credit``
+   * - column
+     - content
+   * - ``pin``
+     - Port name, with the bit in brackets for a bus.
+   * - ``direction``
+     - ``input`` or ``output``, as seen from the block.
+   * - ``edge``
+     - ``north``, ``south`` or ``west``.
+   * - ``layer``
+     - Metal layer of the pin shape.
+   * - ``position``
+     - Centre of the pin along the edge, in um from the block's south-west
+       corner.
+   * - ``width``
+     - Extent of the pin along the edge, in um (0.024 for every pin).
 
-The lanes stand in one orientation (R0), so every lane shows the same pin
-order to the top's bands.
+The figures below are those of the routed layouts of run 19 (lane 5 and
+top 19). The pitch is the step between neighbouring pins of a group. Where a
+supply strap stands in the way, or a pin is moved to the nearest track, the
+step changes, so a pitch is given as its usual value followed by the
+smallest and largest step in parentheses.
 
 Top pins
 --------
 
+``views/plinth_sre/pins_north_ingress.csv`` holds the 520 pins toward the
+ingress pipes, on M5 over the west end. Each stream puts its valid and ready
+ahead of its data, lowest bit first. Note that the data pins contain 14
+steps of one M5 track (0.048 um), about every 37 pins, each followed by a
+step of 0.288 or 0.336 um.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 72
+   :widths: 34 10 24 10 22
 
-   * - edge
+   * - pins
+     - count
+     - position (um)
      - layer
-     - pins and positions
-   * - north
+     - pitch (um)
+   * - ``ing0_valid``, ``ing0_ready``
+     - 2
+     - 1.020 to 1.164
      - M5
-     - Over the west end, from x = 1.0 um to 76.8 um at 0.144 um: for
-       stream 0 to 3 in turn, ``ing<s>_valid``, ``ing<s>_ready`` and
-       ``ing<s>_data`` lowest bit first.
-   * - south
+     - 0.144
+   * - ``ing0_data[0]`` to ``[127]``
+     - 128
+     - 1.308 to 19.836
      - M5
-     - Centred on the channel between lanes 1 and 2, from x = 389.2 um to
-       444.1 um at 0.288 um: ``egr_valid``, ``egr_ready``, ``egr_data``
-       lowest bit first.
-   * - west
-     - M4
-     - From south to north: the ``s_axi_*`` ports in the sorted order of
-       their names between y = 2 and 60 um, then ``axi_rst_n``,
-       ``axi_clk`` and ``core_rst_n`` between 61 and 66 um, then
-       ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` from 67 um,
-       and ``core_clk`` at y = 112.3 um, level with the middle of the
-       north band, where its spine runs.
+     - 0.144 (0.048 to 0.336)
+   * - ``ing1_valid``, ``ing1_ready``
+     - 2
+     - 19.980 to 20.124
+     - M5
+     - 0.144
+   * - ``ing1_data[0]`` to ``[127]``
+     - 128
+     - 20.268 to 38.844
+     - M5
+     - 0.144 (0.048 to 0.336)
+   * - ``ing2_valid``, ``ing2_ready``
+     - 2
+     - 38.988 to 39.132
+     - M5
+     - 0.144
+   * - ``ing2_data[0]`` to ``[127]``
+     - 128
+     - 39.276 to 57.756
+     - M5
+     - 0.144 (0.048 to 0.336)
+   * - ``ing3_valid``, ``ing3_ready``
+     - 2
+     - 57.900 to 58.044
+     - M5
+     - 0.144
+   * - ``ing3_data[0]`` to ``[127]``
+     - 128
+     - 58.188 to 76.764
+     - M5
+     - 0.144 (0.048 to 0.336)
 
-The positions are those of the top floorplan of the current build. Because
-the pins are placed by script from the die outline, a change of band height
-moves the west edge's ``core_clk`` pin with the north band.
+``views/plinth_sre/pins_south_egress.csv`` holds the 194 pins toward the
+egress pipes, on M5, centred on the channel between lanes 1 and 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 24 10 22
+
+   * - pins
+     - count
+     - position (um)
+     - layer
+     - pitch (um)
+   * - ``egr_valid``, ``egr_ready``
+     - 2
+     - 389.244 to 389.532
+     - M5
+     - 0.288
+   * - ``egr_data[0]`` to ``[191]``
+     - 192
+     - 389.820 to 444.108
+     - M5
+     - 0.288 (0.192 to 0.336)
+
+``views/plinth_sre/pins_west_host.csv`` holds the 156 pins of the west
+edge, on M4: AXI4-Lite, clocks, resets and test. The ``s_axi_*`` ports stand
+in the sorted order of their names (``araddr``, ``arready``, ``arvalid``,
+``awaddr``, ``awready``, ``awvalid``, ``bready``, ``bresp``, ``bvalid``,
+``rdata``, ``rready``, ``rresp``, ``rvalid``, ``wdata``, ``wready``,
+``wstrb``, ``wvalid``), each bus lowest bit first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 24 10 22
+
+   * - pins
+     - count
+     - position (um)
+     - layer
+     - pitch (um)
+   * - ``s_axi_*``
+     - 106
+     - 49.836 to 59.916
+     - M4
+     - 0.096
+   * - ``axi_rst_n``, ``axi_clk``, ``core_rst_n``
+     - 3
+     - 65.484 to 65.964
+     - M4
+     - 0.384, then 0.096
+   * - ``test_mode``, ``scan_en``
+     - 2
+     - 98.988 to 99.084
+     - M4
+     - 0.096
+   * - ``scan_in[0]`` to ``[21]``
+     - 22
+     - 99.180 to 101.196
+     - M4
+     - 0.096
+   * - ``scan_out[0]`` to ``[21]``
+     - 22
+     - 101.292 to 103.308
+     - M4
+     - 0.096
+   * - ``core_clk``
+     - 1
+     - 111.372
+     - M4
+     - none
+
+Lane pins
+---------
+
+``views/sre_lane/pins_north_band.csv`` holds the 186 pins toward the top's
+north band, on M5. The op bus, credits and reset lie west of ``core_clk``,
+and the BIST and scan ports east of it. Each bus runs lowest bit first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 24 10 22
+
+   * - pins
+     - count
+     - position (um)
+     - layer
+     - pitch (um)
+   * - ``op_valid``, ``op_kind[0:1]``, ``op_final``
+     - 4
+     - 21.084 to 22.476
+     - M5
+     - 0.336 (0.336 to 0.720)
+   * - ``op_bitmap[0]`` to ``[31]``
+     - 32
+     - 22.812 to 33.948
+     - M5
+     - 0.336 (0.288 to 0.720)
+   * - ``op_value[0]`` to ``[63]``
+     - 64
+     - 34.284 to 56.892
+     - M5
+     - 0.336 (0.288 to 0.720)
+   * - ``op_row[0]`` to ``[7]``
+     - 8
+     - 57.228 to 59.532
+     - M5
+     - 0.336 (0.288 to 0.336)
+   * - ``op_tag[0]`` to ``[13]``
+     - 14
+     - 60.252 to 64.620
+     - M5
+     - 0.336
+   * - ``op_job[0]`` to ``[7]``
+     - 8
+     - 64.956 to 67.884
+     - M5
+     - 0.336 (0.288 to 0.720)
+   * - ``op_evict_tag[0]`` to ``[13]``
+     - 14
+     - 68.220 to 73.068
+     - M5
+     - 0.336 (0.288 to 0.528)
+   * - ``op_evict_job[0]`` to ``[7]``
+     - 8
+     - 73.404 to 75.756
+     - M5
+     - 0.336
+   * - ``op_credit``, ``op_idle``, ``rst_n``
+     - 3
+     - 76.332 to 77.004
+     - M5
+     - 0.336
+   * - ``core_clk``
+     - 1
+     - 77.340
+     - M5
+     - none
+   * - ``bist_en``, ``bist_ce``, ``bist_we``, ``bist_addr[0:7]``,
+       ``bist_pattern[0:1]``, ``bist_check``, ``bist_clear``,
+       ``bist_fail[0:4]``
+     - 21
+     - 77.676 to 84.300
+     - M5
+     - 0.336 (0.336 to 0.576)
+   * - ``scan_en``, ``test_mode``, ``scan_in[0:3]``, ``scan_out[0:3]``
+     - 10
+     - 84.636 to 88.044
+     - M5
+     - 0.336 (0.336 to 0.720)
+
+``views/sre_lane/pins_south_band.csv`` holds the 194 pins toward the top's
+south band, on M5, centred on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 24 10 22
+
+   * - pins
+     - count
+     - position (um)
+     - layer
+     - pitch (um)
+   * - ``fl_valid``
+     - 1
+     - 44.748
+     - M5
+     - none
+   * - ``fl_data[0]`` to ``[191]``
+     - 192
+     - 45.084 to 114.012
+     - M5
+     - 0.336 (0.288 to 0.720)
+   * - ``fl_credit``
+     - 1
+     - 114.348
+     - M5
+     - none
+
+The lanes stand in one orientation (R0), so you see the same order at every
+lane, shifted by the lane's origin in the top.
+
+Writing and checking the files
+------------------------------
+
+``make pin-order`` writes the five files from the routed layouts to
+``build/handoff/views/plinth_sre`` and ``build/handoff/views/sre_lane``.
+It reads ``build/top_flow/7_final.def`` and
+``build/lane_flow/sre_lane/7_final.def``, or sign-off's ``final.def`` of a
+level whose flow file is missing. You can point it at other layouts with
+``PIN_TOP_DEF`` and ``PIN_LANE_DEF``, and at another folder with
+``PIN_ORDER_OUT``. The script stops on a line of the pin section that it
+can't read, on a pin that lies on no edge or on the wrong one, and on a port
+that belongs to no file or to more than one.
+
+``make check-pin-order`` compares the files in ``views/`` (or
+``PIN_ORDER_VIEWS``) with the routed layouts. It prints every moved,
+missing or extra pin and every missing or extra file, and fails on any of
+them. ``make check-pin-order-demo`` shows the check failing: it moves
+``ing1_ready`` 1 um east and removes ``egr_ready`` in a copy of the top's
+layout, then removes one file, and passes only when the check reports
+exactly those differences.
 
 
 Clocks
@@ -147,19 +376,28 @@ Clocks
      - 2.222 ns
      - ``func``, ``bist``
      - ``axi_clk``, divided by two outside from the source of
-       ``core_clk``, rising on every other rising edge of ``core_clk``.
+       ``core_clk``.
    * - ``scan_clk``
      - 10 ns
      - ``shift``
      - One tester source that drives both ``core_clk`` and ``axi_clk``.
 
-The two functional clocks are related with a fixed phase, and the block
-has no synchronizer between them. You must deliver them to the two ports
-with at most 20 ps of skew in every mode. The constraints add that skew to
-the uncertainty of every path between the clocks (53 ps setup and 28 ps
-hold, against 33 ps and 8 ps within a clock). Port budgets count from the
-mean clock arrival at the port registers, so the block's insertion delay
-is not charged to them. The top's clock tree delays the ``axi_clk`` tree to
+You must divide ``axi_clk`` from the same source as ``core_clk``, so that
+every rising edge of ``axi_clk`` falls on a rising edge of ``core_clk``, and
+keep that phase for as long as the block runs. The block has no
+synchronizer between the two clocks. Every path between them is timed as a
+synchronous path of one core period, so an ``axi_clk`` that drifts against
+``core_clk`` or rises on a falling edge of it breaks those paths.
+
+The skew between the two clock ports must stay within 20 ps in every mode.
+In modes ``func`` and ``bist`` the constraints add these 20 ps to the
+uncertainty of every path between the clocks, 53 ps for setup and 28 ps for
+hold against 33 ps and 8 ps within a clock. In mode ``shift`` both ports
+carry ``scan_clk``, and the single place where a scan chain passes from
+``axi_clk`` flops to ``core_clk`` flops has a lock-up latch, which gives
+that step half a shift period of hold margin. Port budgets count from the
+mean clock arrival at the port registers, so the block's insertion delay is
+not charged to them. The top's clock tree delays the ``axi_clk`` tree to
 the mean arrival of the ``core_clk`` tree at both corners.
 
 
@@ -168,7 +406,7 @@ Resets
 
 Both resets are active low and pass through three-flop synchronizers
 inside, so you can assert and release them at any time, without regard to
-the clock. They must be held for their minimum length:
+the clock, alone or together. Each must be held for its minimum length:
 
 .. list-table::
    :header-rows: 1
@@ -179,11 +417,25 @@ the clock. They must be held for their minimum length:
      - what it clears
    * - ``core_rst_n``
      - 12 core cycles
-     - The whole core domain, lanes included. A directory clear of 256
-       cycles follows, with the ingress streams closed.
+     - The whole core domain, lanes included: buffers, registers, job
+       table and counters. Flits in the engine are lost. A directory clear
+       of 256 cycles follows, with the ingress streams closed.
    * - ``axi_rst_n``
      - 6 AXI cycles
-     - The AXI4-Lite slave alone. Traffic and registers are kept.
+     - The AXI4-Lite slave alone. Traffic and registers are kept. A
+       transaction that it cuts gets no response, and its register access
+       is performed once or not at all, so reset the master with the slave.
+
+No port takes a transfer while the logic behind it is in reset. The ingress
+ready signals stay low during the core reset and the directory clear after
+it, and rise within 270 cycles of the release if CTRL.ingress_enable is 1.
+The AXI4-Lite ready outputs stay low while either domain is in reset and
+rise within 6 AXI cycles of the later release. A transfer that you offer in
+the first cycle after a reset waits for its ready signal and then completes
+normally. No reset clears the SRAMs. In run 19 the testbench applied each
+reset at its minimum length, alone and together, from a random state, in
+mid-traffic and in each cycle of an AXI4-Lite transfer
+(``+test=reset``).
 
 The constraints bound the wire from each reset port to its synchronizer to
 one core period and check no hold on it. With ``test_mode`` high the
@@ -217,8 +469,12 @@ The top's external delays hold in both directions in modes ``func`` and
      - 1.2 ns
      - 0
      - ``axi_clk``
+   * - ``core_rst_n``, ``axi_rst_n``
+     - 1.111 ns to the synchronizer, no hold check
+     -
+     - asynchronous
    * - ``scan_in``, ``scan_out``
-     - bounded to 10 ns, no hold check
+     - 10 ns, no hold check
      -
      - quiet outside mode ``shift``
    * - every port in mode ``shift``
@@ -230,71 +486,139 @@ The constraints assume that a BUFx2 cell drives each input and that each
 output sees 2 fF. Give the block's constraints the drivers and loads of
 your own floorplan when you time it in place.
 
+Lane budgets
+------------
+
 The lane's budgets are set by the block and are seen only by its own
 levels: 0.60 ns on every lane input and 0.55 ns on every lane output, with
 zero minimums, a BUFx4 driver on the inputs, and 10 fF with at most 100 ps
-of transition on the outputs. The specification derives them.
+of transition on the outputs. The specification's section Lane port budgets
+derives them for each interface.
 
 
 Power
 =====
 
-The top's supply pins are VDD and VSS straps on M7, running north to south
-over the whole strip at a 10.8 um pitch, 0.544 um wide. You must connect
-your grid to them from M8 or above, since M7 is the top's highest layer.
-Inside, they land on the lanes' M6 straps (at a 5.4 um pitch across each
-lane, the lane's own supply pins) and on the top's own M6 and M5 straps.
+The top's supply pins are VDD and VSS straps on M7, 69 of each, running
+north to south over the whole strip at a 10.8 um pitch, 0.544 um wide. M7 is
+the top's highest layer, so you reach them from M8 or above: run
+horizontal M8 straps across the strip and drop vias onto every M7 strap
+that they cross. Inside, the M7 straps land on the lanes' M6 straps (at a
+5.4 um pitch across each lane, the lane's own supply pins) and on the top's
+own M6 and M5 straps.
 
 Static IR drop is limited to 3% of 0.63 V per rail, split into 1.5%
 (9.45 mV) inside the lane and 1.5% in the top, from the M7 pins to the
-lanes' pins and to the top's cells. Your chip grid must keep its own drop
-to the M7 pins outside this budget. Sign-off of an earlier lane build gave
-0.39% inside the lane and 36.6 mW for one lane. Both are estimates, because
-the SRAM views are typical only.
+lanes' pins and to the top's cells. Nothing of the 3% is left for your
+grid, so budget its drop to the M7 pins at chip level. Sign-off of run 19
+gave these figures, all estimates because the SRAM views are typical only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - level
+     - power on the workload
+     - static IR drop
+   * - ``sre_lane``
+     - 38.2 mW
+     - 0.38% (2.69 mV)
+   * - whole strip, lanes by their views
+     - 191.4 mW
+     - 1.28% (8.99 mV) in the top
 
 
 Scan
 ====
 
-The block has 22 scan chains between ``scan_in[k]`` and ``scan_out[k]``.
-Chains 0 to 15 are the lanes' own, bit 4l+c being chain c of lane l, and
-chains 16 to 21 are the top's. Each chain holds 1,494 to 1,495 flops in the
-lanes and 1,569 in the top (top placement). Every
-scan flop's QN drives the next flop's SI, so each flop inverts the shifted
-data, and your patterns must allow for that.
+Every flop is on one of 22 scan chains between ``scan_in[k]`` and
+``scan_out[k]``. Chains 0 to 15 are the lanes' own, bit 4l+c being chain c
+of lane l, and chains 16 to 21 are the top's. In the signed-off netlists of
+run 19 each lane chain holds 1,494 to 1,495 flops and each top chain 1,569,
+so a full load takes 1,569 shifts, 15.7 us at 100 MHz. Every scan flop's QN
+drives the next flop's SI, so each flop inverts the shifted data, and your
+patterns must allow for that.
 
 To shift, drive ``scan_clk`` at 100 MHz on both clock ports from one
 source, and hold ``test_mode`` and ``scan_en`` high. For capture, lower
 ``scan_en`` and keep ``test_mode`` high. In modes ``func`` and ``bist`` both
-pins must be low. A chain that passes from ``axi_clk`` flops to
-``core_clk`` flops does so once, through a lock-up latch.
+pins must be low. The top's chains put their ``axi_clk`` flops first, so a
+chain changes clock port at most once, and the one chain that does so
+passes through a lock-up latch. The tester gets 2.0 ns of the 10 ns shift
+period on every port, in and out. ``make check-scan-shift`` shifted through
+all 22 chains of the signed-off netlists of run 19.
 
 
 Memory BIST
 ===========
 
-One controller tests all 24 SRAM macros at speed with March C- over two
-data backgrounds, and it reports a pass or fail per macro. You run it over
-AXI4-Lite as follows:
+One controller at the west end tests all 24 SRAM macros at speed with March
+C- over two data backgrounds, and it reports a pass or fail per macro. You
+run it over AXI4-Lite. These registers take part:
 
-#. Write CTRL (0x004) with ``ingress_enable`` 0 to close the ingress
-   streams, and wait until STATUS (0x008) shows ``idle`` (bit 6).
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - address
+     - register
+     - fields used for BIST
+   * - 0x004
+     - CTRL
+     - ``ingress_enable`` (bit 0), ``drain_start`` (bit 1, write 1),
+       ``drain_all`` (bit 2), ``bist_start`` (bit 16, write 1).
+   * - 0x008
+     - STATUS
+     - ``drain_done`` (bit 2), ``bist_busy`` (bit 3), ``bist_done``
+       (bit 4), ``bist_refused`` (bit 5), ``idle`` (bit 6), ``bist_pass``
+       (bit 8).
+   * - 0x00C
+     - BIST_FAIL
+     - One bit per macro, set if the macro failed in the last run.
+   * - 0x010
+     - BIST_CYCLES
+     - Core cycles of the last run, from the accepted start to done. It
+       counts during a run.
+
+Run it as follows:
+
+#. Write CTRL with ``ingress_enable`` 0 (0x00000000) to close the ingress
+   streams, and poll STATUS until ``idle`` is set.
 #. If blocks may still be live, write CTRL with ``drain_start`` and
-   ``drain_all`` set (0x00000006), and wait for ``drain_done`` (bit 2).
-   Directly after the directory clear that follows a core reset, no drain
-   is needed.
-#. Write CTRL with ``bist_start`` set (0x00010000). A start on a busy
-   engine, with ingress open or with live blocks sets ``bist_refused``
-   (bit 5) and changes nothing else.
-#. Wait for ``bist_done`` (bit 4). A run takes 5,126 core cycles, about
-   5.7 us. ``bist_pass`` (bit 8) is 1 if every macro passed.
-#. Read BIST_FAIL (0x00C) for the macros that failed and BIST_CYCLES
-   (0x010) for the length of the run.
-#. Write CTRL with ``ingress_enable`` 1 to resume traffic. The end of a
-   run clears it, whatever was written during the run.
+   ``drain_all`` set (0x00000006), and poll STATUS until ``drain_done`` is
+   set. Directly after the directory clear that follows a core reset, no
+   drain is needed.
+#. Write CTRL with ``bist_start`` set (0x00010000). A start with the
+   ingress open, on a busy engine or with live blocks sets
+   ``bist_refused`` and changes nothing else, and the traffic is not
+   disturbed.
+#. Poll STATUS until ``bist_done`` is set. ``bist_pass`` is 1 if every
+   macro passed.
+#. Read BIST_FAIL for the macros that failed and BIST_CYCLES for the length
+   of the run.
+#. Write CTRL with ``ingress_enable`` 1 to resume traffic.
 
-Every macro holds zero after a run, so the directory is empty and traffic
-can start again without a reset.
+A run takes 5,126 core cycles, about 5.7 us at 900 MHz, against a limit of
+20,000. The testbench measured that length in run 19 (``+test=bist``, read
+by ``make check-figures``), and ``make check-bist`` read the same value from
+BIST_CYCLES on the signed-off netlists. With the polling of STATUS over
+AXI4-Lite, ``bist_done`` was seen 5,140 core cycles after the start was
+written.
+
+While a run goes on, the ingress streams stay closed and no egress flit is
+sent. A run leaves:
+
+- every macro all zero, so the directory is empty and traffic can start
+  again without a reset,
+- BIST_FAIL with the result per macro and BIST_CYCLES at 5,126,
+- STATUS with ``bist_done`` set, ``bist_busy`` clear and ``bist_pass`` as
+  the result, 0x00000150 after a clean run on an idle engine,
+- CTRL.ingress_enable at 0, whatever was written during the run,
+- the job table and the counters as they were.
+
+A core reset during a run abandons it, and STATUS returns to its reset
+value. An AXI4-Lite reset during a run does not stop it, and you can read
+the result once the slave is out of reset.
 
 .. list-table::
    :header-rows: 1
@@ -309,41 +633,52 @@ can start again without a reset.
    * - 5 + 5l + m
      - Sums macro m of lane l (``fakeram_256x64``), m = 0 to 3.
 
+``make check-bist`` runs BIST over AXI4-Lite on the signed-off netlists
+(the synthesized ones before sign-off), once with every macro clean and once
+with one bit of one macro stuck (``BIST_FAULT``, bit 13 by default), and
+prints the result per macro. In run 19 the clean run passed every macro,
+and the faulty run failed exactly macro 13.
 
-Status
-======
 
-The design is not signed off. The figures below come from the stages
-named, and the sign-off command has not yet passed at either level.
+Sign-off
+========
+
+Run 19 is a whole run of ``make signoff`` on both levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 66
 
-   * - stage
-     - result
-   * - lane final layout, flow timing
-     - Setup +30.9 ps at SS, hold +13.9 ps at FF. Hold buffers 1.84% of
-       cell area.
-   * - lane, partial sign-off
-     - Placement, grid, macros, routing, DRC, LVS, equivalence, size,
-       timing in 3 modes at 3 corners (setup +60.2 ps, hold +13.5 ps),
-       clocks, electrical and constraint checks pass. The structure check
-       failed on the unread ``test_mode`` port, which is listed as a known
-       miss with its reason.
-   * - lane mutants
-     - 80% caught against 85% required, listed as pending.
-   * - top final layout, flow timing
-     - Setup +48.8 ps at SS, hold +10.7 ps at FF, from the first routed
-       top. It has not been through sign-off.
-   * - top sign-off, flat timing on extracted parasitics, top IR drop
-     - Not run on the routed top yet.
-   * - power and IR drop of the lane
-     - Estimates on an earlier lane build (typical-only SRAM views).
+   * - check
+     - result in run 19
+   * - sign-off of ``sre_lane``
+     - ``SIGNOFF PASS`` with 27 checks. Setup slack 67.3 ps at SS, hold
+       slack 14.1 ps at FF, in modes ``func``, ``bist`` and ``shift``.
+   * - sign-off of ``plinth_sre``
+     - ``SIGNOFF PASS`` with 29 checks, its ``levels`` check on the lane's
+       run. Setup slack 46.9 ps, hold slack 9.8 ps.
+   * - flat timing of both levels (``make check-flat-timing``)
+     - Pass on the sign-off netlists and extracted parasitics, setup
+       44.1 ps and hold 7.9 ps at worst, in all three modes.
+   * - four-state reset (``make check-xprop``), BIST per macro
+       (``make check-bist``), scan shift (``make check-scan-shift``)
+     - Pass.
+   * - figure targets (``make check-figures``)
+     - Every target met but the final lane utilization, 56.2% against
+       54 +- 1%, which stands as an open item of the sign-off.
 
-The project's own checks (``check-xprop``, ``check-bist``,
-``check-scan-shift``, ``check-flat-timing`` and ``check-figures``) have run
-on earlier builds only, and flat timing only on estimated parasitics. The
-per-macro BIST result from netlist simulation that the requirements ask
-for comes from ``make check-bist``, which must be run again on the final
-netlists before hand-off.
+These were not checked, and you must cover them at chip level where they
+matter:
+
+- The SRAM views are typical only. Sign-off derates the macros' delays by
+  10%, and every figure of macro timing, power and IR drop is an estimate.
+- The IR drop is static, with ideal supplies on the M7 pin shapes and no
+  bump or package model. Dynamic drop was not analysed.
+- The sign-off DRC draws sample windows of the die (195 of the top's 975 in
+  run 19), so the other windows were not checked, and it does not judge the
+  12 rules whose markers stock blocks of the kit also show (98,805 markers
+  at the top in run 19). The SRAM macros are empty cells in the GDS.
+- Power rests on activity from a simulation without cell delays, so glitch
+  power is left out.
+- In the top's equivalence check, 10 of 29,364 compare points rest on
+  20,000 random cycles, not on a proof.

@@ -44,12 +44,13 @@ Units
        AXI4-Lite and matched by the four streams in every cycle.
    * - ``sre_steer``
      - top
-     - Moves up to one flit per cycle into each bank's 4-entry FIFO, round
-       robin over the streams.
+     - Moves up to one flit per cycle into each bank's FIFO, round robin
+       over the streams.
    * - ``sre_dir_bank`` (x4)
      - top
-     - One 256x34 single-port directory bank per lane, read, decided and
-       rewritten, with a bypass for pending entries.
+     - A four-entry flit FIFO and one 256x34 single-port directory bank per
+       lane, read, decided and rewritten, with a bypass for pending
+       entries.
    * - op transport
      - top
      - Registered ``op_*`` bus along the north band to each lane, with
@@ -401,9 +402,9 @@ That is 6 cycles to the lane port and at most 10 to the write-back, whose
 edge also writes the flush FIFO (edge 16). The lane's ``fl_*`` register
 loads at edge 17, the top's flush buffer at 18, the pair stage at 19, the
 final stage at 20 and the egress register at 21, and the transfer takes
-place at edge 22. The bench measures 22 cycles for a lone flit. The
-interface document's bound of 26 leaves four cycles for band registers
-that placement may add.
+place at edge 22. In run 19 the testbench measured 22 cycles for a lone
+flit (``+test=single``). The interface document's bound of 26 leaves four
+cycles for band registers that placement may add.
 
 Every egress stage passes one flit per cycle. A stage's output register
 takes a new flit whenever it is empty or moves on, so the stages need no
@@ -662,32 +663,64 @@ timed against ``axi_clk``, the clock that their logic runs on.
 Lane port budgets
 =================
 
-Every lane port is registered inside the lane, so the budgets mostly keep
-time for the top's bands. Both levels' constraints use them, counted from
-the mean clock arrival at the lane's registers.
+Every lane port is registered inside the lane, so the budgets keep most of
+each cycle for the top's bands. Both levels' constraints use the same
+budgets, counted from the mean clock arrival at the lane's registers, and
+the lane's side carries the 33 ps setup uncertainty. An input budget is the
+time that the top takes from its launching clock edge to the lane pin, so
+the 0.60 ns input budget leaves the lane 1.111 - 0.60 - 0.033 = 0.478 ns
+from the pin to its input register. An output budget is the time that the
+top takes from the lane pin to its capturing register, setup included, so
+with 0.55 ns the lane's output register must reach the pin within
+1.111 - 0.55 - 0.033 = 0.528 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 12 12 58
+   :widths: 12 32 14 42
 
-   * - ports
-     - max
-     - min
-     - derivation
-   * - inputs
-     - 0.60 ns
-     - 0.00 ns
-     - The top keeps 0.60 ns for its launch register and the buffered band
-       wire. The farthest pins are lane 3's ``op_*``, about 550 um east of
-       the west end. The lane has 1.111 - 0.60 - 0.033 = 0.478 ns from pin
-       to input register.
-   * - outputs
-     - 0.55 ns
-     - 0.00 ns
-     - The lane's output registers must reach the pin within 1.111 - 0.55 -
-       0.033 = 0.528 ns. The top keeps 0.55 ns for the wire to its capture
-       register, which for ``op_credit`` and ``op_idle`` of lane 3 runs back
-       along the north band to the west end.
+   * - interface
+     - lane ports
+     - budget
+     - the top's part of the cycle
+   * - op
+     - ``op_valid``, ``op_kind``, ``op_final``, ``op_bitmap``,
+       ``op_value``, ``op_row``, ``op_tag``, ``op_job``,
+       ``op_evict_tag``, ``op_evict_job`` (152 inputs)
+     - input 0.60 ns
+     - 0.60 ns from the lane's transport register through the buffered
+       north band to the pins, which for lane 3 lie about 550 um east of
+       the west end.
+   * - credit and idle
+     - ``op_credit``, ``op_idle`` (outputs)
+     - output 0.55 ns
+     - 0.55 ns back along the north band to the lane's op credit counter
+       and to the drain control's idle register, both at the west end.
+   * - flush
+     - ``fl_valid``, ``fl_data`` (193 outputs), ``fl_credit`` (input)
+     - output 0.55 ns, input 0.60 ns
+     - 0.55 ns down to the lane's flush buffer in the south band, and
+       0.60 ns from the egress tree's credit register to ``fl_credit``.
+   * - BIST
+     - ``bist_en``, ``bist_ce``, ``bist_we``, ``bist_addr``,
+       ``bist_pattern``, ``bist_check``, ``bist_clear`` (15 inputs),
+       ``bist_fail`` (5 outputs)
+     - input 0.60 ns, output 0.55 ns
+     - 0.60 ns from the lane's broadcast register on the north band, and
+       0.55 ns to the top's fail flag register for the lane, which the
+       controller at the west end reads a cycle later.
+   * - reset
+     - ``rst_n`` (input)
+     - input 0.60 ns
+     - 0.60 ns from the top's reset register for the lane.
+   * - scan
+     - ``scan_in`` (4 inputs), ``scan_out`` (4 outputs), ``scan_en``,
+       ``test_mode``
+     - input 0.60 ns, output 0.55 ns
+     - The top wires these pins straight to its own scan ports. They carry
+       data only in mode ``shift``, where the 10 ns period leaves the lane
+       9.367 ns for ``scan_in`` and 9.417 ns for ``scan_out``. ``scan_en``
+       and ``test_mode`` are constant in the constraints of every mode, so
+       no path through them is timed.
 
 Both minimums are zero, so each level fixes its own hold at its own
 registers. The lane's constraints drive its inputs from a BUFx4 cell and
@@ -697,6 +730,10 @@ The far lanes may take one band register more in each direction. The four
 op credits cover a round trip of eight cycles at one op per two cycles.
 One more transport register keeps a lane at full rate but uses the last
 spare cycle of that loop.
+
+Flat timing of both levels on their extracted parasitics times every one of
+these paths as routed. In run 19 its worst slack over the whole strip was
+44.1 ps for setup and 7.9 ps for hold (``make check-flat-timing``).
 
 
 Floorplan
@@ -894,9 +931,12 @@ into 1.5% inside the lane, from its M6 pins to its cells and macros, and
 1.5% in the top, from its M7 pins to the lanes' pins and to its own cells.
 At 0.63 V each share is 9.45 mV. Each 256x64 macro counts 2.5 mW and each
 smaller macro 1.5 mW, so a lane's macros draw 4 x 2.5 + 1.5 = 11.5 mW and
-the directory banks 6 mW. Sign-off of an earlier lane build gave 36.6 mW
-and a drop of 0.39% inside the lane. Both are estimates, because the SRAM
-views are typical only. The top's drop has not been analysed yet.
+the directory banks 6 mW. Sign-off of run 19 gave 38.2 mW for one lane
+with a drop of 0.38% (2.69 mV) inside it, and 191.4 mW for the whole strip
+on the workload, the lanes counted by their views, with a drop of 1.28%
+(8.99 mV) in the top. These figures are estimates, because the SRAM views
+are typical only, and the analysis is static with ideal supplies at the M7
+pins.
 
 
 Test
@@ -916,18 +956,21 @@ others' length:
    * - level
      - chains
      - flops per chain
-     - stage
+     - flops
    * - ``sre_lane``
      - 4
      - 1,494 to 1,495
-     - final lane build
+     - 5,979
    * - ``plinth_sre`` own
      - 6
      - 1,569
-     - top placement, 9,414 flops
+     - 9,414
 
-With seven chains the top's were 1,344 to 1,345 flops, 10.1% shorter than
-the lanes', so the top has six, about 5% longer than the lanes'. The top's
+The lengths are those of the signed-off netlists of run 19, measured by
+``make check-figures`` and shifted through by ``make check-scan-shift``.
+With seven chains (run 18) the top's were 1,344 to 1,345 flops, 10.1%
+shorter than the lanes', so the top has six, and the spread is 4.8% of
+the longest chain. The top's
 chains include one lock-up latch where ``axi_clk`` flops hand over to
 ``core_clk`` flops. ``scan_en`` gets a buffer tree, and clock gates take
 it on their test enable. Scan shift runs at 100 MHz. ASAP7 scan flops have
@@ -942,48 +985,183 @@ which the timing reports of mode ``bist`` show.
 Sizes
 =====
 
+The plan's size is the measured size of run 19. Synthesis gives 24,532
+standard cells and 5 macros per lane and 34,894 standard cells and 4 macros
+of the top's own, 133,022 standard cells in all, and layout brings them to
+158,722 placed cells. The requirements estimate about 111,000 placed cells,
+and the design stands 43% over that estimate. The plan's sizing rule would
+set SLOTS = 6 from the synthesized total, but that gives 20 macros where
+the requirements fix 24 macros and a BIST over all 24, so SLOTS stays 8
+(design review, R18), inside the range of 6 to 12 that the requirements
+accept. No unit was padded or cut to meet the estimate.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 16 14 22 24
+   :widths: 26 16 12 16 30
 
    * - level
+     - synthesized cells
+     - flops
+     - placed cells
+     - macros
+   * - ``sre_lane``
+     - 24,532
+     - 5,979
+     - 27,902
+     - 5
+   * - ``plinth_sre`` own
+     - 34,894
+     - 9,414
+     - 47,114
+     - 4
+   * - all levels
+     - 133,022
+     - 33,330
+     - 158,722
+     - 24
+
+Both levels are synthesized flat, and only registers and macros keep their
+RTL names, so ``make unit-sizes`` counts the units from the synthesized
+netlists. A register belongs to the unit that its name gives. A logic cell
+belongs to the units whose registers, macros or output ports it feeds, and
+one that feeds several units is shared among them in proportion to its
+loads. The counts add up to the synthesis result exactly, and the script
+fails when they do not. The tables below are its output for run 19.
+
+.. list-table:: ``sre_lane``
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - unit
      - cells
      - flops
-     - area (um2)
-     - locked ceiling (cells)
-   * - ``sre_lane``
-     - 24,373
-     - 5,946
-     - 6,641.7
-     - 48,000
-   * - ``plinth_sre`` own
-     - 33,561
+   * - port register and op queue (L1)
+     - 2,331
+     - 759
+   * - issue, row read and forwarding (L2 to L4)
+     - 2,230
+     - 832
+   * - popcounts, slot positions and overflow test (L5)
+     - 2,037
+     - 513
+   * - gather, FP32 adders and write data (L6 to L9)
+     - 10,302
+     - 1,788
+   * - partial hold, flush FIFO and BF16 rounding
+     - 6,811
+     - 2,056
+   * - macro inputs and BIST collars (L3)
+     - 373
+     - 0
+   * - BIST compare and command registers
+     - 430
+     - 28
+   * - reset, credit and idle registers, scan outputs
+     - 18
+     - 3
+   * - total
+     - 24,532
+     - 5,979
+
+.. list-table:: ``plinth_sre`` own
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - unit
+     - cells
+     - flops
+   * - ingress port registers, skid buffers and checks (x4)
+     - 3,596
+     - 1,044
+   * - job table
+     - 718
+     - 240
+   * - steering and bank FIFOs (4 x 4 entries of 132 bits)
+     - 8,677
+     - 2,204
+   * - directory banks and collars (x4)
+     - 5,408
+     - 1,276
+   * - op transport and lane reset registers
+     - 1,896
+     - 624
+   * - flush buffers (4 x 3 entries of 192 bits)
+     - 7,043
+     - 2,336
+   * - egress stages (x3)
+     - 2,757
+     - 582
+   * - egress port register and skid buffer
+     - 1,363
+     - 387
+   * - AXI4-Lite slave, registers and counters
+     - 2,406
+     - 491
+   * - BIST controller and broadcast
+     - 845
+     - 188
+   * - drain control
+     - 163
+     - 34
+   * - reset synchronizers and registers, scan outputs
+     - 22
+     - 8
+   * - total
+     - 34,894
      - 9,414
-     - 35,971
-     - 30,000
-   * - all levels
-     - about 131,000
-     -
-     -
-     -
 
-The figures come from lane synthesis and from top synthesis of the same
-RTL with the lanes as black boxes. The lane's cells include its 5 macros,
-and its 6,641.7 um2 include 3,545.8 um2 of standard cells before the scan
-flops are swapped in. SLVT cells are 5.2% of the lane's cells. The plan
-estimated 24,000 cells per lane and 15,000 for the top's own logic. The
-top came out larger, mostly in its flush buffers (9,407 cells with four
-credits, before FL_CREDITS was lowered to 3) and in the inverters that
-follow flops which keep their RTL polarity. It stands over its planned
-ceiling of 30,000 but within the 1.5 times that the size check allows.
+The steering's multiplexers feed only the FIFO entries, so they are counted
+with the FIFOs. The lane came out 2% over its estimate of 24,000 cells.
+The top's own logic is 34,894 cells against an estimate of 15,000, and its
+flit buffers make the difference. The ingress registers and skid buffers,
+the bank FIFOs, the op transport, the flush buffers and the egress stages
+and port hold 7,177 of the top's 9,414 flops and take 25,332 cells, 73% of
+the top. Each stored bit costs about 3.5 cells: the flop, an inverter
+behind it and a multiplexer that loads or holds it. The kit's flops that
+synthesis uses have an inverted output only, and synthesis keeps every
+register's polarity so that the equivalence check can pair registers,
+which leaves 7,656 inverters directly behind flops in the top. The kit has
+no flop with an enable, so every register that holds its value takes a
+multiplexer. The largest items are the 16 bank FIFO entries of 132 bits and
+the 12 flush buffer entries of 192 bits, which FL_CREDITS = 3 sets. The
+directory logic itself takes 5,408 cells and the AXI4-Lite slave with its
+counters 2,406.
 
-The plan's sizing rule sets SLOTS to the even value whose total comes
-nearest 111,000 cells, which would be SLOTS = 6. That gives 8 + 4 x (1 +
-6/2) = 20 macros, while the requirements fix 24 SRAM macros and a BIST
-over all 24. SLOTS therefore stays 8, inside the range of 6 to 12 that the
-requirements accept, and the total stands about 18% over the requirement's
-estimate of 111,000 cells (design review, R18). The egress flit does not
-depend on SLOTS.
+Synthesis adds no scan cells, because the flops become scan flops after the
+floorplan, in place. Layout adds the cells below, which
+``make unit-sizes-layout`` counts by their names in the signed-off netlists
+of run 19. Repair also changes the number of synthesized cells, by +92 in
+the lane and -7 in the top. The count fails on the lane of run 19, because
+layout left 12 inverters in it that drive nothing, 11 from synthesis and one
+repair buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - added by layout
+     - ``sre_lane``
+     - ``plinth_sre`` own
+   * - repair buffers (slew, capacitance, fanout, wire length)
+     - 1,656
+     - 6,122
+   * - hold buffers
+     - 1,061
+     - 4,924
+   * - clock tree
+     - 561
+     - 336
+   * - port buffers
+     - 0
+     - 844
+   * - scan lock-up latch
+     - 0
+     - 1
+   * - total
+     - 3,278
+     - 12,227
+
+The egress flit does not depend on SLOTS.
 
 
 Verification
@@ -992,19 +1170,39 @@ Verification
 A SystemVerilog reference model comes before the RTL. It does binary32
 arithmetic in integers, and its arithmetic is checked against a float32
 library on vectors in ``tests/cases``. The top-level testbench is written
-from this specification and the interface document by someone other than
-the RTL's author, and tests the lanes where they stand. Its runs are named
-by their plusargs (``+test=workload``, ``+test=skew``, ``+test=samerow``,
-``+test=single``, ``+test=drops``, ``+test=flush``, ``+test=reuse``,
-``+test=drain``, ``+test=bist``, ``+test=reset``, ``+test=csr``). The
-workload run prints ``FIGURE merge_mblocks_per_s``, at least 1800, and the
-BIST run prints ``FIGURE bist_cycles``, under 20,000.
-RTL assertions cover the pipeline bounds: ingress port to lane port within
-7 cycles, lane port to write-back within 10, and no macro read and written
-on one edge. The bench measures 6 cycles from ingress port to lane port on
-every lane, 9 and 10 cycles from lane port to write-back, 1,800 M blocks/s
-in the workload run and 900 to 904 M blocks/s against the egress bound of
-900.1 in the single run.
+from this specification, the interface document and the reference model,
+not from the RTL, and it tests the lanes where they stand. Its runs are
+named by their plusargs (``+test=workload``, ``+test=skew``,
+``+test=samerow``, ``+test=single``, ``+test=drops``, ``+test=flush``,
+``+test=reuse``, ``+test=drain``, ``+test=bist``, ``+test=reset``,
+``+test=csr``). The workload run prints ``FIGURE merge_mblocks_per_s``,
+which must be at least 1800, and the BIST run prints
+``FIGURE bist_cycles``, which must be under 20,000. RTL assertions cover
+the pipeline bounds: ingress port to lane port within 7 cycles, lane port
+to write-back within 10, and no macro read and written on one edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure, run 19
+     - measured
+     - bound
+   * - ingress port to lane port, every lane (``make check-figures``)
+     - 6 cycles
+     - 7
+   * - lane port to write-back (``make check-figures``)
+     - 9 and 10 cycles
+     - 10
+   * - merge rate (``+test=workload``)
+     - 1,800 M blocks/s
+     - at least 1,800
+   * - egress-bound rate, one contribution a block (``+test=single``)
+     - 900.1 M blocks/s
+     - 900.1
+   * - BIST run (``+test=bist`` and ``make check-bist``)
+     - 5,126 cycles
+     - under 20,000
 
 The project's own checks beside sign-off are run by make:
 
@@ -1018,8 +1216,9 @@ The project's own checks beside sign-off are run by make:
      - Four-state simulation of RTL and netlists from reset at the minimum
        reset lengths, in which no control output may be unknown.
    * - ``check-bist``
-     - BIST over AXI4-Lite on the synthesized netlists, once clean and once
-       with one faulty macro, with the result per macro.
+     - BIST over AXI4-Lite on the signed-off netlists, or the synthesized
+       ones before sign-off, once clean and once with one faulty macro,
+       with the result per macro.
    * - ``check-scan-shift``
      - Shift simulation through every chain of both levels' netlists.
    * - ``check-flat-timing``
@@ -1027,5 +1226,11 @@ The project's own checks beside sign-off are run by make:
        parasitics of both levels.
    * - ``check-figures``
      - The targets that sign-off does not measure: lane utilization,
-       channel widths, SLVT share, hold buffer share, chain length spread
-       and BIST cycles.
+       channel widths, SLVT share, hold buffer share, chain length spread,
+       latencies and BIST cycles.
+   * - ``unit-sizes``
+     - Cells and flops per unit of both synthesized netlists, held to the
+       synthesis result (section Sizes). ``unit-sizes-layout`` counts the
+       signed-off netlists and what layout added to them, and
+       ``unit-sizes-demo`` shows the count failing on a netlist with one
+       register taken out.
