@@ -53,6 +53,9 @@ module plinth_sre_tb;
   localparam int EGRESS_LATENCY = 26;
   localparam int BIST_LIMIT = 20000;
 
+  // reads of each macro in one BIST run, five per row in each of two backgrounds
+  localparam int BIST_READS = 2560;
+
   // egress hold during a drain, longer than the directory walk (256 rows)
   localparam int HELD_CYCLES = 1200;
 
@@ -1934,6 +1937,7 @@ module plinth_sre_tb;
         fail($sformatf("clean BIST reports failing macros %h", fail_bits));
       end
       $display("FIGURE bist_cycles %0d", cycles_taken);
+      last_read_faults();
 
       // A fault that lasts for one read of element M1 (ascending, read 0 of
       // the checkerboard) shows only if that read goes to the fault's row with
@@ -2052,6 +2056,67 @@ module plinth_sre_tb;
         set_job(i, i % 3 != 0, 8'(8'h10 + 8'(i)), 6'(i + 16));
       end
       check_register_map(CTRL_DRAIN_ALL, 32'h0000_0064, fail_bits, cycles_taken);
+    endtask
+
+    // The last read of every macro is read 2,560 of the run, row 255 in
+    // element M5 of the solid background, and its compare is the last to
+    // reach the controller. A fault on that read alone must still set the
+    // macro's bit. One round takes a lane macro and the other a directory
+    // bank, each with one bit reading 1 where 0 is expected.
+    static task automatic last_read_faults();
+      logic [31:0] fail_bits;
+      logic [31:0] want_bits;
+      int cycles_taken;
+      int bad;
+      int mark;
+      int reads;
+      longint unsigned start;
+
+      for (int round = 0; round < 2; round++) begin
+        bad = round == 0 ? rand_range(4, ALL_MACROS - 1) : rand_range(0, 3);
+        want_bits = 32'(1) << bad;
+        sre_sram_fault_pkg::fault_path = macro_path[bad];
+        sre_sram_fault_pkg::fault_row = NO_ROW;
+        sre_sram_fault_pkg::fault_bit = rand_range(0, bad < 4 ? 33 : (bad % 5 == 4 ? 31 : 63));
+        sre_sram_fault_pkg::fault_value = 1'b1;
+        mark = sre_sram_fault_pkg::fault_hits;
+        note($sformatf("macro %0d (%s) bit %0d reads as 1 during read %0d, row %0d", bad, macro_path[bad],
+                       sre_sram_fault_pkg::fault_bit, BIST_READS, ROWS - 1));
+
+        // arm the fault between the last two reads
+        fork
+          run_bist_once("faulty last read", fail_bits, cycles_taken);
+          begin
+            start = cycle;
+            while (sre_sram_fault_pkg::fault_hits - mark < BIST_READS - 1 && cycle - start < BIST_LIMIT) begin
+              @(negedge core_clk);
+            end
+            sre_sram_fault_pkg::fault_row = ROWS - 1;
+            while (sre_sram_fault_pkg::fault_hits - mark < BIST_READS && cycle - start < BIST_LIMIT) begin
+              @(negedge core_clk);
+            end
+            sre_sram_fault_pkg::fault_row = NO_ROW;
+          end
+        join
+        reads = sre_sram_fault_pkg::fault_hits - mark;
+        sre_sram_fault_pkg::fault_path = "";
+
+        // check the read count and the result
+        if (reads != BIST_READS) begin
+          fail($sformatf("macro %0d read %0d times in the run, expected %0d", bad, reads, BIST_READS));
+        end
+        if (fail_bits !== want_bits) begin
+          fail($sformatf("fault on the last read of macro %0d: BIST_FAIL %h, expected %h", bad, fail_bits,
+                         want_bits));
+        end
+      end
+    endtask
+
+    // run: bist_last
+    static task automatic run_bist_last();
+      set_ctrl(32'h0);
+      wait_idle("idle before BIST");
+      last_read_faults();
     endtask
 
     // run: reset
@@ -2913,6 +2978,7 @@ module plinth_sre_tb;
       "flush": bench::run_flush();
       "drain": bench::run_drain();
       "bist": bench::run_bist();
+      "bist_last": bench::run_bist_last();
       "reset": bench::run_reset();
       "csr": bench::run_csr();
       default: bench::fail($sformatf("unknown test %s", test_name));
