@@ -731,9 +731,15 @@ while ``egr_ready`` stays low.
 BIST
 ====
 
-A BIST run tests all 24 macros with March C- over two data backgrounds and
-ends with every macro holding zero, so the directory is empty afterwards.
-You start it by writing CTRL with ``bist_start`` 1. A start during a
+A BIST run tests all 24 macros at once with March C-, first over a
+checkerboard background and then over a solid one, as the specification's
+section BIST sequence gives. Every macro is read 2,560 times in a run, and
+the last read is that of row 255 in element M5 of the solid background. A
+macro's BIST_FAIL bit is set when any of its reads, the last included,
+returns a word other than the pattern. The run ends with every macro
+holding zero, so the directory is empty afterwards.
+
+You start a run by writing CTRL with ``bist_start`` 1. A start during a
 BIST run is ignored and changes no STATUS bit. Any other start clears
 ``bist_done``, ``bist_refused`` and ``bist_pass``, and is accepted only when
 all of these hold:
@@ -750,10 +756,10 @@ run sets
 ingress streams stay closed and no egress flit is sent. When it ends,
 ``bist_busy`` clears, BIST_FAIL and BIST_CYCLES hold its results,
 ``bist_pass`` is 1 if BIST_FAIL is zero, and ``bist_done`` sets. A run takes
-5,126 cycles, which BIST_CYCLES then holds, against a bound of 20,000. The
-end of a run clears ``ingress_enable``, so a
-write of 1 during the run is undone and the streams stay closed until you
-write ``ingress_enable`` 1 after ``bist_done``.
+5,127 cycles, which BIST_CYCLES then holds, against a bound of 20,000. The
+end of a run clears ``ingress_enable``, so a write of 1 during the run is
+undone and the streams stay closed until you write ``ingress_enable`` 1
+after ``bist_done``.
 
 Under traffic a start is refused, because ``ingress_enable`` is 1 or the
 engine is busy, and the traffic is not disturbed. To run BIST, write

@@ -30,9 +30,10 @@ module sre_bist_ctrl
 
   // Edges from the last command to the lane flags in lane_fail: the north
   // band register, the lane input register, the macro, the lane's read-data
-  // register and its sticky flag. A register added on that path must be
-  // counted here, or a fault seen only by the last reads is missed.
-  localparam int LANE_LATENCY = 5;
+  // register, its sticky flag and the top's return register (lane_fail_q).
+  // A register added on that path must be counted here, or a fault seen only
+  // by the last reads is missed.
+  localparam int LANE_LATENCY = 6;
 
   // March C- elements, each over all rows
   localparam int ELEMENTS = 6;
