@@ -141,3 +141,31 @@ proc remove_dead_drivers {net} {
     }
   }
 }
+
+# Remove every cell whose outputs all drive nothing, and the cells behind it that serve it alone, and return how
+# many were removed. Stitching takes the scan inputs from the flops' old scan nets, and some of the inverters
+# that synthesis put there are left without a reader.
+proc remove_unloaded_cells {} {
+  set block [ord::get_db_block]
+  set before [llength [$block getInsts]]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    set nets {}
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+        set loaded 1
+      }
+      lappend nets $net
+    }
+    if {$loaded || ![llength $nets]} continue
+    foreach net $nets {
+      remove_dead_drivers $net
+    }
+  }
+  expr {$before - [llength [$block getInsts]]}
+}

@@ -21,6 +21,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 # scan chains
 stitch_scan_chains [bus_names scan_in] [bus_names scan_out] *sync*stage*0*
+puts "place: [remove_unloaded_cells] cells without a reader removed"
 
 # electrical repair
 # The scan enable is held by case analysis in every mode but shift, and still needs its buffer tree.
@@ -31,6 +32,9 @@ detailed_placement
 # setup repair
 repair_timing -setup
 detailed_placement
+
+# Remove the cells left without a reader
+puts "place: [remove_unloaded_cells] cells without a reader removed"
 check_placement
 
 # reports
