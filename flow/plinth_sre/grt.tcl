@@ -29,10 +29,11 @@ report_clock_spread {core_clk axi_clk}
 
 # Repair setup, then hold, in every mode on global routes
 # Hold keeps 12 ps in hand, since shift-mode hold came out 12 ps worse on extracted wires than on global
-# routes.
+# routes. Setup keeps 20 ps, hold repair included: with none, the ingress head registers ended at +5 ps with
+# two hold buffers for the port paths at their D pins, on the paths from their neighbours.
 load_modes {estimate_parasitics -global_routing}
-repair_timing -setup
-repair_timing -hold -hold_margin 12
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 12 -setup_margin 20
 
 detailed_placement
 check_placement
