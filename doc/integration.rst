@@ -19,44 +19,18 @@ checked.
 Hand-off views
 ==============
 
-``make lane-handoff`` rebuilds the lane from its RTL to GDS, writes its
-views and copies them to ``build/lane_flow/handoff``:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - file
-     - content
-   * - ``final.gds``
-     - Lane layout. The SRAM macros are empty cells, because the kit
-       gives them as abstracts only, so you must merge the macro layouts
-       of your own library at chip level.
-   * - ``sre_lane.lef``
-     - Abstract with pins and obstructions, for the top's placement and
-       routing.
-   * - ``sre_lane_slow.lib``, ``sre_lane_fast.lib``, ``sre_lane_typical.lib``
-     - Timing models at the SS, FF and TT corners, written without port
-       drivers.
-   * - ``final.v``
-     - Netlist with scan chains stitched.
-   * - ``final.spef``
-     - Parasitics extracted from the routed lane.
-   * - ``final.def``
-     - Placed and routed design.
-   * - ``sdc/func.sdc``, ``sdc/bist.sdc``, ``sdc/shift.sdc``, ``sdc/common.sdc``
-     - Constraints per mode, each of which sources ``common.sdc`` with the
-       port budgets.
-
-For the top, ``make top-gds`` writes the merged layout with the lane's GDS
-placed in it to ``build/top_flow/final.gds``, and ``make top-final`` writes
-the netlist ``final.v`` and ``final.def`` beside it. The top's constraints
-are ``constraints/plinth_sre/func.sdc``, ``bist.sdc`` and ``shift.sdc``. The
-first two share ``mission.sdc``, and all three source ``common.sdc``. The
-sign-off run (``make signoff``) extracts the parasitics of each level per
-corner into ``build/signoff/LEVEL/parasitics/CORNER.spef``. The build has
-no target yet that writes an abstract and timing models of the top, or
-collects its views in one folder.
+``make handoff`` collects in ``build/handoff`` what you need for both levels
+from the routed layouts, and stops if a layout is missing. ``sre_lane/`` and
+``plinth_sre/`` hold each level's GDS, its netlist with the scan chains
+stitched, and its SPEF at the slow, typical and fast corners. ``views/LEVEL/``
+holds the LEF abstract, the Liberty models at the three corners, one SDC per
+mode (func, bist, shift) and the pin order files. The top's GDS contains the
+lane's layout at all four lanes. The SRAMs are the kit's abstracts without a
+layout, so they stay empty cells, and you must merge the macro layouts of your
+own library. The SDC files need only the kit's and the SRAMs' Liberty, the
+lane's model and the netlist. Their port budgets count from the clock at one of
+the block's registers (``-reference_pin``), so time them with propagated
+clocks. ``MANIFEST`` gives the commit and the sums that ``sha256sum -c`` checks.
 
 
 Pin order
@@ -489,11 +463,123 @@ your own floorplan when you time it in place.
 Lane budgets
 ------------
 
-The lane's budgets are set by the block and are seen only by its own
-levels: 0.60 ns on every lane input and 0.55 ns on every lane output, with
-zero minimums, a BUFx4 driver on the inputs, and 10 fF with at most 100 ps
-of transition on the outputs. The specification's section Lane port budgets
-derives them for each interface.
+Each lane is signed off alone against port budgets that count from the
+mean clock arrival at its own registers, and every lane port is registered
+inside the lane. An input budget is the external delay that the lane's
+constraints allow, so it is the part of the cycle left to the top. Your top
+must bring each lane input to its pin within that time of the lane's mean
+clock arrival, and the lane keeps the rest of the 1.111 ns cycle for the
+path from the pin to its first register. An output budget is the time left
+to the top from the lane pin to the register that captures it, and the
+lane keeps the rest to drive its pin. Each side still takes the 33 ps setup
+uncertainty out of its own share. The minimum delays are zero in every
+mode, so a lane input must not change before the lane's mean clock arrival.
+
+The budgets are set in the lane's constraints and are the same in all
+three modes. The lane's sign-off configuration holds them to at least
+0.60 ns on inputs and 0.55 ns on outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 8 10 10 10 9 9
+
+   * - interface
+     - lane pins
+     - budget (ps)
+     - lane keeps (ps)
+     - left to the top (ps)
+     - worst setup at SS (ps)
+     - worst hold at FF (ps)
+     - lane
+   * - op
+     - ``op_*`` inputs (152 pins)
+     - 600
+     - 511
+     - 600
+     - +219.7
+     - +51.6
+     - 3, 0
+   * - credit and idle
+     - ``op_credit``, ``op_idle``
+     - 550
+     - 561
+     - 550
+     - +116.4
+     - +107.9
+     - 3, 0
+   * - flush in
+     - ``fl_credit``
+     - 600
+     - 511
+     - 600
+     - +599.6
+     - +47.4
+     - 1, 0
+   * - flush out
+     - ``fl_valid``, ``fl_data``
+     - 550
+     - 561
+     - 550
+     - +214.1
+     - +45.4
+     - 1, 1
+   * - BIST in
+     - ``bist_en``, ``bist_ce``, ``bist_we``, ``bist_addr``,
+       ``bist_pattern``, ``bist_check``, ``bist_clear``
+     - 600
+     - 511
+     - 600
+     - +217.8
+     - +47.3
+     - 3, 0
+   * - BIST out
+     - ``bist_fail``
+     - 550
+     - 561
+     - 550
+     - +91.9
+     - +109.3
+     - 3, 0
+   * - reset
+     - ``rst_n``
+     - 600
+     - 511
+     - 600
+     - +484.6
+     - +52.7
+     - 3, 0
+   * - scan in
+     - ``scan_in``, ``scan_en``, ``test_mode``
+     - 600
+     - 9,400
+     - 600
+     - +6,827.4
+     - +92.6
+     - 3, 0
+   * - scan out
+     - ``scan_out``
+     - 550
+     - 9,450
+     - 550
+     - +6,853.6
+     - +163.5
+     - 3, 0
+
+The slacks come from the flat timing of both levels with their extracted
+parasitics in run 19 (to be regenerated). Each is the worst over the four
+lanes of the paths that pass a pin of the interface on a lane instance,
+and the last column names the lane of the worst setup and the worst hold
+path. The rows give mode ``func``, and mode ``bist`` gives the same figures.
+The scan pins carry data only in mode ``shift``, so their rows give that
+mode, at the 10 ns shift period. In ``func`` the top bounds its scan ports
+to one shift period and checks no hold on them, and ``scan_en`` and
+``test_mode`` are held constant in every mode, so no path passes them.
+
+``make check-flat-timing`` prints this table for every mode and writes it,
+with the start and end of each worst path, to
+``build/checks/flat/interfaces.csv``. It reads the budgets from the lane's
+constraints as the timer takes them, and it fails if a port delay there
+has a form that it cannot read, such as separate rise and fall values.
 
 
 Power
