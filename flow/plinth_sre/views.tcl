@@ -1,5 +1,7 @@
 # Top abstract and timing views
 
+# The lanes are read by their hand-off models, which are written on the same extraction as the top's
+set lane_timing_views $::env(VIEW_LANE_MODELS)
 source flow/plinth_sre/setup.tcl
 
 # One corner is loaded, and the port drivers are left out of the constraints, so that each model keeps its own
@@ -14,8 +16,8 @@ load_stage 7_final
 rename set_driving_cell {}
 rename set_driving_cell_as_read set_driving_cell
 
-# Extract the routed wires
-extract_wires $platform/rcx_patterns.rules
+# Read the hand-off parasitics of this corner
+read_spef $::env(VIEW_SPEF)
 
 # Write the timing model
 write_timing_model -corner $corner -library_name plinth_sre_$corner -cell_name plinth_sre $views/plinth_sre_$corner.lib
