@@ -2,17 +2,22 @@
 Plinth-SRE design review
 =========================
 
-The plan was reviewed in two rounds against the requirements by reviewers
-who had no part in it. Each finding below was shown with a concrete failing
-case. The fix is in the specification and the interface document, and the
-last column names the testbench run, RTL assertion, sign-off check or run
-record that covers it. Testbench runs are named by their plusargs.
-Findings R1 to R8 come from the first round and R9 to R13 from the second.
+The plan was reviewed in two rounds against the requirements, with the
+requirements and the plan as the only inputs. Each finding below was shown
+with a concrete failing case. The fix is in the specification and the
+interface document, and the last column names the testbench run, RTL
+assertion, sign-off check or run record that covers it. Testbench runs are
+named by their plusargs. Findings R1 to R8 come from the first round and R9
+to R13 from the second.
 
 Rows R14 to R18 record the changes to the architecture that were made
 after the review, during synthesis and layout. Each gives the case or the
-figure that led to the change. They have not yet been through an
-independent review of their own.
+figure that led to the change. They have not been reviewed in the same
+way.
+
+Rows C1 to C7 are the findings of the review of the first full pass
+(run 19), and R19 and B1 record a target and a fault that the work on them
+brought up. Their figures come from run 20, the closure run.
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +110,10 @@ independent review of their own.
      - medium
      - The lane is planned at about 150 x 86 um and the strip at about
        730 x 118 um. The outline is derived again from the first synthesis
-       before the lane pins are fixed. As built, the lane is 154.71 x
-       86.4 um at 54.0% of the first synthesis.
+       before the lane pins are fixed. The first lane, 154.71 x 86.4 um,
+       was sized at 54.0% of the first synthesis and ended at 56.2%, so
+       the lane is now 160.974 x 86.4 um, sized at 54% of the final
+       lane of run 19 (R19).
      - The first synthesis run record (cells, flops, area per level) and
        the floorplan check script's utilization at placement and after
        routing.
@@ -216,8 +223,8 @@ independent review of their own.
        paper, but global routing of the top overflowed where about 800
        nets leave the west end.
      - medium
-     - The north band is 21.6 um (80 rows). The strip is 743.958 x
-       123.12 um, 6.04:1.
+     - The north band is 21.6 um (80 rows). The strip was 743.958 x
+       123.12 um, and with the widened lane it is 769.662 x 123.12 um.
      - Global route and detailed route of the top, and the floorplan
        check script.
    * - R17
@@ -247,3 +254,168 @@ independent review of their own.
      - Lane and top synthesis records. Bench run ``+test=bist`` reports
        all 24 macros (``FIGURE bist_cycles``), and ``make check-bist``
        runs BIST over AXI4-Lite on the netlists with one faulty macro.
+   * - R19
+     - The lane outline was sized at 54% of the synthesized scan netlist,
+       taps and macros, and the final lane of run 19 stood at 56.2%, since
+       the clock tree, repair and hold buffers add about 4% to the cells.
+     - medium
+     - The lane is sized from the final lane's content of run 19
+       (7,512 um2) at 54%: 2,981 sites, 160.974 um. The strip follows at
+       a lane pitch of 172.8 um with 11.826 um channels, 769.662 x
+       123.12 um. The final lane of run 20 is at 53.7%.
+     - ``make check-figures`` on the final lane, and sign-off's outline
+       goals at both levels.
+   * - C1
+     - Modes func and bist of the top held the collar select (each bank's
+       ``bist_en_q`` and the top's ``lane_bist_en``) by case analysis, so
+       the path from those registers through the collar muxes to
+       ``ce_in``, ``we_in``, ``addr_in`` and ``wd_in``, and to the lanes'
+       ``bist_en`` pins, was timed in no mode. A select that reached a mux
+       more than a cycle late would let a macro take a mix of functional
+       and BIST controls.
+     - medium
+     - The top's mode func leaves the select free, as the lane's func did
+       already, so every path from the select is timed at the core period
+       at both corners. Mode bist holds it and differs from func by that
+       hold alone, which the reason of the case analysis says at both
+       levels. No RTL change. An assertion that both chip enables are low
+       around each change of the select was tried and fails on the
+       controller as built, which raises ``bist_ce`` one cycle after the
+       select and drops both together; with the path timed, that order is
+       safe.
+     - Sign-off slack in mode func at both levels. Before the change the
+       path ``lane_bist_en[3]`` to ``u_lane3`` did not appear; after it,
+       it read -84.6 ps after the clock tree and was repaired before
+       routing.
+   * - C2
+     - The RTL-to-netlist check of the top leaves compare points to random
+       simulation: 10 of 29,364 in run 19 (five bits of
+       ``g_bank[1].u_bank.entries``, the drop flags of ingress ports 1 and
+       2 and a grant bit of the steer), and 5 in run 20, led by
+       ``g_bank[2].u_bank.entries[396]``. The lane leaves 95 and 94 of
+       18,480. No difference was found in 20,000 random cycles.
+     - low
+     - None to the design. The check's log shows a fixed proof effort of
+       3,000 solver conflicts per point, which its configuration has no
+       key to raise. Every register keeps its RTL name in the synthesis
+       record, nothing is retimed, merged or tied, and the four banks
+       synthesize to cones of the same size (1,307 to 1,320 cells for
+       ``entries[396]``), so bank 1 is not special: the points left open
+       move from netlist to netlist (bank 0 and ingress 2 in an earlier
+       run). They all lie in the steering cone of the four head flits.
+       The README states this as a limit of the check, not as a pending
+       row, since the check passes.
+     - Sign-off check ``rtl`` in every whole run, with its note of the
+       points that rest on simulation.
+   * - C3
+     - Sign-off's DRC runs the deck on a sample of the die's windows: in
+       run 19, 195 of the top's 975 and 36 of the lane's 144, so most of
+       both layouts had never been judged.
+     - medium
+     - No change was needed. On the layouts of run 20 the sign-off DRC was
+       run again with four further seeds at each level, each in a folder
+       of its own. Every run passed with no marker outside the classes
+       that stock blocks show. Over the five draws the lane's runs judged
+       LANE_WINDOWS distinct windows of 153 and the top's TOP_WINDOWS of
+       1,001; the other windows were not checked by any run.
+     - The run record of the closure pass, with the verdict lines of each
+       seed and the window counts of ``scripts/drc_windows.py``.
+   * - C4
+     - The requirements place no BIST gate between SRAM read data and its
+       first functional register and ask for it to be shown from the
+       timing reports, but no check or report showed it. A collar mux on
+       the read data that is transparent in functional operation passes
+       every simulation. An AND2 gate put between ``rd_out[17]`` of lane
+       sums macro 2 and its register ``s4_rd_sums[145]`` adds 27 ps at SS
+       to that read path.
+     - medium
+     - No change to the design. In the netlists of runs 19 and 20 every
+       ``rd_out`` bit of the 24 macros drives a register D pin directly,
+       with no cell between. In run 20 the worst read paths have 777.9 ps
+       (sums), 779.8 ps (bitmap) and 753.7 ps (directory) of setup slack
+       at SS, the same in modes func and bist.
+     - ``make check-read-path`` traces every read bit to its first flops
+       and fails on any cell other than a buffer or inverter. It was seen
+       to fail on the gate above in ``make check-read-path-demo``. The run
+       record "SRAM read paths" holds the func and bist setup paths of
+       each macro type, written by ``make read-path-reports``.
+   * - C5
+     - Top synthesis of run 19 gives 34,894 cells of the top's own against
+       the plan's estimate of 15,000, and 133,022 cells for all levels
+       (158,722 placed) against the requirements' estimate of about
+       111,000. The specification explained the difference only with
+       figures of the first synthesis, with four flush credits, and named
+       no run, so the size could not be traced to any unit.
+     - medium
+     - The specification's section Sizes gives cells and flops per unit of
+       both levels from the synthesized netlists of run 19, and the cells
+       that layout adds. The flit buffers (ingress registers and skid
+       buffers, bank FIFOs with the steering, op transport, flush buffers,
+       egress stages and port) hold 7,177 of the top's 9,414 flops and take
+       25,332 of its 34,894 cells, about 3.5 cells per stored bit (flop,
+       inverter behind its inverted output, load or hold multiplexer). The
+       planned size is corrected to the measured one, since the 24 macros
+       fix SLOTS at 8 (R18). Nothing is padded or cut, and the README
+       states the total as over the estimate, not met.
+     - ``make unit-sizes`` counts both synthesized netlists and fails when
+       the units do not add up to the synthesis result, and
+       ``make unit-sizes-demo`` shows it failing on a copy of the top's
+       netlist with one register removed.
+       ``make unit-sizes-layout`` counts the signed-off netlists.
+       Sign-off's size check on every run.
+   * - C6
+     - The route stage's ECO delays each lane's clock pin by whole BUFx2
+       stages, about 40 ps at SS and 20 ps at FF, so it balances FF and
+       left lanes up to 16 ps off at SS in run 19. Before it, the lanes'
+       registers came 13 to 42 ps ahead of the top's at SS.
+     - low
+     - The tree builder takes a macro's insertion delay from the clock
+       tree paths of its view, which lead to the lane's first and last
+       registers (185 to 211 ps at SS), not their mean (196.6 ps). The
+       clock tree stage now reads copies of the lane views whose paths
+       give the mean, which moved three of four lane pins 13 to 25 ps
+       later on one placement. The rest of the gap comes from the
+       builder's wire estimates, which put the top's registers earlier
+       than extraction does, so the ECO stays as a scripted stage. In run
+       20 it added one stage to ``u_lane2``, and the lanes end 2.9 to
+       22.2 ps (SS) and 5.1 to 9.9 ps (FF) ahead of the top's registers.
+     - The route stage's log of run 20, tabled in the specification's
+       section Clocks, and flat timing (``make check-flat-timing``).
+   * - C7
+     - The integration notes said that the design was not signed off and
+       quoted power and IR drop of an earlier lane build, while run 19
+       signed off both levels. The specification said that the testbench
+       was written by someone other than the RTL's author, gave chain
+       lengths, power, IR drop, bench latencies and rates without the run
+       that measured them, and said that the top's IR drop had not been
+       analysed. The design review's introduction spoke of reviewers who
+       had no part in the plan.
+     - low
+     - The documents say what the testbench is written from (the
+       specification, the interface document and the reference model, not
+       the RTL) and name run 19 for every measured figure. The integration
+       notes give the sign-off results of run 19 and what was not checked
+       (typical-only SRAM views, static IR drop with ideal supplies at the
+       M7 pins, the DRC windows and marker classes that sign-off does not
+       judge). Statements about people say what was done instead.
+     - The run records of run 19 (sign-off excerpts and recorded figures)
+       and the logs of the project's own checks of run 19, against which
+       every figure in the documents was read.
+   * - B1
+     - A fault that only the last read of a lane macro sees passed BIST.
+       With bit 34 of lane 0 sums macro 2 reading 1 on read 2,560 alone
+       (row 255 in element M5 of the solid background), BIST_FAIL read 0
+       and ``bist_pass`` 1. The controller counted 5 cycles from its last
+       command to the lane flags, but they return through the top's
+       register ``lane_fail_q`` after 6, so the last lane compare arrived
+       after the result was taken. A fault on read 2,559 of a lane macro,
+       or on a directory bank's last read (3 cycles), was caught. A
+       coupling fault in which an M4 write of a lower row sets a bit of
+       row 255 can be seen by that read alone.
+     - medium
+     - The controller's lane latency counts ``lane_fail_q`` and is 6 cycles.
+       A run takes 5,127 cycles, one more than before.
+     - ``+test=bist``: after the clean run, one lane macro and then one
+       directory bank have one bit wrong on read 2,560 only, and each run
+       must read that macro 2,560 times and set its BIST_FAIL bit alone.
+       ``+test=bist_last`` runs these two cases on their own.

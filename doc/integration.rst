@@ -2,10 +2,10 @@
 Plinth-SRE integration notes
 =============================
 
-Plinth-SRE (top ``plinth_sre``) is a strip of 743.958 x 123.12 um in ASAP7
+Plinth-SRE (top ``plinth_sre``) is a strip of 769.662 x 123.12 um in ASAP7
 that sits between the switch's ingress pipes to the north and its egress
 pipes to the south. It contains four copies of the hardened lane
-``sre_lane`` (154.71 x 86.4 um, one GDS), four directory SRAMs and the top's
+``sre_lane`` (160.974 x 86.4 um, one GDS), four directory SRAMs and the top's
 own logic, and it runs on the switch core clock at 900 MHz. These notes tell
 you how to place it in the chip and bring it up. The behaviour at the ports
 is specified in the Plinth-SRE interface document, and the design with its

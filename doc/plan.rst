@@ -659,6 +659,59 @@ port registers must lie within the skew window of that mean.
 These delays hold in modes ``func`` and ``bist``. The AXI4-Lite ports are
 timed against ``axi_clk``, the clock that their logic runs on.
 
+Lane clock pins
+---------------
+
+A lane's registers are clocked at its pin's arrival plus the lane's own
+insertion delay, whose mean is 196.6 ps at SS and 106.2 ps at FF in the
+lane's views of run 20. The top's tree must feed each lane pin that much
+ahead of its own registers, so that the lanes' port registers and the
+top's are clocked together and the flat mean arrival, from which the port
+budgets count, stays where each level assumed it.
+
+The tree builder takes a macro's insertion delay from the clock tree paths
+of its timing view. In the lane's view these paths lead to the lane's first
+and last registers (185 to 211 ps at SS for a sharp edge), not to their
+mean, and in run 19 the lanes' registers arrived 13 to 42 ps at SS and 7 to
+35 ps at FF ahead of the top's once the strip was routed. The clock tree
+stage therefore reads copies of the lane views whose clock tree paths give
+the mean latency (``flow/lib/tree_view.py``). On one placement of the
+widened strip this moved three of the four lane pins 13 to 25 ps later.
+The builder still balances on its own wire estimates, and on extracted
+wires the top's registers arrive later than those estimates, while each
+lane pin hangs on a short net off the band. The route stage therefore
+measures each lane's gap on extracted wires and puts BUFx2 stages in front
+of the lane pin, about 40 ps at SS and 20 ps at FF each. One count of
+stages cannot close both corners, so it is chosen for the smallest of the
+FF gap and half the SS gap, since hold at FF decides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 14 28
+
+   * - lane
+     - registers ahead of the top's before the stages, SS / FF (ps)
+     - stages
+     - after the stages, SS / FF (ps)
+   * - ``u_lane0``
+     - 15.5 / 7.0
+     - 0
+     - 15.5 / 7.0
+   * - ``u_lane1``
+     - 13.7 / 5.1
+     - 0
+     - 13.7 / 5.1
+   * - ``u_lane2``
+     - 41.3 / 28.2
+     - 1
+     - 2.9 / 9.9
+   * - ``u_lane3``
+     - 22.2 / 9.4
+     - 0
+     - 22.2 / 9.4
+
+The figures are those of the route stage of run 20 on extracted wires.
+
 
 Lane port budgets
 =================
@@ -739,10 +792,11 @@ these paths as routed. In run 19 its worst slack over the whole strip was
 Floorplan
 =========
 
-The strip is 743.958 x 123.12 um (6.04:1). The west end holds the rest of
-the top, and the four lanes stand in a row east of it with 11.61 um plain
-channels between them, under the north band and over the south band. The
-outline was derived again from the first synthesis, as the plan required.
+The strip is 769.662 x 123.12 um (6.25:1, 94,761 um2). The west end holds
+the rest of the top, and the four lanes stand in a row east of it with
+11.826 um plain channels between them, under the north band and over the
+south band. The lane outline is derived from the final lane of run 19, and
+the strip from the lane.
 
 ::
 
@@ -751,7 +805,7 @@ outline was derived again from the first synthesis, as the plan required.
    |        | north band, 21.6 um: op transport, BIST broadcast, clock     |
    |  west  +-----------+-----+-----------+-----+-----------+-----+--------+
    |  end   |  u_lane0  |     |  u_lane1  |     |  u_lane2  |     |u_lane3 |
-   | 90.288 | 154.71 x  |11.61|           |     |           |     |        |
+   | 90.288 | 160.974 x |11.83|           |     |           |     |        |
    |   um   |  86.4 um  |     |           |     |           |     |        |
    |        +-----------+-----+-----------+-----+-----------+-----+--------+
    |        | south band, 15.12 um: flush buffers, egress tree, pins       |
@@ -771,19 +825,19 @@ on a top M5 track. Every height is a whole number of 0.27 um rows.
    * - lane height
      - Two 42 um sums macros and a 2.4 um gap, 86.4 um (320 rows).
    * - lane width
-     - 7,223 um2 of cells, taps and macros (below) at 54% need 13,376 um2,
-       which at 86.4 um is 154.8 um. The lane is 2,865 sites wide,
-       154.71 um, and lands at 54.0%.
+     - 7,512 um2 of cells, taps and macros in the final lane of run 19
+       (below) at 54% need 13,911 um2, which at 86.4 um is 161.0 um. The
+       lane is 2,981 sites wide, 160.974 um (13,908 um2).
    * - lane pitch and channel
-     - 154.71 + 12 um rounded down to the 0.432 um step is 166.32 um, so
-       the channels are 11.61 um, under the limit of 12 um.
+     - 160.974 + 12 um rounded down to the 0.432 um step is 172.8 um, so
+       the channels are 11.826 um, under the limit of 12 um.
    * - west end
      - 90.288 um (209 steps). The 520 ingress pins above it take 75.8 um
        at 0.144 um. Below them stand the two stacked pairs of 8.93 um
        directory banks with the directory logic between them, and an
        18 um column for the CSR and BIST controller at the west edge.
    * - strip width
-     - 90.288 + 3 x 166.32 + 154.71 = 743.958 um.
+     - 90.288 + 3 x 172.8 + 160.974 = 769.662 um.
    * - north band
      - 21.6 um (80 rows), from the wire count below.
    * - south band
@@ -791,11 +845,16 @@ on a top M5 track. Every height is a whole number of 0.27 um rows.
    * - strip height
      - 21.6 + 86.4 + 15.12 = 123.12 um.
 
-The lane outline rests on the first lane synthesis: 5,946 flops, which as
-scan flops bring the standard cells to 4,018 um2, 45 um2 of taps and end
-caps, and 4 x 702.2 + 351.1 = 3,160 um2 of macros, 7,223 um2 in all.
+The lane outline rests on the final lane of run 19, whose standard cells
+(with the clock tree, repair and hold buffers), taps and end caps and
+4 x 702.2 + 351.1 = 3,160 um2 of macros came to 7,512 um2. The first
+outline, 154.71 um wide, was sized from the synthesized scan netlist
+(7,223 um2) and ended at 56.2%, since layout added 4% to the cells.
 Utilization counts cells, taps and macros over the lane's core, which is
-also its die. Lane placement measured 54.8%.
+also its die. The rebuilt lane holds 7,475 um2, 53.7% of its die (run 20),
+so its content moved by less than the margin and the width was not derived
+again. The lane's die lies within the specification's 13,650 to 14,170 um2,
+and the strip within its 97,500 um2.
 
 The macro sizes come from the kit's LEF views:
 
@@ -832,7 +891,7 @@ The macro sizes come from the kit's LEF views:
      - size (um)
      - contents
    * - lane
-     - 154.71 x 86.4
+     - 160.974 x 86.4
      - Sums macros in two columns of two against the west and east edges,
        the west column mirrored so that both face the logic between them.
        Bitmap macro at the north edge, its pins 4 um west of the centre
@@ -909,10 +968,14 @@ egress register's way to the pins. At 15.12 um it has 550 tracks on M4
 and M6. The plan's 8 um band could not hold the flush buffers (design
 review, R15).
 
-The 520 ingress pins stand on the north edge over the west end, from 1.0
-to 76.8 um. The 194 egress pins stand at the centre of the south edge,
-from 389.2 to 444.1 um, six M5 tracks apart. The 158 AXI4-Lite, clock,
-reset and test pins stand on the west edge.
+The 520 ingress pins stand on the north edge over the west end, from 1.02
+to 76.76 um. The 194 egress pins stand at the centre of the south edge,
+from 402.06 to 456.92 um, 0.288 um (six M5 tracks) apart where no strap
+intervenes. The 156 AXI4-Lite, clock, reset and test pins stand on the
+west edge on M4. On each lane the 186 pins toward the north band run from
+23.82 to 91.07 um and the 194 toward the south band from 47.92 to
+118.38 um, 0.336 um apart where no strap intervenes. The integration notes
+give every pin's position.
 
 
 Power

@@ -2,7 +2,7 @@
 Runs
 ====
 
-One row for each run that decided something. Lane 3 and top 13 to 14 are at commit 0b95c48 or its parent flow state; lane 4 and top 15 to 19 are recorded in ``second_pass.rst``; run 19 is at commit 101231e. Timing is the flow's own at SS
+One row for each run that decided something. Lane 3 and top 13 to 14 are at commit 0b95c48 or its parent flow state; lane 4 and top 15 to 19 are recorded in ``second_pass.rst``; run 19 is at commit 101231e, run 20 at c8cb005 (``third_pass.rst``). Timing is the flow's own at SS
 (setup) and FF (hold) with 5% derates and the specification's uncertainty,
 unless the row says sign-off. Figures that depend on the SRAM views rest on
 typical-only Liberty derated by 10% and are estimates.
@@ -174,5 +174,60 @@ typical-only Liberty derated by 10% and are estimates.
      - 
      - 
 
+   * - lane 6, widened to 160.974 um, flow
+     - GDS
+     - +35.7
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 27,417 placed
+     - 4,270 cells
+   * - top 20a, collar selects timed, builder's lane views, flow
+     - GDS
+     - +5.0
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 
+     - 
+   * - top 20a, sign-off slack only
+     - sign-off
+     - +23.1
+     - 0
+     - +10.0
+     - 
+     - 
+     - 
+     - 
+   * - top 20, BIST latency 6, 20 ps setup kept on global routes, flow
+     - GDS
+     - +85.7
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 
+     - 
+   * - lane 6 and top 20, sign-off (whole, PASS)
+     - sign-off
+     - +46.2 lane, +98.9 top
+     - 0
+     - +12.3 lane, +10.3 top
+     - 0
+     - 0
+     - 27,417 and 47,079 placed
+     - 4,270 and 7,102 cells
+   * - top 20, flat timing on sign-off parasitics
+     - flat timing
+     - +42.4
+     - 0
+     - +6.6
+     - 
+     - 
+     - 
+     - 
+
 Records: `lane_first_pass.rst`, `top_first_pass.rst`, `bench_and_mutants.rst`, `second_pass.rst`,
-`signoff_excerpts.rst`.
+`third_pass.rst`, `signoff_excerpts.rst`, `bist_record.rst`, `read_path.rst`, `worst_paths.rst`.
