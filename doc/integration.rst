@@ -11,7 +11,7 @@ you how to place it in the chip and bring it up. The behaviour at the ports
 is specified in the Plinth-SRE interface document, and the design with its
 floorplan and budgets in the Plinth-SRE specification.
 
-Both levels are signed off in run 19. Figures below name the run that made
+Both levels are signed off in run 20. Figures below name the run that made
 them, and the section Sign-off lists what was measured and what was not
 checked.
 
@@ -64,11 +64,11 @@ the power grid.
    * - ``width``
      - Extent of the pin along the edge, in um (0.024 for every pin).
 
-The figures below are those of the routed layouts of run 19 (lane 5 and
-top 19). The pitch is the step between neighbouring pins of a group. Where a
-supply strap stands in the way, or a pin is moved to the nearest track, the
-step changes, so a pitch is given as its usual value followed by the
-smallest and largest step in parentheses.
+The files in ``views/`` and the figures below come from the routed layouts
+of run 20. The pitch is the step between neighbouring pins of a group.
+Where a supply strap stands in the way, or a pin is moved to the nearest
+track, the step changes, so a pitch is given as its usual value followed by
+the smallest and largest step in parentheses.
 
 Top pins
 --------
@@ -143,12 +143,12 @@ egress pipes, on M5, centred on the channel between lanes 1 and 2.
      - pitch (um)
    * - ``egr_valid``, ``egr_ready``
      - 2
-     - 389.244 to 389.532
+     - 402.060 to 402.348
      - M5
      - 0.288
    * - ``egr_data[0]`` to ``[191]``
      - 192
-     - 389.820 to 444.108
+     - 402.636 to 456.924
      - M5
      - 0.288 (0.192 to 0.336)
 
@@ -175,9 +175,9 @@ in the sorted order of their names (``araddr``, ``arready``, ``arvalid``,
      - 0.096
    * - ``axi_rst_n``, ``axi_clk``, ``core_rst_n``
      - 3
-     - 65.484 to 65.964
+     - 65.580 to 65.964
      - M4
-     - 0.384, then 0.096
+     - 0.288, then 0.096
    * - ``test_mode``, ``scan_en``
      - 2
      - 98.988 to 99.084
@@ -217,66 +217,66 @@ and the BIST and scan ports east of it. Each bus runs lowest bit first.
      - pitch (um)
    * - ``op_valid``, ``op_kind[0:1]``, ``op_final``
      - 4
-     - 21.084 to 22.476
+     - 23.820 to 24.828
      - M5
-     - 0.336 (0.336 to 0.720)
+     - 0.336
    * - ``op_bitmap[0]`` to ``[31]``
      - 32
-     - 22.812 to 33.948
+     - 25.164 to 36.300
      - M5
      - 0.336 (0.288 to 0.720)
    * - ``op_value[0]`` to ``[63]``
      - 64
-     - 34.284 to 56.892
+     - 36.636 to 59.244
      - M5
      - 0.336 (0.288 to 0.720)
    * - ``op_row[0]`` to ``[7]``
      - 8
-     - 57.228 to 59.532
+     - 59.532 to 62.268
      - M5
-     - 0.336 (0.288 to 0.336)
+     - 0.336 (0.336 to 0.720)
    * - ``op_tag[0]`` to ``[13]``
      - 14
-     - 60.252 to 64.620
+     - 62.604 to 67.308
      - M5
-     - 0.336
+     - 0.336 (0.336 to 0.672)
    * - ``op_job[0]`` to ``[7]``
      - 8
-     - 64.956 to 67.884
+     - 67.644 to 70.380
      - M5
-     - 0.336 (0.288 to 0.720)
+     - 0.336 (0.288 to 0.768)
    * - ``op_evict_tag[0]`` to ``[13]``
      - 14
-     - 68.220 to 73.068
+     - 71.004 to 76.476
      - M5
-     - 0.336 (0.288 to 0.528)
+     - 0.336 (0.288 to 0.720)
    * - ``op_evict_job[0]`` to ``[7]``
      - 8
-     - 73.404 to 75.756
+     - 76.812 to 79.164
      - M5
      - 0.336
    * - ``op_credit``, ``op_idle``, ``rst_n``
      - 3
-     - 76.332 to 77.004
+     - 79.500 to 80.172
      - M5
      - 0.336
    * - ``core_clk``
      - 1
-     - 77.340
+     - 80.508
      - M5
      - none
    * - ``bist_en``, ``bist_ce``, ``bist_we``, ``bist_addr[0:7]``,
        ``bist_pattern[0:1]``, ``bist_check``, ``bist_clear``,
        ``bist_fail[0:4]``
-     - 21
-     - 77.676 to 84.300
+     - 20
+     - 80.844 to 87.708
      - M5
-     - 0.336 (0.336 to 0.576)
+     - 0.336 (0.288 to 0.720)
    * - ``scan_en``, ``test_mode``, ``scan_in[0:3]``, ``scan_out[0:3]``
      - 10
-     - 84.636 to 88.044
+     - 88.044 to 91.068
      - M5
-     - 0.336 (0.336 to 0.720)
+     - 0.336
 
 ``views/sre_lane/pins_south_band.csv`` holds the 194 pins toward the top's
 south band, on M5, centred on the south edge.
@@ -292,17 +292,17 @@ south band, on M5, centred on the south edge.
      - pitch (um)
    * - ``fl_valid``
      - 1
-     - 44.748
+     - 47.916
      - M5
      - none
    * - ``fl_data[0]`` to ``[191]``
      - 192
-     - 45.084 to 114.012
+     - 48.252 to 118.044
      - M5
-     - 0.336 (0.288 to 0.720)
+     - 0.336 (0.336 to 0.720)
    * - ``fl_credit``
      - 1
-     - 114.348
+     - 118.380
      - M5
      - none
 
@@ -406,7 +406,7 @@ it, and rise within 270 cycles of the release if CTRL.ingress_enable is 1.
 The AXI4-Lite ready outputs stay low while either domain is in reset and
 rise within 6 AXI cycles of the later release. A transfer that you offer in
 the first cycle after a reset waits for its ready signal and then completes
-normally. No reset clears the SRAMs. In run 19 the testbench applied each
+normally. No reset clears the SRAMs. In run 20 the testbench applied each
 reset at its minimum length, alone and together, from a random state, in
 mid-traffic and in each cycle of an AXI4-Lite transfer
 (``+test=reset``).
@@ -496,84 +496,84 @@ three modes. The lane's sign-off configuration holds them to at least
      - 600
      - 511
      - 600
-     - +219.7
-     - +51.6
+     - +161.5
+     - +86.1
      - 3, 0
    * - credit and idle
      - ``op_credit``, ``op_idle``
      - 550
      - 561
      - 550
-     - +116.4
-     - +107.9
-     - 3, 0
+     - +154.1
+     - +106.5
+     - 1, 0
    * - flush in
      - ``fl_credit``
      - 600
      - 511
      - 600
-     - +599.6
-     - +47.4
+     - +519.1
+     - +78.7
      - 1, 0
    * - flush out
      - ``fl_valid``, ``fl_data``
      - 550
      - 561
      - 550
-     - +214.1
-     - +45.4
-     - 1, 1
+     - +222.4
+     - +28.6
+     - 3, 1
    * - BIST in
      - ``bist_en``, ``bist_ce``, ``bist_we``, ``bist_addr``,
        ``bist_pattern``, ``bist_check``, ``bist_clear``
      - 600
      - 511
      - 600
-     - +217.8
-     - +47.3
-     - 3, 0
+     - +141.1
+     - +57.8
+     - 3, 2
    * - BIST out
      - ``bist_fail``
      - 550
      - 561
      - 550
-     - +91.9
-     - +109.3
+     - +225.1
+     - +20.4
      - 3, 0
    * - reset
      - ``rst_n``
      - 600
      - 511
      - 600
-     - +484.6
-     - +52.7
-     - 3, 0
+     - +510.6
+     - +65.2
+     - 3, 1
    * - scan in
      - ``scan_in``, ``scan_en``, ``test_mode``
      - 600
      - 9,400
      - 600
-     - +6,827.4
-     - +92.6
+     - +6,559.1
+     - +108.3
      - 3, 0
    * - scan out
      - ``scan_out``
      - 550
      - 9,450
      - 550
-     - +6,853.6
-     - +163.5
+     - +6,674.0
+     - +173.6
      - 3, 0
 
 The slacks come from the flat timing of both levels with their extracted
-parasitics in run 19 (to be regenerated). Each is the worst over the four
-lanes of the paths that pass a pin of the interface on a lane instance,
-and the last column names the lane of the worst setup and the worst hold
-path. The rows give mode ``func``, and mode ``bist`` gives the same figures.
-The scan pins carry data only in mode ``shift``, so their rows give that
-mode, at the 10 ns shift period. In ``func`` the top bounds its scan ports
-to one shift period and checks no hold on them, and ``scan_en`` and
-``test_mode`` are held constant in every mode, so no path passes them.
+parasitics in run 20. Each is the worst over the four lanes of the paths
+that pass a pin of the interface on a lane instance, and the last column
+names the lane of the worst setup and the worst hold path. The rows give
+mode ``func``, and mode ``bist`` gives the same figures. The scan pins carry
+data only in mode ``shift``, so their rows give that mode, at the 10 ns
+shift period. In ``func`` the top bounds its scan ports to one shift period
+and checks no hold on them, and ``scan_en`` and ``test_mode`` are held
+constant in every mode, so no path passes them.
 
 ``make check-flat-timing`` prints this table for every mode and writes it,
 with the start and end of each worst path, to
@@ -585,18 +585,18 @@ has a form that it cannot read, such as separate rise and fall values.
 Power
 =====
 
-The top's supply pins are VDD and VSS straps on M7, 69 of each, running
-north to south over the whole strip at a 10.8 um pitch, 0.544 um wide. M7 is
-the top's highest layer, so you reach them from M8 or above: run
-horizontal M8 straps across the strip and drop vias onto every M7 strap
-that they cross. Inside, the M7 straps land on the lanes' M6 straps (at a
-5.4 um pitch across each lane, the lane's own supply pins) and on the top's
-own M6 and M5 straps.
+The top's supply pins are straps on M7, 71 for VDD and 72 for VSS, 0.544 um
+wide, running north to south over the whole strip. The straps of each net
+are at a 10.8 um pitch. M7 is the top's highest layer, so you reach them
+from M8 or above: run horizontal M8 straps across the strip and drop vias
+onto every M7 strap that they cross. Inside, the M7 straps land on the
+lanes' M6 straps (at a 5.4 um pitch across each lane, the lane's own supply
+pins) and on the top's own M6 and M5 straps.
 
 Static IR drop is limited to 3% of 0.63 V per rail, split into 1.5%
 (9.45 mV) inside the lane and 1.5% in the top, from the M7 pins to the
 lanes' pins and to the top's cells. Nothing of the 3% is left for your
-grid, so budget its drop to the M7 pins at chip level. Sign-off of run 19
+grid, so budget its drop to the M7 pins at chip level. Sign-off of run 20
 gave these figures, all estimates because the SRAM views are typical only:
 
 .. list-table::
@@ -607,11 +607,11 @@ gave these figures, all estimates because the SRAM views are typical only:
      - power on the workload
      - static IR drop
    * - ``sre_lane``
-     - 38.2 mW
-     - 0.38% (2.69 mV)
+     - 37.9 mW
+     - 0.38% (2.63 mV)
    * - whole strip, lanes by their views
-     - 191.4 mW
-     - 1.28% (8.99 mV) in the top
+     - 191.3 mW
+     - 1.28% (8.97 mV) in the top
 
 
 Scan
@@ -620,7 +620,7 @@ Scan
 Every flop is on one of 22 scan chains between ``scan_in[k]`` and
 ``scan_out[k]``. Chains 0 to 15 are the lanes' own, bit 4l+c being chain c
 of lane l, and chains 16 to 21 are the top's. In the signed-off netlists of
-run 19 each lane chain holds 1,494 to 1,495 flops and each top chain 1,569,
+run 20 each lane chain holds 1,494 to 1,495 flops and each top chain 1,569,
 so a full load takes 1,569 shifts, 15.7 us at 100 MHz. Every scan flop's QN
 drives the next flop's SI, so each flop inverts the shifted data, and your
 patterns must allow for that.
@@ -632,7 +632,7 @@ pins must be low. The top's chains put their ``axi_clk`` flops first, so a
 chain changes clock port at most once, and the one chain that does so
 passes through a lock-up latch. The tester gets 2.0 ns of the 10 ns shift
 period on every port, in and out. ``make check-scan-shift`` shifted through
-all 22 chains of the signed-off netlists of run 19.
+all 22 chains of the signed-off netlists of run 20.
 
 
 Memory BIST
@@ -684,19 +684,19 @@ Run it as follows:
    of the run.
 #. Write CTRL with ``ingress_enable`` 1 to resume traffic.
 
-A run takes 5,126 core cycles, about 5.7 us at 900 MHz, against a limit of
-20,000. The testbench measured that length in run 19 (``+test=bist``, read
+A run takes 5,127 core cycles, about 5.7 us at 900 MHz, against a limit of
+20,000. The testbench measured that length in run 20 (``+test=bist``, read
 by ``make check-figures``), and ``make check-bist`` read the same value from
-BIST_CYCLES on the signed-off netlists. With the polling of STATUS over
-AXI4-Lite, ``bist_done`` was seen 5,140 core cycles after the start was
-written.
+BIST_CYCLES on the signed-off netlists. In that check, with the polling of
+STATUS over AXI4-Lite, ``bist_done`` was seen 5,140 core cycles after the
+start was written.
 
 While a run goes on, the ingress streams stay closed and no egress flit is
 sent. A run leaves:
 
 - every macro all zero, so the directory is empty and traffic can start
   again without a reset,
-- BIST_FAIL with the result per macro and BIST_CYCLES at 5,126,
+- BIST_FAIL with the result per macro and BIST_CYCLES at 5,127,
 - STATUS with ``bist_done`` set, ``bist_busy`` clear and ``bist_pass`` as
   the result, 0x00000150 after a clean run on an idle engine,
 - CTRL.ingress_enable at 0, whatever was written during the run,
@@ -720,38 +720,49 @@ the result once the slave is out of reset.
      - Sums macro m of lane l (``fakeram_256x64``), m = 0 to 3.
 
 ``make check-bist`` runs BIST over AXI4-Lite on the signed-off netlists
-(the synthesized ones before sign-off), once with every macro clean and once
-with one bit of one macro stuck (``BIST_FAULT``, bit 13 by default), and
-prints the result per macro. In run 19 the clean run passed every macro,
-and the faulty run failed exactly macro 13.
+(the synthesized ones before sign-off), once with every macro clean and then
+once for each macro with bit 5 of every row of that macro stuck at 0, and
+prints the result per macro. ``BIST_FAULTS`` selects the faulty macros by their
+BIST_FAIL bits (all by default, or a list such as 13). In run 20 the clean
+run passed every macro, and each of the 24 faulty runs failed its own
+macro alone.
 
 
 Sign-off
 ========
 
-Run 19 is a whole run of ``make signoff`` on both levels.
+Run 20 is a whole run of ``make signoff`` on both levels, from a clean
+checkout.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - check
-     - result in run 19
+     - result in run 20
    * - sign-off of ``sre_lane``
-     - ``SIGNOFF PASS`` with 27 checks. Setup slack 67.3 ps at SS, hold
-       slack 14.1 ps at FF, in modes ``func``, ``bist`` and ``shift``.
+     - ``SIGNOFF PASS`` with 28 checks. Setup slack 46.2 ps at SS, hold
+       slack 12.3 ps at FF, in modes ``func``, ``bist`` and ``shift``.
    * - sign-off of ``plinth_sre``
      - ``SIGNOFF PASS`` with 29 checks, its ``levels`` check on the lane's
-       run. Setup slack 46.9 ps, hold slack 9.8 ps.
+       run. Setup slack 98.9 ps, hold slack 10.3 ps.
    * - flat timing of both levels (``make check-flat-timing``)
      - Pass on the sign-off netlists and extracted parasitics, setup
-       44.1 ps and hold 7.9 ps at worst, in all three modes.
+       42.4 ps and hold 6.6 ps at worst, in all three modes.
    * - four-state reset (``make check-xprop``), BIST per macro
-       (``make check-bist``), scan shift (``make check-scan-shift``)
+       (``make check-bist``), scan shift (``make check-scan-shift``),
+       SRAM read paths (``make check-read-path``), pin order
+       (``make check-pin-order``)
      - Pass.
    * - figure targets (``make check-figures``)
-     - Every target met but the final lane utilization, 56.2% against
-       54 +- 1%, which stands as an open item of the sign-off.
+     - Every target met. The final lane utilization is 53.7% against
+       54 +- 1%.
+   * - hand-off timing model (``make check-top-model``)
+     - Fail on the models written on the layout tool's own extraction,
+       which read the clock 25 to 30 ps early against flat timing. The
+       hand-off now extracts both levels in OpenROAD from the routed DEF,
+       and the check then passed on the same layouts (run record "Closure
+       pass", section Hand-off timing model).
 
 These were not checked, and you must cover them at chip level where they
 matter:
@@ -760,11 +771,17 @@ matter:
   10%, and every figure of macro timing, power and IR drop is an estimate.
 - The IR drop is static, with ideal supplies on the M7 pin shapes and no
   bump or package model. Dynamic drop was not analysed.
-- The sign-off DRC draws sample windows of the die (195 of the top's 975 in
-  run 19), so the other windows were not checked, and it does not judge the
-  12 rules whose markers stock blocks of the kit also show (98,805 markers
-  at the top in run 19). The SRAM macros are empty cells in the GDS.
+- The sign-off DRC draws sample windows of the die. In run 20 it judged
+  36 of the lane's 153 windows and 201 of the top's 1,001 in each draw.
+  With four further seeds the lane's five draws covered 88 distinct
+  windows, and the top's count is given in the run record "Closure pass",
+  section DRC draws.
+  The other windows were not checked. The DRC does not judge the rules
+  whose markers stock blocks of the kit also show, 11 rules with 13,446
+  markers in the lane and 13 rules with 105,497 markers at the top in
+  run 20. The SRAM macros are empty cells in the GDS.
 - Power rests on activity from a simulation without cell delays, so glitch
   power is left out.
-- In the top's equivalence check, 10 of 29,364 compare points rest on
-  20,000 random cycles, not on a proof.
+- In the equivalence checks of run 20, 94 of the lane's 18,480 compare
+  points and 5 of the top's 29,364 rest on 20,000 random cycles, not on a
+  proof.

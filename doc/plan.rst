@@ -402,7 +402,7 @@ That is 6 cycles to the lane port and at most 10 to the write-back, whose
 edge also writes the flush FIFO (edge 16). The lane's ``fl_*`` register
 loads at edge 17, the top's flush buffer at 18, the pair stage at 19, the
 final stage at 20 and the egress register at 21, and the transfer takes
-place at edge 22. In run 19 the testbench measured 22 cycles for a lone
+place at edge 22. In run 20 the testbench measured 22 cycles for a lone
 flit (``+test=single``). The interface document's bound of 26 leaves four
 cycles for band registers that placement may add.
 
@@ -500,18 +500,19 @@ background and then again with the solid background:
      - ascending, read 0
      - 256
 
-Here 0 is the background word and 1 its inverse. One background takes
-2,560 cycles and both take 5,120. A run is one cycle to clear the fail
-flags, the 5,120 operations, and 5 cycles for the last compare to reach
-the controller, 5,126 cycles in all, under the bound of 20,000. The solid
+Here 0 is the background word and 1 its inverse. One background takes 2,560
+cycles and both take 5,120. A run is one cycle to clear the fail flags, the
+5,120 operations, and 6 cycles for the last lane compare to reach the
+controller, 5,127 cycles in all, under the bound of 20,000. The solid
 background runs last, and its M4 writes zero, so every macro ends all zero
 and the directory is empty. Each lane and each bank compares the data of
 its first functional read-data register with the pattern and keeps a
 sticky fail flag per macro. The controller counts the fixed latency from a
 command to its result: 3 cycles to a directory bank's read-data register
-(the bank's command register, the macro and the read-data register), and 5
-to a lane's flag (the north band register, the lane's input register, the
-macro, the read-data register and the sticky flag). A register added on
+(the bank's command register, the macro and the read-data register), and 6
+to a lane's flag as the controller sees it (the north band register, the
+lane's input register, the macro, the read-data register, the sticky flag
+and the top's return register ``lane_fail_q``). A register added on
 either path must be counted there too. Mode ``bist`` holds the collar
 select by case analysis.
 
@@ -785,8 +786,8 @@ One more transport register keeps a lane at full rate but uses the last
 spare cycle of that loop.
 
 Flat timing of both levels on their extracted parasitics times every one of
-these paths as routed. In run 19 its worst slack over the whole strip was
-44.1 ps for setup and 7.9 ps for hold (``make check-flat-timing``).
+these paths as routed. In run 20 its worst slack over the whole strip was
+42.4 ps for setup and 6.6 ps for hold (``make check-flat-timing``).
 
 
 Floorplan
@@ -994,10 +995,10 @@ into 1.5% inside the lane, from its M6 pins to its cells and macros, and
 1.5% in the top, from its M7 pins to the lanes' pins and to its own cells.
 At 0.63 V each share is 9.45 mV. Each 256x64 macro counts 2.5 mW and each
 smaller macro 1.5 mW, so a lane's macros draw 4 x 2.5 + 1.5 = 11.5 mW and
-the directory banks 6 mW. Sign-off of run 19 gave 38.2 mW for one lane
-with a drop of 0.38% (2.69 mV) inside it, and 191.4 mW for the whole strip
+the directory banks 6 mW. Sign-off of run 20 gave 37.9 mW for one lane
+with a drop of 0.38% (2.63 mV) inside it, and 191.3 mW for the whole strip
 on the workload, the lanes counted by their views, with a drop of 1.28%
-(8.99 mV) in the top. These figures are estimates, because the SRAM views
+(8.97 mV) in the top. These figures are estimates, because the SRAM views
 are typical only, and the analysis is static with ideal supplies at the M7
 pins.
 
@@ -1029,7 +1030,7 @@ others' length:
      - 1,569
      - 9,414
 
-The lengths are those of the signed-off netlists of run 19, measured by
+The lengths are those of the signed-off netlists of run 20, measured by
 ``make check-figures`` and shifted through by ``make check-scan-shift``.
 With seven chains (run 18) the top's were 1,344 to 1,345 flops, 10.1%
 shorter than the lanes', so the top has six, and the spread is 4.8% of
@@ -1048,11 +1049,11 @@ which the timing reports of mode ``bist`` show.
 Sizes
 =====
 
-The plan's size is the measured size of run 19. Synthesis gives 24,532
-standard cells and 5 macros per lane and 34,894 standard cells and 4 macros
-of the top's own, 133,022 standard cells in all, and layout brings them to
-158,722 placed cells. The requirements estimate about 111,000 placed cells,
-and the design stands 43% over that estimate. The plan's sizing rule would
+The plan's size is the measured size of run 20. Synthesis gives 24,532
+standard cells and 5 macros per lane and 34,038 standard cells and 4 macros
+of the top's own, 132,166 standard cells in all, and layout brings them to
+156,747 placed cells. The requirements estimate about 111,000 placed cells,
+and the design stands 41% over that estimate. The plan's sizing rule would
 set SLOTS = 6 from the synthesized total, but that gives 20 macros where
 the requirements fix 24 macros and a BIST over all 24, so SLOTS stays 8
 (design review, R18), inside the range of 6 to 12 that the requirements
@@ -1070,17 +1071,17 @@ accept. No unit was padded or cut to meet the estimate.
    * - ``sre_lane``
      - 24,532
      - 5,979
-     - 27,902
+     - 27,417
      - 5
    * - ``plinth_sre`` own
-     - 34,894
+     - 34,038
      - 9,414
-     - 47,114
+     - 47,079
      - 4
    * - all levels
-     - 133,022
+     - 132,166
      - 33,330
-     - 158,722
+     - 156,747
      - 24
 
 Both levels are synthesized flat, and only registers and macros keep their
@@ -1089,7 +1090,8 @@ netlists. A register belongs to the unit that its name gives. A logic cell
 belongs to the units whose registers, macros or output ports it feeds, and
 one that feeds several units is shared among them in proportion to its
 loads. The counts add up to the synthesis result exactly, and the script
-fails when they do not. The tables below are its output for run 19.
+fails when they do not. The tables below are its output for the
+synthesized netlists of run 20.
 
 .. list-table:: ``sre_lane``
    :header-rows: 1
@@ -1134,69 +1136,68 @@ fails when they do not. The tables below are its output for run 19.
      - cells
      - flops
    * - ingress port registers, skid buffers and checks (x4)
-     - 3,596
+     - 3,573
      - 1,044
    * - job table
-     - 718
+     - 711
      - 240
    * - steering and bank FIFOs (4 x 4 entries of 132 bits)
-     - 8,677
+     - 8,357
      - 2,204
    * - directory banks and collars (x4)
-     - 5,408
+     - 5,287
      - 1,276
    * - op transport and lane reset registers
-     - 1,896
+     - 1,894
      - 624
    * - flush buffers (4 x 3 entries of 192 bits)
-     - 7,043
+     - 7,036
      - 2,336
    * - egress stages (x3)
-     - 2,757
+     - 2,580
      - 582
    * - egress port register and skid buffer
-     - 1,363
+     - 1,361
      - 387
    * - AXI4-Lite slave, registers and counters
-     - 2,406
+     - 2,243
      - 491
    * - BIST controller and broadcast
-     - 845
+     - 815
      - 188
    * - drain control
-     - 163
+     - 159
      - 34
    * - reset synchronizers and registers, scan outputs
      - 22
      - 8
    * - total
-     - 34,894
+     - 34,038
      - 9,414
 
 The steering's multiplexers feed only the FIFO entries, so they are counted
 with the FIFOs. The lane came out 2% over its estimate of 24,000 cells.
-The top's own logic is 34,894 cells against an estimate of 15,000, and its
+The top's own logic is 34,038 cells against an estimate of 15,000, and its
 flit buffers make the difference. The ingress registers and skid buffers,
 the bank FIFOs, the op transport, the flush buffers and the egress stages
-and port hold 7,177 of the top's 9,414 flops and take 25,332 cells, 73% of
+and port hold 7,177 of the top's 9,414 flops and take 24,801 cells, 73% of
 the top. Each stored bit costs about 3.5 cells: the flop, an inverter
 behind it and a multiplexer that loads or holds it. The kit's flops that
 synthesis uses have an inverted output only, and synthesis keeps every
 register's polarity so that the equivalence check can pair registers,
-which leaves 7,656 inverters directly behind flops in the top. The kit has
+which leaves 7,296 inverters directly behind flops in the top. The kit has
 no flop with an enable, so every register that holds its value takes a
 multiplexer. The largest items are the 16 bank FIFO entries of 132 bits and
 the 12 flush buffer entries of 192 bits, which FL_CREDITS = 3 sets. The
-directory logic itself takes 5,408 cells and the AXI4-Lite slave with its
-counters 2,406.
+directory logic itself takes 5,287 cells and the AXI4-Lite slave with its
+counters 2,243.
 
 Synthesis adds no scan cells, because the flops become scan flops after the
 floorplan, in place. Layout adds the cells below, which
 ``make unit-sizes-layout`` counts by their names in the signed-off netlists
-of run 19. Repair also changes the number of synthesized cells, by +92 in
-the lane and -7 in the top. The count fails on the lane of run 19, because
-layout left 12 inverters in it that drive nothing, 11 from synthesis and one
-repair buffer.
+of run 20, and it passes on both levels. Repair and the removal of cells
+left without a reader after scan stitching also change the number of
+synthesized cells, by -63 in the lane and +194 in the top.
 
 .. list-table::
    :header-rows: 1
@@ -1206,14 +1207,14 @@ repair buffer.
      - ``sre_lane``
      - ``plinth_sre`` own
    * - repair buffers (slew, capacitance, fanout, wire length)
-     - 1,656
-     - 6,122
+     - 1,728
+     - 7,361
    * - hold buffers
-     - 1,061
-     - 4,924
+     - 1,010
+     - 4,275
    * - clock tree
-     - 561
-     - 336
+     - 210
+     - 366
    * - port buffers
      - 0
      - 844
@@ -1221,8 +1222,8 @@ repair buffer.
      - 0
      - 1
    * - total
-     - 3,278
-     - 12,227
+     - 2,948
+     - 12,847
 
 The egress flit does not depend on SLOTS.
 
@@ -1248,7 +1249,7 @@ to write-back within 10, and no macro read and written on one edge.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - figure, run 19
+   * - figure, run 20
      - measured
      - bound
    * - ingress port to lane port, every lane (``make check-figures``)
@@ -1264,7 +1265,7 @@ to write-back within 10, and no macro read and written on one edge.
      - 900.1 M blocks/s
      - 900.1
    * - BIST run (``+test=bist`` and ``make check-bist``)
-     - 5,126 cycles
+     - 5,127 cycles
      - under 20,000
 
 The project's own checks beside sign-off are run by make:
@@ -1280,8 +1281,8 @@ The project's own checks beside sign-off are run by make:
        reset lengths, in which no control output may be unknown.
    * - ``check-bist``
      - BIST over AXI4-Lite on the signed-off netlists, or the synthesized
-       ones before sign-off, once clean and once with one faulty macro,
-       with the result per macro.
+       ones before sign-off, once clean and once with each macro faulty in
+       turn, with the result per macro.
    * - ``check-scan-shift``
      - Shift simulation through every chain of both levels' netlists.
    * - ``check-flat-timing``
