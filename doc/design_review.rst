@@ -316,7 +316,7 @@ brought up. Their figures come from run 20, the closure run.
        run again with four further seeds at each level, each in a folder
        of its own. Every run passed with no marker outside the classes
        that stock blocks show. Over the five draws the lane's runs judged
-       88 distinct windows of 153 and the top's TOP_WINDOWS of
+       88 distinct windows of 153 and the top's 404 of
        1,001; the other windows were not checked by any run.
      - The run record of the closure pass, with the verdict lines of each
        seed and the window counts of ``scripts/drc_windows.py``.

@@ -94,8 +94,8 @@ run 20, each with its own output folder. Every run passed.
      - 36 of 153 each, 88 distinct
    * - ``plinth_sre``
      - run 20, and seeds 11 to 14
-     - TOP_VERDICTS
-     - 201 of 1,001 each, TOP_DISTINCT distinct
+     - ``PASS  drc  3 of 3 items passed`` in all five
+     - 201 of 1,001 each, 404 distinct
 
 The distinct windows were counted by ``scripts/drc_windows.py`` from the
 window layouts of each run. The other windows of both dies were not
