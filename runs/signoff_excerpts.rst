@@ -87,5 +87,82 @@ Top, ``signoff run -j 4 signoff/plinth_sre.toml --record``::
 Release runs
 ============
 
-RELEASE_LINES
+The release runs of commit 9d9db45, from a clean checkout beside the
+project's shared folder (``make signoff SIGNOFF_ARGS=--release``).
+
+Lane, ``signoff run -j 4 signoff/sre_lane.toml --release``::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 17 s
+   PASS  structure    7 of 7 items passed, 18 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 57 s
+   PASS  equiv        6 of 6 items passed, 58 s
+   PASS  crossings    4 of 4 items passed, 60 s
+   PASS  lvs          7 of 7 items passed, 78 s
+   PASS  grid         7 of 7 items passed, 89 s
+   PASS  bench        15 of 15 items passed, 202 s
+   PASS  power        3 of 3 items passed, 347 s
+   PASS  macros       11 of 11 items passed, 393 s
+   PASS  rtl          7 of 7 items passed, 447 s
+   PASS  routing      6 of 6 items passed, 448 s
+   PASS  coverage     3 of 3 items passed, 449 s
+   PASS  parasitics   3 of 3 items passed, 501 s
+   PASS  electrical   19 of 19 items passed, 502 s
+   PASS  slack        54 of 54 items passed, 502 s
+   PASS  corners      14 of 14 items passed, 502 s
+   PASS  ir           2 of 2 items passed, 505 s
+   PASS  constrained  26 of 26 items passed, 722 s
+   PASS  exceptions   3 of 3 items passed, 722 s
+   PASS  clocks       15 of 15 items passed, 722 s
+   PASS  sdc          29 of 29 items passed, 722 s
+   PASS  drc          3 of 3 items passed, 748 s
+   PASS  gatesim      24 of 24 items passed, 768 s
+   PASS  mutants      2 of 2 items passed, 824 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sre_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Top, ``signoff run -j 4 signoff/plinth_sre.toml --release``::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      10 of 10 items passed, 2 s
+   PASS  design       14 of 14 items passed, 3 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 33 s
+   PASS  structure    7 of 7 items passed, 35 s
+   PASS  grid         7 of 7 items passed, 94 s
+   PASS  placement    4 of 4 items passed, 276 s
+   PASS  crossings    6 of 6 items passed, 277 s
+   PASS  equiv        6 of 6 items passed, 282 s
+   PASS  bench        16 of 16 items passed, 502 s
+   PASS  lvs          7 of 7 items passed, 534 s
+   PASS  rtl          7 of 7 items passed, 820 s
+   PASS  electrical   19 of 19 items passed, 912 s
+   PASS  parasitics   3 of 3 items passed, 913 s
+   PASS  macros       11 of 11 items passed, 913 s
+   PASS  slack        54 of 54 items passed, 916 s
+   PASS  corners      14 of 14 items passed, 916 s
+   PASS  coverage     3 of 3 items passed, 918 s
+   PASS  routing      6 of 6 items passed, 1084 s
+   PASS  power        4 of 4 items passed, 1538 s
+   PASS  ir           2 of 2 items passed, 1717 s
+   PASS  gatesim      24 of 24 items passed, 1903 s
+   PASS  mutants      2 of 2 items passed, 4728 s
+   PASS  drc          3 of 3 items passed, 4768 s
+   PASS  exceptions   3 of 3 items passed, 5860 s
+   PASS  clocks       21 of 21 items passed, 5860 s
+   PASS  constrained  26 of 26 items passed, 5860 s
+   PASS  sdc          30 of 30 items passed, 5861 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS plinth_sre: 31 passed; not applicable: frozen, antenna, faults
 
