@@ -24,9 +24,9 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
 
-# Lane outline at 54% utilization: cells, taps and macros of the final lane
-# (about 7,510 um2) over the die, within 53% to 55%
+# Lane outline: no larger than release 1.0's (54% of that lane's cells, taps
+# and macros, about 7,510 um2). A lane with less logic is sized again at 54%
+# of its own final content, which the project's figure check measures.
 [[goal]]
 figure = "die_area_um2"
-min = 13650
 max = 14170
