@@ -49,6 +49,31 @@ proc swap_scan_flops {enable_port} {
   return $count
 }
 
+# Join the test enable of every clock gate to the scan enable port, so that gated flops take every shift
+# clock. Synthesis ties these pins low, and the tie cells that lose their last reader go.
+proc join_gate_test_enables {enable_port} {
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm $enable_port] getNet]
+  set count 0
+  set old_nets {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    set old [$pin getNet]
+    if {$old ne "NULL" && $old ne $enable} {
+      $pin disconnect
+      lappend old_nets $old
+    }
+    $pin connect $enable
+    incr count
+  }
+  foreach net [lsort -unique $old_nets] {
+    remove_dead_drivers $net
+  }
+  puts "scan: $count clock gates take $enable_port on their test enable"
+  return $count
+}
+
 # Stitch the scan flops into chains of equal length by location: the block is cut into as many vertical strips
 # as chains, and each strip is walked in bands of eight rows that alternate direction. A chain never ends on a
 # flop whose name matches avoid_last (a synchronizer's first stage). QN drives the next SI, so every stage

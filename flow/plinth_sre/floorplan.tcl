@@ -157,6 +157,7 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1
 
 # Swap in the scan flops
 swap_scan_flops scan_en
+join_gate_test_enables scan_en
 
 # Put the named cells of the modules that match the patterns into a region of the given box, and return its
 # group. The placer keeps every other cell out of the box.

@@ -51,6 +51,16 @@ proc check_top_constrained {report} {
   puts "flow: every endpoint constrained, $bounded ports and endpoints by a bound from or to their port"
 }
 
+# Return the clock net that a flop's clock pin comes from, looking through a clock gate to the net ahead of it.
+proc clock_root {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [clock_root [[[$iterm getInst] findITerm CLK] getNet]]
+    }
+  }
+  return $net
+}
+
 # Stitch the scan flops into chains of equal length by location, as the lane does: the strip is cut into
 # as many vertical strips as chains, each walked from north to south in bands of alternating direction.
 # Within a strip the flops of other clocks than the core clock come first, and a lock-up latch on their
@@ -83,7 +93,7 @@ proc stitch_top_chains {scan_in scan_out core_port avoid_last} {
       lassign $flop x y inst
       set row [expr {-($y / $band)}]
       set along [expr {$row % 2 ? -$x : $x}]
-      set domain [expr {[[$inst findITerm CLK] getNet] eq $core_clock}]
+      set domain [expr {[clock_root [[$inst findITerm CLK] getNet]] eq $core_clock}]
       lappend strip [list $domain $row $along $inst]
     }
     set strip [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $strip]]]
@@ -102,7 +112,7 @@ proc stitch_top_chains {scan_in scan_out core_port avoid_last} {
     }
     set clock ""
     foreach inst $order {
-      set next_clock [[$inst findITerm CLK] getNet]
+      set next_clock [clock_root [[$inst findITerm CLK] getNet]]
       if {$clock ne "" && $next_clock ne $clock} {
         set latch [odb::dbInst_create $block $latch_master scan_lockup_$latches]
         [$latch findITerm D] connect $net

@@ -18,13 +18,14 @@ top_env = BLOCK_DIR=$(TOP) BLOCK_MACROS='$(TOP_MACROS)' BLOCK_SDC=constraints/pl
 
 # synthesis
 TOP_LEAK_PRICE ?= 0.04
-$(eval $(call content_stamp,$(TOP)/1_synth.sum,$(TOP_RTL) tools/synth.tcl $(TOP_SDCS) $(LANE_VIEWS)/sre_lane_slow.lib,leak_price=$(TOP_LEAK_PRICE)))
+TOP_GATE_MIN_BITS ?= 8
+$(eval $(call content_stamp,$(TOP)/1_synth.sum,$(TOP_RTL) tools/synth.tcl $(TOP_SDCS) $(LANE_VIEWS)/sre_lane_slow.lib,leak_price=$(TOP_LEAK_PRICE) gate_min_bits=$(TOP_GATE_MIN_BITS)))
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.sum
 	@echo "top: synthesis"
 	SYNTH_TOP=plinth_sre SYNTH_OUT=$(TOP)/synth SYNTH_SOURCES='$(TOP_RTL)' SYNTH_SDC=constraints/plinth_sre/func.sdc \
 	SYNTH_CELL_LIBS='$(SLOW_CELL_LIBS)' SYNTH_MACRO_LIBS='$(call macro_libs,$(TOP_MACROS)) $(LANE_VIEWS)/sre_lane_slow.lib' \
-	SYNTH_LEAK_PRICE=$(TOP_LEAK_PRICE) $(SYNTHESIZE) > $(TOP)/1_synth.log 2>&1 || { tail -20 $(TOP)/1_synth.log; exit 1; }
+	SYNTH_LEAK_PRICE=$(TOP_LEAK_PRICE) SYNTH_GATE_MIN_BITS=$(TOP_GATE_MIN_BITS) $(SYNTHESIZE) > $(TOP)/1_synth.log 2>&1 || { tail -20 $(TOP)/1_synth.log; exit 1; }
 	python3 scripts/vt_share.py $(TOP)/synth/synth.v 25
 	cp $(TOP)/synth/synth.v $@
 

@@ -95,6 +95,7 @@ source flow/sre_lane/pins.tcl
 
 # scan flops
 swap_scan_flops scan_en
+join_gate_test_enables scan_en
 
 # checks
 global_connect

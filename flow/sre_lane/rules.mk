@@ -6,6 +6,7 @@ LANE_MACROS = fakeram_256x64 fakeram7_256x32
 LANE_MODES = func bist shift
 LANE_SDCS = $(foreach mode,$(LANE_MODES),constraints/sre_lane/$(mode).sdc) constraints/sre_lane/common.sdc
 LANE_LEAK_PRICE ?= 0.04
+LANE_GATE_MIN_BITS ?= 8
 LANE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(call macro_lefs,$(LANE_MACROS))
 LANE_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -21,13 +22,13 @@ LANE_RTL ?= $(if $(wildcard $(LANE_DESIGN)),$(shell python3 -c 'import json,sys;
 lane_env = BLOCK_DIR=$(LANE) BLOCK_MACROS='$(LANE_MACROS)' BLOCK_SDC=constraints/sre_lane/func.sdc
 
 # synthesis
-$(eval $(call content_stamp,$(LANE)/1_synth.sum,$(LANE_RTL) tools/synth.tcl $(LANE_SDCS),leak_price=$(LANE_LEAK_PRICE)))
+$(eval $(call content_stamp,$(LANE)/1_synth.sum,$(LANE_RTL) tools/synth.tcl $(LANE_SDCS),leak_price=$(LANE_LEAK_PRICE) gate_min_bits=$(LANE_GATE_MIN_BITS)))
 
 $(LANE)/1_synth.v: $(LANE)/1_synth.sum
 	@echo "lane: synthesis"
 	SYNTH_TOP=sre_lane SYNTH_OUT=$(LANE)/synth SYNTH_SOURCES='$(LANE_RTL)' SYNTH_SDC=constraints/sre_lane/func.sdc \
 	SYNTH_CELL_LIBS='$(SLOW_CELL_LIBS)' SYNTH_MACRO_LIBS='$(call macro_libs,$(LANE_MACROS))' \
-	SYNTH_LEAK_PRICE=$(LANE_LEAK_PRICE) $(SYNTHESIZE) > $(LANE)/1_synth.log 2>&1 || { tail -20 $(LANE)/1_synth.log; exit 1; }
+	SYNTH_LEAK_PRICE=$(LANE_LEAK_PRICE) SYNTH_GATE_MIN_BITS=$(LANE_GATE_MIN_BITS) $(SYNTHESIZE) > $(LANE)/1_synth.log 2>&1 || { tail -20 $(LANE)/1_synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst)' $(LANE)/1_synth.log
 	python3 scripts/vt_share.py $(LANE)/synth/synth.v 25
 	cp $(LANE)/synth/synth.v $@
@@ -139,7 +140,7 @@ lane-check: $(LANE)/3_place.odb
 .PHONY: lane-equiv
 lane-equiv: $(LANE)/3_place.odb
 	@echo "lane: equivalence of the placed netlist"
-	$(call prove_equal,sre_lane,$(LANE_RTL),$(LANE)/3_place.v,$(LANE)/synth/stages,$(realpath $(LANE))/equiv,\
+	$(call prove_equal,sre_lane,$(LANE_RTL),$(LANE)/3_place.v,$(LANE)/synth/hints,$(realpath $(LANE))/equiv,\
 	  $(SLOW_CELL_LIBS) $(call macro_libs,$(LANE_MACROS)))
 
 # pictures
