@@ -8,8 +8,10 @@ set_thread_count $::env(THREADS)
 puts "synth: $top with $::env(THREADS) threads into $out_dir"
 
 # cell libraries
-# Plain flops are held to DFFHQN, whose scan twins replace them after the floorplan.
-set barred {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* ICG*}
+# Plain flops are held to DFFHQN, whose scan twins replace them after the floorplan. The clock gate is the
+# regular-threshold ICGx1 alone, so that layout sizes the tree behind it.
+set clock_gate ICGx1_ASAP7_75t_R
+set barred {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* ICGx[2-9]* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL}
 foreach lib $::env(SYNTH_CELL_LIBS) {
   read_liberty -dont_use $barred $lib
 }
@@ -43,7 +45,13 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Price leakage so that the fastest threshold stays a small share of the cells.
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
+# clock gates
+# Every register group whose enable holds it gets a gate in place of its hold multiplexers. The test enable
+# is tied low here and joined to scan_en after the floorplan, where the flops become scan flops.
+set_clock_gating -cells $clock_gate -min_bits $::env(SYNTH_GATE_MIN_BITS)
+
 synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
 
 # reports
 report_results

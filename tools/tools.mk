@@ -20,10 +20,11 @@ run_layout = $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 run_timing = $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 
 # equivalence of a laid-out netlist
-# $(call prove_equal,TOP,SOURCES,NETLIST,STAGES,FOLDER,LIBS) proves NETLIST, with its scan chains stitched,
+# $(call prove_equal,TOP,SOURCES,NETLIST,HINTS,FOLDER,LIBS) proves NETLIST, with its scan chains stitched,
 # equal to the RTL under scan_en 0. The scan outputs leave both sides, the tap cells leave the netlist, and the
-# synthesis stages guide the search. The checker refuses inputs behind a link or in its own folder, so FOLDER is
-# resolved and the inputs lie one level below it.
+# synthesis hints, its stages among them, guide the search. A clock gate stands for the enable that it
+# replaced. The checker refuses inputs behind a link or in its own folder, so FOLDER is resolved and the inputs
+# lie one level below it.
 define prove_equal
 	case '$(strip $(5))' in /?*/?*/?*) ;; *) echo "no resolved folder for the equivalence job: '$(5)'"; exit 1 ;; esac
 	rm -rf $(5) && mkdir -p $(5)/in
@@ -33,14 +34,14 @@ define prove_equal
 	  text = re.sub(r"(module \w+\s*\([^;]*?),\s*scan_out\b", r"\1", text, count=1); \
 	  text = re.sub(r"\boutput\s+(\[[^]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", text); \
 	  open(sys.argv[2], "w").write(text)' $(3) $(5)/in/net.v
-	cp -r $(4) $(5)/in/stages
+	cp -r $(4) $(5)/in/hints
 	{ echo "input_paths:"; echo "  - ['in/ref.v', 'in/ref.v.boxes']"; echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(1)'"; echo "verilog_design2_top: '$(1)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(6)))]"; \
 	  echo "mode: replace"; echo "golden_x: free"; echo "coarse_cells: true"; \
 	  echo "clock: [core_clk]"; echo "constants: {scan_en: 0}"; \
 	  echo "ignored_cells: [TAPCELL_ASAP7_75t_R, TAPCELL_ASAP7_75t_L, TAPCELL_ASAP7_75t_SL]"; \
-	  echo "hints: ['in/stages']"; echo "budget_wall_s: 1800"; echo "threads: $(THREADS)"; \
+	  echo "hints: ['in/hints']"; echo "clock_gates: as_enables"; echo "budget_wall_s: 1800"; echo "threads: $(THREADS)"; \
 	  echo "report_json: report.json"; } > $(5)/job.yaml
 	cd $(5) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 endef
