@@ -34,6 +34,16 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# Release 1.1 goals: workload power and placed cells of all levels at least 10% under release 1.0's
+# 191.3 mW and 156,747 cells
+[[goal]]
+figure = "power_mw"
+max = 172.1
+
+[[goal]]
+figure = "all_levels_cells"
+max = 141000
+
 [[macro]]
 name = "fakeram7_256x34"
 model = ["model/sram/sre_sram_fault_pkg.sv", "model/sram/fakeram7_256x34.v"]

@@ -26,6 +26,11 @@ output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Release 1.1 goals: workload power at least 10% under release 1.0's 37.9 mW
+[[goal]]
+figure = "power_mw"
+max = 34.1
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["model/sram/sre_sram_fault_pkg.sv", "model/sram/fakeram7_256x32.v"]
