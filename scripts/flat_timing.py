@@ -133,11 +133,35 @@ for mode, code, seconds in runs:
         if not good:
             failures.append(f"{mode} {corner}: setup WNS {setup_wns:.1f} ps, hold WNS {hold_wns:.1f} ps")
 
+# clock gate enables of each level
+gating_rows = []
+for mode, code, seconds in runs:
+    text = open(os.path.join(options.out, f"{mode}.out"), errors="replace").read()
+    for level in ("sre_lane", "plinth_sre"):
+        found = re.search(rf"^flat gating {mode} {level} (\d+)(?: setup (\S+) \S+ \S+ hold (\S+) \S+ \S+)?$",
+                          text, re.M)
+        if not found:
+            failures.append(f"{mode}: no clock gating result for {level}")
+            continue
+        count, setup, hold = found.groups()
+        if int(count) and (setup is None or hold is None or "-" in (setup, hold)):
+            failures.append(f"{mode}: {count} clock gates of {level} without a timed enable")
+            continue
+        gating_rows.append((mode, level, count, setup or "-", hold or "-"))
+        if int(count) and (float(setup) < 0 or float(hold) < 0):
+            failures.append(f"{mode} {level}: clock gate enable setup {setup} ps, hold {hold} ps")
+
 print(f"{'mode':<6} {'corner':<6} {'setup WNS ps':>13} {'setup TNS ps':>14} {'hold WNS ps':>12} {'hold TNS ps':>14} "
       f"{'unannotated':>11}  result", flush=True)
 for row in rows:
     print(f"{row[0]:<6} {row[1]:<6} {row[2]:>13} {row[3]:>14} {row[4]:>12} {row[5]:>14} {row[6]:>11}  {row[7]}",
           flush=True)
+
+
+print(f"\nclock gate enables: setup at slow, hold at fast")
+print(f"{'mode':<6} {'level':<11} {'gates':>6} {'setup ps':>9} {'hold ps':>8}", flush=True)
+for row in gating_rows:
+    print(f"{row[0]:<6} {row[1]:<11} {row[2]:>6} {row[3]:>9} {row[4]:>8}", flush=True)
 
 
 # lane port budgets

@@ -80,6 +80,25 @@ dict for {key pins} $groups {
     setup [join [worst_through $pins max slow]] hold [join [worst_through $pins min fast]]"
 }
 
+# clock gate enables
+# The enable of each clock gate must meet the gate's own setup and hold at its clock pin, which sits ahead of
+# the registers behind it. Each level's gates are reported apart.
+set gate_pins {sre_lane {} plinth_sre {}}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set level [expr {[string match u_lane* [get_full_name $gate]] ? "sre_lane" : "plinth_sre"}]
+  dict lappend gate_pins $level [get_pins -of_objects $gate -filter "name == ENA"]
+}
+dict for {level pins} $gate_pins {
+  if {![llength $pins]} {
+    puts "flat gating $mode $level 0"
+    continue
+  }
+  puts "flat gating $mode $level [llength $pins]\
+    setup [join [worst_through $pins max slow]] hold [join [worst_through $pins min fast]]"
+  report_checks -through $pins -path_delay max -scenes slow -digits 1 > $::env(FLAT_REPORT).gating_$level.setup.rpt
+  report_checks -through $pins -path_delay min -scenes fast -digits 1 > $::env(FLAT_REPORT).gating_$level.hold.rpt
+}
+
 # worst paths
 report_checks -path_delay max -group_path_count 10 -digits 1 > $::env(FLAT_REPORT).setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $::env(FLAT_REPORT).hold.rpt
