@@ -129,7 +129,7 @@ for level in LEVELS:
         rows.append((level, check, corner, {mode: 1000 * item["slack"] for mode, item in worst.items()}))
         if worst:
             mode = min(worst, key=lambda name: worst[name]["slack"])
-            sections.append((f"{level}, {check} at {corner}, mode {mode}", worst[mode], "ns"))
+            sections.append((f"{level}, {check} at {corner}, mode {mode}", worst[mode], "ns", check == "setup"))
         say(TAG, f"{level} {check} {corner}: " + ", ".join(f"{mode} {1000 * item['slack']:.1f} ps"
                                                            for mode, item in worst.items()))
 
@@ -158,8 +158,27 @@ for check, corner, path_type, flat_corner in CHECKS:
     rows.append(("flat", check, corner, {mode: item["slack"] for mode, item in worst.items()}))
     if worst:
         mode = min(worst, key=lambda name: worst[name]["slack"])
-        sections.append((f"flat, {check} at {corner}, mode {mode}", worst[mode], "ps"))
+        sections.append((f"flat, {check} at {corner}, mode {mode}", worst[mode], "ps", False))
     say(TAG, f"flat {check} {corner}: " + ", ".join(f"{mode} {item['slack']:.1f} ps" for mode, item in worst.items()))
+
+
+# clock gate enables of each level, from the flat run
+gating = []
+for mode in MODES:
+    log = os.path.join(options.flat, f"{mode}.out")
+    try:
+        text = open(log, errors="replace").read()
+    except OSError:
+        failures.append(f"missing flat log {shown(log)}")
+        continue
+    for level in LEVELS:
+        found = re.search(rf"^flat gating {mode} {level} (\d+) setup (\S+) (\S+) (\S+) hold (\S+) (\S+) (\S+)$",
+                          text, re.M)
+        if not found:
+            failures.append(f"{shown(log)}: no clock gate enable result for {level}")
+            continue
+        gating.append((mode, level) + found.groups())
+        say(TAG, f"gating {mode} {level}: {found.group(1)} gates, setup {found.group(2)} ps, hold {found.group(5)} ps")
 
 
 def paragraph(text):
@@ -203,12 +222,28 @@ lines += [rule, "  ".join(head.ljust(width) for head, width in zip(heads, widths
 lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in body]
 lines += [rule, ""]
 
-for heading, path, unit in sections:
+heading = "Clock gate enables"
+lines += [heading, "-" * len(heading), ""]
+lines += paragraph(
+    "The enable of every clock gate is checked against the gate's clock pin, setup at SS and hold at FF, in "
+    "the flat run, which times both levels' gates with their parasitics. The rows give each level's worst "
+    "path in ps.")
+heads = ("mode", "level", "gates", "setup (ps)", "setup path", "hold (ps)", "hold path")
+body = [(mode, level, count, setup, f"{setup_from} to {setup_to}", hold, f"{hold_from} to {hold_to}")
+        for mode, level, count, setup, setup_from, setup_to, hold, hold_from, hold_to in gating]
+widths = [max(len(row[column]) for row in body + [heads]) for column in range(len(heads))]
+rule = "  ".join("=" * width for width in widths)
+lines += [rule, "  ".join(head.ljust(width) for head, width in zip(heads, widths)).rstrip(), rule]
+lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in body]
+lines += [rule, ""]
+
+for heading, path, unit, whole in sections:
     fields = path["fields"]
     lines += [heading, "-" * len(heading), ""]
     lines += paragraph(f"From ``{shown(path['report'])}``: {fields['Startpoint']} to {fields['Endpoint']}, "
-                       f"slack {path['slack']} {unit}.")
-    lines += ["::", ""] + ["   " + line.rstrip() for line in excerpt(path["lines"])] + [""]
+                       f"slack {path['slack']} {unit}." + (" The whole path is shown." if whole else ""))
+    shown_lines = path["lines"] if whole else excerpt(path["lines"])
+    lines += ["::", ""] + ["   " + line.rstrip() for line in shown_lines] + [""]
 
 with open(options.out, "w") as handle:
     handle.write("\n".join(lines[:-1]) + "\n")
