@@ -4,6 +4,9 @@ module sre_fp32_add
   import sre_pkg::*;
 (
   input  logic        clk,
+  input  logic        load_l6,
+  input  logic        load_l7,
+  input  logic        load_l8,
   input  logic [31:0] a,
   input  logic [31:0] b,
   input  logic        a_present,
@@ -65,13 +68,15 @@ module sre_fp32_add
   logic [7:0]  l6_distance;
 
   always_ff @(posedge clk) begin
-    l6_code <= code;
-    l6_sign_large <= larger[31];
-    l6_sign_small <= smaller[31];
-    l6_exp <= larger[30:23];
-    l6_mant_large <= {larger[30:23] != '0, larger[22:0]};
-    l6_mant_small <= (code == CODE_ADD) ? {smaller[30:23] != '0, smaller[22:0]} : '0;
-    l6_distance <= take_a ? a_lead : b_lead;
+    if (load_l6) begin
+      l6_code <= code;
+      l6_sign_large <= larger[31];
+      l6_sign_small <= smaller[31];
+      l6_exp <= larger[30:23];
+      l6_mant_large <= {larger[30:23] != '0, larger[22:0]};
+      l6_mant_small <= (code == CODE_ADD) ? {smaller[30:23] != '0, smaller[22:0]} : '0;
+      l6_distance <= take_a ? a_lead : b_lead;
+    end
   end
 
   // align the smaller operand with guard, round and sticky bits
@@ -101,11 +106,13 @@ module sre_fp32_add
   logic [27:0] l7_total;
 
   always_ff @(posedge clk) begin
-    l7_code <= l6_code;
-    l7_sign_large <= l6_sign_large;
-    l7_sign_small <= l6_sign_small;
-    l7_exp <= l6_exp;
-    l7_total <= subtract ? large_term - small_term : large_term + small_term;
+    if (load_l7) begin
+      l7_code <= l6_code;
+      l7_sign_large <= l6_sign_large;
+      l7_sign_small <= l6_sign_small;
+      l7_exp <= l6_exp;
+      l7_total <= subtract ? large_term - small_term : large_term + small_term;
+    end
   end
 
   // count leading zeros
@@ -134,13 +141,15 @@ module sre_fp32_add
   assign normalized = l7_total << lead;
 
   always_ff @(posedge clk) begin
-    l8_code <= l7_code;
-    l8_sign_large <= l7_sign_large;
-    l8_sign_small <= l7_sign_small;
-    l8_exp <= l7_exp;
-    l8_norm <= normalized[26:0];
-    l8_exp_norm <= $signed({2'b00, l7_exp}) + 10'sd1 - $signed({5'd0, lead});
-    l8_zero <= l7_total == '0;
+    if (load_l8) begin
+      l8_code <= l7_code;
+      l8_sign_large <= l7_sign_large;
+      l8_sign_small <= l7_sign_small;
+      l8_exp <= l7_exp;
+      l8_norm <= normalized[26:0];
+      l8_exp_norm <= $signed({2'b00, l7_exp}) + 10'sd1 - $signed({5'd0, lead});
+      l8_zero <= l7_total == '0;
+    end
   end
 
   // Round to nearest even. A carry out of the fraction raises the exponent.

@@ -69,8 +69,13 @@ module sre_lane
   always_ff @(posedge core_clk) begin
     rst_n_q <= rst_n;
     port_valid <= op_valid;
-    port_op <= {op_kind, op_final, op_bitmap, op_value, op_row, op_tag, op_job, op_evict_tag, op_evict_job};
     fl_credit_q <= fl_credit;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (op_valid) begin
+      port_op <= {op_kind, op_final, op_bitmap, op_value, op_row, op_tag, op_job, op_evict_tag, op_evict_job};
+    end
   end
 
   assign reset = !rst_n_q;
@@ -83,14 +88,23 @@ module sre_lane
   logic                bist_check_q;
   logic                bist_clear_q;
 
+  // Keep the select, check and clear running, since they have no reset and
+  // must take the zeros that the top drives after reset.
   always_ff @(posedge core_clk) begin
     bist_en_q <= bist_en;
-    bist_ce_q <= bist_ce;
-    bist_we_q <= bist_we;
-    bist_addr_q <= bist_addr;
-    bist_pattern_q <= bist_pattern;
     bist_check_q <= bist_check;
     bist_clear_q <= bist_clear;
+  end
+
+  // Load the commands only during a run, since the collar and the compare
+  // read them at no other time.
+  always_ff @(posedge core_clk) begin
+    if (bist_en) begin
+      bist_ce_q <= bist_ce;
+      bist_we_q <= bist_we;
+      bist_addr_q <= bist_addr;
+      bist_pattern_q <= bist_pattern;
+    end
   end
 
   // Reads take even and writes odd cycles of the phase, and read and
@@ -172,9 +186,11 @@ module sre_lane
   logic     s2_fwd_three;
 
   always_ff @(posedge core_clk) begin
-    s2_op <= head;
-    s2_fwd_two <= match_two;
-    s2_fwd_three <= match_three && !match_two;
+    if (issue) begin
+      s2_op <= head;
+      s2_fwd_two <= match_two;
+      s2_fwd_three <= match_three && !match_two;
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -246,19 +262,21 @@ module sre_lane
   logic                s3_fwd_three;
 
   always_ff @(posedge core_clk) begin
-    s3_pos <= in_pos;
-    s3_present <= in_present;
-    s3_kind <= s2_op.kind;
-    s3_final <= s2_op.is_final;
-    s3_in_bits <= in_bits;
-    s3_value <= s2_op.value;
-    s3_row <= s2_op.row;
-    s3_tag <= s2_op.tag;
-    s3_job <= s2_op.job;
-    s3_part_tag <= (s2_op.kind == OP_HIT) ? s2_op.tag : s2_op.evict_tag;
-    s3_part_job <= (s2_op.kind == OP_HIT) ? s2_op.job : s2_op.evict_job;
-    s3_fwd_two <= s2_fwd_two;
-    s3_fwd_three <= s2_fwd_three;
+    if (s2_valid) begin
+      s3_pos <= in_pos;
+      s3_present <= in_present;
+      s3_kind <= s2_op.kind;
+      s3_final <= s2_op.is_final;
+      s3_in_bits <= in_bits;
+      s3_value <= s2_op.value;
+      s3_row <= s2_op.row;
+      s3_tag <= s2_op.tag;
+      s3_job <= s2_op.job;
+      s3_part_tag <= (s2_op.kind == OP_HIT) ? s2_op.tag : s2_op.evict_tag;
+      s3_part_job <= (s2_op.kind == OP_HIT) ? s2_op.job : s2_op.evict_job;
+      s3_fwd_two <= s2_fwd_two;
+      s3_fwd_three <= s2_fwd_three;
+    end
   end
 
   // read and write the row macros
@@ -355,19 +373,21 @@ module sre_lane
   end
 
   always_ff @(posedge core_clk) begin
-    s4_pos <= s3_pos;
-    s4_present <= s3_present;
-    s4_kind <= s3_kind;
-    s4_final <= s3_final;
-    s4_in_bits <= s3_in_bits;
-    s4_value <= in_flushed;
-    s4_row <= s3_row;
-    s4_tag <= s3_tag;
-    s4_job <= s3_job;
-    s4_part_tag <= s3_part_tag;
-    s4_part_job <= s3_part_job;
-    s4_fwd_two <= s3_fwd_two;
-    s4_fwd_three <= s3_fwd_three;
+    if (s3_valid) begin
+      s4_pos <= s3_pos;
+      s4_present <= s3_present;
+      s4_kind <= s3_kind;
+      s4_final <= s3_final;
+      s4_in_bits <= s3_in_bits;
+      s4_value <= in_flushed;
+      s4_row <= s3_row;
+      s4_tag <= s3_tag;
+      s4_job <= s3_job;
+      s4_part_tag <= s3_part_tag;
+      s4_part_job <= s3_part_job;
+      s4_fwd_two <= s3_fwd_two;
+      s4_fwd_three <= s3_fwd_three;
+    end
   end
 
   // Take a forwarded bitmap into L4 already, from the op two slots ahead
@@ -377,12 +397,14 @@ module sre_lane
   logic        s4_fwd_any;
 
   always_ff @(posedge core_clk) begin
-    if (s3_fwd_two) begin
-      s4_fwd_bits <= s7_final ? '0 : s7_bitmap;
-    end else begin
-      s4_fwd_bits <= wd_final ? '0 : wd_bitmap;
+    if (s3_valid) begin
+      if (s3_fwd_two) begin
+        s4_fwd_bits <= s7_final ? '0 : s7_bitmap;
+      end else begin
+        s4_fwd_bits <= wd_final ? '0 : wd_bitmap;
+      end
+      s4_fwd_any <= s3_fwd_two || s3_fwd_three;
     end
-    s4_fwd_any <= s3_fwd_two || s3_fwd_three;
   end
 
   // pick the newest stored bitmap at L5
@@ -495,21 +517,23 @@ module sre_lane
   logic [SLOTS*32-1:0] s5_sums;
 
   always_ff @(posedge core_clk) begin
-    s5_pick_stored <= pick_stored;
-    s5_pick_in <= pick_in;
-    s5_stored_bits <= stored_bits;
-    s5_new_bits <= merge ? (stored_bits | s4_in_bits) : s4_in_bits;
-    s5_partial <= (s4_kind == OP_CONFLICT) || (s4_kind == OP_DRAIN) || overflow;
-    s5_final <= s4_final && (s4_kind != OP_DRAIN);
-    s5_give_back <= merge;
-    s5_value <= s4_value;
-    s5_row <= s4_row;
-    s5_tag <= s4_tag;
-    s5_job <= s4_job;
-    s5_part_tag <= s4_part_tag;
-    s5_part_job <= s4_part_job;
-    s5_fwd_two <= s4_fwd_two;
-    s5_sums <= s4_fwd_three ? wd_sums : s4_rd_sums[SLOTS*32-1:0];
+    if (s4_valid) begin
+      s5_pick_stored <= pick_stored;
+      s5_pick_in <= pick_in;
+      s5_stored_bits <= stored_bits;
+      s5_new_bits <= merge ? (stored_bits | s4_in_bits) : s4_in_bits;
+      s5_partial <= (s4_kind == OP_CONFLICT) || (s4_kind == OP_DRAIN) || overflow;
+      s5_final <= s4_final && (s4_kind != OP_DRAIN);
+      s5_give_back <= merge;
+      s5_value <= s4_value;
+      s5_row <= s4_row;
+      s5_tag <= s4_tag;
+      s5_job <= s4_job;
+      s5_part_tag <= s4_part_tag;
+      s5_part_job <= s4_part_job;
+      s5_fwd_two <= s4_fwd_two;
+      s5_sums <= s4_fwd_three ? wd_sums : s4_rd_sums[SLOTS*32-1:0];
+    end
   end
 
   // gather operands into union slots at L6
@@ -543,6 +567,9 @@ module sre_lane
   for (genvar j = 0; j < SLOTS; j++) begin : g_slot
     sre_fp32_add u_add (
       .clk      (core_clk),
+      .load_l6  (s5_valid),
+      .load_l7  (s6_valid),
+      .load_l8  (s7_valid),
       .a        (operand_stored[j]),
       .b        (operand_in[j]),
       .a_present(has_stored[j]),
@@ -572,12 +599,14 @@ module sre_lane
   end
 
   always_ff @(posedge core_clk) begin
-    part_slot <= alloc_slot;
-    part_bitmap <= s5_stored_bits;
-    part_sums <= stored_sums;
-    part_row <= s5_row;
-    part_tag <= s5_part_tag;
-    part_job <= s5_part_job;
+    if (s5_valid && s5_partial) begin
+      part_slot <= alloc_slot;
+      part_bitmap <= s5_stored_bits;
+      part_sums <= stored_sums;
+      part_row <= s5_row;
+      part_tag <= s5_part_tag;
+      part_job <= s5_part_job;
+    end
   end
 
   // carry op fields beside the adders
@@ -598,24 +627,36 @@ module sre_lane
   logic [FLUSH_SLOT_BITS-1:0] s8_slot;
 
   always_ff @(posedge core_clk) begin
-    s6_bitmap <= s5_new_bits;
-    s6_final <= s5_final;
-    s6_row <= s5_row;
-    s6_tag <= s5_tag;
-    s6_job <= s5_job;
-    s6_slot <= alloc_slot + FLUSH_SLOT_BITS'(s5_partial);
-    s7_bitmap <= s6_bitmap;
-    s7_final <= s6_final;
-    s7_row <= s6_row;
-    s7_tag <= s6_tag;
-    s7_job <= s6_job;
-    s7_slot <= s6_slot;
-    s8_bitmap <= s7_bitmap;
-    s8_final <= s7_final;
-    s8_row <= s7_row;
-    s8_tag <= s7_tag;
-    s8_job <= s7_job;
-    s8_slot <= s7_slot;
+    if (s5_valid) begin
+      s6_bitmap <= s5_new_bits;
+      s6_final <= s5_final;
+      s6_row <= s5_row;
+      s6_tag <= s5_tag;
+      s6_job <= s5_job;
+      s6_slot <= alloc_slot + FLUSH_SLOT_BITS'(s5_partial);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (s6_valid) begin
+      s7_bitmap <= s6_bitmap;
+      s7_final <= s6_final;
+      s7_row <= s6_row;
+      s7_tag <= s6_tag;
+      s7_job <= s6_job;
+      s7_slot <= s6_slot;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (s7_valid) begin
+      s8_bitmap <= s7_bitmap;
+      s8_final <= s7_final;
+      s8_row <= s7_row;
+      s8_tag <= s7_tag;
+      s8_job <= s7_job;
+      s8_slot <= s7_slot;
+    end
   end
 
   // Load the write data register only for a valid op, because an op three

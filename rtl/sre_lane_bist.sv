@@ -44,9 +44,17 @@ module sre_lane_bist
   end
 
   always_ff @(posedge clk) begin
-    pattern_delay[0] <= pattern;
-    pattern_delay[1] <= pattern_delay[0];
-    odd_delay <= {odd_delay[0], addr_odd};
+    if (check) begin
+      pattern_delay[0] <= pattern;
+      odd_delay[0] <= addr_odd;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_delay[0]) begin
+      pattern_delay[1] <= pattern_delay[0];
+      odd_delay[1] <= odd_delay[0];
+    end
   end
 
   // compare every macro

@@ -177,7 +177,9 @@ module sre_lane_flush
   // The lane number in the address is left zero, since all four lanes are
   // one hardened block. The top fills it in at its flush receive buffer.
   always_ff @(posedge clk) begin
-    fl_data <= {entry_job[head], entry_tag[head], entry_row[head], 2'b00, flit_values, flit_bitmap};
+    if (send) begin
+      fl_data <= {entry_job[head], entry_tag[head], entry_row[head], 2'b00, flit_values, flit_bitmap};
+    end
   end
 
   // update pointers and counts
