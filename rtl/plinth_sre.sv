@@ -342,8 +342,10 @@ module plinth_sre
   end
 
   always_ff @(posedge core_clk) begin
-    lane_bist_addr <= {LANES{bist_addr}};
-    lane_bist_pattern <= {LANES{bist_pattern}};
+    if (bist_en) begin
+      lane_bist_addr <= {LANES{bist_addr}};
+      lane_bist_pattern <= {LANES{bist_pattern}};
+    end
   end
 
   // bring the sticky fail flags back through one register

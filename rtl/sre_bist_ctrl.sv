@@ -156,8 +156,10 @@ module sre_bist_ctrl
       bist_ce <= state == BIST_MARCH;
       bist_we <= state == BIST_MARCH && command_we;
       bist_check <= state == BIST_MARCH && !command_we;
-      bist_addr <= address;
-      bist_pattern <= {!solid_background, command_invert};
+      if (state == BIST_MARCH || start) begin
+        bist_addr <= address;
+        bist_pattern <= {!solid_background, command_invert};
+      end
     end
   end
 
@@ -170,9 +172,18 @@ module sre_bist_ctrl
       row_odd_delay <= '0;
     end else begin
       check_delay <= {check_delay[DIR_LATENCY-2:0], bist_check};
-      invert_delay <= {invert_delay[DIR_LATENCY-2:0], bist_pattern[0]};
-      checker_delay <= {checker_delay[DIR_LATENCY-2:0], bist_pattern[1]};
-      row_odd_delay <= {row_odd_delay[DIR_LATENCY-2:0], bist_addr[0]};
+      if (bist_check) begin
+        invert_delay[0] <= bist_pattern[0];
+        checker_delay[0] <= bist_pattern[1];
+        row_odd_delay[0] <= bist_addr[0];
+      end
+      for (int stage = 1; stage < DIR_LATENCY; stage++) begin
+        if (check_delay[stage-1]) begin
+          invert_delay[stage] <= invert_delay[stage-1];
+          checker_delay[stage] <= checker_delay[stage-1];
+          row_odd_delay[stage] <= row_odd_delay[stage-1];
+        end
+      end
     end
   end
 
@@ -190,9 +201,9 @@ module sre_bist_ctrl
       dir_fail <= '0;
     end else if (state == BIST_IDLE && start) begin
       dir_fail <= '0;
-    end else begin
+    end else if (check_delay[DIR_LATENCY-1]) begin
       for (int bank = 0; bank < LANES; bank++) begin
-        dir_fail[bank] <= dir_fail[bank] | (check_delay[DIR_LATENCY-1] & |(dir_rdata[bank*DIR_BITS +: DIR_BITS] ^ dir_expected));
+        dir_fail[bank] <= dir_fail[bank] | |(dir_rdata[bank*DIR_BITS +: DIR_BITS] ^ dir_expected);
       end
     end
   end

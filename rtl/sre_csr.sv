@@ -422,12 +422,22 @@ module sre_csr
       evicted_count <= '0;
     end else begin
       for (int stream = 0; stream < 4; stream++) begin
-        drop_weight_count[stream] <= drop_weight_count[stream] + 32'(drop_weight_step[stream]);
-        drop_job_count[stream] <= drop_job_count[stream] + 32'(drop_job_step[stream]);
+        if (drop_weight_step[stream]) begin
+          drop_weight_count[stream] <= drop_weight_count[stream] + 32'd1;
+        end
+        if (drop_job_step[stream]) begin
+          drop_job_count[stream] <= drop_job_count[stream] + 32'd1;
+        end
       end
-      accepted_count <= accepted_count + 32'(accepted_step);
-      egress_count <= egress_count + 32'(egress_step);
-      evicted_count <= evicted_count + 32'(evicted_step);
+      if (accepted_step != '0) begin
+        accepted_count <= accepted_count + 32'(accepted_step);
+      end
+      if (egress_step) begin
+        egress_count <= egress_count + 32'd1;
+      end
+      if (evicted_step != '0) begin
+        evicted_count <= evicted_count + 32'(evicted_step);
+      end
     end
   end
 

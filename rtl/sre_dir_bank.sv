@@ -154,7 +154,9 @@ module sre_dir_bank
   end
 
   always_ff @(posedge clk) begin
-    read_row_q <= read_row;
+    if (read_issue) begin
+      read_row_q <= read_row;
+    end
   end
 
   // stage 3: read data registered with no gate in front
@@ -175,7 +177,12 @@ module sre_dir_bank
   end
 
   always_ff @(posedge clk) begin
-    decide_row <= read_row_q;
+    if (read_valid) begin
+      decide_row <= read_row_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     dir_rdata <= sram_rdata;
   end
 
@@ -187,8 +194,10 @@ module sre_dir_bank
   logic bypass_previous;
 
   always_ff @(posedge clk) begin
-    bypass_write <= decide_valid && decide_row == read_row_q;
-    bypass_previous <= write_valid && write_row == read_row_q;
+    if (read_valid) begin
+      bypass_write <= decide_valid && decide_row == read_row_q;
+      bypass_previous <= write_valid && write_row == read_row_q;
+    end
   end
 
   logic [JOB_BITS-1:0] flit_job;
@@ -272,19 +281,28 @@ module sre_dir_bank
     end
   end
 
+  // Load on every decision, also a walk step that sends no op, because the
+  // drain match settles too late in the cycle for a clock gate enable.
   always_ff @(posedge clk) begin
-    op_kind <= kind_next;
-    op_final <= !decide_walk && final_next;
-    op_bitmap <= decide_flit[31:0];
-    op_value <= decide_flit[95:32];
-    op_row <= decide_row;
-    op_tag <= decide_walk ? current_tag : flit_tag;
-    op_job <= decide_walk ? current_job : flit_job;
-    op_evict_tag <= current_tag;
-    op_evict_job <= current_job;
-    write_row <= decide_row;
-    write_entry <= entry_next;
-    previous_entry <= write_entry;
+    if (decide_valid) begin
+      op_kind <= kind_next;
+      op_final <= !decide_walk && final_next;
+      op_bitmap <= decide_flit[31:0];
+      op_value <= decide_flit[95:32];
+      op_row <= decide_row;
+      op_tag <= decide_walk ? current_tag : flit_tag;
+      op_job <= decide_walk ? current_job : flit_job;
+      op_evict_tag <= current_tag;
+      op_evict_job <= current_job;
+      write_row <= decide_row;
+      write_entry <= entry_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      previous_entry <= write_entry;
+    end
   end
 
   // count live entries, one cycle behind the decisions
@@ -360,8 +378,10 @@ module sre_dir_bank
   end
 
   always_ff @(posedge clk) begin
-    bist_addr_q <= bist_addr;
-    bist_pattern_q <= bist_pattern;
+    if (bist_en) begin
+      bist_addr_q <= bist_addr;
+      bist_pattern_q <= bist_pattern;
+    end
   end
 
   // expand the pattern: bit 0 inverts, bit 1 selects the checkerboard

@@ -65,7 +65,9 @@ module sre_op_transport
   end
 
   always_ff @(posedge clk) begin
-    stage_payload[0] <= {in_kind, in_final, in_bitmap, in_value, in_row, in_tag, in_job, in_evict_tag, in_evict_job};
+    if (in_valid) begin
+      stage_payload[0] <= {in_kind, in_final, in_bitmap, in_value, in_row, in_tag, in_job, in_evict_tag, in_evict_job};
+    end
   end
 
   for (genvar stage = 1; stage < STAGES; stage++) begin : g_stage
@@ -78,7 +80,9 @@ module sre_op_transport
     end
 
     always_ff @(posedge clk) begin
-      stage_payload[stage] <= stage_payload[stage - 1];
+      if (stage_valid[stage - 1]) begin
+        stage_payload[stage] <= stage_payload[stage - 1];
+      end
     end
   end
 
