@@ -205,6 +205,7 @@ module plinth_sre
   logic [1:0] bist_pattern;
   logic bist_check;
   logic bist_clear;
+  logic bist_dir_read;
   logic [LANES-1:0] walk_busy;
   logic [LANES-1:0] pipe_empty;
   logic [LANES-1:0] dir_empty;
@@ -271,6 +272,7 @@ module plinth_sre
       .bist_we(bist_we),
       .bist_addr(bist_addr),
       .bist_pattern(bist_pattern),
+      .bist_read(bist_dir_read),
       .dir_rdata(dir_rdata[lane])
     );
 
@@ -613,6 +615,7 @@ module plinth_sre
     .bist_pattern(bist_pattern),
     .bist_check(bist_check),
     .bist_clear(bist_clear),
+    .dir_read(bist_dir_read),
     .dir_rdata(dir_rdata),
     .lane_fail(lane_fail_q)
   );

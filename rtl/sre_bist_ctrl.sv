@@ -20,6 +20,7 @@ module sre_bist_ctrl
   output logic                          bist_check,
   output logic                          bist_clear,
 
+  output logic                          dir_read,
   input  logic [LANES*DIR_BITS-1:0]     dir_rdata,
   input  logic [LANES*LANE_MACROS-1:0]  lane_fail
 );
@@ -186,6 +187,9 @@ module sre_bist_ctrl
       end
     end
   end
+
+  // mark the bank read data of a checked read
+  assign dir_read = check_delay[DIR_LATENCY-2];
 
   // expected bank word
   always_comb begin

@@ -37,6 +37,7 @@ module sre_dir_bank
   input  logic                  bist_we,
   input  logic [ROW_BITS-1:0]   bist_addr,
   input  logic [1:0]            bist_pattern,
+  input  logic                  bist_read,
   output logic [DIR_BITS-1:0]   dir_rdata
 );
 
@@ -182,8 +183,12 @@ module sre_dir_bank
     end
   end
 
+  // Take read data only after a read, functional or BIST. The enable must go
+  // to a clock gate, so no gate lies in front of the data pins.
   always_ff @(posedge clk) begin
-    dir_rdata <= sram_rdata;
+    if (read_valid || bist_read) begin
+      dir_rdata <= sram_rdata;
+    end
   end
 
   assign decide_flit = slot_entry(entries, retire_slot);

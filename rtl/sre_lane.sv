@@ -336,13 +336,17 @@ module sre_lane
     );
   end
 
-  // capture read data at L4, with no gate in front
+  // Capture read data at L4 only after a read, functional or BIST. The enable
+  // must go to a clock gate, so no gate lies in front of the data pins.
   logic [31:0]              s4_rd_bitmap;
   logic [SUM_MACROS*64-1:0] s4_rd_sums;
+  logic                     bist_read;
 
   always_ff @(posedge core_clk) begin
-    s4_rd_bitmap <= bitmap_rdata;
-    s4_rd_sums <= sums_rdata;
+    if (s3_valid || bist_read) begin
+      s4_rd_bitmap <= bitmap_rdata;
+      s4_rd_sums <= sums_rdata;
+    end
   end
 
   // carry incoming positions through L4
@@ -715,6 +719,7 @@ module sre_lane
     .addr_odd    (bist_addr_q[0]),
     .bitmap_rdata(s4_rd_bitmap),
     .sums_rdata  (s4_rd_sums),
+    .read_valid  (bist_read),
     .bitmap_wdata(bist_bitmap_wdata),
     .sums_wdata  (bist_sums_wdata),
     .fail        (bist_fail)

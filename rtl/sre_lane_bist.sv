@@ -11,6 +11,7 @@ module sre_lane_bist
   input  logic                       addr_odd,
   input  logic [31:0]                bitmap_rdata,
   input  logic [SUM_MACROS*64-1:0]   sums_rdata,
+  output logic                       read_valid,
   output logic [31:0]                bitmap_wdata,
   output logic [63:0]                sums_wdata,
   output logic [LANE_MACROS-1:0]     fail
@@ -56,6 +57,9 @@ module sre_lane_bist
       odd_delay[1] <= odd_delay[0];
     end
   end
+
+  // mark the macro read data of a checked read
+  assign read_valid = check_delay[0];
 
   // compare every macro
   logic [63:0]            expected;
