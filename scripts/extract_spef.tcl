@@ -1,8 +1,8 @@
-# Parasitics of a routed level for the hand-off
+# Parasitics of a routed level
 
-# The layout tool's own extraction put 9% more capacitance on the top than sign-off's extraction of the same
-# layout, and the top's timing model written on it missed flat timing by 25 ps. The hand-off's parasitics are
-# therefore extracted here as sign-off extracts them, from the routed DEF with the kit's rules.
+# Sign-off extracts the routed DEF in OpenROAD with the kit's rules, and so does this script, for the
+# hand-off and for the flow's own timing after routing. The layout tool's own extraction put 9% more
+# capacitance on the top, and the top's timing model written on it missed flat timing by 25 ps.
 foreach lef $::env(SPEF_LEFS) {
   read_lef $lef
 }
@@ -18,7 +18,8 @@ foreach line [split [read $file] \n] {
 close $file
 
 # Extract and write
+set rules [expr {[info exists ::env(SPEF_RULES)] ? $::env(SPEF_RULES) : "$::env(PLATFORM_DIR)/rcx_patterns.rules"}]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
 write_spef $::env(SPEF_OUT)
 puts "spef: wrote [file tail $::env(SPEF_OUT)]"
