@@ -48,7 +48,7 @@ set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 # clock gates
 # Every register group whose enable holds it gets a gate in place of its hold multiplexers. The test enable
 # is tied low here and joined to scan_en after the floorplan, where the flops become scan flops.
-set_clock_gating -cells $clock_gate -min_bits $::env(SYNTH_GATE_MIN_BITS)
+set_clock_gating -cells $clock_gate -min_bits $::env(SYNTH_GATE_MIN_BITS) -max_bits $::env(SYNTH_GATE_MAX_BITS)
 
 synthesize -stages $out_dir/stages
 write_hints $out_dir/hints
