@@ -6,6 +6,7 @@
 # The copies lead to the mean, which the top's registers are balanced to.
 set lane_timing_views $::env(LANE_VIEWS)/tree
 source flow/plinth_sre/setup.tcl
+source flow/plinth_sre/margins.tcl
 load_stage 3_place
 
 # Keep repair from adding flops, latches or clock gates and from the weakest sizes
@@ -110,7 +111,7 @@ load_modes {estimate_parasitics -placement}
 
 # Repair setup, then hold, in every mode
 repair_timing -setup
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin $tree_hold_margin
 detailed_placement
 check_placement
 

@@ -1,6 +1,7 @@
 # Top global route
 
 source flow/plinth_sre/setup.tcl
+source flow/plinth_sre/margins.tcl
 set ::clock_tree_built 1
 load_stage 4_cts
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG* SDFL*}
@@ -28,12 +29,9 @@ estimate_parasitics -global_routing
 report_clock_spread {core_clk axi_clk}
 
 # Repair setup, then hold, in every mode on global routes
-# Hold keeps 12 ps in hand, since shift-mode hold came out 12 ps worse on extracted wires than on global
-# routes. Setup keeps 20 ps, hold repair included: with none, the ingress head registers ended at +5 ps with
-# two hold buffers for the port paths at their D pins, on the paths from their neighbours.
 load_modes {estimate_parasitics -global_routing}
-repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 12 -setup_margin 20
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
 
 detailed_placement
 check_placement

@@ -19,13 +19,14 @@ top_env = BLOCK_DIR=$(TOP) BLOCK_MACROS='$(TOP_MACROS)' BLOCK_SDC=constraints/pl
 # synthesis
 TOP_LEAK_PRICE ?= 0.04
 TOP_GATE_MIN_BITS ?= 8
-$(eval $(call content_stamp,$(TOP)/1_synth.sum,$(TOP_RTL) tools/synth.tcl $(TOP_SDCS) $(LANE_VIEWS)/sre_lane_slow.lib,leak_price=$(TOP_LEAK_PRICE) gate_min_bits=$(TOP_GATE_MIN_BITS)))
+TOP_GATE_MAX_BITS ?= 32
+$(eval $(call content_stamp,$(TOP)/1_synth.sum,$(TOP_RTL) tools/synth.tcl $(TOP_SDCS) $(LANE_VIEWS)/sre_lane_slow.lib,leak_price=$(TOP_LEAK_PRICE) gate_min_bits=$(TOP_GATE_MIN_BITS) gate_max_bits=$(TOP_GATE_MAX_BITS)))
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.sum
 	@echo "top: synthesis"
 	SYNTH_TOP=plinth_sre SYNTH_OUT=$(TOP)/synth SYNTH_SOURCES='$(TOP_RTL)' SYNTH_SDC=constraints/plinth_sre/func.sdc \
 	SYNTH_CELL_LIBS='$(SLOW_CELL_LIBS)' SYNTH_MACRO_LIBS='$(call macro_libs,$(TOP_MACROS)) $(LANE_VIEWS)/sre_lane_slow.lib' \
-	SYNTH_LEAK_PRICE=$(TOP_LEAK_PRICE) SYNTH_GATE_MIN_BITS=$(TOP_GATE_MIN_BITS) $(SYNTHESIZE) > $(TOP)/1_synth.log 2>&1 || { tail -20 $(TOP)/1_synth.log; exit 1; }
+	SYNTH_LEAK_PRICE=$(TOP_LEAK_PRICE) SYNTH_GATE_MIN_BITS=$(TOP_GATE_MIN_BITS) SYNTH_GATE_MAX_BITS=$(TOP_GATE_MAX_BITS) $(SYNTHESIZE) > $(TOP)/1_synth.log 2>&1 || { tail -20 $(TOP)/1_synth.log; exit 1; }
 	python3 scripts/vt_share.py $(TOP)/synth/synth.v 25
 	cp $(TOP)/synth/synth.v $@
 
@@ -48,7 +49,7 @@ $(TOP)/3_place.odb: $(TOP)/3_place.sum | $(TOP)/2_floorplan.odb
 $(TOP)/3_place.def: $(TOP)/3_place.odb
 
 # clock tree
-$(eval $(call content_stamp,$(TOP)/4_cts.sum,$(TOP)/3_place.sum flow/plinth_sre/cts.tcl \
+$(eval $(call content_stamp,$(TOP)/4_cts.sum,$(TOP)/3_place.sum flow/plinth_sre/cts.tcl flow/plinth_sre/margins.tcl \
   $(foreach corner,slow fast,$(LANE_VIEWS)/tree/sre_lane_$(corner).lib),threads=$(THREADS)))
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sum | $(TOP)/3_place.odb

@@ -2,6 +2,7 @@
 
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
+source flow/sre_lane/margins.tcl
 load_stage 3_place
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG* SDFL*}
 
@@ -20,11 +21,9 @@ read_constraints $block_sdc
 set_propagated_clock [all_clocks]
 
 # timing repair
-# Hold keeps 15 ps in hand: extraction after routing takes some of it, and a flat run across both levels finds
-# block hold a few ps worse again.
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

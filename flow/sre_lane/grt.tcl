@@ -2,6 +2,7 @@
 
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
+source flow/sre_lane/margins.tcl
 set ::clock_tree_built 1
 load_stage 4_cts
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG* SDFL*}
@@ -12,11 +13,10 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 global_route -verbose -congestion_report_file $block_dir/5_grt.congestion.rpt
 
 # repair on global routes
-# Slews keep 10% in hand, since the output limit is met on estimates here and judged on extracted wires.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10
+repair_design -slew_margin $slew_margin
 repair_timing -setup
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

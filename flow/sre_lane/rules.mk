@@ -7,6 +7,7 @@ LANE_MODES = func bist shift
 LANE_SDCS = $(foreach mode,$(LANE_MODES),constraints/sre_lane/$(mode).sdc) constraints/sre_lane/common.sdc
 LANE_LEAK_PRICE ?= 0.04
 LANE_GATE_MIN_BITS ?= 8
+LANE_GATE_MAX_BITS ?= 32
 LANE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(call macro_lefs,$(LANE_MACROS))
 LANE_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -22,13 +23,13 @@ LANE_RTL ?= $(if $(wildcard $(LANE_DESIGN)),$(shell python3 -c 'import json,sys;
 lane_env = BLOCK_DIR=$(LANE) BLOCK_MACROS='$(LANE_MACROS)' BLOCK_SDC=constraints/sre_lane/func.sdc
 
 # synthesis
-$(eval $(call content_stamp,$(LANE)/1_synth.sum,$(LANE_RTL) tools/synth.tcl $(LANE_SDCS),leak_price=$(LANE_LEAK_PRICE) gate_min_bits=$(LANE_GATE_MIN_BITS)))
+$(eval $(call content_stamp,$(LANE)/1_synth.sum,$(LANE_RTL) tools/synth.tcl $(LANE_SDCS),leak_price=$(LANE_LEAK_PRICE) gate_min_bits=$(LANE_GATE_MIN_BITS) gate_max_bits=$(LANE_GATE_MAX_BITS)))
 
 $(LANE)/1_synth.v: $(LANE)/1_synth.sum
 	@echo "lane: synthesis"
 	SYNTH_TOP=sre_lane SYNTH_OUT=$(LANE)/synth SYNTH_SOURCES='$(LANE_RTL)' SYNTH_SDC=constraints/sre_lane/func.sdc \
 	SYNTH_CELL_LIBS='$(SLOW_CELL_LIBS)' SYNTH_MACRO_LIBS='$(call macro_libs,$(LANE_MACROS))' \
-	SYNTH_LEAK_PRICE=$(LANE_LEAK_PRICE) SYNTH_GATE_MIN_BITS=$(LANE_GATE_MIN_BITS) $(SYNTHESIZE) > $(LANE)/1_synth.log 2>&1 || { tail -20 $(LANE)/1_synth.log; exit 1; }
+	SYNTH_LEAK_PRICE=$(LANE_LEAK_PRICE) SYNTH_GATE_MIN_BITS=$(LANE_GATE_MIN_BITS) SYNTH_GATE_MAX_BITS=$(LANE_GATE_MAX_BITS) $(SYNTHESIZE) > $(LANE)/1_synth.log 2>&1 || { tail -20 $(LANE)/1_synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst)' $(LANE)/1_synth.log
 	python3 scripts/vt_share.py $(LANE)/synth/synth.v 25
 	cp $(LANE)/synth/synth.v $@
@@ -49,7 +50,7 @@ $(LANE)/3_place.odb: $(LANE)/3_place.sum | $(LANE)/2_floorplan.odb
 	$(lane_env) $(call run_layout,flow/sre_lane/place.tcl,$(LANE)/3_place.log)
 
 # clock tree
-$(eval $(call content_stamp,$(LANE)/4_cts.sum,$(LANE)/3_place.sum flow/sre_lane/cts.tcl,threads=$(THREADS)))
+$(eval $(call content_stamp,$(LANE)/4_cts.sum,$(LANE)/3_place.sum flow/sre_lane/cts.tcl flow/sre_lane/margins.tcl,threads=$(THREADS)))
 
 $(LANE)/4_cts.odb: $(LANE)/4_cts.sum | $(LANE)/3_place.odb
 	@echo "lane: clock tree"
