@@ -75,18 +75,31 @@ proc join_gate_test_enables {enable_port} {
 }
 
 # Stitch the scan flops into chains of equal length by location: the block is cut into as many vertical strips
-# as chains, and each strip is walked in bands of eight rows that alternate direction. A chain never ends on a
-# flop whose name matches avoid_last (a synchronizer's first stage). QN drives the next SI, so every stage
-# inverts the shifted data.
+# as chains, and each strip is walked in bands of eight rows that alternate direction. Within a band the flops
+# behind one clock gate follow each other at their mean position, because a chain step between two branches of
+# the tree takes their skew into its hold check and needs delay cells. A chain never ends on a flop whose name
+# matches avoid_last (a synchronizer's first stage). QN drives the next SI, so every stage inverts the shifted
+# data.
 proc stitch_scan_chains {scan_in scan_out {avoid_last {}}} {
   set block [ord::get_db_block]
   set chains [llength $scan_in]
   set flops {}
+  set gated {}
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       lassign [$inst getLocation] x y
       lappend flops [list $x $y $inst]
+      set clock [[$inst findITerm CLK] getNet]
+      foreach iterm [$clock getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          dict lappend gated [$clock getName] $x
+        }
+      }
     }
+  }
+  set centres {}
+  dict for {name xs} $gated {
+    dict set centres $name [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   }
   set count [llength $flops]
   set band [ord::microns_to_dbu 2.16]
@@ -107,10 +120,14 @@ proc stitch_scan_chains {scan_in scan_out {avoid_last {}}} {
       foreach flop $part {
         lassign $flop x y inst
         set row [expr {$direction * ($y / $band)}]
-        set along [expr {$row % 2 ? -$x : $x}]
-        lappend rows [list $row $along $inst]
+        set clock [[[$inst findITerm CLK] getNet] getName]
+        set centre [expr {[dict exists $centres $clock] ? [dict get $centres $clock] : $x}]
+        set along [expr {$row % 2 ? -$centre : $centre}]
+        set within [expr {$row % 2 ? -$x : $x}]
+        lappend rows [list $row $along $inst $within]
       }
-      lappend order {*}[lmap flop [lsort -integer -index 0 [lsort -integer -index 1 $rows]] {lindex $flop 2}]
+      set rows [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 3 $rows]]]
+      lappend order {*}[lmap flop $rows {lindex $flop 2}]
     }
     set end [lindex $order end]
     if {$avoid_last ne "" && [string match $avoid_last [$end getName]]} {

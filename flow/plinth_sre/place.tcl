@@ -64,18 +64,28 @@ proc clock_root {net} {
 # Stitch the scan flops into chains of equal length by location, as the lane does: the strip is cut into
 # as many vertical strips as chains, each walked from north to south in bands of alternating direction.
 # Within a strip the flops of other clocks than the core clock come first, and a lock-up latch on their
-# clock hands the data to the first core flop, so a chain changes clock tree once at most. A chain never
-# ends on a flop whose name matches avoid_last.
+# clock hands the data to the first core flop, so a chain changes clock tree once at most. Within a band the
+# flops behind one clock gate follow each other at their mean position, so that few chain steps cross between
+# branches of the tree. A chain never ends on a flop whose name matches avoid_last.
 proc stitch_top_chains {scan_in scan_out core_port avoid_last} {
   set block [ord::get_db_block]
   set core_clock [[$block findBTerm $core_port] getNet]
   set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
   set flops {}
+  set gated {}
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       lassign [$inst getLocation] x y
       lappend flops [list $x $y $inst]
+      set clock [[$inst findITerm CLK] getNet]
+      if {[clock_root $clock] ne $clock} {
+        dict lappend gated [$clock getName] $x
+      }
     }
+  }
+  set centres {}
+  dict for {name xs} $gated {
+    dict set centres $name [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   }
   set count [llength $flops]
   set chains [llength $scan_in]
@@ -92,10 +102,14 @@ proc stitch_top_chains {scan_in scan_out core_port avoid_last} {
     foreach flop [lrange $flops $first $last] {
       lassign $flop x y inst
       set row [expr {-($y / $band)}]
-      set along [expr {$row % 2 ? -$x : $x}]
-      set domain [expr {[clock_root [[$inst findITerm CLK] getNet]] eq $core_clock}]
-      lappend strip [list $domain $row $along $inst]
+      set clock [[$inst findITerm CLK] getNet]
+      set centre [expr {[dict exists $centres [$clock getName]] ? [dict get $centres [$clock getName]] : $x}]
+      set along [expr {$row % 2 ? -$centre : $centre}]
+      set within [expr {$row % 2 ? -$x : $x}]
+      set domain [expr {[clock_root $clock] eq $core_clock}]
+      lappend strip [list $domain $row $along $inst $within]
     }
+    set strip [lsort -integer -index 4 $strip]
     set strip [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $strip]]]
     set order [lmap flop $strip {lindex $flop 3}]
     set end [lindex $order end]
