@@ -11,11 +11,11 @@ link_design sre_lane
 read_constraints $block_sdc
 
 # outline
-# 2981 sites by 320 rows. The height is two sums macros and a 2.4 um gap. The width brings the final lane of the
-# first full pass (standard cells with the clock tree, repair and hold buffers, taps and macros: 7,512 um2 in
-# run 19) to 54% of the core. Die and core coincide so that the macros stand flush with the edges and leave no
-# short rows.
-set lane_width 160.974
+# 2878 sites by 320 rows. The height is two sums macros and a 2.4 um gap. The width brings the final lane of
+# release 1.1's first gated build (standard cells with the clock tree, repair and hold buffers, taps and macros:
+# 7,251 um2) to 54% of the core. Die and core coincide so that the macros stand flush with the edges and leave
+# no short rows.
+set lane_width 155.412
 set lane_height 86.4
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $lane_width $lane_height] \
