@@ -1,0 +1,143 @@
+==========
+Idle power
+==========
+
+Sign-off measures power on the bench's busy workload only. This record gives
+the power of the engine at rest: both clocks running, the ingress enabled and
+no traffic, after configuration. It is measured with the same timer, corner
+and views as sign-off's power check, so that release 1.1's clock gating can be
+judged against release 1.0 on equal terms.
+
+How it was run
+==============
+
+``make idle-power IDLE_BUILD=FOLDER`` runs the idle testbench
+(``tests/idle_tb.sv``) on the top's final netlist with four copies of the
+lane's final netlist, in four states with the kit's cell models and no cell
+delays. The testbench releases both resets at their minimum lengths (12 core
+and 6 AXI cycles), waits for the directory clear, writes JOB[0], JOB[5] and
+CTRL as the workload does, waits for STATUS.idle and STATUS.ingress_open and
+then holds the ingress valid signals low and ``egr_ready`` high for 2,000
+core cycles. Activity is dumped for that window alone. The run fails if
+``egr_valid`` rises, an ingress ready falls or any top or lane control
+output is unknown in the window.
+
+The script then extracts both levels from their routed layouts with the
+kit's rules, as sign-off does, and sums the power in the timer (OpenSTA) at
+the typical corner of all three thresholds. The SRAM views take the
+combinational read arc of sign-off's power views, and the clocks are removed
+before the sum, so that every pin keeps its simulated activity. The groups
+follow the timer's order: SRAMs, then the clock network, then registers,
+then the rest. The specification's SRAM power (2.5 mW per 256x64 and 1.5 mW
+per smaller macro, from its section Power) is added to Liberty's as sign-off
+adds it, and is shown apart. The report lands in
+``build/checks/idle_power/NAME/report.txt``.
+
+Release 1.0
+===========
+
+The run was ``make idle-power IDLE_BUILD=/var/cache/plinth/v10`` at commit
+ac371e2, on the build of release 1.0 (commit 9d9db45, built from a clean
+checkout). Its window ran from 408.493 to 2630.493 ns (cycles 368 to 2368).
+The simulation gave IDLE PASS, and the report reads:
+
+.. code-block:: text
+
+   activity 645888 of 645888 pins (100.00%), register clock pins 33331 of 33331 (100.00%)
+   parasitics 87 drivers without, none with a load, 1508 partially annotated
+
+The lane row is ``u_lane0`` of the flat run. The four lanes gave the same
+figures to the microwatt, since they hold the same netlist and the same idle
+state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release
+     - total (mW)
+     - Liberty (mW)
+     - SRAM added (mW)
+     - clock
+     - sequential
+     - combinational
+     - SRAM
+   * - lane
+     - 1.0
+     - 32.757
+     - 21.257
+     - 11.5
+     - 2.818 (8.6%)
+     - 5.676 (17.3%)
+     - 0.012 (0.0%)
+     - 24.251 (74.0%)
+   * - strip
+     - 1.0
+     - 161.207
+     - 109.207
+     - 52.0
+     - 16.282 (10.1%)
+     - 31.641 (19.6%)
+     - 0.081 (0.1%)
+     - 113.203 (70.2%)
+   * - lane
+     - 1.1
+     - not run
+     -
+     -
+     -
+     -
+     -
+     -
+   * - strip
+     - 1.1
+     - not run
+     -
+     -
+     -
+     -
+     -
+     -
+
+The SRAM column holds Liberty's SRAM power and the added figure together.
+The top's own share of the strip is 30.178 mW, with 6.0 mW of it added for
+the directory banks.
+
+On the workload, sign-off's power check of release 1.0's lane (``signoff
+run signoff/sre_lane.toml --only power``) gave 37.923 mW: clock 2.818,
+sequential 7.734, combinational 3.013 and SRAM 24.358 mW. At rest the lane
+keeps 86% of that. The clock tree is unchanged, because nothing is gated in
+1.0, and the registers lose only their data activity. The SRAM views charge
+the same energy at every clock edge whether or not a macro is selected, so
+their Liberty power at rest (2.550 mW per macro) is within 1% of the
+workload's, and the specification's busy figure is added unchanged. The SRAM
+shares are therefore estimates, and they hide most of what clock gating can
+save.
+
+A one-off timer session took the same steps on sign-off's own lane activity
+and parasitics of that workload run, and gave clock, sequential and SRAM
+power equal to sign-off's to the microwatt. Combinational power came out
+0.028 mW lower, all of it in the buffers that drive the lane's output ports.
+Sign-off reads the lane from its layout database and this script from the
+netlist, and the difference was not traced further.
+
+Checks and what was not covered
+===============================
+
+The check was seen to fail on bad inputs. With a top parasitics file that
+does not exist (``IDLE_TOP_SPEF=build/checks/idle_power/v10_missing/plinth_sre.spef``)
+it stopped before the simulation with ``missing ...`` and IDLE_POWER FAIL.
+With the lane's parasitics cut at 60% of the file, the timer stopped on a
+SPEF syntax error and the check failed. A copy of the testbench that forced
+``u_lane1.op_idle`` unknown for 2 ns gave one error and exit 1.
+
+These were not covered:
+
+- Glitch power, since the simulation has no cell delays.
+- Registers that hold an unknown value from power-on count as quiet. Their
+  clock pins are annotated like every other.
+- The 1,508 nets that cross into a lane are annotated in two parts, and the
+  timer leaves the lane part out of the driver's network. At rest only the
+  lanes' clock input toggles, whose wire inside the lane is 4.05 fF, about
+  2 uW per lane.
+- Release 1.1 has not been measured yet.
