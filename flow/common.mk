@@ -3,8 +3,10 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 THREADS ?= 4
 
-# extra sign-off options, such as --record after a change that moves the figures
+# extra sign-off options, such as --record after a change that moves the figures, and sign-off's own jobs,
+# which change no layout
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM

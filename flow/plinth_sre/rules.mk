@@ -129,7 +129,7 @@ top-early: $(TOP)/3_place.odb
 # The top's power, IR and levels checks read the lane's whole run, which must have ended first.
 top-signoff: top-gds lane-signoff
 	$(MAKE) handoff
-	signoff run -j $(THREADS) signoff/plinth_sre.toml $(SIGNOFF_ARGS)
+	signoff run -j $(SIGNOFF_JOBS) signoff/plinth_sre.toml $(SIGNOFF_ARGS)
 
 CI_TARGETS += top-early
 SIGNOFF_TARGETS += top-signoff

@@ -161,7 +161,7 @@ lane-early: $(LANE)/3_place.odb
 # routed top too.
 lane-signoff: lane-gds lane-views top-gds
 	$(MAKE) handoff
-	signoff run -j $(THREADS) signoff/sre_lane.toml $(SIGNOFF_ARGS)
+	signoff run -j $(SIGNOFF_JOBS) signoff/sre_lane.toml $(SIGNOFF_ARGS)
 
 CI_TARGETS += lane-ci lane-early
 SIGNOFF_TARGETS += lane-signoff
