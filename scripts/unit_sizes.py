@@ -312,6 +312,9 @@ def count(args):
         if master in library:
             directions = library[master]["pins"]
             kind = "sequential" if library[master]["sequential"] else "logic"
+            # A clock gate belongs to the units of the flops that it clocks, as logic does to its loads.
+            if master.startswith("ICG"):
+                kind = "logic"
         elif master in modules:
             directions = modules[master]["ports"]
             kind = "partition"
