@@ -23,6 +23,20 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 stitch_scan_chains [bus_names scan_in] [bus_names scan_out] *sync*stage*0*
 puts "place: [remove_unloaded_cells] cells without a reader removed"
 
+# port buffers
+# Every input port reaches a register, except those that also enable a clock gate. Each of those gets a
+# buffer of its own, so that no port drives logic directly.
+foreach port [get_ports -filter "direction == input"] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} continue
+  set gates [get_pins -quiet -of_objects $net -filter "name == ENA"]
+  if {[llength $gates]} {
+    set name [get_name $port]
+    insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${name}_buffer -net_name ${name}_buffered
+    puts "place: $name buffered ahead of [llength $gates] clock gates"
+  }
+}
+
 # electrical repair
 # The scan enable is held by case analysis in every mode but shift, and still needs its buffer tree.
 estimate_parasitics -placement
