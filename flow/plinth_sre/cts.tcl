@@ -43,7 +43,25 @@ set_propagated_clock [all_clocks]
 
 # Give each SRAM a leaf of its own
 # The leaf is a copy of the buffer that clocks the nearest register of the SRAM's bank, driven from the same
-# net, placed at the SRAM's clock pin, so that the SRAM is clocked with its registers.
+# net, placed at the SRAM's clock pin, so that the SRAM is clocked with its registers. Only flops on the free
+# tree count, since a leaf behind a clock gate would clock the SRAM with that gate's enable.
+proc behind_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return 1
+    }
+    if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          return [behind_gate [$input getNet]]
+        }
+      }
+    }
+  }
+  return 0
+}
 set sram_leaves 0
 foreach sram $srams {
   set name [$sram getName]
@@ -54,7 +72,8 @@ foreach sram $srams {
   set nearest ""
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential] || [string first $prefix [$inst getName]] != 0} continue
+    if {![string match SDFH* [$master getName]] || [string first $prefix [$inst getName]] != 0} continue
+    if {[behind_gate [[$inst findITerm CLK] getNet]]} continue
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$nearest eq "" || $distance < $best} {
@@ -97,6 +116,11 @@ foreach sram $srams {
 }
 global_connect
 detailed_placement
+
+# Repair the nets of the clock gates again
+# The tree builder moves each clock gate to the flops behind it, up to 230 um from where placement left it,
+# and their enable and scan_en nets are long and slow afterwards.
+repair_design_with_held_pins
 estimate_parasitics -placement
 
 # Measure arrivals on the built tree from here on

@@ -181,17 +181,7 @@ global_connect
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
 # Repair slew, capacitance and fanout
-# The test pins and the SRAM collar selects are held by case analysis here, which hides their loads from
-# repair, and sign-off found the test mode net at 2.8 ns of slew. Their case analysis is lifted for this step
-# alone and set again as the constraints give it.
-set held_pins [concat [get_ports {test_mode scan_en}] [get_pins {lane_bist_en*/QN g_bank*u_bank.bist_en_q*/QN}]]
-unset_case_analysis $held_pins
-estimate_parasitics -placement
-repair_design {*}$case_port_repair_options
-foreach pin $held_pins {
-  set_case_analysis [string match *N [get_name $pin]] $pin
-}
-detailed_placement
+repair_design_with_held_pins
 
 # Repair setup
 repair_timing -setup
