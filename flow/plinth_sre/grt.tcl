@@ -33,8 +33,6 @@ load_modes {estimate_parasitics -global_routing}
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
 
-# Repair slews that timing repair left
-repair_design -slew_margin $route_slew_margin
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -15,8 +15,3 @@ set route_setup_margin 10
 # The global-route estimate reads hold up to 2.6 ps better than the routed extraction in mode func and 1.7 ps
 # in mode shift.
 set route_hold_margin 5
-
-# Slew on global routes
-# Timing repair resizes and rebuilds logic on global routes, and sign-off found four pins of the egress stages
-# up to 23 ps over the 320 ps limit at SS after it. Slews are repaired again with 10% in hand, as in the lane.
-set route_slew_margin 10

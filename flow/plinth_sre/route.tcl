@@ -147,8 +147,93 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   set counts [delay_lane_clocks $gaps $delays $counts]
 }
+
+# Upsize the drivers of nets over the slew limit on extracted wires
+# Timing repair on global routes leaves a few rebuilt cells too weak for their routed loads (four pins of the
+# egress stages at 343 ps against 320 ps at SS in one build). Electrical repair on global routes buffered some
+# 13,000 nets instead, so each such driver takes the next size of its cell here, and only its nets are routed
+# again.
+proc upsize_slew_drivers {report} {
+  global block_dir
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  report_check_types -max_slew -violators > $report
+  set drivers {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  close $file
+  set drivers [lsort -unique $drivers]
+  if {![llength $drivers]} {
+    puts "route: no net over its slew limit"
+    return 0
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  set touched {}
+  foreach name $drivers {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] isBlock]} {
+      puts "route: $name is a block and keeps its driver"
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)x(\d+)(f?)_(ASAP7_75t_\w+)$} $master -> base size suffix vt]} {
+      error "no larger size known for $name ($master)"
+    }
+    set bigger ""
+    for {set next [expr {$size + 1}]} {$next <= 16 && $bigger eq ""} {incr next} {
+      foreach form [list ${base}x${next}_$vt ${base}x${next}f_$vt] {
+        if {[$db findMaster $form] ne "NULL"} {
+          set bigger $form
+          break
+        }
+      }
+    }
+    if {$bigger eq ""} {
+      error "no larger size of $master for $name"
+    }
+    $inst setPlacementStatus PLACED
+    $inst swapMaster [$db findMaster $bigger]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+    puts "route: $name from $master to $bigger for its slew"
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $block_dir/6_route_slew.drc.rpt -droute_end_iter 64 -verbose 1
+  return [llength $drivers]
+}
+
 check_antennas
 extract_wires $platform/rcx_patterns.rules
+if {[upsize_slew_drivers $block_dir/6_route.slew.rpt]} {
+  extract_wires $platform/rcx_patterns.rules
+  upsize_slew_drivers $block_dir/6_route.slew_after.rpt
+}
 foreach lane $lanes {
   puts [format "route: %s with %d stages, registers off the top's by %.1f ps slow and %.1f ps fast" $lane \
     [dict get $counts $lane] {*}[lane_gaps $lane]]
