@@ -201,8 +201,28 @@ proc upsize_slew_drivers {report} {
         }
       }
     }
+    # A cell that the kit has in one size only drives its load through a new buffer.
     if {$bigger eq ""} {
-      error "no larger size of $master for $name"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+      insert_buffer -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+        -buffer_cell BUFx4_ASAP7_75t_R -buffer_name slew_buffer -net_name slew_buffered
+      lappend touched [$net getName]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set buffer [$iterm getInst]
+          foreach pin [$buffer getITerms] {
+            if {[$pin isOutputSignal]} {
+              lappend touched [[$pin getNet] getName]
+            }
+          }
+          puts "route: $name ($master) drives its load through [$buffer getName] for its slew"
+        }
+      }
+      continue
     }
     $inst setPlacementStatus PLACED
     $inst swapMaster [$db findMaster $bigger]
