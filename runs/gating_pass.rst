@@ -7,7 +7,7 @@ clock in every cycle, and every register that held its value did so
 through a multiplexer. This pass gates the clocks, takes back the cells and
 power that this frees, and times the routed wires on sign-off's
 extraction. Run 21 is the build of both levels in the working tree at
-commit @@RUN21@@, with the lane signed off whole (``signoff run
+commit fbd7c46, with the lane signed off whole (``signoff run
 signoff/sre_lane.toml --record``) and the top judged by the groups that
 record its figures. The release run repeats it from a clean checkout
 (release notes, section Release 1.1).
@@ -92,7 +92,71 @@ Results
      - release 1.0
      - run 21
      - change
-@@TABLE@@
+   * - placed cells, lane
+     - 27,417
+     - 24,991
+     - -8.8%
+   * - placed cells, top's own
+     - 47,079
+     - 40,353
+     - -14.3%
+   * - placed cells, all levels
+     - 156,747
+     - 140,317
+     - -10.5%
+   * - synthesized cells, lane and top
+     - 24,532 and 34,038
+     - 21,348 and 24,460
+     - -13.0% and -28.1%
+   * - inverters behind flops (synthesis), lane and top
+     - 3,786 and 7,296
+     - 3,238 and 4,000
+     - 
+   * - clock gates, lane and top
+     - 0
+     - 195 and 319
+     - 
+   * - hold buffers, lane and top
+     - 1,010 and 4,275
+     - 1,905 and 9,320
+     - 
+   * - repair buffers, lane and top
+     - 1,728 and 7,361
+     - 1,300 and 5,046
+     - 
+   * - workload power, lane
+     - 37.9 mW
+     - 30.8 mW
+     - -18.8%
+   * - workload power, strip
+     - 191.3 mW
+     - 151.1 mW
+     - -21.0%
+   * - lane sequential and clock power on the workload
+     - 7.73 and 2.82 mW
+     - 2.87 and 2.02 mW
+     - 
+   * - idle power, lane and strip
+     - 32.8 and 161.2 mW
+     - 25.1 and 121.4 mW
+     - -23% and -25%
+   * - lane outline
+     - 160.974 x 86.4 um
+     - 155.412 x 86.4 um
+     - -3.5%
+   * - strip outline
+     - 769.662 x 123.12 um
+     - 747.252 x 123.12 um
+     - -2.9%
+   * - flat timing, setup and hold
+     - +42.4 and +6.6 ps
+     - +48.4 and +6.9 ps
+     - 
+
+Release 1.0's figures are those of run 20 and of its build from a clean
+checkout (power by ``signoff run --only power``, idle power and sizes by
+the project's targets). The hold and repair buffer counts are those of
+``make unit-sizes-layout`` on the sign-off netlists.
 
 Clock tree
 ==========
@@ -102,11 +166,45 @@ gives the clock arrival at every register, gate and SRAM. Release 1.0 was
 measured on its own build (``TREE_BUILD``), at the same commit of the
 script.
 
-@@TREE@@
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 24 24 24
 
-The gated flops of the lane arrive within a few ps of the free ones. The
-gates themselves are clocked 60 to 90 ps ahead of their flops at SS, which
-is the time that their enables lose to the gate's setup. The lane's
+   * - level
+     - corner
+     - flops, 1.0: mean (spread)
+     - flops, run 21: mean (spread)
+     - gates, run 21: mean
+   * - ``sre_lane``
+     - SS
+     - 229.2 (16.0) ps
+     - 312.8 gated, 308.4 free (16.7) ps
+     - 224.9 ps
+   * - ``sre_lane``
+     - FF
+     - 121.4 (10.1) ps
+     - 162.6 gated, 160.9 free (11.5) ps
+     - 118.3 ps
+   * - ``plinth_sre``
+     - SS
+     - 686.6 (51.2) ps
+     - 732.1 gated, 737.7 free (75.6) ps
+     - 642.8 ps
+   * - ``plinth_sre``
+     - FF
+     - 418.3 (48.9) ps
+     - 430.1 gated, 434.2 free (70.5) ps
+     - 385.8 ps
+
+The top's figures count the ``axi_clk`` flops with the core flops, as
+release 1.0's do, and run from the top's clock port. The spread is that
+of all flops of the level.
+
+The gated flops arrive within 6 ps of the free ones at both levels. The
+gates themselves are clocked about 90 ps ahead of their flops at SS, which
+is the time that their enables lose to the gate's setup. The top's spread
+grew from 51 to 76 ps at SS, inside sign-off's window of 30 ps round the
+mean for the port registers, which ``clocks`` judges. The lane's
 insertion delay grew by the gate and its branch, and the lane's views carry
 it, so the top's tree feeds each lane pin that much earlier.
 

@@ -82,24 +82,32 @@ state.
      - 113.203 (70.2%)
    * - lane
      - 1.1
-     - not run
-     -
-     -
-     -
-     -
-     -
-     -
+     - 25.127
+     - 13.627
+     - 11.5
+     - 0.797 (3.2%)
+     - 0.066 (0.3%)
+     - 0.013 (0.1%)
+     - 24.251 (96.5%)
    * - strip
      - 1.1
-     - not run
-     -
-     -
-     -
-     -
-     -
-     -
+     - 121.382
+     - 69.382
+     - 52.0
+     - 5.737 (4.7%)
+     - 2.355 (1.9%)
+     - 0.087 (0.1%)
+     - 113.203 (93.3%)
 
 The SRAM column holds Liberty's SRAM power and the added figure together.
+The release 1.1 rows come from ``make idle-power`` on the build of run 21
+(commit fbd7c46, built in the working tree), over the same window of 2,000
+cycles, with every pin annotated. At rest the lane draws 23% less than in
+release 1.0 and the strip 25% less. The clock network and the registers
+lose nearly all of their power, 2.818 to 0.797 mW and 5.676 to 0.066 mW in
+the lane, because every gated register group is shut while no op flows.
+The SRAMs keep their busy figure, so they hold 96.5% of the lane's idle
+power.
 The top's own share of the strip is 30.178 mW, with 6.0 mW of it added for
 the directory banks.
 
@@ -140,4 +148,4 @@ These were not covered:
   timer leaves the lane part out of the driver's network. At rest only the
   lanes' clock input toggles, whose wire inside the lane is 4.05 fF, about
   2 uW per lane.
-- Release 1.1 has not been measured yet.
+- Release 1.1 was measured on run 21's build, not on a release checkout.

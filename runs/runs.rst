@@ -229,5 +229,69 @@ typical-only Liberty derated by 10% and are estimates.
      - 
      - 
 
+   * - lane 7, clock gates of up to 8 flops, release 1.0 outline, flow
+     - GDS
+     - +27.0
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 27,303 placed
+     - 7,632 (55%)
+   * - lane 8, gates of up to 32 flops, gate groups stitched together, flow
+     - GDS
+     - +38.2
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 24,654 placed
+     - 7,251 (52%)
+   * - lane 21, 155.412 um outline, port buffers at gate enables, sign-off (whole, PASS)
+     - sign-off
+     - +50.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 24,991 placed
+     - 7,280 (54.2%)
+   * - top 21a, first gated strip on lane 21, sign-off groups
+     - sign-off groups
+     - +51.6 (flow)
+     - 0
+     - +6.4 (flow)
+     - 0
+     - 0
+     - 40,352 placed
+     - SRAM clocks gated, 301 slew pins
+   * - top 21b, electrical repair on global routes, flow
+     - GDS
+     - +51.6
+     - 0
+     - -3.1
+     - 0
+     - 0
+     - 54,241 placed
+     - 13,097 buffers added, dropped
+   * - top 21, slew ECO in the route stage, sign-off (whole, PASS)
+     - sign-off
+     - +101.4
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 40,353 placed
+     - 6,482 cells
+   * - run 21, flat timing on sign-off parasitics
+     - flat timing
+     - +48.4
+     - 0
+     - +6.9
+     - 
+     - 
+     - 
+     - 
+
 Records: `lane_first_pass.rst`, `top_first_pass.rst`, `bench_and_mutants.rst`, `second_pass.rst`,
-`third_pass.rst`, `signoff_excerpts.rst`, `bist_record.rst`, `read_path.rst`, `worst_paths.rst`.
+`third_pass.rst`, `extraction.rst`, `gating_pass.rst`, `idle_power.rst`, `signoff_excerpts.rst`, `bist_record.rst`, `read_path.rst`, `worst_paths.rst`.
