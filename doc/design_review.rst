@@ -19,6 +19,9 @@ Rows C1 to C7 are the findings of the review of the first full pass
 (run 19), and R19 and B1 record a target and a fault that the work on them
 brought up. Their figures come from run 20, the closure run.
 
+Rows D1 to D4 are the findings of the review of release 1.0, answered in
+release 1.1.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
@@ -419,3 +422,48 @@ brought up. Their figures come from run 20, the closure run.
        directory bank have one bit wrong on read 2,560 only, and each run
        must read that macro 2,560 times and set its BIST_FAIL bit alone.
        ``+test=bist_last`` runs these two cases on their own.
+   * - D1
+     - The specification said that clock gates take ``scan_en`` on their
+       test enable, and release 1.0 had no clock gate. All 33,330 flops
+       took the clock in every cycle, and every register that held its
+       value did so through a multiplexer (156,747 placed cells, 37.9 mW
+       per lane and 191.3 mW for the strip on the workload).
+     - medium
+     - Synthesis turns every load enable of 8 bits or more into ``ICGx1``
+       gates of at most 32 flops, and the floorplan joins each gate's test
+       enable to ``scan_en``. The lane's pipeline, read data and BIST
+       broadcast registers, and the top's bank, transport and counter
+       registers, load only behind their valid bits, so that they are gated
+       too. The specification's section Clock gating gives the rule.
+     - ``make check-scan-shift`` through every chain with the gates in,
+       ``make check-bist`` on the netlists, sign-off's slack in mode
+       ``shift``, the clock gate rows of ``runs/worst_paths.rst``, and
+       sign-off's power and the cell goal of release 1.1.
+   * - D2
+     - ``runs/worst_paths.rst`` and ``runs/bist_record.rst`` named commit
+       c8cb005 with ``-dirty``, because the recording sign-off run had
+       rewritten ``runs/signoff.csv`` in the checkout that the records were
+       written from. The README and the release notes named a tag ``v1.0``
+       that the landed history does not hold.
+     - low
+     - A record names the commit of its checkout, and only a change outside
+       ``runs/`` marks it dirty. The documents name releases by commit.
+     - The headers of the records of release 1.1 and the release notes.
+   * - D3
+     - The records gave the static IR drop as a percentage of 0.7 V, the
+       typical supply of sign-off's power corner, while the requirements
+       give 3% per rail at 0.63 V. Run 20's top drop of 1.28% is 8.96 mV,
+       1.42% of 0.63 V.
+     - low
+     - Every record of the drop gives it in mV beside its share of 0.7 V
+       and of 0.63 V. Each level stays under its 1.5% share in both.
+     - The README and the release notes of release 1.1.
+   * - D4
+     - The worst-path excerpts left out every cell between start and end,
+       so a reader could not see what limits each level.
+     - low
+     - ``make worst-paths`` gives the whole worst setup path at SS of each
+       level with the fanout, capacitance, slew and delay of every cell,
+       and the specification's section Timing says what would be tried
+       first for a faster grade.
+     - ``runs/worst_paths.rst`` of release 1.1.

@@ -2,18 +2,19 @@
 Plinth-SRE integration notes
 =============================
 
-Plinth-SRE (top ``plinth_sre``) is a strip of 769.662 x 123.12 um in ASAP7
+Plinth-SRE (top ``plinth_sre``) is a strip of 747.252 x 123.12 um in ASAP7
 that sits between the switch's ingress pipes to the north and its egress
 pipes to the south. It contains four copies of the hardened lane
-``sre_lane`` (160.974 x 86.4 um, one GDS), four directory SRAMs and the top's
+``sre_lane`` (155.412 x 86.4 um, one GDS), four directory SRAMs and the top's
 own logic, and it runs on the switch core clock at 900 MHz. These notes tell
 you how to place it in the chip and bring it up. The behaviour at the ports
 is specified in the Plinth-SRE interface document, and the design with its
 floorplan and budgets in the Plinth-SRE specification.
 
-Both levels are signed off in run 20. Figures below name the run that made
-them, and the section Sign-off lists what was measured and what was not
-checked.
+This is release 1.1, which gates the clocks of every register group that
+holds its value. Figures below name the run that made them (run 21 is the
+build of release 1.1 that sign-off judged), and the section Sign-off lists
+what was measured and what was not checked.
 
 
 Hand-off views
@@ -65,7 +66,7 @@ the power grid.
      - Extent of the pin along the edge, in um (0.024 for every pin).
 
 The files in ``views/`` and the figures below come from the routed layouts
-of run 20. The pitch is the step between neighbouring pins of a group.
+of run 21. The pitch is the step between neighbouring pins of a group.
 Where a supply strap stands in the way, or a pin is moved to the nearest
 track, the step changes, so a pitch is given as its usual value followed by
 the smallest and largest step in parentheses.
@@ -143,14 +144,14 @@ egress pipes, on M5, centred on the channel between lanes 1 and 2.
      - pitch (um)
    * - ``egr_valid``, ``egr_ready``
      - 2
-     - 402.060 to 402.348
+     - 390.828 to 391.116
      - M5
      - 0.288
    * - ``egr_data[0]`` to ``[191]``
      - 192
-     - 402.636 to 456.924
+     - 391.404 to 445.836
      - M5
-     - 0.288 (0.192 to 0.336)
+     - 0.288 (0.192 to 0.384)
 
 ``views/plinth_sre/pins_west_host.csv`` holds the 156 pins of the west
 edge, on M4: AXI4-Lite, clocks, resets and test. The ``s_axi_*`` ports stand
@@ -175,9 +176,9 @@ in the sorted order of their names (``araddr``, ``arready``, ``arvalid``,
      - 0.096
    * - ``axi_rst_n``, ``axi_clk``, ``core_rst_n``
      - 3
-     - 65.580 to 65.964
+     - 61.068 to 65.964
      - M4
-     - 0.288, then 0.096
+     - 1.536 (1.536 to 3.360)
    * - ``test_mode``, ``scan_en``
      - 2
      - 98.988 to 99.084
@@ -217,52 +218,52 @@ and the BIST and scan ports east of it. Each bus runs lowest bit first.
      - pitch (um)
    * - ``op_valid``, ``op_kind[0:1]``, ``op_final``
      - 4
-     - 23.820 to 24.828
+     - 21.420 to 22.812
      - M5
-     - 0.336
+     - 0.336 (0.336 to 0.720)
    * - ``op_bitmap[0]`` to ``[31]``
      - 32
-     - 25.164 to 36.300
+     - 23.148 to 34.284
      - M5
      - 0.336 (0.288 to 0.720)
    * - ``op_value[0]`` to ``[63]``
      - 64
-     - 36.636 to 59.244
+     - 34.620 to 57.228
      - M5
      - 0.336 (0.288 to 0.720)
    * - ``op_row[0]`` to ``[7]``
      - 8
-     - 59.532 to 62.268
-     - M5
-     - 0.336 (0.336 to 0.720)
-   * - ``op_tag[0]`` to ``[13]``
-     - 14
-     - 62.604 to 67.308
-     - M5
-     - 0.336 (0.336 to 0.672)
-   * - ``op_job[0]`` to ``[7]``
-     - 8
-     - 67.644 to 70.380
-     - M5
-     - 0.336 (0.288 to 0.768)
-   * - ``op_evict_tag[0]`` to ``[13]``
-     - 14
-     - 71.004 to 76.476
+     - 57.564 to 60.252
      - M5
      - 0.336 (0.288 to 0.720)
-   * - ``op_evict_job[0]`` to ``[7]``
-     - 8
-     - 76.812 to 79.164
+   * - ``op_tag[0]`` to ``[13]``
+     - 14
+     - 60.588 to 64.956
      - M5
      - 0.336
+   * - ``op_job[0]`` to ``[7]``
+     - 8
+     - 65.532 to 68.220
+     - M5
+     - 0.336 (0.288 to 0.720)
+   * - ``op_evict_tag[0]`` to ``[13]``
+     - 14
+     - 68.556 to 73.404
+     - M5
+     - 0.336 (0.288 to 0.528)
+   * - ``op_evict_job[0]`` to ``[7]``
+     - 8
+     - 73.740 to 76.380
+     - M5
+     - 0.336 (0.336 to 0.624)
    * - ``op_credit``, ``op_idle``, ``rst_n``
      - 3
-     - 79.500 to 80.172
+     - 76.716 to 77.388
      - M5
      - 0.336
    * - ``core_clk``
      - 1
-     - 80.508
+     - 77.724
      - M5
      - none
    * - ``bist_en``, ``bist_ce``, ``bist_we``, ``bist_addr[0:7]``,
@@ -274,9 +275,9 @@ and the BIST and scan ports east of it. Each bus runs lowest bit first.
      - 0.336 (0.288 to 0.720)
    * - ``scan_en``, ``test_mode``, ``scan_in[0:3]``, ``scan_out[0:3]``
      - 10
-     - 88.044 to 91.068
+     - 84.972 to 88.380
      - M5
-     - 0.336
+     - 0.336 (0.336 to 0.720)
 
 ``views/sre_lane/pins_south_band.csv`` holds the 194 pins toward the top's
 south band, on M5, centred on the south edge.
@@ -292,17 +293,17 @@ south band, on M5, centred on the south edge.
      - pitch (um)
    * - ``fl_valid``
      - 1
-     - 47.916
+     - 45.132
      - M5
      - none
    * - ``fl_data[0]`` to ``[191]``
      - 192
-     - 48.252 to 118.044
+     - 45.468 to 114.684
      - M5
-     - 0.336 (0.336 to 0.720)
+     - 0.336 (0.288 to 0.720)
    * - ``fl_credit``
      - 1
-     - 118.380
+     - 115.020
      - M5
      - none
 
@@ -374,6 +375,15 @@ mean clock arrival at the port registers, so the block's insertion delay is
 not charged to them. The top's clock tree delays the ``axi_clk`` tree to
 the mean arrival of the ``core_clk`` tree at both corners.
 
+Both levels gate their own clocks. Every register group of 8 bits or more
+that holds its value is clocked through one of the kit's ``ICGx1`` gates,
+whose enable latch is open while the clock is low. The test enable of every
+gate is ``scan_en``, so in mode ``shift`` every gate is open and every flop
+takes each shift clock, and for capture the gates follow their enables. You
+need nothing outside for this, but hold ``scan_en`` high for the whole of a
+shift. The lane's views carry its gated insertion delay (``make clock-tree``
+gives it per level), so your tree need not know about the gates.
+
 
 Resets
 ======
@@ -406,7 +416,7 @@ it, and rise within 270 cycles of the release if CTRL.ingress_enable is 1.
 The AXI4-Lite ready outputs stay low while either domain is in reset and
 rise within 6 AXI cycles of the later release. A transfer that you offer in
 the first cycle after a reset waits for its ready signal and then completes
-normally. No reset clears the SRAMs. In run 20 the testbench applied each
+normally. No reset clears the SRAMs. In run 21 the testbench applied each
 reset at its minimum length, alone and together, from a random state, in
 mid-traffic and in each cycle of an AXI4-Lite transfer
 (``+test=reset``).
@@ -496,80 +506,81 @@ three modes. The lane's sign-off configuration holds them to at least
      - 600
      - 511
      - 600
-     - +161.5
-     - +86.1
+     - +168.7
+     - +67.8
      - 3, 0
    * - credit and idle
      - ``op_credit``, ``op_idle``
      - 550
      - 561
      - 550
-     - +154.1
-     - +106.5
-     - 1, 0
+     - +201.6
+     - +100.5
+     - 3, 0
    * - flush in
      - ``fl_credit``
      - 600
      - 511
      - 600
-     - +519.1
-     - +78.7
+     - +438.6
+     - +78.8
      - 1, 0
    * - flush out
      - ``fl_valid``, ``fl_data``
      - 550
      - 561
      - 550
-     - +222.4
-     - +28.6
-     - 3, 1
+     - +193.2
+     - +19.4
+     - 1, 1
    * - BIST in
      - ``bist_en``, ``bist_ce``, ``bist_we``, ``bist_addr``,
        ``bist_pattern``, ``bist_check``, ``bist_clear``
      - 600
      - 511
      - 600
-     - +141.1
-     - +57.8
-     - 3, 2
+     - +431.2
+     - +58.2
+     - 3, 0
    * - BIST out
      - ``bist_fail``
      - 550
      - 561
      - 550
-     - +225.1
-     - +20.4
-     - 3, 0
+     - +212.0
+     - +105.4
+     - 2, 0
    * - reset
      - ``rst_n``
      - 600
      - 511
      - 600
-     - +510.6
-     - +65.2
-     - 3, 1
+     - +479.2
+     - +69.5
+     - 3, 0
    * - scan in
      - ``scan_in``, ``scan_en``, ``test_mode``
      - 600
      - 9,400
      - 600
-     - +6,559.1
-     - +108.3
-     - 3, 0
+     - +7,169.9
+     - +116.0
+     - 2, 0
    * - scan out
      - ``scan_out``
      - 550
      - 9,450
      - 550
-     - +6,674.0
-     - +173.6
+     - +7,010.7
+     - +117.2
      - 3, 0
 
 The slacks come from the flat timing of both levels with their extracted
-parasitics in run 20. Each is the worst over the four lanes of the paths
+parasitics in run 21. Each is the worst over the four lanes of the paths
 that pass a pin of the interface on a lane instance, and the last column
 names the lane of the worst setup and the worst hold path. The rows give
-mode ``func``, and mode ``bist`` gives the same figures. The scan pins carry
+mode ``func``, and mode ``bist`` gives the same figures but for the BIST
+inputs' hold (+63.4 ps). The scan pins carry
 data only in mode ``shift``, so their rows give that mode, at the 10 ns
 shift period. In ``func`` the top bounds its scan ports to one shift period
 and checks no hold on them, and ``scan_en`` and ``test_mode`` are held
@@ -596,22 +607,30 @@ pins) and on the top's own M6 and M5 straps.
 Static IR drop is limited to 3% of 0.63 V per rail, split into 1.5%
 (9.45 mV) inside the lane and 1.5% in the top, from the M7 pins to the
 lanes' pins and to the top's cells. Nothing of the 3% is left for your
-grid, so budget its drop to the M7 pins at chip level. Sign-off of run 20
-gave these figures, all estimates because the SRAM views are typical only:
+grid, so budget its drop to the M7 pins at chip level. Sign-off of run 21
+gave these figures, all estimates because the SRAM views are typical only.
+Sign-off computes the drop at its typical corner, whose supply is 0.7 V.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - level
      - power on the workload
      - static IR drop
+     - share of 0.7 V and of 0.63 V
    * - ``sre_lane``
-     - 37.9 mW
-     - 0.38% (2.63 mV)
-   * - whole strip, lanes by their views
-     - 191.3 mW
-     - 1.28% (8.97 mV) in the top
+     - 30.8 mW
+     - 2.65 mV
+     - 0.38% and 0.42%
+   * - whole strip, lanes by their own run
+     - 151.1 mW
+     - 8.92 mV in the top
+     - 1.27% and 1.42%
+
+At rest, with the ingress enabled and no traffic, a lane draws 25.1 mW and
+the strip 121.4 mW (run record "Idle power"), most of it in the SRAMs,
+whose views charge every clock edge.
 
 
 Scan
@@ -620,7 +639,7 @@ Scan
 Every flop is on one of 22 scan chains between ``scan_in[k]`` and
 ``scan_out[k]``. Chains 0 to 15 are the lanes' own, bit 4l+c being chain c
 of lane l, and chains 16 to 21 are the top's. In the signed-off netlists of
-run 20 each lane chain holds 1,494 to 1,495 flops and each top chain 1,569,
+run 21 each lane chain holds 1,494 to 1,495 flops and each top chain 1,569,
 so a full load takes 1,569 shifts, 15.7 us at 100 MHz. Every scan flop's QN
 drives the next flop's SI, so each flop inverts the shifted data, and your
 patterns must allow for that.
@@ -632,7 +651,7 @@ pins must be low. The top's chains put their ``axi_clk`` flops first, so a
 chain changes clock port at most once, and the one chain that does so
 passes through a lock-up latch. The tester gets 2.0 ns of the 10 ns shift
 period on every port, in and out. ``make check-scan-shift`` shifted through
-all 22 chains of the signed-off netlists of run 20.
+all 22 chains of the signed-off netlists of run 21, with the clock gates in.
 
 
 Memory BIST
@@ -685,7 +704,7 @@ Run it as follows:
 #. Write CTRL with ``ingress_enable`` 1 to resume traffic.
 
 A run takes 5,127 core cycles, about 5.7 us at 900 MHz, against a limit of
-20,000. The testbench measured that length in run 20 (``+test=bist``, read
+20,000. The testbench measured that length in run 21 (``+test=bist``, read
 by ``make check-figures``), and ``make check-bist`` read the same value from
 BIST_CYCLES on the signed-off netlists. In that check, with the polling of
 STATUS over AXI4-Lite, ``bist_done`` was seen 5,140 core cycles after the
@@ -723,7 +742,7 @@ the result once the slave is out of reset.
 (the synthesized ones before sign-off), once with every macro clean and then
 once for each macro with bit 5 of every row of that macro stuck at 0, and
 prints the result per macro. ``BIST_FAULTS`` selects the faulty macros by their
-BIST_FAIL bits (all by default, or a list such as 13). In run 20 the clean
+BIST_FAIL bits (all by default, or a list such as 13). In run 21 the clean
 run passed every macro, and each of the 24 faulty runs failed its own
 macro alone.
 
@@ -739,30 +758,26 @@ checkout.
    :widths: 34 66
 
    * - check
-     - result in run 20
+     - result in run 21
    * - sign-off of ``sre_lane``
-     - ``SIGNOFF PASS`` with 28 checks. Setup slack 46.2 ps at SS, hold
-       slack 12.3 ps at FF, in modes ``func``, ``bist`` and ``shift``.
+     - ``SIGNOFF PASS`` with 29 checks. Setup slack 50.1 ps at SS, hold
+       slack 10.1 ps at FF, in modes ``func``, ``bist`` and ``shift``.
    * - sign-off of ``plinth_sre``
-     - ``SIGNOFF PASS`` with 29 checks, its ``levels`` check on the lane's
-       run. Setup slack 98.9 ps, hold slack 10.3 ps.
+     - ``SIGNOFF PASS`` with 30 checks, its ``levels`` check on the lane's
+       run. Setup slack 101.4 ps, hold slack 6.9 ps.
    * - flat timing of both levels (``make check-flat-timing``)
      - Pass on the sign-off netlists and extracted parasitics, setup
-       42.4 ps and hold 6.6 ps at worst, in all three modes.
+       48.4 ps and hold 6.9 ps at worst, in all three modes, and every
+       clock gate enable met.
    * - four-state reset (``make check-xprop``), BIST per macro
        (``make check-bist``), scan shift (``make check-scan-shift``),
        SRAM read paths (``make check-read-path``), pin order
-       (``make check-pin-order``)
+       (``make check-pin-order``), top model (``make check-top-model``)
      - Pass.
    * - figure targets (``make check-figures``)
-     - Every target met. The final lane utilization is 53.7% against
-       54 +- 1%.
-   * - hand-off timing model (``make check-top-model``)
-     - Fail on the models written on the layout tool's own extraction,
-       which read the clock 25 to 30 ps early against flat timing. The
-       hand-off now extracts both levels in OpenROAD from the routed DEF,
-       and the check then passed on the same layouts (run record "Closure
-       pass", section Hand-off timing model).
+     - Fail on one figure: hold buffers take 11.95% of the top's own cell
+       area against 10%. Every other target is met, and the final lane
+       utilization is 54.2%.
 
 These were not checked, and you must cover them at chip level where they
 matter:
@@ -782,6 +797,5 @@ matter:
   run 20. The SRAM macros are empty cells in the GDS.
 - Power rests on activity from a simulation without cell delays, so glitch
   power is left out.
-- In the equivalence checks of run 20, 94 of the lane's 18,480 compare
-  points and 5 of the top's 29,364 rest on 20,000 random cycles, not on a
-  proof.
+- In the RTL checks of run 21, 92 of the lane's 18,480 compare points rest
+  on 20,000 random cycles, not on a proof.

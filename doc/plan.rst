@@ -635,10 +635,11 @@ changes trees at most once, and the top placement has one such latch.
 band to the top's registers and to each lane's clock pin, which is at the
 centre of the lane's north edge. The top's tree allows for each lane's
 insertion delay from the lane's timing view. ``axi_clk`` feeds only the
-AXI4-Lite slave at the west end. Clock gates, synchronizers and SRAMs sit
-behind wrappers. The port budgets are counted from the mean clock arrival
-at the port registers, so insertion delay is not charged to them, and the
-port registers must lie within the skew window of that mean.
+AXI4-Lite slave at the west end. Synchronizers and SRAMs sit behind
+wrappers, and the RTL holds no clock gate (see Clock gating below). The
+port budgets are counted from the mean clock arrival at the port
+registers, so insertion delay is not charged to them, and the port
+registers must lie within the skew window of that mean.
 
 .. list-table::
    :header-rows: 1
@@ -660,12 +661,90 @@ port registers must lie within the skew window of that mean.
 These delays hold in modes ``func`` and ``bist``. The AXI4-Lite ports are
 timed against ``axi_clk``, the clock that their logic runs on.
 
+Clock gating
+------------
+
+Every register group that keeps its value through a load enable is
+clocked through the kit's integrated clock gate ``ICGx1`` (a latch on the
+enable and an AND with the clock), in place of the multiplexer that held
+its value. A group is the set of flops that share one enable in the RTL.
+The gated groups are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - level
+     - registers
+     - enable
+   * - ``sre_lane``
+     - op port register ``port_op``
+     - ``op_valid``
+   * - ``sre_lane``
+     - op queue entries, ``s2_op``
+     - queue write, ``issue``
+   * - ``sre_lane``
+     - data registers of L3 to L9, adder stages L6 to L8
+     - valid bit of the stage before
+   * - ``sre_lane``
+     - SRAM read data ``s4_rd_bitmap``, ``s4_rd_sums``
+     - a functional read (``s3_valid``) or a BIST read of the cycle before
+   * - ``sre_lane``
+     - partial hold ``part_*``, flush FIFO entries, ``fl_data``
+     - ``s5_valid`` with an overflow, FIFO write, flush send
+   * - ``sre_lane``
+     - BIST broadcast registers (address, pattern, enables)
+     - ``bist_en``
+   * - ``plinth_sre``
+     - ingress registers and skid buffers
+     - their load enables
+   * - ``plinth_sre``
+     - bank FIFO entries, bank read and decide registers, job table
+     - FIFO write, the bank stage's valid bit
+   * - ``plinth_sre``
+     - op transport payload
+     - its valid bit
+   * - ``plinth_sre``
+     - flush buffer entries, egress stages and port register
+     - their load enables
+   * - ``plinth_sre``
+     - AXI4-Lite registers, event counters, BIST controller state
+     - register write, count increment, BIST step
+
+Synthesis infers the gates from the enables, so that every enable of the
+RTL is gated alike and no clock net is written by hand. A group of fewer
+than 8 bits keeps its multiplexers, because a gate and the clock buffer
+that the tree puts behind it take about as much area as three
+multiplexers, and each gate adds a branch for the tree builder to balance.
+One gate drives at most 32 flops. Groups that share an enable take as
+many gates as they need, since more gates on one enable would gate nothing
+more. The lane has 195 gates over 5,924 of its 5,979 flops, and the top
+319 over 8,769 of its 9,414.
+
+Synthesis was chosen over a wrapper around the kit's cell in the RTL for
+three reasons. The RTL then keeps one clock per domain, which the
+testbench, the reference model and the four-state checks see unchanged.
+The equivalence check proves each gate as the enable that it replaced, so
+the netlist is proved against the RTL as before. A wrapper would have
+needed a gated clock net per group in the RTL and a group size chosen by
+hand for each.
+
+The enable of a gate must meet the gate's setup at the gate's own clock
+pin, which the tree reaches about 90 ps at SS ahead of the flops behind the
+gate (``make clock-tree``, run record "Clock gating pass"). Every enable is a register or a short cone behind registers, except
+the egress ready chain, whose gates at the egress stages have the least
+margin. The test enable of each gate is joined to ``scan_en`` after the
+floorplan, where the flops become scan flops, so that every gate is open
+in mode ``shift`` and every flop takes each shift clock. In modes ``func``
+and ``bist``, ``scan_en`` is 0 and the gates follow their enables.
+
 Lane clock pins
 ---------------
 
 A lane's registers are clocked at its pin's arrival plus the lane's own
-insertion delay, whose mean is 196.6 ps at SS and 106.2 ps at FF in the
-lane's views of run 20. The top's tree must feed each lane pin that much
+insertion delay, whose mean is 261.3 ps at SS and 140.8 ps at FF in the
+lane's views of run 21 (196.6 and 106.2 ps in release 1.0, before the clock
+gates). The top's tree must feed each lane pin that much
 ahead of its own registers, so that the lanes' port registers and the
 top's are clocked together and the flat mean arrival, from which the port
 budgets count, stays where each level assumed it.
@@ -695,23 +774,26 @@ FF gap and half the SS gap, since hold at FF decides.
      - stages
      - after the stages, SS / FF (ps)
    * - ``u_lane0``
-     - 15.5 / 7.0
+     - 5.4 / 8.1
      - 0
-     - 15.5 / 7.0
+     - 5.4 / 8.1
    * - ``u_lane1``
-     - 13.7 / 5.1
+     - -7.3 / -10.0
      - 0
-     - 13.7 / 5.1
+     - -7.3 / -10.0
    * - ``u_lane2``
-     - 41.3 / 28.2
-     - 1
-     - 2.9 / 9.9
-   * - ``u_lane3``
-     - 22.2 / 9.4
+     - 14.3 / 12.1
      - 0
-     - 22.2 / 9.4
+     - 14.3 / 12.1
+   * - ``u_lane3``
+     - -4.4 / -3.5
+     - 0
+     - -4.4 / -3.5
 
-The figures are those of the route stage of run 20 on extracted wires.
+The figures are those of the route stage of run 21 on sign-off's
+extraction. A negative figure is a lane whose registers arrive after the
+top's, which no stage can mend, and every gap is within the 30 ps window of
+sign-off's ``clocks`` check.
 
 
 Lane port budgets
@@ -786,18 +868,52 @@ One more transport register keeps a lane at full rate but uses the last
 spare cycle of that loop.
 
 Flat timing of both levels on their extracted parasitics times every one of
-these paths as routed. In run 20 its worst slack over the whole strip was
-42.4 ps for setup and 6.6 ps for hold (``make check-flat-timing``).
+these paths as routed. In run 21 its worst slack over the whole strip was
+48.4 ps for setup and 6.9 ps for hold (``make check-flat-timing``).
 
+
+Timing
+======
+
+Both levels are closed at 1.111 ns at SS with the specification's 33 ps
+setup uncertainty and 5% OCV, and hold at FF with 8 ps. The worst setup
+paths of run 21 at SS show what limits each level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - level
+     - worst setup path at SS
+     - what limits it
+   * - ``sre_lane``
+     - ``wd_sums`` (the forwarded sums of L9) through the L5 sums select to
+       ``l6_distance`` of an FP32 adder, the exponent difference.
+     - About 20 gates of AO/OA logic, mostly regular threshold, between
+       the forwarding multiplexer and the exponent subtraction, one
+       48-load rebuffer, and a hold buffer at the launching register.
+   * - ``plinth_sre``
+     - An ingress head register through the steering to a bank FIFO
+       entry, from the west end into the bank.
+     - Wire along the west end and the FIFO's write multiplexer.
+
+``runs/worst_paths.rst`` gives each path whole. For a faster grade, the
+lane's L5 to L6 path would be tried first. Synthesis holds SLVT to 2 to 4%
+of the cells against the specification's 25%, so a lower leakage price
+on the adder and forwarding cones is the first step, and it changes no
+RTL. The next is to compute the exponent difference of the forwarded sums
+in L5 beside the stored one and select between the two differences, which
+takes the forwarding multiplexer off the path. The top has more margin and
+would follow the lane.
 
 Floorplan
 =========
 
-The strip is 769.662 x 123.12 um (6.25:1, 94,761 um2). The west end holds
+The strip is 747.252 x 123.12 um (6.07:1, 92,002 um2). The west end holds
 the rest of the top, and the four lanes stand in a row east of it with
-11.826 um plain channels between them, under the north band and over the
-south band. The lane outline is derived from the final lane of run 19, and
-the strip from the lane.
+11.772 um plain channels between them, under the north band and over the
+south band. The lane outline is derived from the final content of the
+gated lane, and the strip from the lane.
 
 ::
 
@@ -806,7 +922,7 @@ the strip from the lane.
    |        | north band, 21.6 um: op transport, BIST broadcast, clock     |
    |  west  +-----------+-----+-----------+-----+-----------+-----+--------+
    |  end   |  u_lane0  |     |  u_lane1  |     |  u_lane2  |     |u_lane3 |
-   | 90.288 | 160.974 x |11.83|           |     |           |     |        |
+   | 90.288 | 155.412 x |11.77|           |     |           |     |        |
    |   um   |  86.4 um  |     |           |     |           |     |        |
    |        +-----------+-----+-----------+-----+-----------+-----+--------+
    |        | south band, 15.12 um: flush buffers, egress tree, pins       |
@@ -826,19 +942,19 @@ on a top M5 track. Every height is a whole number of 0.27 um rows.
    * - lane height
      - Two 42 um sums macros and a 2.4 um gap, 86.4 um (320 rows).
    * - lane width
-     - 7,512 um2 of cells, taps and macros in the final lane of run 19
-       (below) at 54% need 13,911 um2, which at 86.4 um is 161.0 um. The
-       lane is 2,981 sites wide, 160.974 um (13,908 um2).
+     - 7,251 um2 of cells, taps and macros in the first gated lane
+       (below) at 54% need 13,428 um2, which at 86.4 um is 155.41 um. The
+       lane is 2,878 sites wide, 155.412 um (13,428 um2).
    * - lane pitch and channel
-     - 160.974 + 12 um rounded down to the 0.432 um step is 172.8 um, so
-       the channels are 11.826 um, under the limit of 12 um.
+     - 155.412 + 12 um rounded down to the 0.432 um step is 167.184 um, so
+       the channels are 11.772 um, under the limit of 12 um.
    * - west end
      - 90.288 um (209 steps). The 520 ingress pins above it take 75.8 um
        at 0.144 um. Below them stand the two stacked pairs of 8.93 um
        directory banks with the directory logic between them, and an
        18 um column for the CSR and BIST controller at the west edge.
    * - strip width
-     - 90.288 + 3 x 172.8 + 160.974 = 769.662 um.
+     - 90.288 + 3 x 167.184 + 155.412 = 747.252 um.
    * - north band
      - 21.6 um (80 rows), from the wire count below.
    * - south band
@@ -846,16 +962,16 @@ on a top M5 track. Every height is a whole number of 0.27 um rows.
    * - strip height
      - 21.6 + 86.4 + 15.12 = 123.12 um.
 
-The lane outline rests on the final lane of run 19, whose standard cells
-(with the clock tree, repair and hold buffers), taps and end caps and
-4 x 702.2 + 351.1 = 3,160 um2 of macros came to 7,512 um2. The first
-outline, 154.71 um wide, was sized from the synthesized scan netlist
-(7,223 um2) and ended at 56.2%, since layout added 4% to the cells.
-Utilization counts cells, taps and macros over the lane's core, which is
-also its die. The rebuilt lane holds 7,475 um2, 53.7% of its die (run 20),
-so its content moved by less than the margin and the width was not derived
-again. The lane's die lies within the specification's 13,650 to 14,170 um2,
-and the strip within its 97,500 um2.
+The lane outline rests on the first gated lane with the load enables, laid
+out in release 1.0's outline, whose standard cells (with the clock tree,
+clock gates, repair and hold buffers), taps and end caps and
+4 x 702.2 + 351.1 = 3,160 um2 of macros came to 7,251 um2, 52.1% of that
+outline. Release 1.0's lane held 7,475 um2 in 13,908 um2. Utilization
+counts cells, taps and macros over the lane's core, which is also its die.
+The rebuilt lane of run 21 holds 7,280 um2, 54.2% of its die, so its
+content moved by less than the margin and the width was not derived again.
+The lane's die lies under release 1.0's 14,170 um2 bound, and the strip
+under its 97,500 um2.
 
 The macro sizes come from the kit's LEF views:
 
@@ -892,7 +1008,7 @@ The macro sizes come from the kit's LEF views:
      - size (um)
      - contents
    * - lane
-     - 160.974 x 86.4
+     - 155.412 x 86.4
      - Sums macros in two columns of two against the west and east edges,
        the west column mirrored so that both face the logic between them.
        Bitmap macro at the north edge, its pins 4 um west of the centre
@@ -995,12 +1111,34 @@ into 1.5% inside the lane, from its M6 pins to its cells and macros, and
 1.5% in the top, from its M7 pins to the lanes' pins and to its own cells.
 At 0.63 V each share is 9.45 mV. Each 256x64 macro counts 2.5 mW and each
 smaller macro 1.5 mW, so a lane's macros draw 4 x 2.5 + 1.5 = 11.5 mW and
-the directory banks 6 mW. Sign-off of run 20 gave 37.9 mW for one lane
-with a drop of 0.38% (2.63 mV) inside it, and 191.3 mW for the whole strip
-on the workload, the lanes counted by their views, with a drop of 1.28%
-(8.97 mV) in the top. These figures are estimates, because the SRAM views
-are typical only, and the analysis is static with ideal supplies at the M7
-pins.
+the directory banks 6 mW. Sign-off measures the drop at the typical
+corner, whose supply is 0.7 V, and gives it as a share of 0.7 V. Sign-off
+of run 21 gave these figures on the workload, the lanes counted by their
+own run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 22 34
+
+   * - level
+     - power, run 21 (1.0)
+     - static IR drop
+     - share of 0.7 V and of 0.63 V
+   * - ``sre_lane``
+     - 30.8 mW (37.9 mW)
+     - 2.65 mV
+     - 0.38% and 0.42%
+   * - strip
+     - 151.1 mW (191.3 mW)
+     - 8.92 mV in the top
+     - 1.27% and 1.42%
+
+These figures are estimates, because the SRAM views are typical only, and
+the analysis is static with ideal supplies at the M7 pins. Clock gating
+took most of the lane's drop in power from the registers' clock pins
+(sequential power 7.7 to 2.9 mW). The SRAMs draw the same in both
+releases, 24.4 mW of the lane's 30.8 with the specification's figures.
+Idle power is in the run record "Idle power".
 
 
 Test
@@ -1030,7 +1168,7 @@ others' length:
      - 1,569
      - 9,414
 
-The lengths are those of the signed-off netlists of run 20, measured by
+The lengths are those of the signed-off netlists of run 21, measured by
 ``make check-figures`` and shifted through by ``make check-scan-shift``.
 With seven chains (run 18) the top's were 1,344 to 1,345 flops, 10.1%
 shorter than the lanes', so the top has six, and the spread is 4.8% of
@@ -1049,15 +1187,16 @@ which the timing reports of mode ``bist`` show.
 Sizes
 =====
 
-The plan's size is the measured size of run 20. Synthesis gives 24,532
-standard cells and 5 macros per lane and 34,038 standard cells and 4 macros
-of the top's own, 132,166 standard cells in all, and layout brings them to
-156,747 placed cells. The requirements estimate about 111,000 placed cells,
-and the design stands 41% over that estimate. The plan's sizing rule would
-set SLOTS = 6 from the synthesized total, but that gives 20 macros where
-the requirements fix 24 macros and a BIST over all 24, so SLOTS stays 8
-(design review, R18), inside the range of 6 to 12 that the requirements
-accept. No unit was padded or cut to meet the estimate.
+The plan's size is the measured size of run 21. Synthesis gives 21,348
+standard cells and 5 macros per lane and 24,460 standard cells and 4 macros
+of the top's own, 109,852 standard cells in all, and layout brings them to
+140,317 placed cells, against 156,747 in release 1.0. The requirements
+estimate about 111,000 placed cells, and the design stands 26% over
+that estimate. The plan's sizing rule would set SLOTS = 6 from the
+synthesized total of release 1.0, but that gives 20 macros where the
+requirements fix 24 macros and a BIST over all 24, so SLOTS stays 8 (design
+review, R18), inside the range of 6 to 12 that the requirements accept. No
+unit was padded or cut to meet the estimate.
 
 .. list-table::
    :header-rows: 1
@@ -1069,161 +1208,216 @@ accept. No unit was padded or cut to meet the estimate.
      - placed cells
      - macros
    * - ``sre_lane``
-     - 24,532
+     - 21,348
      - 5,979
-     - 27,417
+     - 24,991
      - 5
    * - ``plinth_sre`` own
-     - 34,038
+     - 24,460
      - 9,414
-     - 47,079
+     - 40,353
      - 4
    * - all levels
-     - 132,166
+     - 109,852
      - 33,330
-     - 156,747
+     - 140,317
      - 24
 
 Both levels are synthesized flat, and only registers and macros keep their
 RTL names, so ``make unit-sizes`` counts the units from the synthesized
 netlists. A register belongs to the unit that its name gives. A logic cell
-belongs to the units whose registers, macros or output ports it feeds, and
-one that feeds several units is shared among them in proportion to its
-loads. The counts add up to the synthesis result exactly, and the script
-fails when they do not. The tables below are its output for the
-synthesized netlists of run 20.
+or clock gate belongs to the units whose registers, macros or output ports
+it feeds, and one that feeds several units is shared among them in
+proportion to its loads. The counts add up to the synthesis result exactly,
+and the script fails when they do not. The tables below are its output for
+the synthesized netlists of run 21, beside release 1.0's.
 
 .. list-table:: ``sre_lane``
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 16 16 16
 
    * - unit
      - cells
+     - cells in 1.0
      - flops
    * - port register and op queue (L1)
+     - 1,850
      - 2,331
      - 759
    * - issue, row read and forwarding (L2 to L4)
+     - 2,445
      - 2,230
      - 832
    * - popcounts, slot positions and overflow test (L5)
+     - 2,086
      - 2,037
      - 513
    * - gather, FP32 adders and write data (L6 to L9)
+     - 9,924
      - 10,302
      - 1,788
    * - partial hold, flush FIFO and BF16 rounding
+     - 4,248
      - 6,811
      - 2,056
    * - macro inputs and BIST collars (L3)
+     - 389
      - 373
      - 0
    * - BIST compare and command registers
+     - 391
      - 430
      - 28
-   * - reset, credit and idle registers, scan outputs
-     - 18
+   * - reset, credit and idle registers
+     - 11
+     - 14
      - 3
+   * - scan outputs
+     - 4
+     - 4
+     - 0
    * - total
+     - 21,348
      - 24,532
      - 5,979
 
 .. list-table:: ``plinth_sre`` own
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 16 16 16
 
    * - unit
      - cells
+     - cells in 1.0
      - flops
-   * - ingress port registers, skid buffers and checks (x4)
+   * - ingress ports and checks (x4)
+     - 2,407
      - 3,573
      - 1,044
    * - job table
+     - 725
      - 711
      - 240
-   * - steering and bank FIFOs (4 x 4 entries of 132 bits)
-     - 8,357
-     - 2,204
+   * - steering
+     - 125
+     - 126
+     - 20
+   * - bank FIFOs (4 x 4 entries)
+     - 5,254
+     - 8,231
+     - 2,184
    * - directory banks and collars (x4)
+     - 5,183
      - 5,287
      - 1,276
-   * - op transport and lane reset registers
+   * - op transport and lane resets
+     - 1,908
      - 1,894
      - 624
-   * - flush buffers (4 x 3 entries of 192 bits)
+   * - flush buffers (4 x 3 entries)
+     - 2,501
      - 7,036
      - 2,336
-   * - egress stages (x3)
+   * - egress 2:1 stages (x3)
+     - 2,006
      - 2,580
      - 582
    * - egress port register and skid buffer
+     - 1,174
      - 1,361
      - 387
-   * - AXI4-Lite slave, registers and counters
+   * - AXI4-Lite slave and registers
+     - 2,259
      - 2,243
      - 491
    * - BIST controller and broadcast
+     - 753
      - 815
      - 188
    * - drain control
+     - 144
      - 159
      - 34
-   * - reset synchronizers and registers, scan outputs
-     - 22
+   * - reset synchronizers and registers
+     - 15
+     - 15
      - 8
+   * - scan outputs and lane scan pins
+     - 6
+     - 7
+     - 0
    * - total
+     - 24,460
      - 34,038
      - 9,414
 
 The steering's multiplexers feed only the FIFO entries, so they are counted
-with the FIFOs. The lane came out 2% over its estimate of 24,000 cells.
-The top's own logic is 34,038 cells against an estimate of 15,000, and its
-flit buffers make the difference. The ingress registers and skid buffers,
-the bank FIFOs, the op transport, the flush buffers and the egress stages
-and port hold 7,177 of the top's 9,414 flops and take 24,801 cells, 73% of
-the top. Each stored bit costs about 3.5 cells: the flop, an inverter
-behind it and a multiplexer that loads or holds it. The kit's flops that
-synthesis uses have an inverted output only, and synthesis keeps every
-register's polarity so that the equivalence check can pair registers,
-which leaves 7,296 inverters directly behind flops in the top. The kit has
-no flop with an enable, so every register that holds its value takes a
-multiplexer. The largest items are the 16 bank FIFO entries of 132 bits and
-the 12 flush buffer entries of 192 bits, which FL_CREDITS = 3 sets. The
-directory logic itself takes 5,287 cells and the AXI4-Lite slave with its
-counters 2,243.
+with the FIFOs. Clock gating took the hold multiplexer from every gated
+register, and most of the saving lies where registers hold most: the bank
+FIFOs (8,231 to 5,254 cells), the flush buffers (7,036 to 2,501), the
+lane's partial hold and flush FIFO (6,811 to 4,248) and the ingress
+registers (3,573 to 2,407). The lane's pipeline registers had no
+multiplexer in 1.0, because they loaded in every cycle, and gain their
+gates without losing cells (L2 to L5 grew by 264 cells). The kit's flops
+have an inverted output only, and synthesis keeps every register in its RTL
+polarity so that the equivalence check can pair registers, which leaves
+3,238 inverters behind flops in the lane and 4,000 in the top, against
+3,786 and 7,296 in release 1.0. The largest items of the top are the 16
+bank FIFO entries of 132 bits and the 12 flush buffer entries of 192 bits,
+which FL_CREDITS = 3 sets.
 
 Synthesis adds no scan cells, because the flops become scan flops after the
 floorplan, in place. Layout adds the cells below, which
 ``make unit-sizes-layout`` counts by their names in the signed-off netlists
-of run 20, and it passes on both levels. Repair and the removal of cells
-left without a reader after scan stitching also change the number of
-synthesized cells, by -63 in the lane and +194 in the top.
+of run 21, beside release 1.0's. Repair and the removal of cells left
+without a reader after scan stitching also change the number of
+synthesized cells, by -42 in the lane and -41 in the top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 40 15 15 15 15
 
    * - added by layout
      - ``sre_lane``
+     - ``sre_lane`` 1.0
      - ``plinth_sre`` own
+     - ``plinth_sre`` 1.0
    * - repair buffers (slew, capacitance, fanout, wire length)
+     - 1,300
      - 1,728
+     - 5,046
      - 7,361
    * - hold buffers
+     - 1,905
      - 1,010
+     - 9,320
      - 4,275
    * - clock tree
+     - 480
      - 210
+     - 723
      - 366
    * - port buffers
      - 0
+     - 0
+     - 844
      - 844
    * - scan lock-up latch
      - 0
+     - 0
+     - 1
      - 1
    * - total
+     - 3,685
      - 2,948
+     - 15,934
      - 12,847
+
+Hold buffers more than doubled at the top. The flush buffer entries and
+the ingress skid and head registers are now gated, and their paths from
+the lanes' ``fl_data`` and from the ingress ports lost the delay of the
+hold multiplexer. They take 11.95% of the top's own cell area against the
+specification's 10%, which ``signoff/pending`` lists. The clock tree grew
+by a buffer behind each clock gate.
 
 The egress flit does not depend on SLOTS.
 
@@ -1249,7 +1443,7 @@ to write-back within 10, and no macro read and written on one edge.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - figure, run 20
+   * - figure, run 21
      - measured
      - bound
    * - ingress port to lane port, every lane (``make check-figures``)

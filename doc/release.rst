@@ -1,15 +1,147 @@
-=========================
-Plinth-SRE release 1.0
-=========================
+=====================
+Plinth-SRE releases
+=====================
 
-Release 1.0 is commit 9d9db45 (tag ``v1.0``). It holds the design, the
+Release 1.1
+===========
+
+Release 1.1 gates the clocks of every register group that holds its value,
+and keeps every target of release 1.0 but one. Its design, constraints and
+layout scripts are those of run 21, commit fbd7c46, whose build was judged
+in the working tree: the lane by a whole sign-off run, the top by a whole
+sign-off run, both with ``--record``, and both levels by every own check
+of the project. The release run, ``signoff run --release`` at both levels
+from a clean checkout with an empty build folder, has not been made, so
+release 1.1 is not cut and no tag names it.
+
+Verdicts of run 21
+------------------
+
+::
+
+   SIGNOFF PASS sre_lane: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS plinth_sre: 30 passed; not applicable: frozen, antenna, faults, record
+
+``make check-flat-timing``, ``check-xprop``, ``check-bist``,
+``check-scan-shift``, ``check-read-path``, ``check-pin-order`` and
+``check-top-model`` passed on run 21's sign-off netlists and parasitics.
+``make check-figures`` failed on one figure: hold buffers take 11.95% of the
+top's own cell area against 10% (``signoff/pending``).
+
+Figures against the targets and release 1.0
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 22 22
+
+   * - target
+     - required
+     - run 21
+     - release 1.0
+   * - setup and hold, lane / top, 3 modes
+     - slack >= 0
+     - +50.1 / +10.1 ps, +101.4 / +6.9 ps
+     - +46.2 / +12.3 ps, +99.0 / +10.3 ps
+   * - flat timing
+     - slack >= 0
+     - +48.4 / +6.9 ps
+     - +42.4 / +6.6 ps
+   * - workload power, lane / strip
+     - <= 34.1 / 172.1 mW
+     - 30.8 / 151.1 mW
+     - 37.9 / 191.3 mW
+   * - placed cells, all levels
+     - <= 141,000
+     - 140,317
+     - 156,747
+   * - static IR drop, lane / top
+     - <= 1.5%
+     - 2.65 mV (0.38%) / 8.92 mV (1.27%)
+     - 2.63 mV / 8.97 mV
+   * - hold buffers, top own
+     - < 10% of cell area
+     - 11.95% (not met)
+     - 5.15%
+   * - merge rate, BIST cycles
+     - 1,800 M/s, < 20,000
+     - 1,800, 5,127
+     - 1,800, 5,127
+   * - lane utilization, die areas
+     - 54 +- 1%, <= 14,170, <= 97,500 um2
+     - 54.2%, 13,428, 92,002 um2
+     - 53.7%, 13,908, 94,761 um2
+
+Views
+-----
+
+``make handoff`` wrote the views from run 21's layouts, and ``views/``
+commits them. Their sums at commit fbd7c46:
+
+::
+
+   53dc4354919cfa12889053943f35156422044a96806a3284589284c2bcc968fd  views/plinth_sre/pins_north_ingress.csv
+   350d75bc086c81c22f91974f7519c6e78ef8a892b3a37b67d38a8434ab392be7  views/plinth_sre/pins_south_egress.csv
+   022fd1bbac8df052b7dfc794a6d175926ef67b42bb6225523768fc82370f8e40  views/plinth_sre/pins_west_host.csv
+   51cf31669dd5e4b53659a131491cf7fc0b07b0265eb7a6cca678f8fb24cd1a2b  views/plinth_sre/plinth_sre.lef
+   bcd66258f32efc50078ddd8959497b24d14753728f26c86cb0caa96d3e61f4c1  views/plinth_sre/plinth_sre_bist.sdc
+   dbc2744cd8388374a3511dead6ae3ad623069e913ac535456565cfb894e86418  views/plinth_sre/plinth_sre_fast.lib
+   f1a78848b8782deb7f216329965d8cc4d6626cd6a86d4b73ac513d1535695d14  views/plinth_sre/plinth_sre_func.sdc
+   16f94ec12b41999db9429e48ec2aaca96456274b08139d3c1b7c36f0885c5c24  views/plinth_sre/plinth_sre_shift.sdc
+   9950e1fa94b58f02d37341b81c58bd7f112309c7b1396d1b3bf8a4bb9e4f18b8  views/plinth_sre/plinth_sre_slow.lib
+   1105d394237789f4f93b61ebfcc3f26faf256b232e7522f6f2c96b2d868cdff1  views/plinth_sre/plinth_sre_typical.lib
+   71607be8b946384ec144957b3574181a2a9b26fd10a3fbee9d7cf7924de8f8ce  views/sre_lane/pins_north_band.csv
+   dbd02454a1868a247f9a9879a19e1d13fa9ea528575f058d9e79332c1408c7be  views/sre_lane/pins_south_band.csv
+   30abaeefc99146152d0894d7510c1c9d4a63d2fd032ec795f4b6562532830db7  views/sre_lane/sre_lane.lef
+   2bc949af6168397b619b11d30c0c2505080ee299ee7ba852cc8ec4c9f53a0772  views/sre_lane/sre_lane_bist.sdc
+   d3e4a2e2b21155e0cfa0504004a63ed9d5638b3ff9b07be4219d08c1413e3ad6  views/sre_lane/sre_lane_fast.lib
+   c5a30433083a0c1aee2caa8ec7f88d10d7997ea8f3d30015af38b25b5e2e042d  views/sre_lane/sre_lane_func.sdc
+   ba076d7f42ad506b4dfe924403226b9647505094c4bcd57cd8b705435cd5485e  views/sre_lane/sre_lane_shift.sdc
+   f6f4b4eec1123297c5a029dfe515849874462694c15f3a36cf44de9800beab9d  views/sre_lane/sre_lane_slow.lib
+   5130a12b550cc7362f3a8a561145ca509e8a6501182831e20b0b801adea4e56e  views/sre_lane/sre_lane_typical.lib
+
+The layout files of the hand-off (``build/handoff``), with the sums of the
+build of run 21:
+
+::
+
+   39357b1b32066cf976e3f0cc38a59d11a25469d4aede5708236aa04daa5ad1b7  plinth_sre/plinth_sre.gds
+   ea7cf0abf033c55bce90ede4e1e25e6e749ca856f63e2c6f0dc4dfb6b6f8d900  plinth_sre/plinth_sre.v
+   ee15ac126f1336ff304a3b15b119c45eb8eef1f2bc0ae895b3fc4db496fb478e  plinth_sre/plinth_sre_fast.spef
+   bbccb322d307d1857d8aa3c0b6580d3166190ac4af4f36aad1759f236fbf0228  plinth_sre/plinth_sre_slow.spef
+   f8b000de981e5649c2440ad1f55c60668a0cc80e43728ceb251134e2ffe8af31  plinth_sre/plinth_sre_typical.spef
+   4e1a246508ee1408753610db8d583c318294d9f454b948b7066ee525d12a7ad9  sre_lane/sre_lane.gds
+   d439b53fef7191ecaabd5548083f9012089b13e9dbd3cc584892336190cfc406  sre_lane/sre_lane.v
+   bae9d66ae1aa60efb2dfad0c287b4aa007f410dda4e62150e30a19453cd0d220  sre_lane/sre_lane_fast.spef
+   7c9a1c7717cd35d7072d1a45071f45e601c54e6801224b8d95ed43e6aa9749fb  sre_lane/sre_lane_slow.spef
+   0cf979819c99805ac347df5596ea584e1aa892de0bd28cb6f77b6d9034dc2956  sre_lane/sre_lane_typical.spef
+
+Known limits of release 1.1
+---------------------------
+
+- The release run from a clean checkout was not made.
+- Hold buffers take 11.95% of the top's own cell area, over the
+  specification's 10%.
+- Three mutants survive that the locked bench cannot catch
+  (``signoff/pending``).
+- The cell count is over the requirements' estimate of about 111,000,
+  since the 24 macros fix SLOTS at 8.
+- Power, IR drop and macro timing rest on the SRAMs' typical-only views
+  and are estimates. The SRAM views charge every clock edge, so idle power
+  keeps their busy figure.
+- Sign-off's DRC judges a sample of the die's windows in each run.
+
+Release 1.0
+===========
+
+Release 1.0 is commit 9d9db45. It holds the design, the
 constraints and layout scripts of the closure run (run 20, commit c8cb005)
 with the hand-off extraction mended and run 20's recorded figures. Both
 levels were rebuilt from that commit in a clean checkout with an empty
 build folder, and each was judged by ``signoff run --release``.
 
-Release runs
-============
+Release runs of 1.0
+-------------------
 
 ::
 
@@ -18,8 +150,8 @@ Release runs
 
 Both ran from ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout, which also ran ``make handoff`` and every own check of the project (four-state reset, per-macro BIST, scan shift, figures, flat timing with setup +42.4 ps and hold +6.6 ps, read paths, pin order, top model): all passed. The full verdict lines are in ``runs/signoff_excerpts.rst``.
 
-Figures
-=======
+Figures of 1.0
+--------------
 
 The release runs rebuilt the layouts of run 20, and their figures lie
 within the record's 2% of run 20's (sign-off's ``record`` check).
@@ -56,8 +188,8 @@ within the record's 2% of run 20's (sign-off's ``record`` check).
      - about 111,000 placed
      - 156,747 placed (not met, see the README)
 
-Hand-off
-========
+Hand-off of 1.0
+---------------
 
 ``make handoff`` in the release checkout wrote these files into
 ``build/handoff``. The small views are committed under ``views/`` and equal
@@ -102,8 +234,8 @@ release checkout's ``MANIFEST``.
 The SRAM macros are the kit's abstracts with no layout, so they stay empty
 cells in both GDS files.
 
-Known limits
-============
+Known limits of 1.0
+-------------------
 
 - The cell count is over the requirements' estimate of about 111,000,
   since the 24 macros fix SLOTS at 8.
