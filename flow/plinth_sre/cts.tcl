@@ -133,9 +133,9 @@ report_clock_spread {core_clk axi_clk}
 # Read the constraints of every mode again behind the tree, so that port budgets count from the mean arrival
 load_modes {estimate_parasitics -placement}
 
-# Repair setup, then hold, in every mode
+# Repair setup, then hold with delay cells, in every mode
 repair_timing -setup
-repair_timing -hold -hold_margin $tree_hold_margin
+repair_hold -hold_margin $tree_hold_margin
 detailed_placement
 check_placement
 

@@ -28,10 +28,10 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_clock_spread {core_clk axi_clk}
 
-# Repair setup, then hold, in every mode on global routes
+# Repair setup, then hold with delay cells, in every mode on global routes
 load_modes {estimate_parasitics -global_routing}
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
+repair_hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
 
 detailed_placement
 check_placement

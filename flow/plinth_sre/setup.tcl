@@ -149,3 +149,18 @@ proc repair_design_with_held_pins {} {
   }
   detailed_placement
 }
+
+# Repair hold with the kit's delay cells
+# The gated top lost the hold multiplexers in front of its ingress, flush and bank registers. With buffers
+# alone, run 21's hold repair put 9,320 of them (774 um2, 11.95% of the top's cell area) on those paths,
+# 3,851 on the ingress data ports alone, whose minimum input delay is 0 from the mean clock arrival. The
+# bar on the fractional sizes, which each stage sets as the platform does, also keeps out the kit's hold
+# cells HB1xp67 to HB4xp67. At FF and 1 fF, HB4xp67 delays 36 ps in 0.102 um2 and BUFx2 14 ps in
+# 0.073 um2, so a delay cell gives about twice the hold delay for its area. Only the RVT ones are freed,
+# and only for hold repair, so that neither setup nor electrical repair takes these weak cells as drivers.
+set ::hold_cells [get_lib_cells HB?xp67_ASAP7_75t_R]
+proc repair_hold {args} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold {*}$args
+  set_dont_use $::hold_cells
+}
