@@ -906,6 +906,16 @@ in L5 beside the stored one and select between the two differences, which
 takes the forwarding multiplexer off the path. The top has more margin and
 would follow the lane.
 
+Hold is repaired at FF in all three modes after the clock tree and again
+on global routes. The lane repairs it with buffers. The top repairs it with
+the kit's RVT delay cells HB1xp67 to HB4xp67, which the stages free for
+hold repair alone: the gated ingress registers lost the delay of their
+hold multiplexers, and their ports may arrive at the mean clock arrival
+(minimum input delay 0), so the top needs about twice as much hold delay
+as in release 1.0. A delay cell gives about twice a BUFx2's delay for its
+area, which took the top's hold buffers from 11.95% to 7.47% of its cell
+area (run record "Hold repair with delay cells", ``make hold-buffers``).
+
 Floorplan
 =========
 

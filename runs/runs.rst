@@ -292,6 +292,15 @@ typical-only Liberty derated by 10% and are estimates.
      - 
      - 
      - 
+   * - top 22a, hold repair with delay cells (``hold_cells.rst``), flow and sign-off groups
+     - GDS
+     - +120.2
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 37,517 placed
+     - 6,234 cells; hold buffers 7.47%
 
 Records: `lane_first_pass.rst`, `top_first_pass.rst`, `bench_and_mutants.rst`, `second_pass.rst`,
-`third_pass.rst`, `extraction.rst`, `gating_pass.rst`, `idle_power.rst`, `signoff_excerpts.rst`, `bist_record.rst`, `read_path.rst`, `worst_paths.rst`.
+`third_pass.rst`, `extraction.rst`, `gating_pass.rst`, `hold_cells.rst`, `idle_power.rst`, `signoff_excerpts.rst`, `bist_record.rst`, `read_path.rst`, `worst_paths.rst`.
