@@ -98,6 +98,15 @@ state.
      - 2.355 (1.9%)
      - 0.087 (0.1%)
      - 113.203 (93.3%)
+   * - strip
+     - 1.1, run 22
+     - 121.653
+     - 69.653
+     - 52.0
+     - 6.012 (4.9%)
+     - 2.350 (1.9%)
+     - 0.087 (0.1%)
+     - 113.203 (93.1%)
 
 The SRAM column holds Liberty's SRAM power and the added figure together.
 The release 1.1 rows come from ``make idle-power`` on the build of run 21
@@ -108,8 +117,17 @@ lose nearly all of their power, 2.818 to 0.797 mW and 5.676 to 0.066 mW in
 the lane, because every gated register group is shut while no op flows.
 The SRAMs keep their busy figure, so they hold 96.5% of the lane's idle
 power.
-The top's own share of the strip is 30.178 mW, with 6.0 mW of it added for
-the directory banks.
+The top's own share of the strip is 20.874 mW (the strip less its four
+lanes), with 6.0 mW of it added for the directory banks. An earlier version
+of this record gave 30.178 mW here, which the table does not bear out.
+
+The row run 22 comes from ``make idle-power IDLE_BUILD=/work/rel/build
+IDLE_NAME=run22`` at commit 7cc24dd, on the build of commit e40df57 from a
+clean checkout, whose top repairs hold with delay cells (run record "Hold
+repair with delay cells"). Its lanes gave run 21's figures to the
+microwatt. The strip draws 0.271 mW more at rest than run 21's, all of it
+in the top's clock network and hold cells (clock 5.737 to 6.012 mW), and
+the top's own share is 21.143 mW, 6.0 mW of it added for the banks.
 
 On the workload, sign-off's power check of release 1.0's lane (``signoff
 run signoff/sre_lane.toml --only power``) gave 37.923 mW: clock 2.818,
@@ -148,4 +166,6 @@ These were not covered:
   timer leaves the lane part out of the driver's network. At rest only the
   lanes' clock input toggles, whose wire inside the lane is 4.05 fF, about
   2 uW per lane.
-- Release 1.1 was measured on run 21's build, not on a release checkout.
+- Release 1.1 was measured on run 21's build and on run 22's build from a
+  clean checkout of e40df57, not on the release run's own build, whose
+  layouts the release run's ``rebuilt`` and ``record`` checks compare.
