@@ -125,6 +125,28 @@ scripts of commit 03dd92c (an earlier wording of the new comment in
      - 0
      - 0
 
+Run 22 is the build of commit e40df57 from a clean checkout, whose top
+repeats trial 22a cell for cell (``make hold-buffers
+HOLD_BUILD=/work/rel/build``: 6,485 buffers, 465.8 um2, the same cells).
+Its clock tree (``make clock-tree``) moved a little, since the delay cells
+legalise differently before the tree is evened out on global routes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - top, corner
+     - flops, run 21: mean gated, free (spread)
+     - flops, run 22: mean gated, free (spread)
+   * - SS
+     - 732.1, 737.7 (75.6) ps
+     - 734.5, 733.9 (85.8) ps
+   * - FF
+     - 430.1, 434.2 (70.5) ps
+     - 437.9, 439.6 (73.8) ps
+
+The lane's tree is run 21's to the tenth of a picosecond.
+
 On trial 22a's routed strip, ``signoff run --only
 slack,electrical,corners,routing,placement`` passed every item of those
 groups (54 slack items, 19 electrical). The whole sign-off of the change
