@@ -1123,7 +1123,7 @@ At 0.63 V each share is 9.45 mV. Each 256x64 macro counts 2.5 mW and each
 smaller macro 1.5 mW, so a lane's macros draw 4 x 2.5 + 1.5 = 11.5 mW and
 the directory banks 6 mW. Sign-off measures the drop at the typical
 corner, whose supply is 0.7 V, and gives it as a share of 0.7 V. Sign-off
-of run 21 gave these figures on the workload, the lanes counted by their
+of run 22 gave these figures on the workload, the lanes counted by their
 own run:
 
 .. list-table::
@@ -1131,7 +1131,7 @@ own run:
    :widths: 22 22 22 34
 
    * - level
-     - power, run 21 (1.0)
+     - power, run 22 (1.0)
      - static IR drop
      - share of 0.7 V and of 0.63 V
    * - ``sre_lane``
@@ -1140,8 +1140,8 @@ own run:
      - 0.38% and 0.42%
    * - strip
      - 151.1 mW (191.3 mW)
-     - 8.92 mV in the top
-     - 1.27% and 1.42%
+     - 8.93 mV in the top
+     - 1.28% and 1.42%
 
 These figures are estimates, because the SRAM views are typical only, and
 the analysis is static with ideal supplies at the M7 pins. Clock gating
@@ -1197,12 +1197,13 @@ which the timing reports of mode ``bist`` show.
 Sizes
 =====
 
-The plan's size is the measured size of run 21. Synthesis gives 21,348
-standard cells and 5 macros per lane and 24,460 standard cells and 4 macros
-of the top's own, 109,852 standard cells in all, and layout brings them to
-140,317 placed cells, against 156,747 in release 1.0. The requirements
-estimate about 111,000 placed cells, and the design stands 26% over
-that estimate. The plan's sizing rule would set SLOTS = 6 from the
+The plan's size is the measured size of run 22, whose synthesis equals
+run 21's. Synthesis gives 21,348 standard cells and 5 macros per lane and
+24,460 standard cells and 4 macros of the top's own, 109,852 standard cells
+in all, and layout brings them to 137,481 placed cells, against 156,747 in
+release 1.0 (140,317 in run 21, before the top's hold repair took delay
+cells). The requirements estimate about 111,000 placed cells, and the
+design stands 24% over that estimate. The plan's sizing rule would set SLOTS = 6 from the
 synthesized total of release 1.0, but that gives 20 macros where the
 requirements fix 24 macros and a BIST over all 24, so SLOTS stays 8 (design
 review, R18), inside the range of 6 to 12 that the requirements accept. No
@@ -1225,12 +1226,12 @@ unit was padded or cut to meet the estimate.
    * - ``plinth_sre`` own
      - 24,460
      - 9,414
-     - 40,353
+     - 37,517
      - 4
    * - all levels
      - 109,852
      - 33,330
-     - 140,317
+     - 137,481
      - 24
 
 Both levels are synthesized flat, and only registers and macros keep their
@@ -1378,7 +1379,7 @@ which FL_CREDITS = 3 sets.
 Synthesis adds no scan cells, because the flops become scan flops after the
 floorplan, in place. Layout adds the cells below, which
 ``make unit-sizes-layout`` counts by their names in the signed-off netlists
-of run 21, beside release 1.0's. Repair and the removal of cells left
+of run 22, beside release 1.0's. Repair and the removal of cells left
 without a reader after scan stitching also change the number of
 synthesized cells, by -42 in the lane and -41 in the top.
 
@@ -1399,7 +1400,7 @@ synthesized cells, by -42 in the lane and -41 in the top.
    * - hold buffers
      - 1,905
      - 1,010
-     - 9,320
+     - 6,485
      - 4,275
    * - clock tree
      - 480
@@ -1419,15 +1420,18 @@ synthesized cells, by -42 in the lane and -41 in the top.
    * - total
      - 3,685
      - 2,948
-     - 15,934
+     - 13,099
      - 12,847
 
-Hold buffers more than doubled at the top. The flush buffer entries and
-the ingress skid and head registers are now gated, and their paths from
-the lanes' ``fl_data`` and from the ingress ports lost the delay of the
-hold multiplexer. They take 11.95% of the top's own cell area against the
-specification's 10%, which ``signoff/pending`` lists. The clock tree grew
-by a buffer behind each clock gate.
+Hold buffers grew by half at the top. The ingress skid and head
+registers, the flush buffer entries and the bank registers are now gated,
+and their paths lost the delay of the hold multiplexer; the ingress data
+ports alone needed 3,851 buffers in run 21. Run 21 repaired hold with
+buffers, which took 11.95% of the top's own cell area against the
+specification's 10%. Run 22 repairs the top's hold with the kit's delay
+cells (section Timing), which take 6,485 cells and 7.47% of its cell area
+(``make check-figures``, ``make hold-buffers``). The clock tree grew by a
+buffer behind each clock gate.
 
 The egress flit does not depend on SLOTS.
 
@@ -1496,6 +1500,9 @@ The project's own checks beside sign-off are run by make:
      - The targets that sign-off does not measure: lane utilization,
        channel widths, SLVT share, hold buffer share, chain length spread,
        latencies and BIST cycles.
+   * - ``hold-buffers``
+     - Hold buffers of both routed levels, grouped by the pins that they
+       delay and drive, and by cell. It reports and judges nothing.
    * - ``unit-sizes``
      - Cells and flops per unit of both synthesized netlists, held to the
        synthesis result (section Sizes). ``unit-sizes-layout`` counts the

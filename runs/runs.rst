@@ -2,7 +2,7 @@
 Runs
 ====
 
-One row for each run that decided something. Lane 3 and top 13 to 14 are at commit 0b95c48 or its parent flow state; lane 4 and top 15 to 19 are recorded in ``second_pass.rst``; run 19 is at commit 101231e, run 20 at c8cb005 (``third_pass.rst``). Timing is the flow's own at SS
+One row for each run that decided something. Lane 3 and top 13 to 14 are at commit 0b95c48 or its parent flow state; lane 4 and top 15 to 19 are recorded in ``second_pass.rst``; run 19 is at commit 101231e, run 20 at c8cb005 (``third_pass.rst``); run 21 at fbd7c46 (``gating_pass.rst``); trial 22a in the working tree and run 22 at e40df57 from a clean checkout (``hold_cells.rst``); the release run of 1.1 at 074a67c. Timing is the flow's own at SS
 (setup) and FF (hold) with 5% derates and the specification's uncertainty,
 unless the row says sign-off. Figures that depend on the SRAM views rest on
 typical-only Liberty derated by 10% and are estimates.
@@ -301,6 +301,24 @@ typical-only Liberty derated by 10% and are estimates.
      - 0
      - 37,517 placed
      - 6,234 cells; hold buffers 7.47%
+   * - top 22, clean checkout of e40df57, sign-off whole with ``--record``
+     - sign-off
+     - +120.7
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 37,517 placed
+     - 6,234 cells; power, ir, levels and goals could not run (no lane report) and were run again with ``--only``
+   * - run 22, flat timing on sign-off parasitics
+     - flat timing
+     - +48.4
+     - 0
+     - +2.4
+     - 
+     - 
+     - 
+     - 
 
 Records: `lane_first_pass.rst`, `top_first_pass.rst`, `bench_and_mutants.rst`, `second_pass.rst`,
 `third_pass.rst`, `extraction.rst`, `gating_pass.rst`, `hold_cells.rst`, `idle_power.rst`, `signoff_excerpts.rst`, `bist_record.rst`, `read_path.rst`, `worst_paths.rst`.
