@@ -319,6 +319,15 @@ typical-only Liberty derated by 10% and are estimates.
      - 
      - 
      - 
+   * - release 1.1, clean checkout of 074a67c, sign-off ``--release``, both levels (PASS)
+     - sign-off
+     - +50.1 lane, +120.7 top
+     - 0
+     - +10.1 lane, +6.4 top
+     - 0
+     - 0
+     - 137,481 placed, all levels
+     - 6,234 cells (top); flat +48.4 / +2.4
 
 Records: `lane_first_pass.rst`, `top_first_pass.rst`, `bench_and_mutants.rst`, `second_pass.rst`,
 `third_pass.rst`, `extraction.rst`, `gating_pass.rst`, `hold_cells.rst`, `idle_power.rst`, `signoff_excerpts.rst`, `bist_record.rst`, `read_path.rst`, `worst_paths.rst`.
