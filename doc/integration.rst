@@ -12,9 +12,12 @@ is specified in the Plinth-SRE interface document, and the design with its
 floorplan and budgets in the Plinth-SRE specification.
 
 This is release 1.1, which gates the clocks of every register group that
-holds its value. Figures below name the run that made them (run 21 is the
-build of release 1.1 that sign-off judged), and the section Sign-off lists
-what was measured and what was not checked.
+holds its value. Figures below name the run that made them: the release
+run of 1.1 (commit 074a67c, from a clean checkout), run 22 (commit
+e40df57, whose layouts the release run rebuilt) or run 21 (the same design
+with the top's hold repaired by buffers, whose lane and pins equal run
+22's). The section Sign-off lists what was measured and what was not
+checked.
 
 
 Hand-off views
@@ -65,8 +68,9 @@ the power grid.
    * - ``width``
      - Extent of the pin along the edge, in um (0.024 for every pin).
 
-The files in ``views/`` and the figures below come from the routed layouts
-of run 21. The pitch is the step between neighbouring pins of a group.
+The files in ``views/`` come from the routed layouts of the release run,
+and the pin figures below from those of run 21, whose pins are the
+same. The pitch is the step between neighbouring pins of a group.
 Where a supply strap stands in the way, or a pin is moved to the nearest
 track, the step changes, so a pitch is given as its usual value followed by
 the smallest and largest step in parentheses.
@@ -607,8 +611,8 @@ pins) and on the top's own M6 and M5 straps.
 Static IR drop is limited to 3% of 0.63 V per rail, split into 1.5%
 (9.45 mV) inside the lane and 1.5% in the top, from the M7 pins to the
 lanes' pins and to the top's cells. Nothing of the 3% is left for your
-grid, so budget its drop to the M7 pins at chip level. Sign-off of run 21
-gave these figures, all estimates because the SRAM views are typical only.
+grid, so budget its drop to the M7 pins at chip level. Sign-off of the
+release run gave these figures, all estimates because the SRAM views are typical only.
 Sign-off computes the drop at its typical corner, whose supply is 0.7 V.
 
 .. list-table::
@@ -625,11 +629,11 @@ Sign-off computes the drop at its typical corner, whose supply is 0.7 V.
      - 0.38% and 0.42%
    * - whole strip, lanes by their own run
      - 151.1 mW
-     - 8.92 mV in the top
-     - 1.27% and 1.42%
+     - 8.93 mV in the top
+     - 1.28% and 1.42%
 
 At rest, with the ingress enabled and no traffic, a lane draws 25.1 mW and
-the strip 121.4 mW (run record "Idle power"), most of it in the SRAMs,
+the strip 121.7 mW in run 22 (run record "Idle power"), most of it in the SRAMs,
 whose views charge every clock edge.
 
 
@@ -639,7 +643,7 @@ Scan
 Every flop is on one of 22 scan chains between ``scan_in[k]`` and
 ``scan_out[k]``. Chains 0 to 15 are the lanes' own, bit 4l+c being chain c
 of lane l, and chains 16 to 21 are the top's. In the signed-off netlists of
-run 21 each lane chain holds 1,494 to 1,495 flops and each top chain 1,569,
+the release run each lane chain holds 1,494 to 1,495 flops and each top chain 1,569,
 so a full load takes 1,569 shifts, 15.7 us at 100 MHz. Every scan flop's QN
 drives the next flop's SI, so each flop inverts the shifted data, and your
 patterns must allow for that.
@@ -651,7 +655,8 @@ pins must be low. The top's chains put their ``axi_clk`` flops first, so a
 chain changes clock port at most once, and the one chain that does so
 passes through a lock-up latch. The tester gets 2.0 ns of the 10 ns shift
 period on every port, in and out. ``make check-scan-shift`` shifted through
-all 22 chains of the signed-off netlists of run 21, with the clock gates in.
+all 22 chains of the signed-off netlists of the release run, with the
+clock gates in.
 
 
 Memory BIST
@@ -704,7 +709,7 @@ Run it as follows:
 #. Write CTRL with ``ingress_enable`` 1 to resume traffic.
 
 A run takes 5,127 core cycles, about 5.7 us at 900 MHz, against a limit of
-20,000. The testbench measured that length in run 21 (``+test=bist``, read
+20,000. The testbench measured that length in the release run (``+test=bist``, read
 by ``make check-figures``), and ``make check-bist`` read the same value from
 BIST_CYCLES on the signed-off netlists. In that check, with the polling of
 STATUS over AXI4-Lite, ``bist_done`` was seen 5,140 core cycles after the
@@ -742,7 +747,7 @@ the result once the slave is out of reset.
 (the synthesized ones before sign-off), once with every macro clean and then
 once for each macro with bit 5 of every row of that macro stuck at 0, and
 prints the result per macro. ``BIST_FAULTS`` selects the faulty macros by their
-BIST_FAIL bits (all by default, or a list such as 13). In run 21 the clean
+BIST_FAIL bits (all by default, or a list such as 13). In the release run the clean
 run passed every macro, and each of the 24 faulty runs failed its own
 macro alone.
 
@@ -750,34 +755,36 @@ macro alone.
 Sign-off
 ========
 
-Run 20 is a whole run of ``make signoff`` on both levels, from a clean
-checkout.
+The release run of 1.1 is a whole run of ``make signoff
+SIGNOFF_ARGS=--release`` on both levels, from a clean checkout of commit
+074a67c with an empty build folder.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - check
-     - result in run 21
-   * - sign-off of ``sre_lane``
-     - ``SIGNOFF PASS`` with 29 checks. Setup slack 50.1 ps at SS, hold
+     - result in the release run of 1.1
+   * - sign-off of ``sre_lane``, ``--release``
+     - ``SIGNOFF PASS`` with 30 checks. Setup slack 50.1 ps at SS, hold
        slack 10.1 ps at FF, in modes ``func``, ``bist`` and ``shift``.
-   * - sign-off of ``plinth_sre``
-     - ``SIGNOFF PASS`` with 30 checks, its ``levels`` check on the lane's
-       run. Setup slack 101.4 ps, hold slack 6.9 ps.
+   * - sign-off of ``plinth_sre``, ``--release``
+     - ``SIGNOFF PASS`` with 31 checks, its ``levels`` check on the lane's
+       run. Setup slack 120.7 ps, hold slack 6.4 ps.
    * - flat timing of both levels (``make check-flat-timing``)
      - Pass on the sign-off netlists and extracted parasitics, setup
-       48.4 ps and hold 6.9 ps at worst, in all three modes, and every
-       clock gate enable met.
+       48.4 ps and hold 2.4 ps at worst, in all three modes, and every
+       clock gate enable met. The 2.4 ps is an AXI4-Lite address input in
+       mode ``shift`` at FF, 4 ps below the top's own figure.
    * - four-state reset (``make check-xprop``), BIST per macro
        (``make check-bist``), scan shift (``make check-scan-shift``),
        SRAM read paths (``make check-read-path``), pin order
        (``make check-pin-order``), top model (``make check-top-model``)
      - Pass.
    * - figure targets (``make check-figures``)
-     - Fail on one figure: hold buffers take 11.95% of the top's own cell
-       area against 10%. Every other target is met, and the final lane
-       utilization is 54.2%.
+     - Pass. Hold buffers take 7.47% of the top's own cell area, 3.87% of
+       the lane's and 4.87% of all levels', and the final lane utilization
+       is 54.2%.
 
 These were not checked, and you must cover them at chip level where they
 matter:
@@ -786,16 +793,15 @@ matter:
   10%, and every figure of macro timing, power and IR drop is an estimate.
 - The IR drop is static, with ideal supplies on the M7 pin shapes and no
   bump or package model. Dynamic drop was not analysed.
-- The sign-off DRC draws sample windows of the die. In run 20 it judged
-  36 of the lane's 153 windows and 201 of the top's 1,001 in each draw.
-  With four further seeds the lane's five draws covered 88 distinct
+- The sign-off DRC draws sample windows of the die. In the release run it
+  judged 36 of the lane's 144 windows and 195 of the top's 975. In run 20,
+  with four further seeds, the lane's five draws covered 88 distinct
   windows, and the top's count is given in the run record "Closure pass",
-  section DRC draws.
-  The other windows were not checked. The DRC does not judge the rules
-  whose markers stock blocks of the kit also show, 11 rules with 13,446
-  markers in the lane and 13 rules with 105,497 markers at the top in
-  run 20. The SRAM macros are empty cells in the GDS.
+  section DRC draws. The other windows were not checked. The DRC does not
+  judge the rules whose markers stock blocks of the kit also show, 11 rules
+  with 14,214 markers in the lane and 12 rules with 104,000 markers at the
+  top in the release run. The SRAM macros are empty cells in the GDS.
 - Power rests on activity from a simulation without cell delays, so glitch
   power is left out.
-- In the RTL checks of run 21, 92 of the lane's 18,480 compare points rest
-  on 20,000 random cycles, not on a proof.
+- In the RTL check of the release run, 102 of the lane's 18,480 compare
+  points rest on 20,000 random cycles, not on a proof.

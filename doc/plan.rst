@@ -868,8 +868,10 @@ One more transport register keeps a lane at full rate but uses the last
 spare cycle of that loop.
 
 Flat timing of both levels on their extracted parasitics times every one of
-these paths as routed. In run 21 its worst slack over the whole strip was
-48.4 ps for setup and 6.9 ps for hold (``make check-flat-timing``).
+these paths as routed. In the release run of 1.1 its worst slack over the
+whole strip was 48.4 ps for setup and 2.4 ps for hold, the latter on an
+AXI4-Lite address input in mode ``shift`` at FF (``make
+check-flat-timing``).
 
 
 Timing
@@ -877,7 +879,7 @@ Timing
 
 Both levels are closed at 1.111 ns at SS with the specification's 33 ps
 setup uncertainty and 5% OCV, and hold at FF with 8 ps. The worst setup
-paths of run 21 at SS show what limits each level:
+paths of the release run of 1.1 at SS show what limits each level:
 
 .. list-table::
    :header-rows: 1
@@ -893,9 +895,13 @@ paths of run 21 at SS show what limits each level:
        the forwarding multiplexer and the exponent subtraction, one
        48-load rebuffer, and a hold buffer at the launching register.
    * - ``plinth_sre``
-     - An ingress head register through the steering to a bank FIFO
-       entry, from the west end into the bank.
-     - Wire along the west end and the FIFO's write multiplexer.
+     - An ingress head register's bitmap through a chain of full adders
+       and the steering's select logic to the enable of a clock gate
+       (+120.7 ps).
+     - The gate is clocked 185 ps before the launching register and takes
+       74 ps of setup, so the enable has about 0.8 ns. Seven full adders
+       and eight gates of OR and AO logic fill it, after a delay cell of
+       48 ps at the launching register that hold repair put there.
 
 ``runs/worst_paths.rst`` gives each path whole. For a faster grade, the
 lane's L5 to L6 path would be tried first. Synthesis holds SLVT to 2 to 4%

@@ -5,31 +5,43 @@ Plinth-SRE releases
 Release 1.1
 ===========
 
-Release 1.1 gates the clocks of every register group that holds its value,
-and keeps every target of release 1.0 but one. Its design, constraints and
-layout scripts are those of run 21, commit fbd7c46, whose build was judged
-in the working tree: the lane by a whole sign-off run, the top by a whole
-sign-off run, both with ``--record``, and both levels by every own check
-of the project. The release run, ``signoff run --release`` at both levels
-from a clean checkout with an empty build folder, has not been made, so
-release 1.1 is not cut and no tag names it.
+Release 1.1 is commit 074a67c, tagged ``v1.1``. It gates the clocks of
+every register group that holds its value, and keeps every target of
+release 1.0. Its design, constraints and layout scripts are those of run 22
+(commit e40df57): run 21's gated design, whose top repairs hold with the
+kit's delay cells (run record "Hold repair with delay cells"). Commit
+074a67c adds run 22's recorded figures and records to e40df57.
 
-Verdicts of run 21
-------------------
+The release run was ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=8``
+in a clean checkout of 074a67c with an empty build folder, at 4 threads.
+It built both levels to GDS, wrote the hand-off (``make handoff``), ran
+``signoff run --release`` on the lane and then on the top, and then every
+own check of the project.
+
+Verdicts of the release run
+---------------------------
 
 ::
 
-   SIGNOFF PASS sre_lane: 29 passed; not applicable: frozen, antenna, levels, faults, record
-   SIGNOFF PASS plinth_sre: 30 passed; not applicable: frozen, antenna, faults, record
+   SIGNOFF PASS sre_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS plinth_sre: 31 passed; not applicable: frozen, antenna, faults
 
-``make check-flat-timing``, ``check-xprop``, ``check-bist``,
-``check-scan-shift``, ``check-read-path``, ``check-pin-order`` and
-``check-top-model`` passed on run 21's sign-off netlists and parasitics.
-``make check-figures`` failed on one figure: hold buffers take 11.95% of the
-top's own cell area against 10% (``signoff/pending``).
+Every own check of the project then passed on the release run's netlists
+and parasitics: ``check-xprop``, ``check-bist`` (each of the 24 faulty
+macros found alone), ``check-scan-shift`` (all 22 chains), ``check-figures``,
+``check-flat-timing``, ``check-read-path``, ``check-pin-order`` and
+``check-top-model``. Every check line of both runs is in
+``runs/signoff_excerpts.rst``; ``runs/worst_paths.rst`` and
+``runs/bist_record.rst`` were written from the release run's reports.
+Continuous integration passed 11 of 11 steps in a clean clone with an
+empty HOME at commit 0375512.
 
 Figures against the targets and release 1.0
 -------------------------------------------
+
+Timing, power, IR drop, cells and areas are sign-off's figures of the
+release run, which equal run 22's recorded ones (the ``record`` check);
+hold buffer shares, utilization and latencies are ``make check-figures``'s.
 
 .. list-table::
    :header-rows: 1
@@ -37,32 +49,44 @@ Figures against the targets and release 1.0
 
    * - target
      - required
-     - run 21
+     - release 1.1
      - release 1.0
    * - setup and hold, lane / top, 3 modes
      - slack >= 0
-     - +50.1 / +10.1 ps, +101.4 / +6.9 ps
+     - +50.1 / +10.1 ps, +120.7 / +6.4 ps
      - +46.2 / +12.3 ps, +99.0 / +10.3 ps
    * - flat timing
      - slack >= 0
-     - +48.4 / +6.9 ps
+     - +48.4 / +2.4 ps
      - +42.4 / +6.6 ps
+   * - clock gate enables, setup at SS / hold at FF
+     - slack >= 0
+     - lane +226.0 / +74.1 ps, top +120.2 / +35.6 ps
+     - no gates
    * - workload power, lane / strip
      - <= 34.1 / 172.1 mW
      - 30.8 / 151.1 mW
      - 37.9 / 191.3 mW
+   * - idle power, lane / strip (run 22's build)
+     - recorded
+     - 25.1 / 121.7 mW
+     - 32.8 / 161.2 mW
    * - placed cells, all levels
      - <= 141,000
-     - 140,317
+     - 137,481 (4 x 24,991 + 37,517)
      - 156,747
    * - static IR drop, lane / top
      - <= 1.5%
-     - 2.65 mV (0.38%) / 8.92 mV (1.27%)
+     - 2.65 mV (0.38%) / 8.93 mV (1.28%)
      - 2.63 mV / 8.97 mV
-   * - hold buffers, top own
+   * - hold buffers, lane / top own / all levels
      - < 10% of cell area
-     - 11.95% (not met)
-     - 5.15%
+     - 3.87% / 7.47% / 4.87%
+     - 2.02% / 5.15% / 2.94%
+   * - SLVT share, all levels
+     - <= 25% of cells
+     - 4.0%
+     - 2.5%
    * - merge rate, BIST cycles
      - 1,800 M/s, < 20,000
      - 1,800, 5,127
@@ -75,8 +99,9 @@ Figures against the targets and release 1.0
 Views
 -----
 
-``make handoff`` wrote the views from run 21's layouts, and ``views/``
-commits them. Their sums at commit fbd7c46:
+The release run's ``make handoff`` wrote the views, and sign-off's
+``rebuilt`` check found them equal to the ones that ``views/`` commits. The
+sums of the release checkout's ``MANIFEST`` (commit 074a67c, tree clean):
 
 ::
 
@@ -84,12 +109,12 @@ commits them. Their sums at commit fbd7c46:
    350d75bc086c81c22f91974f7519c6e78ef8a892b3a37b67d38a8434ab392be7  views/plinth_sre/pins_south_egress.csv
    022fd1bbac8df052b7dfc794a6d175926ef67b42bb6225523768fc82370f8e40  views/plinth_sre/pins_west_host.csv
    51cf31669dd5e4b53659a131491cf7fc0b07b0265eb7a6cca678f8fb24cd1a2b  views/plinth_sre/plinth_sre.lef
-   bcd66258f32efc50078ddd8959497b24d14753728f26c86cb0caa96d3e61f4c1  views/plinth_sre/plinth_sre_bist.sdc
-   dbc2744cd8388374a3511dead6ae3ad623069e913ac535456565cfb894e86418  views/plinth_sre/plinth_sre_fast.lib
-   f1a78848b8782deb7f216329965d8cc4d6626cd6a86d4b73ac513d1535695d14  views/plinth_sre/plinth_sre_func.sdc
-   16f94ec12b41999db9429e48ec2aaca96456274b08139d3c1b7c36f0885c5c24  views/plinth_sre/plinth_sre_shift.sdc
-   9950e1fa94b58f02d37341b81c58bd7f112309c7b1396d1b3bf8a4bb9e4f18b8  views/plinth_sre/plinth_sre_slow.lib
-   1105d394237789f4f93b61ebfcc3f26faf256b232e7522f6f2c96b2d868cdff1  views/plinth_sre/plinth_sre_typical.lib
+   ff5d7265ecfe7d00ccb6d1ea362e0bc867ced8c8bcea810da4dbfe67de94fdb6  views/plinth_sre/plinth_sre_bist.sdc
+   c8c5b492632519a8d277baf14eb21d66486972a22054dcf7196d337019b54fdb  views/plinth_sre/plinth_sre_fast.lib
+   7209918f2a57212ed137dec555b49fe087efa8db0679aa5cd6a867c66ce77603  views/plinth_sre/plinth_sre_func.sdc
+   1e58c07e1a8dc35371a5bcf9077d7a5a16ec89fbf2454fc1da008476edea0ba0  views/plinth_sre/plinth_sre_shift.sdc
+   5fe93bb05a7d1422fbdebf588adb9625bdcf61c5135e02876db524825d28f3e3  views/plinth_sre/plinth_sre_slow.lib
+   095edfed8ba1be21605bd0693cc94a86a12120978b5f8ba6252e678f0d11fdee  views/plinth_sre/plinth_sre_typical.lib
    71607be8b946384ec144957b3574181a2a9b26fd10a3fbee9d7cf7924de8f8ce  views/sre_lane/pins_north_band.csv
    dbd02454a1868a247f9a9879a19e1d13fa9ea528575f058d9e79332c1408c7be  views/sre_lane/pins_south_band.csv
    30abaeefc99146152d0894d7510c1c9d4a63d2fd032ec795f4b6562532830db7  views/sre_lane/sre_lane.lef
@@ -100,36 +125,37 @@ commits them. Their sums at commit fbd7c46:
    f6f4b4eec1123297c5a029dfe515849874462694c15f3a36cf44de9800beab9d  views/sre_lane/sre_lane_slow.lib
    5130a12b550cc7362f3a8a561145ca509e8a6501182831e20b0b801adea4e56e  views/sre_lane/sre_lane_typical.lib
 
-The layout files of the hand-off (``build/handoff``), with the sums of the
-build of run 21:
+The layout files of the hand-off (``build/handoff``) in the same
+manifest:
 
 ::
 
-   39357b1b32066cf976e3f0cc38a59d11a25469d4aede5708236aa04daa5ad1b7  plinth_sre/plinth_sre.gds
-   ea7cf0abf033c55bce90ede4e1e25e6e749ca856f63e2c6f0dc4dfb6b6f8d900  plinth_sre/plinth_sre.v
-   ee15ac126f1336ff304a3b15b119c45eb8eef1f2bc0ae895b3fc4db496fb478e  plinth_sre/plinth_sre_fast.spef
-   bbccb322d307d1857d8aa3c0b6580d3166190ac4af4f36aad1759f236fbf0228  plinth_sre/plinth_sre_slow.spef
-   f8b000de981e5649c2440ad1f55c60668a0cc80e43728ceb251134e2ffe8af31  plinth_sre/plinth_sre_typical.spef
-   4e1a246508ee1408753610db8d583c318294d9f454b948b7066ee525d12a7ad9  sre_lane/sre_lane.gds
+   93ff2adb94379d7b9c1bdc377529e9e7a6a261c2a63b379a96f62888b094b6e9  plinth_sre/plinth_sre.gds
+   184a6f1b4d26077b6f5f855efec93b89602724be03b8dc0a8e829ffe2a33ccd5  plinth_sre/plinth_sre.v
+   806aac774d629d7f6c67ea09e44fdd9341eb4c994a53ce44bdc103a6896367fa  plinth_sre/plinth_sre_fast.spef
+   f137e25122481a11e2edb7d41f77a4b23839e57c63936890bf3c06afc1dd970a  plinth_sre/plinth_sre_slow.spef
+   02a421fdd375b06e81fd76eb44934a75316145abe73526eb570289337eb81a6d  plinth_sre/plinth_sre_typical.spef
+   b6e5ac65634d8a28c82def870c25ed7598b5cd9041db0d3f56e7985048c374ec  sre_lane/sre_lane.gds
    d439b53fef7191ecaabd5548083f9012089b13e9dbd3cc584892336190cfc406  sre_lane/sre_lane.v
-   bae9d66ae1aa60efb2dfad0c287b4aa007f410dda4e62150e30a19453cd0d220  sre_lane/sre_lane_fast.spef
-   7c9a1c7717cd35d7072d1a45071f45e601c54e6801224b8d95ed43e6aa9749fb  sre_lane/sre_lane_slow.spef
-   0cf979819c99805ac347df5596ea584e1aa892de0bd28cb6f77b6d9034dc2956  sre_lane/sre_lane_typical.spef
+   9b8bba5a1469083fdc4e19d21b39f209dc971a14e9576efe5f400653b8334b51  sre_lane/sre_lane_fast.spef
+   c80902a7b21109322f1dcc18fda3c1898b705332843137b597f2e6a697ecedcd  sre_lane/sre_lane_slow.spef
+   8f3539029e41a0551607b5b4b9dc573ed383fc2427ebec13909501ff51dc153d  sre_lane/sre_lane_typical.spef
 
 Known limits of release 1.1
 ---------------------------
 
-- The release run from a clean checkout was not made.
-- Hold buffers take 11.95% of the top's own cell area, over the
-  specification's 10%.
 - Three mutants survive that the locked bench cannot catch
   (``signoff/pending``).
 - The cell count is over the requirements' estimate of about 111,000,
   since the 24 macros fix SLOTS at 8.
 - Power, IR drop and macro timing rest on the SRAMs' typical-only views
   and are estimates. The SRAM views charge every clock edge, so idle power
-  keeps their busy figure.
+  keeps their busy figure. Idle power was measured on run 22's build, whose
+  layouts the release run rebuilt.
 - Sign-off's DRC judges a sample of the die's windows in each run.
+- Flat timing leaves the thinnest hold margin of the design, 2.4 ps in mode
+  shift at FF on an AXI4-Lite address input of the top, 4 ps below the
+  top's own sign-off figure.
 
 Release 1.0
 ===========
