@@ -1,6 +1,6 @@
-==========================
+============================
 Hold repair with delay cells
-==========================
+============================
 
 Run 21 met every target of release 1.1 but one: ``make check-figures``
 found the top's hold buffers at 11.95% of its own cell area (774 of
