@@ -24,9 +24,10 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
 
-# Lane outline: no larger than release 1.0's (54% of that lane's cells, taps
-# and macros, about 7,510 um2). A lane with less logic is sized again at 54%
-# of its own final content, which the project's figure check measures.
+# Lane outline: at least 55% utilization of release 1.1's 7,280 um2 of cells,
+# taps and macros, and no larger than release 1.0's outline. The project's
+# figure check holds the lane at 54 +- 1% of its own final content.
 [[goal]]
 figure = "die_area_um2"
+min = 13230
 max = 14170
