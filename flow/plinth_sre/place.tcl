@@ -169,6 +169,9 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Spare cells, before the stitch so that their flops join the chains
+source flow/plinth_sre/spares.tcl
+
 # Stitch the scan chains
 # Only the top's own chains (scan ports 16 and up) are stitched here; the lanes' run straight to their pins.
 set lengths [stitch_top_chains [lrange [bus_names scan_in] 16 end] [lrange [bus_names scan_out] 16 end] \

@@ -40,7 +40,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum | $(TOP)/1_synth.v
 	$(top_env) $(call run_layout,flow/plinth_sre/floorplan.tcl,$(TOP)/2_floorplan.log)
 
 # placement and scan stitching
-$(eval $(call content_stamp,$(TOP)/3_place.sum,$(TOP)/2_floorplan.sum flow/plinth_sre/place.tcl,threads=$(THREADS)))
+$(eval $(call content_stamp,$(TOP)/3_place.sum,$(TOP)/2_floorplan.sum flow/plinth_sre/place.tcl flow/lib/spares.tcl flow/plinth_sre/spares.tcl,threads=$(THREADS)))
 
 $(TOP)/3_place.odb: $(TOP)/3_place.sum | $(TOP)/2_floorplan.odb
 	@echo "top: placement"

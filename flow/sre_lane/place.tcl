@@ -19,6 +19,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# spare cells, before the stitch so that their flops join the chains
+source flow/sre_lane/spares.tcl
+
 # scan chains
 stitch_scan_chains [bus_names scan_in] [bus_names scan_out] *sync*stage*0*
 puts "place: [remove_unloaded_cells] cells without a reader removed"

@@ -43,7 +43,7 @@ $(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.sum | $(LANE)/1_synth.v
 	$(lane_env) $(call run_layout,flow/sre_lane/floorplan.tcl,$(LANE)/2_floorplan.log)
 
 # placement and scan stitching
-$(eval $(call content_stamp,$(LANE)/3_place.sum,$(LANE)/2_floorplan.sum flow/sre_lane/place.tcl,threads=$(THREADS)))
+$(eval $(call content_stamp,$(LANE)/3_place.sum,$(LANE)/2_floorplan.sum flow/sre_lane/place.tcl flow/lib/spares.tcl flow/sre_lane/spares.tcl,threads=$(THREADS)))
 
 $(LANE)/3_place.odb: $(LANE)/3_place.sum | $(LANE)/2_floorplan.odb
 	@echo "lane: placement"

@@ -1,0 +1,48 @@
+# Top spare cells
+
+source flow/lib/spares.tcl
+
+# Group counts by region, 29 groups of 13 cells in all, about 1% of the top's cells
+# A west-end region is where its module's registers stand, since registers keep their module's name.
+set top_spare_regions {
+  ingress   6 {g_ingress*}
+  job_table 3 {u_job_table.*}
+  directory 4 {g_bank*}
+  csr       4 {u_csr.* u_bist.*}
+}
+set top_band_groups {north 8 south 4}
+
+# Find the bands from the placed lanes
+set block [ord::get_db_block]
+set die_x [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set die_y [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set lane_x $die_x
+set lane_y0 $die_y
+set lane_y1 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sre_lane"} continue
+  set box [$inst getBBox]
+  set lane_x [expr {min($lane_x, [ord::dbu_to_microns [$box xMin]])}]
+  set lane_y0 [expr {min($lane_y0, [ord::dbu_to_microns [$box yMin]])}]
+  set lane_y1 [expr {max($lane_y1, [ord::dbu_to_microns [$box yMax]])}]
+}
+if {$lane_y1 <= $lane_y0} {
+  error "spares: no lane placed"
+}
+puts [format "spares: lanes from x = %.2f um, between y = %.2f and %.2f um" $lane_x $lane_y0 $lane_y1]
+
+# Spread the groups over each region
+set clock_net [spare_port_net core_clk]
+set enable_net [spare_port_net scan_en]
+set groups 0
+foreach {region count patterns} $top_spare_regions {
+  place_spare_groups $region $count [spare_anchors $patterns [list 0 0 $lane_x $die_y]] $clock_net $enable_net
+  incr groups $count
+}
+dict for {band count} $top_band_groups {
+  set box [expr {$band eq "north" ? [list $lane_x $lane_y1 $die_x $die_y] : [list $lane_x 0 $die_x $lane_y0]}]
+  place_spare_groups ${band}_band $count [spare_anchors {*} $box] $clock_net $enable_net
+  incr groups $count
+}
+global_connect
+check_spare_count $groups
