@@ -36,3 +36,6 @@ vectors-check:
 	cmp tests/cases/fp32_add.vec $(TEST_BUILD)/vectors/fp32_add.vec
 	cmp tests/cases/bf16_round.vec $(TEST_BUILD)/vectors/bf16_round.vec
 	cmp tests/cases/bf16_widen.vec $(TEST_BUILD)/vectors/bf16_widen.vec
+
+# lane HIT flush tags
+include tests/lane_hit_tag.mk
