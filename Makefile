@@ -21,7 +21,8 @@ ci: $(CI_TARGETS)
 
 # Rebuild every level to GDS and run the sign-off command and the project's own checks on it.
 # The checks run after both sign-off runs, since they read the netlists and parasitics that those leave.
-SIGNOFF_CHECKS = check-xprop check-bist check-scan-shift check-figures check-flat-timing check-read-path check-pin-order check-top-model
+SIGNOFF_CHECKS = check-xprop check-bist check-scan-shift check-figures check-flat-timing check-read-path check-pin-order check-top-model \
+  check-lane-hit-tag
 
 signoff: $(SIGNOFF_TARGETS)
 	$(MAKE) -k $(SIGNOFF_CHECKS)
