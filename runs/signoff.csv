@@ -22,15 +22,15 @@ sre_lane,bench_egress_bound_mblocks_per_s,900
 sre_lane,bench_merge_mblocks_per_s,1800
 sre_lane,bench_steady_from_ns,783
 sre_lane,bench_steady_to_ns,2116
-sre_lane,cell_area_um2,4075.3
+sre_lane,cell_area_um2,4098.5
 sre_lane,core_area_um2,10189.7
 sre_lane,die_area_um2,13427.6
 sre_lane,excepted_endpoints,0
 sre_lane,exceptions,7
-sre_lane,hold_slack_ns,0.010109
+sre_lane,hold_slack_ns,0.009784
 sre_lane,period_ns,1.111
-sre_lane,power_mw,30.7741
-sre_lane,setup_slack_ns,0.050138
+sre_lane,power_mw,30.8358
+sre_lane,setup_slack_ns,0.04729
 sre_lane,synth_cells,21348
-sre_lane,timed_endpoints,37521
-sre_lane,wire_length_um,152755
+sre_lane,timed_endpoints,37578
+sre_lane,wire_length_um,153083
