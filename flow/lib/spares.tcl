@@ -4,24 +4,24 @@
 # Each group has one TIELO for the inputs of its combinational cells, which are kept from optimization. The
 # flop has only D tied: its clock is left to the tree builder and its scan input to the stitch.
 set spare_group_cells {
-  nand2 NAND2x1_ASAP7_75t_L
-  nor2  NOR2x1_ASAP7_75t_L
-  aoi22 AOI22x1_ASAP7_75t_L
-  oai22 OAI22x1_ASAP7_75t_L
-  ao22  AO22x1_ASAP7_75t_L
-  nand4 NAND4xp75_ASAP7_75t_L
-  nor4  NOR4xp75_ASAP7_75t_L
-  xor2  XOR2x1_ASAP7_75t_L
-  inv1  INVx1_ASAP7_75t_L
-  inv2  INVx2_ASAP7_75t_L
-  buf2  BUFx2_ASAP7_75t_L
-  flop  SDFHx1_ASAP7_75t_R
+  nand2 NAND2x1
+  nor2  NOR2x1
+  aoi22 AOI22x1
+  oai22 OAI22x1
+  ao22  AO22x1
+  nand4 NAND4xp75
+  nor4  NOR4xp75
+  xor2  XOR2x1
+  inv1  INVx1
+  inv2  INVx2
+  buf2  BUFx2
+  flop  SDFHx1
 }
 set spare_tie_cell TIELOx1_ASAP7_75t_R
 
-# Create one group with its first cell at (x, y) in DBU and the rest in a row to its east. Detailed placement
-# legalizes them later with the other cells.
-proc create_spare_group {name x y clock_net enable_net} {
+# Create one group with its first cell at (x, y) in DBU and the rest in a row to its east, its combinational
+# cells of threshold vt and its flop RVT. Detailed placement legalizes them later with the other cells.
+proc create_spare_group {name x y clock_net enable_net vt} {
   global spare_group_cells spare_tie_cell
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -32,7 +32,8 @@ proc create_spare_group {name x y clock_net enable_net} {
   $tie setPlacementStatus PLACED
   $tie setDoNotTouch 1
   set offset [[$tie getMaster] getWidth]
-  foreach {kind master_name} $spare_group_cells {
+  foreach {kind cell} $spare_group_cells {
+    set master_name ${cell}_ASAP7_75t_[expr {$kind eq "flop" ? "R" : $vt}]
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
       error "spares: no cell $master_name"
@@ -92,7 +93,7 @@ proc spare_anchors {patterns {box {}}} {
 # Spread count groups over the anchors: a grid over the anchors' box, trimmed of the outer 5% on each side, with
 # as many columns as its shape asks for, and each grid point moved to the nearest anchor that no group has
 # taken yet. Groups then stand where the region's logic stands, never on a macro or in an empty channel.
-proc place_spare_groups {region count anchors clock_net enable_net} {
+proc place_spare_groups {region count anchors clock_net enable_net {vt L}} {
   if {[llength $anchors] < $count} {
     error "spares: region $region has [llength $anchors] anchor cells for $count groups"
   }
@@ -131,7 +132,7 @@ proc place_spare_groups {region count anchors clock_net enable_net} {
       }
       dict set taken $best 1
       lassign [lindex $anchors $best] x y
-      create_spare_group spare_${region}_$placed $x $y $clock_net $enable_net
+      create_spare_group spare_${region}_$placed $x $y $clock_net $enable_net $vt
       incr placed
     }
   }

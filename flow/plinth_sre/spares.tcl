@@ -2,15 +2,16 @@
 
 source flow/lib/spares.tcl
 
-# Group counts by region, 29 groups of 13 cells in all, about 1% of the top's cells
-# A west-end region is where its module's registers stand, since registers keep their module's name.
+# Group counts and thresholds by region, 29 groups of 13 cells in all, about 1% of the top's cells
+# A west-end region is where its module's registers stand, since registers keep their module's name. The
+# ingress checks hold the top's worst setup paths, so their groups are the densest and their gates SLVT.
 set top_spare_regions {
-  ingress   6 {g_ingress*}
-  job_table 3 {u_job_table.*}
-  directory 4 {g_bank*}
-  csr       4 {u_csr.* u_bist.*}
+  ingress   10 {g_ingress*}      SL
+  job_table 3  {u_job_table.*}   L
+  directory 3  {g_bank*}         L
+  csr       3  {u_csr.* u_bist.*} L
 }
-set top_band_groups {north 8 south 4}
+set top_band_groups {north 6 south 4}
 
 # Find the bands from the placed lanes
 set block [ord::get_db_block]
@@ -35,8 +36,8 @@ puts [format "spares: lanes from x = %.2f um, between y = %.2f and %.2f um" $lan
 set clock_net [spare_port_net core_clk]
 set enable_net [spare_port_net scan_en]
 set groups 0
-foreach {region count patterns} $top_spare_regions {
-  place_spare_groups $region $count [spare_anchors $patterns [list 0 0 $lane_x $die_y]] $clock_net $enable_net
+foreach {region count patterns vt} $top_spare_regions {
+  place_spare_groups $region $count [spare_anchors $patterns [list 0 0 $lane_x $die_y]] $clock_net $enable_net $vt
   incr groups $count
 }
 dict for {band count} $top_band_groups {
