@@ -20,12 +20,12 @@ all: $(ALL_TARGETS)
 ci: $(CI_TARGETS)
 
 # Rebuild every level to GDS and run the sign-off command and the project's own checks on it.
-# The checks run after both sign-off runs, since they read the netlists and parasitics that those leave.
+# The checks, on the base and on ECO 1, run after the sign-off runs, since they read the netlists and parasitics that those leave.
 SIGNOFF_CHECKS = check-xprop check-bist check-scan-shift check-figures check-flat-timing check-read-path check-pin-order check-top-model \
   check-lane-hit-tag
 
 signoff: $(SIGNOFF_TARGETS)
-	$(MAKE) -k $(SIGNOFF_CHECKS)
+	$(MAKE) -k $(SIGNOFF_CHECKS) eco-checks
 
 # README picture of the routed top
 # doc/layout.png is committed; this rule makes it again from the routed strip.
