@@ -85,10 +85,14 @@ set kinds [lsort -unique [lmap spare $spares {lindex $spare 0}]]
 set registers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^g_ingress\[(\d)\]\.u_ingress\.} $name -> stream] && [string match SDFH* [[$inst getMaster] getName]]} {
+  if {[regexp {^g_ingress\\?\[(\d)\\?\]\.u_ingress\.} $name -> stream] && [string match SDFH* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
     lappend registers [list $stream $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
+}
+# Stop where the top's ingress registers are not found, since the distance table would be missing.
+if {$level eq "plinth_sre" && ![llength $registers]} {
+  error "no ingress registers found in $db_path"
 }
 if {[llength $registers]} {
   set csv [open $out.csv w]
