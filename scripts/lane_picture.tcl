@@ -42,7 +42,7 @@ if {[dict size $tree_cells] == 0} {
 }
 
 # Split the tree into trunk nets, which feed tree cells, and leaf nets, which feed registers and macros
-# Highlight groups 1, 4 and 2 draw in yellow, red and cyan, the colours that the legend names.
+# Highlight groups 1, 4, 2 and 3 draw in yellow, red, cyan and magenta, the colours that the legend names.
 set trunk 0
 dict for {name net} $tree_nets {
   set group 4
@@ -59,6 +59,16 @@ dict for {name net} $tree_nets {
 dict for {name flag} $tree_cells {
   gui::highlight_inst $name 2
 }
+
+# Mark the spare cells in magenta
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    gui::highlight_inst [$inst getName] 3
+    incr spares
+  }
+}
+puts "lane_picture: $spares spare cells marked"
 set clock_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -80,6 +90,7 @@ gui::add_label $left $line "core_clk tree:" "bottom left" white
 gui::add_label [expr {$left + 0.09 * $width}] $line "trunk nets" "bottom left" yellow
 gui::add_label [expr {$left + 0.17 * $width}] $line "leaf nets" "bottom left" red
 gui::add_label [expr {$left + 0.24 * $width}] $line "buffers" "bottom left" cyan
+gui::add_label [expr {$left + 0.32 * $width}] $line "spare cells" "bottom left" magenta
 gui::add_label $left [expr {$line - 3.5}] \
   "$::env(PICTURE_TITLE), [format {%.2f x %.2f um} $width [expr {$top - $bottom}]]" "bottom left" white
 

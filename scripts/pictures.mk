@@ -19,3 +19,21 @@ lane-picture:
 	  openroad -gui -exit -no_splash scripts/lane_picture.tcl > $(LANE_PICTURE_LOG) 2>&1 \
 	  || { tail $(LANE_PICTURE_LOG); exit 1; }
 	@grep '^lane_picture:' $(LANE_PICTURE_LOG)
+
+# west end of the top with its spare cells
+# doc/west_end.png is committed; this rule draws it again from the routed top.
+WEST_PICTURE_DEF ?= $(TOP)/7_final.def
+WEST_PICTURE ?= doc/west_end.png
+WEST_PICTURE_LOG ?= $(CHECKS)/pictures/west_picture.log
+WEST_PICTURE_TITLE ?= plinth_sre$(if $(RECORD_RUN), $(RECORD_RUN)), $(WEST_PICTURE_DEF)
+
+.PHONY: west-picture
+west-picture:
+	@echo "west-picture: $(WEST_PICTURE) from $(WEST_PICTURE_DEF)"
+	@test -f $(WEST_PICTURE_DEF) || { echo "west-picture: no top layout $(WEST_PICTURE_DEF)"; exit 1; }
+	@mkdir -p $(dir $(WEST_PICTURE_LOG))
+	PICTURE_LEFS='$(TOP_PICTURE_LEFS)' PICTURE_DEF=$(WEST_PICTURE_DEF) PICTURE_PNG=$(WEST_PICTURE) PICTURE_WIDTH_UM=160 \
+	  PICTURE_TITLE='$(WEST_PICTURE_TITLE)' QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_splash scripts/west_picture.tcl > $(WEST_PICTURE_LOG) 2>&1 \
+	  || { tail $(WEST_PICTURE_LOG); exit 1; }
+	@grep '^west_picture:' $(WEST_PICTURE_LOG)
