@@ -467,3 +467,81 @@ release 1.1.
        and the specification's section Timing says what would be tried
        first for a faster grade.
      - ``runs/worst_paths.rst`` of release 1.1.
+   * - E1
+     - A patch copied from the cones of the resynthesized RTL cannot be
+       mapped onto spares. Gate and net names differ between two syntheses,
+       so the gates that differ are the whole input cones of the weight
+       check, with all four popcounts in them, and the spare groups hold
+       none of their adders.
+     - high
+     - The netlist edit is made by hand at the weight check's output, with
+       two to four spare gates a stream on nets that the routed netlist
+       already holds. ``scripts/eco_plan.py`` finds them in the base's final
+       netlist and ``flow/plinth_sre_eco/edit.tcl`` makes the edit by query
+       on the routed database. Sign-off's equivalence proves the edited
+       netlist against the patched RTL.
+     - Sign-off's ``equiv``, ``rtl``, ``frozen`` and goals on
+       ``signoff/plinth_sre_eco.toml`` (no cell added, removed, moved or
+       resized), and the ECO's run record.
+   * - E2
+     - A plain incremental route cannot hold M6 and M7. The router moves
+       neighbouring nets and clock trunks whatever their wire type says,
+       and lowering the top layer on a routed database stops at its old
+       guides.
+     - high
+     - The changed nets are routed in a scratch session read from the
+       edited DEF, in which every other net is special, on M2 to M5. Their
+       wiring is encoded into the edited database, so that M6, V6 and M7
+       and every other net stay as they were.
+     - ``make eco-frozen`` (sign-off's ``frozen`` alone) ahead of the full
+       ECO sign-off, and the full ECO sign-off.
+   * - E3
+     - The spare group named a mux, which the kit lacks, and a kept or
+       fully tied spare flop stops the tree builder or leaves the flop off
+       the clock and the chains.
+     - medium
+     - AO22 stands in for the mux. Only combinational spares are kept and
+       fully tied. A spare flop has only D tied, is created before the scan
+       stitch and is left free for the tree builder.
+     - ``make check-scan-shift`` through every chain with the spare flops
+       in, sign-off's scan figures, and ``make spare-cells``, which stops on
+       a spare flop off the clock or a chain.
+   * - E4
+     - Spares at 1.5% of cell area would break the goal of 141,000 placed
+       cells, since release 1.1 placed 137,481.
+     - medium
+     - The budget is counted in cells, about 1% of each level's cells. The
+       specification's section Spare cells derives it.
+     - The top's goal ``all_levels_cells`` in sign-off and
+       ``make check-figures``.
+   * - E5
+     - A 32-input zero detect a stream on far spares breaks the slew limit
+       and loads the bitmap nets of the worst path.
+     - medium
+     - The smallest patch at the weight check's output (E1), with ten SLVT
+       spare groups around the ingress registers and the weight checks' fan-in
+       held back by a late derate during the base's repair. The edit stage
+       times each candidate on the placed spares before routing and takes
+       the one with the best setup slack.
+     - The ECO's sign-off slack and electrical checks, and the run record's
+       slack of the changed paths before and after routing.
+   * - E6
+     - The README and the release notes said that release 1.1 is tagged
+       ``v1.1``, and the landed history holds no tag, although D2's fix
+       names releases by commit.
+     - low
+     - Every release is named by its commit. A tag is named only where the
+       landed history holds it, and none does.
+     - The README and the release notes of release 1.2.
+   * - E7
+     - Mutant plinth_sre-27 (the partial's tag taken from the evict tag on a
+       HIT) survives, because the top sends every op with its evict tag
+       equal to its tag.
+     - low
+     - The lane's interface allows a HIT with an evict tag of its own (its
+       section Lane ports says that the evict fields are used with CONFLICT
+       and DRAIN). A lane test in a bench file of its own sends such HITs
+       and compares the egress flits. The locked bench stays as it is, so
+       sign-off's mutant run still lists the survivor.
+     - ``make check-lane-hit-tag`` passes on the RTL and fails on the
+       mutant. The row stays in ``signoff/pending`` with that reason.
