@@ -35,6 +35,7 @@ own library. The SDC files need only the kit's and the SRAMs' Liberty, the
 lane's model and the netlist. Their port budgets count from the clock at one of
 the block's registers (``-reference_pin``), so time them with propagated
 clocks. ``MANIFEST`` gives the commit and the sums that ``sha256sum -c`` checks.
+The ECO'd top of release 1.2 has folders of its own (`Hand-off files`_).
 
 
 Pin order
@@ -180,9 +181,9 @@ in the sorted order of their names (``araddr``, ``arready``, ``arvalid``,
      - 0.096
    * - ``axi_rst_n``, ``axi_clk``, ``core_rst_n``
      - 3
-     - 61.068 to 65.964
+     - 61.740 to 65.964
      - M4
-     - 1.536 (1.536 to 3.360)
+     - 0.576 to 3.648
    * - ``test_mode``, ``scan_en``
      - 2
      - 98.988 to 99.084
@@ -805,3 +806,264 @@ matter:
   power is left out.
 - In the RTL check of the release run, 102 of the lane's 18,480 compare
   points rest on 20,000 random cycles, not on a proof.
+
+
+Metal-only ECO
+==============
+
+Release 1.2 places spare cells in both levels and makes one functional
+change, ECO 1, as a metal-only change of the top. ECO 1 makes the ingress
+weight check drop a flit whose bitmap has no bit set, as the Plinth-SRE
+interface document gives in its section Ingress streams. The ECO'd top
+keeps every cell of the base's routed top where it is, with its size, and
+reuses its base layers and its M6 and M7 masks. Only the connections of a
+few spare gates and the wiring of their nets change. The lanes are not
+changed. Figures of the ECO's runs are in the run record "ECO 1, empty
+bitmaps dropped".
+
+Spare cells
+-----------
+
+A spare group is a row of 13 cells, a tie cell and the 12 cells that it
+serves. Its instances are named ``spare_<region>_<group>_<cell>``, where the group is
+numbered from 0 within its region (``spare_ingress_5_xor2``, for example).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - cell
+     - master
+     - connections in the base
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - Drives the net ``spare_<region>_<group>_tie_lo``.
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - Every input on the tie net, output open.
+   * - ``aoi22``, ``oai22``, ``ao22``
+     - ``AOI22x1``, ``OAI22x1``, ``AO22x1``
+     - As above. The kit has no mux, and AO22 stands in for one.
+   * - ``nand4``, ``nor4``
+     - ``NAND4xp75``, ``NOR4xp75``
+     - As above.
+   * - ``xor2``
+     - ``XOR2x1``
+     - As above.
+   * - ``inv1``, ``inv2``, ``buf2``
+     - ``INVx1``, ``INVx2``, ``BUFx2``
+     - As above.
+   * - ``flop``
+     - ``SDFHx1``, RVT
+     - D on the tie net, CLK on the core clock tree, SE on ``scan_en``, SI
+       and QN on a scan chain.
+
+The tie cell, its net and the combinational cells are kept from
+optimization. The spare flop is not kept, because a kept flop stops the
+tree builder. It is created before the scan stitch, so it is on a chain and
+on the ``core_clk`` tree like every other flop.
+
+The groups are spread over each region on a grid, each group at the place
+of one of the region's own cells, so they stand where the logic is and
+never on a macro or in an empty channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 14 46
+
+   * - level
+     - region
+     - groups
+     - gate threshold
+     - where
+   * - ``plinth_sre``
+     - ``ingress``
+     - 10
+     - SLVT
+     - Among the ingress registers and checks (``g_ingress*``) in the west
+       end.
+   * - ``plinth_sre``
+     - ``job_table``
+     - 3
+     - LVT
+     - Among ``u_job_table`` in the west end.
+   * - ``plinth_sre``
+     - ``directory``
+     - 3
+     - LVT
+     - Among the bank logic (``g_bank*``) in the west end.
+   * - ``plinth_sre``
+     - ``csr``
+     - 3
+     - LVT
+     - Among ``u_csr`` and ``u_bist`` in the west end.
+   * - ``plinth_sre``
+     - ``north_band``
+     - 6
+     - LVT
+     - Along the north band, north of the lanes.
+   * - ``plinth_sre``
+     - ``south_band``
+     - 4
+     - LVT
+     - Along the south band, south of the lanes.
+   * - ``sre_lane``
+     - ``logic``
+     - 19
+     - LVT
+     - Between the west and east columns of sums macros.
+
+``make spare-cells`` reports the spares
+of both routed levels by cell and region, stops if a spare flop is off the
+clock or a chain, and gives for each ingress register of the top the
+distance to the nearest spare of each cell.
+
+Find a free spare by query on the database. A combinational spare is in use
+when its output drives a net, so a free one matches the name pattern of its
+cell and has an open output. This lists the free XOR2 spares in an
+OpenROAD session with the database read:
+
+.. code-block:: tcl
+
+   foreach inst [[ord::get_db_block] getInsts] {
+     if {![string match spare_*_xor2 [$inst getName]]} continue
+     if {[[$inst findITerm Y] getNet] eq "NULL"} {
+       puts [$inst getName]
+     }
+   }
+
+Every output of the combinational spares is ``Y``. A spare flop is in use
+when its D pin is on another net than its group's tie net. Its clock and
+scan connections stay as they are, so the chains and the clock tree need no
+change when you use it. Note that it has only the inverted output QN, which
+also drives the next flop's scan input.
+
+Held layers
+-----------
+
+The router's incremental mode on a routed database moves neighbouring nets
+and clock trunks, whatever their wire type says. To hold M6, V6 and M7 and
+every net that it does not change, the ECO routes outside the database:
+
+#. The edit stage connects the spares on the base's routed database and
+   removes the wires of every changed net. It stops if a changed net has a
+   shape on M6, V6 or M7.
+#. The route stage reads the edited DEF in a scratch session, makes every
+   other routed net special, with its segments and vias as special wires,
+   and routes the changed nets with the signal layers M2 to M5 (their pins
+   are on M1).
+#. ``scripts/def_wires.py`` writes the changed nets' wiring from the
+   scratch DEF as path lines, and stops on any token that it can't read, so
+   no wire is lost silently.
+#. The final stage encodes that wiring into the edited database and stops
+   on a path on M6, V6 or M7.
+
+The scratch session is discarded. Because the wiring is encoded into the
+edited database, and no spliced DEF is read, the database keeps the base's
+object order, so the abstract and the pin files written from it equal the
+base's.
+
+Building the ECO
+----------------
+
+``make eco-signoff`` runs every step. You can stop after any of them with
+its own target, in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - target
+     - step and output
+   * - ``eco-source``
+     - Copies the RTL, model, testbench and design file to
+       ``build/eco/src`` and applies ``eco/empty_bitmap.patch`` there. The
+       checkout's own files stay as release 1.2 holds them.
+   * - ``eco-synth``
+     - Synthesizes the patched RTL to ``build/eco/synth/1_synth.v``, which
+       serves only the equivalence proof and the four-state check.
+   * - ``eco-plan``
+     - Reads the base's routed netlist (make rebuilds the base top first
+       if it is missing) and writes the candidate edits of each stream to
+       ``build/eco/plan.json``.
+   * - ``eco-edit``
+     - Times each candidate on the placed spares with estimated wires,
+       keeps the one with the best setup slack, and writes
+       ``build/eco/edit.odb``, ``edits.csv`` (the spares used),
+       ``edit_timing.rpt`` and ``changed_nets.txt``.
+   * - ``eco-route``
+     - Routes the changed nets in the scratch session and writes their
+       wiring to ``build/eco/wires.txt``.
+   * - ``eco-final``
+     - Writes ``build/eco/7_final.odb``, its DEF and netlist, times every
+       mode on extracted wires and gives the slack through each changed
+       net in ``7_final.changed.rpt``.
+   * - ``eco-gds``
+     - Merges the GDS with the lanes' layout into ``build/eco/final.gds``.
+   * - ``eco-frozen``
+     - Runs sign-off's frozen check alone (`Checking the ECO`_).
+   * - ``eco-signoff``
+     - Runs the sign-off of the lane and the base top first, then
+       ``handoff-eco``, then the full sign-off of
+       ``signoff/plinth_sre_eco.toml``.
+   * - ``handoff-eco``
+     - Writes the hand-off files of the ECO'd top.
+   * - ``eco-checks``
+     - Runs the project's own checks on the ECO netlist into
+       ``build/checks_eco``.
+
+``make signoff`` runs ``eco-signoff`` with the base's levels, and then
+``eco-checks``, since that reads the netlists and parasitics that the
+sign-off runs leave.
+
+Hand-off files
+--------------
+
+``make handoff-eco`` writes the ECO'd top's files beside the base's.
+``build/handoff/plinth_sre_eco/`` holds its GDS, netlist and SPEF at the
+three corners, and ``build/handoff/views/plinth_sre_eco/`` its LEF, Liberty
+at the three corners, one SDC per mode and the three pin order files. The
+files have the same names as the base's, since the module is still
+``plinth_sre``, so take one set or the other into the chip. The lane's
+files are those of the base. The LEF and the pin files must stay equal to
+the base's in ``views/plinth_sre``, because the ECO keeps outline, pins and
+pin order. Sign-off's ``rebuilt`` entries compare them, and compare the
+Liberty and SDC files with those in ``views/plinth_sre_eco``.
+
+Checking the ECO
+----------------
+
+Run the checks in this order:
+
+#. The frozen check, with ``make eco-frozen``, which runs
+   ``signoff run signoff/plinth_sre_eco.toml --only frozen``. It compares
+   the ECO database with the base's routed DEF and fails if the base
+   layers, pins, pin order, outline or clock tree differ, or if a shape on
+   M6, V6 or M7 has changed.
+#. The full sign-off of ``plinth_sre_eco`` (``make eco-signoff``). It
+   includes the top's locked limits, so the ECO'd top is held to every
+   target of the base. It
+   runs the patched testbench on the ECO netlist and proves that netlist
+   equal to the synthesized patched RTL and to the patched RTL itself.
+#. ``make eco-checks``, which runs the checks of `Sign-off`_ on the ECO
+   netlist and its parasitics. Flat timing of both levels is among them.
+
+The configuration adds the ECO's own goals. No cell may be added, removed,
+moved or resized, so the ECO uses spares alone. The rerouted nets are
+bounded by what each stream's edit can touch, which is the replaced net, the
+new gates' inputs and the nets between them, and the tie nets of their
+groups. A net beyond that means that the router moved a neighbour.
+
+A new change
+------------
+
+The planner ``scripts/eco_plan.py`` serves ECO 1 alone. It finds each
+stream's weight check from the bitmap bits of its head register and
+searches for edits that make an empty bitmap act as one above the limit.
+A new functional change needs its own patch in ``eco/``, its own plan and
+its own sign-off configuration with a ``[frozen]`` table and goals. The edit
+stage expects a plan by ingress stream, so a change elsewhere needs its own
+edit stage too, while the route and final stages work from the list of
+changed nets and serve again. Note that the edit stage skips only the
+spares that its own run uses, which is right on the base. On a database
+that already carries ECO 1, take only spares with an open output.

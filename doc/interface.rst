@@ -16,6 +16,13 @@ named AXI cycles (``axi_clk``, 2.222 ns). The sizes below are those of the
 built configuration, SLOTS = 8. The design, its pipelines and its arithmetic
 are specified in the Plinth-SRE specification.
 
+Release 1.2 has two netlists of the top. The base netlist behaves as
+release 1.1. The ECO'd top carries ECO 1, a metal-only change that also
+drops a flit whose bitmap has no bit set (`Ingress streams`_). Nothing else
+differs between them, and ID reads the same in both. The Plinth-SRE
+integration notes, section Metal-only ECO, describe how the ECO'd top is
+built.
+
 
 Top-level ports
 ===============
@@ -337,17 +344,27 @@ taken before ``ing<s>_ready`` falls is processed in full.
 
 Each flit that the engine takes is checked in this order:
 
-#. A flit whose bitmap has more than four bits set is dropped and counted
-   in DROP_WEIGHT[s].
+#. A flit whose bitmap has no bit set or more than four bits set is
+   dropped and counted in DROP_WEIGHT[s]. Only a bitmap with one to four
+   bits set passes.
 #. A flit whose job matches no valid job table entry is dropped and counted
    in DROP_JOB[s]. An entry matches when its valid bit is 1, its expected
    count is not 0 and its job equals the flit's job. If several entries
    match, the one with the lowest index is used.
-#. Any other flit is a contribution and is counted in ACCEPTED. A bitmap
-   with no bit set is a legal contribution. It counts toward its block and
-   adds no value.
+#. Any other flit is a contribution and is counted in ACCEPTED.
 
-A dropped flit has no other effect.
+A dropped flit has no other effect. It sends no op, does not count toward
+any block and evicts nothing. An empty flit of an unknown job is counted in
+DROP_WEIGHT[s], because the weight is checked first.
+
+The first rule is that of the ECO'd top. The base netlist of release 1.2,
+like release 1.1, drops only a bitmap with more than four bits set and
+takes a flit with an empty bitmap as a contribution. That flit is counted
+in ACCEPTED and adds nothing to the sums, but it counts toward its block's
+expected contribution count like any other contribution. Its op can
+therefore allocate, finish or evict a block. The ECO'd top drops the same
+flit, and its block then behaves as a block with a
+dropped contribution (`Block life cycle`_).
 
 Flits of one stream are processed in the order in which they were taken.
 Flits of different streams that go to one lane are put in a single order by
@@ -426,9 +443,12 @@ is the stored bitmap and I the incoming bitmap:
        row is emptied. DRAIN ops come only from a drain (`Drain`_).
 
 After a final op the lane flushes the row's new state as the finished
-block and empties the row. A flush always sends a flit, even when its
-bitmap is zero. Widening, sums and the rounding to BF16 are specified in
-the specification's section Arithmetic.
+block and empties the row. A flush always sends a flit. In the base netlist
+its bitmap is zero when every contribution that the row took since its last
+flush was empty. In the ECO'd top every contribution has a bit set, so no
+egress flit has a zero bitmap, and a testbench of the ECO'd top can fail
+any that has. Widening, sums and the rounding to BF16 are specified in the
+specification's section Arithmetic.
 
 One op therefore sends at most two flits: an evicted or overflowed partial
 first, then the finished block. A flit's address is the block's address
@@ -441,6 +461,26 @@ block, carry the values of every contribution to it, each added into
 exactly one flit and rounded to BF16 with that flit. The rules that the
 senders and the receiver must keep for this to hold across a reused job
 are given in the specification's section Use of the engine.
+
+A block whose contribution was dropped, for its weight or its job, cannot
+reach its expected count with the flits that were sent for it. It stays
+open in the directory, and no flit leaves for it, until it leaves in one of
+two ways:
+
+- A contribution of another job or tag reaches its row. The CONFLICT op
+  evicts the block and is counted in EVICTED.
+- A drain that selects the block's job evicts it with a DRAIN op, which is
+  not counted in EVICTED.
+
+Either way the lane flushes the row as a partial, in one egress flit at
+SLOTS = 8. Its ``bitmap`` is the OR of the bitmaps that the row took since
+its last flush, the values hold their sums rounded to BF16, and ``addr``
+and ``job`` are those of the block. No field marks the flit as a partial,
+so it looks like a finished block. Until the block leaves, a further
+contribution with its job and address is counted as one of its own and can
+finish it. The rules of the specification's section Use of the engine keep
+a flit of a later step from doing so. A block whose flits are all dropped
+never opens, and no flit leaves for it.
 
 
 Egress stream
@@ -524,7 +564,9 @@ domain and is reset by the core reset alone.
      - DROP_WEIGHT[s]
      - RO
      - 0
-     - Flits of stream s (0 to 3) dropped for weight.
+     - Flits of stream s (0 to 3) dropped for weight. The base netlist
+       counts bitmaps with more than four bits set, and the ECO'd top
+       counts those and bitmaps with no bit set.
    * - 0x030 + 4s
      - DROP_JOB[s]
      - RO

@@ -1200,6 +1200,363 @@ Read data goes from the macro straight to its first functional register,
 which the timing reports of mode ``bist`` show.
 
 
+Spare cells
+===========
+
+Both levels carry spare cells in their base layers, so that a small logic
+fix can be made later by a change of metal alone. The spares stand in
+groups of 13 cells spread over each level's standard-cell area, and every
+group contains the cells below. The figures in this section come from
+``make spare-cells`` on the release 1.2 build unless another source is
+named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 56
+
+   * - name in the group
+     - cell
+     - use
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - Gating and the terms of control logic.
+   * - ``aoi22``, ``oai22``
+     - AOI22x1, OAI22x1
+     - Two-level terms in one cell.
+   * - ``ao22``
+     - AO22x1
+     - A 2:1 multiplexer together with ``inv1``, because the kit has no mux
+       cell.
+   * - ``nand4``, ``nor4``
+     - NAND4xp75, NOR4xp75
+     - Wider terms. The xp25 size is not used, because NOR4xp25 reaches an
+       output slew of 294 ps at SS on 30 um of wire.
+   * - ``xor2``
+     - XOR2x1
+     - The weight checks and popcounts are built of XOR and AND terms.
+   * - ``inv1``, ``inv2``
+     - INVx1, INVx2
+     - Polarity, and INVx2 for a longer wire.
+   * - ``buf2``
+     - BUFx2
+     - A wire beyond the reach of an X1 spare.
+   * - ``flop``
+     - SDFHx1
+     - A register, already on the clock and on a scan chain.
+   * - ``tie``
+     - TIELOx1
+     - Holds the inputs of the group's other cells low.
+
+The combinational cells have every input on the group's tie net
+(``spare_<region>_<group>_tie_lo``), and the cells and the net are
+dont_touch, so that repair and optimization leave them alone. The flop has
+only D on the tie net. It is created with its clock pin on ``core_clk`` and
+its scan enable on ``scan_en``, and it is not dont_touch, because the clock
+tree builder must give it a leaf like any other flop. The groups are
+created after global placement and before the scan stitch, so the stitch
+puts the 19 spare flops of each lane and the 29 of the top on the chains.
+``make spare-cells`` stops on a spare flop with an open clock, scan enable
+or scan input, or one left out of the stitch, and both levels have none.
+
+Tie cells and flops are RVT. The combinational cells are LVT, except in the
+top's ten ingress groups, which are SLVT because the ingress checks hold
+the top's worst setup paths (section Timing). These are 110 SLVT cells.
+
+Placement of the groups
+-----------------------
+
+The place stage of each level adds the groups after global placement, when
+the logic of every region has its place, and detailed placement legalizes
+them with the other cells. Each region is found by a
+query of the placed database:
+
+* In ``sre_lane`` the stage takes the macros in the west and east quarters
+  of the die. The region is every standard cell between their inner edges
+  (x = 16.72 to 138.69 um), which is the logic between the sums macros.
+* In ``plinth_sre`` the stage takes the placed ``sre_lane`` instances. A
+  west-end region is the standard cells west of the first lane whose names
+  match its units (``g_ingress*``, ``u_job_table.*``, ``g_bank*``, and
+  ``u_csr.*`` with ``u_bist.*``). Synthesis is flat, so these are the
+  units' registers. The north and south bands are every standard cell east
+  of x = 90.29 um and north of y = 101.52 um or south of y = 15.12 um.
+
+Within a region the groups are spread over the box of its cells, without
+the outermost 5% of the cells on each side. The box gets
+round(sqrt(groups x width / height)) columns and as many rows as the groups
+need, and each grid point is moved to the nearest cell that no group has
+taken yet. A group therefore stands where the region's logic is, never on
+a macro or in an empty channel, and its 13 cells form one row east of that
+point. The boxes and grids below are those that the place stage printed on
+the release 1.2 build.
+
+.. list-table:: ``sre_lane``
+   :header-rows: 1
+   :widths: 20 22 12 12 12 22
+
+   * - region
+     - box (um)
+     - grid
+     - groups
+     - cells
+     - area per group (um2)
+   * - ``logic``
+     - 87.9 x 73.9
+     - 5 x 4
+     - 19
+     - 247
+     - 342
+
+.. list-table:: ``plinth_sre`` own
+   :header-rows: 1
+   :widths: 20 22 12 12 12 22
+
+   * - region
+     - box (um)
+     - grid
+     - groups
+     - cells
+     - area per group (um2)
+   * - ``ingress``
+     - 52.8 x 40.7
+     - 4 x 3
+     - 10
+     - 130
+     - 215
+   * - ``job_table``
+     - 19.8 x 22.5
+     - 2 x 2
+     - 3
+     - 39
+     - 149
+   * - ``directory``
+     - 59.5 x 73.0
+     - 2 x 2
+     - 3
+     - 39
+     - 1,448
+   * - ``csr``
+     - 64.5 x 27.6
+     - 3 x 1
+     - 3
+     - 39
+     - 593
+   * - ``north_band``
+     - 338.8 x 5.2
+     - 6 x 1
+     - 6
+     - 78
+     - 294
+   * - ``south_band``
+     - 214.5 x 12.5
+     - 4 x 1
+     - 4
+     - 52
+     - 670
+   * - total
+     -
+     -
+     - 29
+     - 377
+     -
+
+The groups are densest over the job table and the ingress checks. The
+directory's and the CSR's registers spread over much of the west end, so
+their groups stand farther apart. In each band the groups form one row,
+about 57 um apart along the north band from x = 123 to 410 um and about
+54 um apart along the south band from x = 338 to 498 um (positions from the
+routed database).
+
+Reach of a spare
+----------------
+
+A spare usually stands some distance from the logic that it joins, and the
+wire that it then drives costs delay and slew. The flow estimates wires
+with the kit's signal wire figures of 32.3 ohm and 0.173 fF per um. A 30 um
+wire has 0.97 kohm and 5.2 fF, and its own RC delay (R x C / 2) is 2.5 ps.
+The larger cost is the load on the spare's output. The kit's SS tables give
+the figures below for the LVT cells, with a 50 ps input slew, the worst
+arc, and the wire's capacitance plus one 1 fF input pin at the output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 18 20 20
+
+   * - cell
+     - delay beside its load (ps)
+     - delay at 30 um (ps)
+     - output slew at 30 um (ps)
+     - output slew at 60 um (ps)
+   * - NAND2x1
+     - 25.5
+     - 54.6
+     - 86.2
+     - 143.6
+   * - NOR4xp75
+     - 29.3
+     - 64.2
+     - 116.4
+     - 190.9
+   * - XOR2x1
+     - 36.6
+     - 55.4
+     - 83.3
+     - 138.7
+   * - INVx1
+     - 18.8
+     - 49.9
+     - 80.3
+     - 137.0
+   * - INVx2
+     - 13.7
+     - 32.8
+     - 46.9
+     - 74.0
+   * - BUFx2
+     - 31.6
+     - 43.9
+     - 41.2
+     - 70.4
+
+Over the LVT spares of X1 and xp75 drive, 30 um of wire adds 19 to 35 ps
+to the spare's delay, and its output slew stays at or below 116 ps, under
+the library's limit of 320 ps. The SLVT cells of the ingress groups are
+faster. Use a spare within about 30 um of the logic that it joins, on a
+path that has that much setup slack to give. Beyond 30 um, or where the
+path has less slack, drive the wire from the group's BUFx2 or INVx2, whose
+slew stays under 75 ps at 60 um.
+
+ECO 1 keeps to this rule. Its 11 spares stand 3.6 to 20.0 um from the
+logic that they join, their output slews in the edit's trials are 23.4 to
+98.3 ps at SS, and the changed paths keep at least 40.0 ps of setup slack
+at SS on placement estimates (``make eco-edit`` on the release 1.2 build).
+On extracted wires after routing, the worst slack through the changed nets
+is 48.2 ps for setup at SS and 101.3 ps for hold at FF (``make
+eco-final``).
+
+For each of the 1,044 ingress registers, ``make spare-cells`` measures the
+Manhattan distance to the nearest spare of each of the 13 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - stream
+     - medians over the 13 cells (um)
+     - largest (um)
+   * - 0
+     - 6.5 to 11.6
+     - 21.8
+   * - 1
+     - 5.5 to 6.3
+     - 17.2
+   * - 2
+     - 9.6 to 11.9
+     - 23.5
+   * - 3
+     - 11.1 to 11.9
+     - 31.5
+
+For 1,040 of the 1,044 registers, a spare of every cell stands within
+30 um. The largest distance is 31.5 um, from a register of stream 3 to its
+nearest tie cell, and 31.3 um to its nearest NAND2x1.
+
+Count
+-----
+
+The budget is counted in cells, about 1% of each level's placed cells, so
+that all levels stay within release 1.1's goal of 141,000 placed cells. At
+13 cells a group, 1% of about 25,000 lane cells is 19 groups, and 1% of
+about 37,500 top cells is 29 groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 18 14 18
+
+   * - level
+     - groups
+     - spare cells
+     - placed cells
+     - share
+     - spare area (um2)
+   * - ``sre_lane``
+     - 19
+     - 247
+     - 25,200
+     - 0.98%
+     - 33.52
+   * - ``plinth_sre`` own
+     - 29
+     - 377
+     - 37,663
+     - 1.00%
+     - 51.16
+   * - all levels
+     - 105
+     - 1,365
+     - 138,463
+     - 0.99%
+     - 185.24
+
+All levels hold 4 x 25,200 + 37,663 = 138,463 placed cells, 2,537 under the
+goal, where release 1.1 placed 137,481. The lane's spares take 0.25% of its
+13,428 um2 die.
+
+Using the spares
+----------------
+
+An ECO finds its spares by a query of the routed database. Every spare is
+named ``spare_<region>_<group>_<cell>``, with the cell names of the first
+table (for example ``spare_ingress_5_xor2``). A combinational spare is free
+while its output has no net or drives no load. A spare flop's QN already
+drives its scan chain, and the flop is free while its D is on the tie
+net.
+
+For each gate of a fix, you take the free spare of the needed cell nearest
+to the logic that it joins (the drivers of its inputs, the spares of the
+fix's earlier gates and the loads of the net that it takes over). You clear
+its dont_touch, move the inputs that the fix uses from the tie net to their
+nets, connect its output, and set dont_touch again. Inputs that the fix
+does not use stay on the tie net, and no cell is added, removed, moved or
+resized. The changed nets are routed on M2 to M5 from the cells' M1 pins,
+while every other routed net is held as fixed wiring, so that M6, V6 and
+M7 stay as they are in the base. The section "Metal-only ECO" of the
+Plinth-SRE integration notes gives the method. ECO 1 used 11 spares in six
+groups (``ingress`` 5 to 9 and ``directory`` 2).
+
+Leakage and clock power
+-----------------------
+
+The inputs of the combinational spares are tied, so they draw leakage
+alone, while the spare flops draw power at their clock pins in every
+cycle. At the typical corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 25 25
+
+   * - level
+     - leakage (uW)
+     - internal (uW)
+     - at flop clock pins (uW)
+   * - ``sre_lane``
+     - 0.005
+     - 24.989
+     - 24.989
+   * - ``plinth_sre`` own
+     - 0.008
+     - 38.511
+     - 38.511
+   * - strip
+     - 0.028
+     - 138.467
+     - 138.467
+
+The strip's spares draw 4 x 24.989 + 38.511 = 138.467 uW at their flops'
+clock pins and 0.028 uW of leakage, about 0.14 mW, which is 0.08% of the
+strip's workload power goal of 172.1 mW. The figure leaves out the clock
+tree buffers that feed the spare flops.
+
+
 Sizes
 =====
 
@@ -1208,8 +1565,10 @@ run 21's. Synthesis gives 21,348 standard cells and 5 macros per lane and
 24,460 standard cells and 4 macros of the top's own, 109,852 standard cells
 in all, and layout brings them to 137,481 placed cells, against 156,747 in
 release 1.0 (140,317 in run 21, before the top's hold repair took delay
-cells). The requirements estimate about 111,000 placed cells, and the
-design stands 24% over that estimate. The plan's sizing rule would set SLOTS = 6 from the
+cells). Release 1.2 keeps this RTL and adds the spare cells (section Spare
+cells), which bring all levels to 138,463 placed cells. The requirements
+estimate about 111,000 placed cells, and release 1.2 stands 25% over that
+estimate. The plan's sizing rule would set SLOTS = 6 from the
 synthesized total of release 1.0, but that gives 20 macros where the
 requirements fix 24 macros and a BIST over all 24, so SLOTS stays 8 (design
 review, R18), inside the range of 6 to 12 that the requirements accept. No
@@ -1217,27 +1576,31 @@ unit was padded or cut to meet the estimate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 16 12 16 30
+   :widths: 24 16 12 16 16 16
 
    * - level
      - synthesized cells
      - flops
-     - placed cells
+     - placed cells, 1.1
+     - placed cells, 1.2
      - macros
    * - ``sre_lane``
      - 21,348
      - 5,979
      - 24,991
+     - 25,200
      - 5
    * - ``plinth_sre`` own
      - 24,460
      - 9,414
      - 37,517
+     - 37,663
      - 4
    * - all levels
      - 109,852
      - 33,330
      - 137,481
+     - 138,463
      - 24
 
 Both levels are synthesized flat, and only registers and macros keep their
@@ -1438,6 +1801,10 @@ specification's 10%. Run 22 repairs the top's hold with the kit's delay
 cells (section Timing), which take 6,485 cells and 7.47% of its cell area
 (``make check-figures``, ``make hold-buffers``). The clock tree grew by a
 buffer behind each clock gate.
+
+Release 1.2 adds 247 spare cells per lane and 377 in the top. Its other
+placed cells differ from run 22's by -38 in the lane and -231 in the top
+(``make spare-cells`` on the release 1.2 build).
 
 The egress flit does not depend on SLOTS.
 

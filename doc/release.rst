@@ -5,7 +5,7 @@ Plinth-SRE releases
 Release 1.1
 ===========
 
-Release 1.1 is commit 074a67c, tagged ``v1.1``. It gates the clocks of
+Release 1.1 is commit 074a67c. It gates the clocks of
 every register group that holds its value, and keeps every target of
 release 1.0. Its design, constraints and layout scripts are those of run 22
 (commit e40df57): run 21's gated design, whose top repairs hold with the
