@@ -1177,14 +1177,15 @@ others' length:
      - flops
    * - ``sre_lane``
      - 4
-     - 1,494 to 1,495
-     - 5,979
+     - 1,499 to 1,500
+     - 5,998, 19 of them spare
    * - ``plinth_sre`` own
      - 6
-     - 1,569
-     - 9,414
+     - 1,573 to 1,574
+     - 9,443, 29 of them spare
 
-The lengths are those of the signed-off netlists of run 21, measured by
+The lengths are those of the signed-off netlists of the release run of
+1.2, measured by
 ``make check-figures`` and shifted through by ``make check-scan-shift``.
 With seven chains (run 18) the top's were 1,344 to 1,345 flops, 10.1%
 shorter than the lanes', so the top has six, and the spread is 4.8% of
