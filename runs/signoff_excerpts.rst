@@ -2,6 +2,226 @@
 Sign-off report excerpts
 ==========================
 
+Release runs of 1.2
+===================
+
+The release runs of commit 02e7c86, from ``make signoff
+SIGNOFF_ARGS=--release`` with ``SIGNOFF_JOBS=10`` in a clean checkout with
+an empty build folder. Both levels were built to GDS in that checkout
+before the runs, and ECO 1 before its own run. Notes are kept where they
+say what a check left out.
+
+Lane, ``signoff run -j 10 signoff/sre_lane.toml --release``::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 16 s
+   PASS  grid         7 of 7 items passed, 21 s
+   PASS  size         2 of 2 items passed, 24 s
+           note: the design has 21343 of the 48000 cells planned
+   PASS  structure    7 of 7 items passed, 26 s
+           note: unread inputs that are listed: 1
+   PASS  lvs          7 of 7 items passed, 70 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x64
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  parasitics   3 of 3 items passed, 96 s
+   PASS  equiv        6 of 6 items passed, 96 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+   PASS  electrical   19 of 19 items passed, 96 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        54 of 54 items passed, 96 s
+           note: paths that touch fakeram7_256x32, fakeram_256x64 are estimates: the timing views are typical only
+   PASS  corners      14 of 14 items passed, 96 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  crossings    4 of 4 items passed, 110 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+   PASS  bench        15 of 15 items passed, 119 s
+           note: tested through a level above, as plinth_sre_tb.dut.u_lane0, plinth_sre_tb.dut.u_lane1, plinth_sre_tb.dut.u_lane2, plinth_sre_tb.dut.u_lane3
+   PASS  routing      6 of 6 items passed, 176 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  coverage     3 of 3 items passed, 205 s
+           note: 1 points in constant functions, or in code that constants switch off, are not counted
+   PASS  macros       11 of 11 items passed, 260 s
+   PASS  exceptions   3 of 3 items passed, 296 s
+   PASS  clocks       15 of 15 items passed, 296 s
+   PASS  constrained  26 of 26 items passed, 296 s
+   PASS  sdc          29 of 29 items passed, 296 s
+   PASS  drc          3 of 3 items passed, 302 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x64
+           note: the deck ran on 36 of the die's 144 windows; --seed draws others
+           note: 14446 markers lie in 11 rules that stock blocks break too, and are not judged
+   PASS  gatesim      24 of 24 items passed, 314 s
+   PASS  power        3 of 3 items passed, 335 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: activity is counted from 783 to 2116 ns of the run's 3440.77
+           note: the power of fakeram_256x64, fakeram7_256x32 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  rtl          7 of 7 items passed, 358 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+           note: not a full proof: 94 of 18499 compare points rest on 20000 random cycles (s3_present[3], s5_give_back, s5_new_bits[0] and 91 more)
+   PASS  ir           2 of 2 items passed, 392 s
+           note: static, with ideal supplies: VDD over its 48 pin shapes on M6; VSS over its 48 pin shapes on M6
+   PASS  mutants      2 of 2 items passed, 394 s
+           note: survivor 95 (control): rtl/sre_lane.sv:669: s8_valid stuck at 1 as the condition of 'if (s8_valid) begin', in the logic of wd_sums
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sre_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Top base, ``signoff run -j 10 signoff/plinth_sre.toml --release``::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  rebuilt      10 of 10 items passed, 2 s
+   PASS  design       14 of 14 items passed, 3 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 28 s
+   PASS  size         2 of 2 items passed, 35 s
+           note: cells inside sre_lane are not counted
+   PASS  placement    4 of 4 items passed, 35 s
+   PASS  structure    7 of 7 items passed, 39 s
+           note: latches that are listed: 1
+           note: constant outputs that are listed: 2
+           note: unread inputs that are listed: 20
+   PASS  grid         7 of 7 items passed, 54 s
+   PASS  coverage     3 of 3 items passed, 62 s
+           note: 1 points in constant functions, or in code that constants switch off, are not counted
+   PASS  equiv        6 of 6 items passed, 203 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 17 more
+   PASS  parasitics   3 of 3 items passed, 208 s
+   PASS  electrical   19 of 19 items passed, 210 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        54 of 54 items passed, 216 s
+           note: paths that touch fakeram7_256x34 are estimates: the timing views are typical only
+           note: timed by the project's Liberty views as given, not flat: sre_lane
+   PASS  corners      14 of 14 items passed, 218 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  crossings    6 of 6 items passed, 220 s
+           note: declared related, and left to timing where the SDC times them together: core_clk, axi_clk
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: listed with a reason, and not verified: static/scan_in
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  macros       11 of 11 items passed, 308 s
+           note: fakeram7_256x32 is not placed at this level, so its views were not compared
+           note: fakeram_256x64 is not placed at this level, so its views were not compared
+   PASS  rtl          6 of 6 items passed, 308 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 17 more
+   PASS  power        4 of 4 items passed, 322 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: activity is counted from 783 to 2116 ns of the run's 3440.77
+           note: each sre_lane counts with the 30.84 mW of its own run
+           note: the power of fakeram7_256x34 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  lvs          7 of 7 items passed, 387 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+           note: traced to their pins, and not checked inside: sre_lane
+   PASS  routing      6 of 6 items passed, 420 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  ir           2 of 2 items passed, 540 s
+           note: static, with ideal supplies: VDD over its 69 pin shapes on M7; VSS over its 69 pin shapes on M7
+   PASS  gatesim      24 of 24 items passed, 677 s
+   PASS  drc          3 of 3 items passed, 1898 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34
+           note: the deck ran on 195 of the die's 975 windows; --seed draws others
+           note: 102275 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 1915 s
+           note: survivor 27 (all): rtl/sre_lane.sv:275: 's2_op.kind == OP_HIT' stuck at 0 as the condition of '(s2_op.kind == OP_HIT) ? s2_op.tag : s2_op.evict_tag', in the logic of u_lane2.s3_part_tag
+   PASS  exceptions   3 of 3 items passed, 2868 s
+   PASS  clocks       21 of 21 items passed, 2868 s
+   PASS  constrained  26 of 26 items passed, 2868 s
+   PASS  sdc          30 of 30 items passed, 2869 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+           note: the design's goal.claimed (1800) is not judged; this run gives 1800
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS plinth_sre: 31 passed; not applicable: frozen, antenna, faults
+
+ECO'd top, ``signoff run -j 10 signoff/plinth_sre_eco.toml --release``. Its
+``record`` check failed because ``runs/signoff.csv`` had no row for the
+configuration yet; every other check passed::
+
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  rebuilt      10 of 10 items passed, 2 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        16 of 16 items passed, 47 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 75 s
+   PASS  size         2 of 2 items passed, 78 s
+           note: cells inside sre_lane are not counted
+   PASS  structure    7 of 7 items passed, 93 s
+           note: latches that are listed: 1
+           note: constant outputs that are listed: 2
+           note: unread inputs that are listed: 20
+   PASS  grid         7 of 7 items passed, 108 s
+   PASS  coverage     3 of 3 items passed, 154 s
+           note: 1 points in constant functions, or in code that constants switch off, are not counted
+   PASS  crossings    6 of 6 items passed, 178 s
+           note: declared related, and left to timing where the SDC times them together: core_clk, axi_clk
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: listed with a reason, and not verified: static/scan_in
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  frozen       8 of 8 items passed, 194 s
+   PASS  macros       11 of 11 items passed, 211 s
+           note: fakeram7_256x32 is not placed at this level, so its views were not compared
+           note: fakeram_256x64 is not placed at this level, so its views were not compared
+   PASS  parasitics   3 of 3 items passed, 351 s
+   PASS  electrical   19 of 19 items passed, 354 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        54 of 54 items passed, 363 s
+           note: paths that touch fakeram7_256x34 are estimates: the timing views are typical only
+           note: timed by the project's Liberty views as given, not flat: sre_lane
+   PASS  corners      14 of 14 items passed, 363 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  power        4 of 4 items passed, 460 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: activity is counted from 783 to 2116 ns of the run's 3440.77
+           note: each sre_lane counts with the 30.84 mW of its own run
+           note: the power of fakeram7_256x34 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  equiv        6 of 6 items passed, 462 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 17 more
+   PASS  gatesim      24 of 24 items passed, 496 s
+   PASS  routing      6 of 6 items passed, 535 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  rtl          7 of 7 items passed, 588 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 17 more
+           note: not a full proof: 1 of 29393 compare points rest on 20000 random cycles (g_bank[3].u_bank.entries[0])
+   PASS  lvs          7 of 7 items passed, 593 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+           note: traced to their pins, and not checked inside: sre_lane
+   PASS  ir           2 of 2 items passed, 673 s
+           note: static, with ideal supplies: VDD over its 69 pin shapes on M7; VSS over its 69 pin shapes on M7
+   PASS  exceptions   3 of 3 items passed, 1647 s
+   PASS  clocks       21 of 21 items passed, 1648 s
+   PASS  constrained  26 of 26 items passed, 1648 s
+   PASS  sdc          30 of 30 items passed, 1649 s
+   PASS  mutants      2 of 2 items passed, 1836 s
+           note: survivor 27 (all): ../../var/cache/plinth/release/eco/src/rtl/sre_lane.sv:275: 's2_op.kind == OP_HIT' stuck at 0 as the condition of '(s2_op.kind == OP_HIT) ? s2_op.tag : s2_op.evict_tag', in the logic of u_lane2.s3_part_tag
+   PASS  drc          3 of 3 items passed, 1935 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34
+           note: the deck ran on 195 of the die's 975 windows; --seed draws others
+           note: 102287 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        10 of 10 items passed, 0 s
+           note: the design's goal.claimed (1800) is not judged; this run gives 1800
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for plinth_sre_eco: run once with --record, and commit it
+   SIGNOFF FAIL plinth_sre_eco (not signed off): 31 passed; failed: record; not applicable: antenna, faults
+
 Release runs of 1.1
 ===================
 
