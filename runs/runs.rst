@@ -2,7 +2,7 @@
 Runs
 ====
 
-One row for each run that decided something. Lane 3 and top 13 to 14 are at commit 0b95c48 or its parent flow state; lane 4 and top 15 to 19 are recorded in ``second_pass.rst``; run 19 is at commit 101231e, run 20 at c8cb005 (``third_pass.rst``); run 21 at fbd7c46 (``gating_pass.rst``); trial 22a in the working tree and run 22 at e40df57 from a clean checkout (``hold_cells.rst``); the release run of 1.1 at 074a67c. Timing is the flow's own at SS
+One row for each run that decided something. Lane 3 and top 13 to 14 are at commit 0b95c48 or its parent flow state; lane 4 and top 15 to 19 are recorded in ``second_pass.rst``; run 19 is at commit 101231e, run 20 at c8cb005 (``third_pass.rst``); run 21 at fbd7c46 (``gating_pass.rst``); trial 22a in the working tree and run 22 at e40df57 from a clean checkout (``hold_cells.rst``); the release run of 1.1 at 074a67c; lane 23, top 23, ECO 1 and the release runs of 1.2 at the commits that their rows name. Timing is the flow's own at SS
 (setup) and FF (hold) with 5% derates and the specification's uncertainty,
 unless the row says sign-off. Figures that depend on the SRAM views rest on
 typical-only Liberty derated by 10% and are estimates.
@@ -328,6 +328,60 @@ typical-only Liberty derated by 10% and are estimates.
      - 0
      - 137,481 placed, all levels
      - 6,234 cells (top); flat +48.4 / +2.4
+   * - lane 23, spare groups in, working tree at 1b793d6, sign-off with ``--record``
+     - sign-off
+     - +47.3
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 25,200 placed, 247 spares
+     - 4,099 cells
+   * - top 23, spare groups and weight check margin, flow at 6e639d2
+     - GDS
+     - +116.3
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 37,663 placed, 377 spares
+     - 6,147 cells
+   * - ECO 1 on top 23, flow stages at 58e0eff (``eco1.rst``)
+     - GDS
+     - +48.2
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 37,663 placed, 11 spares used
+     - 33 nets routed again
+   * - release 1.2, clean checkout of 02e7c86, sign-off ``--release``, lane and top base (PASS)
+     - sign-off
+     - +47.3 lane, +116.9 top
+     - 0
+     - +9.8 lane, +3.4 top
+     - 0
+     - 0
+     - 138,463 placed, all levels
+     - 6,147 cells (top); flat +47.1 / +3.3
+   * - release 1.2, ECO 1 sign-off ``--release``
+     - sign-off
+     - +53.6
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 37,663 placed (top)
+     - FAIL on ``record`` alone (no row yet), 31 checks passed; frozen 0 changes, 33 nets rerouted
+   * - release 1.2, ECO 1 sign-off with ``--record`` on the release build of 02e7c86 (PASS)
+     - sign-off
+     - +53.6
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 37,663 placed (top)
+     - wrote the ECO's rows of ``signoff.csv``
 
 Records: `lane_first_pass.rst`, `top_first_pass.rst`, `bench_and_mutants.rst`, `second_pass.rst`,
-`third_pass.rst`, `extraction.rst`, `gating_pass.rst`, `hold_cells.rst`, `idle_power.rst`, `signoff_excerpts.rst`, `bist_record.rst`, `read_path.rst`, `worst_paths.rst`.
+`third_pass.rst`, `extraction.rst`, `gating_pass.rst`, `hold_cells.rst`, `idle_power.rst`, `signoff_excerpts.rst`, `bist_record.rst`, `read_path.rst`, `worst_paths.rst`, `eco1.rst`.
