@@ -11,13 +11,12 @@ you how to place it in the chip and bring it up. The behaviour at the ports
 is specified in the Plinth-SRE interface document, and the design with its
 floorplan and budgets in the Plinth-SRE specification.
 
-This is release 1.1, which gates the clocks of every register group that
-holds its value. Figures below name the run that made them: the release
-run of 1.1 (commit 074a67c, from a clean checkout), run 22 (commit
-e40df57, whose layouts the release run rebuilt) or run 21 (the same design
-with the top's hold repaired by buffers, whose lane and pins equal run
-22's). The section Sign-off lists what was measured and what was not
-checked.
+This is release 1.2. Its base adds spare cells to both levels of release
+1.1, and ECO 1, a metal-only change of the top on that base, drops flits
+with an empty bitmap. Figures below name the run that made them: the
+release run of 1.2 (commit 02e7c86, from a clean checkout), the release run
+of 1.1 (commit 074a67c) or run 22 (commit e40df57). The section Sign-off
+lists what was measured and what was not checked.
 
 
 Hand-off views
@@ -626,12 +625,12 @@ Sign-off computes the drop at its typical corner, whose supply is 0.7 V.
      - share of 0.7 V and of 0.63 V
    * - ``sre_lane``
      - 30.8 mW
-     - 2.65 mV
-     - 0.38% and 0.42%
+     - 2.82 mV
+     - 0.40% and 0.45%
    * - whole strip, lanes by their own run
-     - 151.1 mW
-     - 8.93 mV in the top
-     - 1.28% and 1.42%
+     - 150.5 mW (150.5 mW after ECO 1)
+     - 8.92 mV in the top
+     - 1.27% and 1.42%
 
 At rest, with the ingress enabled and no traffic, a lane draws 25.1 mW and
 the strip 121.7 mW in run 22 (run record "Idle power"), most of it in the SRAMs,
@@ -644,8 +643,9 @@ Scan
 Every flop is on one of 22 scan chains between ``scan_in[k]`` and
 ``scan_out[k]``. Chains 0 to 15 are the lanes' own, bit 4l+c being chain c
 of lane l, and chains 16 to 21 are the top's. In the signed-off netlists of
-the release run each lane chain holds 1,494 to 1,495 flops and each top chain 1,569,
-so a full load takes 1,569 shifts, 15.7 us at 100 MHz. Every scan flop's QN
+the release run of 1.2 each lane chain holds 1,499 to 1,500 flops and each
+top chain 1,573 to 1,574, spare flops included, so a full load takes 1,574
+shifts, 15.7 us at 100 MHz. Every scan flop's QN
 drives the next flop's SI, so each flop inverts the shifted data, and your
 patterns must allow for that.
 
@@ -756,36 +756,46 @@ macro alone.
 Sign-off
 ========
 
-The release run of 1.1 is a whole run of ``make signoff
-SIGNOFF_ARGS=--release`` on both levels, from a clean checkout of commit
-074a67c with an empty build folder.
+The release run of 1.2 is a whole run of ``make signoff
+SIGNOFF_ARGS=--release`` on both levels and on ECO 1, from a clean checkout
+of commit 02e7c86 with an empty build folder.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - check
-     - result in the release run of 1.1
+     - result in the release run of 1.2
    * - sign-off of ``sre_lane``, ``--release``
-     - ``SIGNOFF PASS`` with 30 checks. Setup slack 50.1 ps at SS, hold
-       slack 10.1 ps at FF, in modes ``func``, ``bist`` and ``shift``.
+     - ``SIGNOFF PASS`` with 30 checks. Setup slack 47.3 ps at SS, hold
+       slack 9.8 ps at FF, in modes ``func``, ``bist`` and ``shift``.
    * - sign-off of ``plinth_sre``, ``--release``
      - ``SIGNOFF PASS`` with 31 checks, its ``levels`` check on the lane's
-       run. Setup slack 120.7 ps, hold slack 6.4 ps.
+       run. Setup slack 116.9 ps, hold slack 3.4 ps.
+   * - sign-off of ``plinth_sre_eco``, ``--release``
+     - ``SIGNOFF FAIL`` on its ``record`` check alone, because
+       ``runs/signoff.csv`` held no row for the configuration; the 31 other
+       checks passed, ``frozen`` with no change to the held layers, pins,
+       outline or clock tree. Setup slack 53.6 ps, hold slack 3.4 ps.
+       A run with ``--record`` on the same build then gave
+       ``SIGNOFF PASS plinth_sre_eco: 31 passed; not applicable: antenna, faults, record`` and wrote the rows.
    * - flat timing of both levels (``make check-flat-timing``)
-     - Pass on the sign-off netlists and extracted parasitics, setup
-       48.4 ps and hold 2.4 ps at worst, in all three modes, and every
-       clock gate enable met. The 2.4 ps is an AXI4-Lite address input in
-       mode ``shift`` at FF, 4 ps below the top's own figure.
+     - Pass on the base's sign-off netlists and extracted parasitics, setup
+       47.1 ps and hold 3.3 ps at worst, in all three modes, and every
+       clock gate enable met. On the ECO'd top with the lanes, setup 47.1 ps
+       and hold 3.3 ps, and the top's clock gate enables keep 48.5 ps of
+       setup slack, since ECO 1's paths end at an ingress clock gate.
    * - four-state reset (``make check-xprop``), BIST per macro
        (``make check-bist``), scan shift (``make check-scan-shift``),
        SRAM read paths (``make check-read-path``), pin order
-       (``make check-pin-order``), top model (``make check-top-model``)
-     - Pass.
+       (``make check-pin-order``), top model (``make check-top-model``),
+       HIT partial tags of the lane (``make check-lane-hit-tag``)
+     - Pass on the base, and on the ECO'd top through ``make eco-checks``
+       (the four-state check on the synthesized patched RTL).
    * - figure targets (``make check-figures``)
-     - Pass. Hold buffers take 7.47% of the top's own cell area, 3.87% of
-       the lane's and 4.87% of all levels', and the final lane utilization
-       is 54.2%.
+     - Pass. Hold buffers take 7.28% of the top's own cell area, 3.55% of
+       the lane's and 4.57% of all levels', and the final lane utilization
+       is 54.4% with the spares in.
 
 These were not checked, and you must cover them at chip level where they
 matter:
@@ -800,12 +810,13 @@ matter:
   windows, and the top's count is given in the run record "Closure pass",
   section DRC draws. The other windows were not checked. The DRC does not
   judge the rules whose markers stock blocks of the kit also show, 11 rules
-  with 14,214 markers in the lane and 12 rules with 104,000 markers at the
-  top in the release run. The SRAM macros are empty cells in the GDS.
+  with 14,446 markers in the lane and 13 rules with 102,275 markers at the
+  top in the release run of 1.2. The ECO'd top's run drew the same 195 windows and set aside 102,287
+  markers. The SRAM macros are empty cells in the GDS.
 - Power rests on activity from a simulation without cell delays, so glitch
   power is left out.
-- In the RTL check of the release run, 102 of the lane's 18,480 compare
-  points rest on 20,000 random cycles, not on a proof.
+- In the RTL check of the release run of 1.2, 94 of the lane's 18,499
+  compare points rest on 20,000 random cycles, not on a proof.
 
 
 Metal-only ECO

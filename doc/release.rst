@@ -2,6 +2,250 @@
 Plinth-SRE releases
 =====================
 
+Release 1.2
+===========
+
+Release 1.2 is commit 02e7c86. Its base keeps the function of release 1.1,
+whose RTL the lock now holds, and adds spare cells to the base layers of
+both levels: 19 groups of 13 cells in each lane and 29 at the top, ten of
+them SLVT groups around the ingress checks (specification, section Spare
+cells). The place stage of the top also holds back setup margin on the
+weight checks' fan-in with a late derate during repair, so that ECO 1 has
+slack to spend there. On this base, ECO 1 drops flits with an empty bitmap
+at the weight check and counts them in ``DROP_WEIGHT[s]`` (interface,
+section Ingress streams). It is a metal-only change of the top: eleven
+spare gates take the new logic, 33 nets are routed again on M1 to M5, and
+M6, V6, M7, every other net, the cells, the pins and the clock tree are
+the base's (run record "ECO 1, empty bitmaps dropped").
+
+The release run was ``make signoff SIGNOFF_ARGS=--release`` with
+``SIGNOFF_JOBS=10`` in the environment, in a clean checkout of 02e7c86 with
+an empty build folder, at 4 threads. It built both levels and the ECO to
+GDS, wrote the hand-off of the base and of the ECO, and ran ``signoff run
+--release`` on the lane, the top and the ECO'd top. The ECO's sign-off
+failed on its ``record`` check alone, because ``runs/signoff.csv`` held no
+row for ``plinth_sre_eco``, and make stopped there, before the project's
+own checks. Those were then run by make in the same checkout on the same
+build, the base's checks while the ECO's sign-off ran and the ECO's
+(``make eco-checks``) after it.
+
+Verdicts of the release run
+---------------------------
+
+::
+
+   SIGNOFF PASS sre_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS plinth_sre: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF FAIL plinth_sre_eco (not signed off): 31 passed; failed: record; not applicable: antenna, faults
+
+Project checks on the release build
+-----------------------------------
+
+Every own check of the project passed on the release build, on the base
+and on the ECO'd top: ``check-xprop``, ``check-bist`` (each of the 24
+faulty macros found alone, 5,127 cycles), ``check-scan-shift`` (all 22
+chains), ``check-figures``, ``check-flat-timing``, ``check-read-path``,
+``check-pin-order``, ``check-top-model`` and ``check-lane-hit-tag``. Flat
+timing of the ECO'd top with the lanes gave setup +47.1 ps and hold
++3.3 ps, as on the base, and its clock gate enables +48.5 ps of setup
+(base +126.5 ps), since ECO 1's changed paths end at an ingress clock gate.
+``make spare-cells`` on the release build gave the counts of the
+specification's section Spare cells. ``runs/signoff_excerpts.rst`` holds
+the check lines of the three sign-off runs, and ``runs/worst_paths.rst``
+and ``runs/bist_record.rst`` were written from the release run's reports.
+Continuous integration passed 13 of 13 steps in a clean clone with an
+empty HOME at commit 49885a9.
+
+Figures against the targets and release 1.1
+-------------------------------------------
+
+Timing, power, IR drop, cells and areas are sign-off's figures of the
+release run; hold buffer shares, utilization and latencies are ``make
+check-figures``'s; flat timing is ``make check-flat-timing``'s on the
+sign-off netlists and parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 22 22
+
+   * - target
+     - required
+     - release 1.2
+     - release 1.1
+   * - setup and hold, lane / top base, 3 modes
+     - slack >= 0
+     - +47.3 / +9.8 ps, +116.9 / +3.4 ps
+     - +50.1 / +10.1 ps, +120.7 / +6.4 ps
+   * - setup and hold, top after ECO 1, 3 modes
+     - slack >= 0
+     - +53.6 / +3.4 ps
+     - no ECO
+   * - flat timing, base / after ECO 1
+     - slack >= 0
+     - +47.1 / +3.3 ps, after ECO 1 +47.1 / +3.3 ps
+     - +48.4 / +2.4 ps
+   * - clock gate enables, setup at SS / hold at FF
+     - slack >= 0
+     - lane +244.9 / +75.5 ps, top +126.5 / +31.3 ps
+     - lane +226.0 / +74.1 ps, top +120.2 / +35.6 ps
+   * - workload power, lane / strip
+     - <= 34.1 / 172.1 mW
+     - 30.8 / 150.5 mW, 150.5 mW after ECO 1
+     - 30.8 / 151.1 mW
+   * - placed cells, all levels
+     - <= 141,000
+     - 138,463 (4 x 25,200 + 37,663)
+     - 137,481 (4 x 24,991 + 37,517)
+   * - spare cells, lane / top
+     - about 1%
+     - 247 (0.98%) / 377 (1.00%)
+     - none
+   * - static IR drop, lane / top
+     - <= 1.5%
+     - 2.82 mV (0.40%) / 8.92 mV (1.27%)
+     - 2.65 mV (0.38%) / 8.93 mV (1.28%)
+   * - hold buffers, lane / top own / all levels
+     - < 10% of cell area
+     - 3.55% / 7.28% / 4.57%
+     - 3.87% / 7.47% / 4.87%
+   * - SLVT share, all levels
+     - <= 25% of cells
+     - 3.0%
+     - 4.0%
+   * - scan chains, lane / top, spread
+     - within 10%
+     - 1,499 to 1,500 / 1,573 to 1,574, 4.8%
+     - 4.8%
+   * - merge rate, BIST cycles
+     - 1,800 M/s, < 20,000
+     - 1,800, 5,127
+     - 1,800, 5,127
+   * - lane utilization, die areas
+     - 54 +- 1%, <= 14,170, <= 97,500 um2
+     - 54.4%, 13,428, 92,002 um2
+     - 54.2%, 13,428, 92,002 um2
+
+The IR shares are of sign-off's 0.7 V. Of the requirements' 0.63 V they
+are 0.45% and 1.42%. Idle power was not measured again in release 1.2.
+
+ECO 1 frozen figures
+--------------------
+
+Sign-off's ``frozen`` check compared the ECO database with the base's
+routed top in the release run and found no change in any of its eight
+items: base layers, pins, pin order, outline, clock tree, and the layers
+M6, V6 and M7. Its figures against the goals of
+``signoff/plinth_sre_eco.toml``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - goal
+     - release run
+   * - cells added, removed, moved, resized
+     - at most 0 each
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - at most 40
+     - 33
+
+The bound of 40 comes from the patch: an edit of at most five spare gates
+a stream joins about eight nets a stream (the gates' inputs and outputs,
+the re-driven net and the group's tie net), 32 for the four streams, with
+a few to spare. ``make eco-frozen`` had given the same figures in the
+working tree before the release run.
+
+Views
+-----
+
+The release run's ``make handoff`` wrote the base's views, and sign-off's
+``rebuilt`` check found them equal to the ones that ``views/`` commits. The
+ECO's abstract and pin files equal the base's, and its Liberty and SDC
+views equal those that ``views/plinth_sre_eco`` commits. The sums of the
+release checkout's ``MANIFEST`` (commit 02e7c86, tree clean):
+
+::
+
+   53dc4354919cfa12889053943f35156422044a96806a3284589284c2bcc968fd  views/plinth_sre/pins_north_ingress.csv
+   350d75bc086c81c22f91974f7519c6e78ef8a892b3a37b67d38a8434ab392be7  views/plinth_sre/pins_south_egress.csv
+   a5619e2020f67ab9294f9bec8ce589e6bf65ee8981ddd86aff11e0f4542a2264  views/plinth_sre/pins_west_host.csv
+   67a32e275d7da15b41f4a9108f201dcac03b9ff58b3eda36050b40226383c494  views/plinth_sre/plinth_sre.lef
+   6447a774f2ca30c4109973d310a5625974f4e80b772dca9f8d1b446d4e81a40f  views/plinth_sre/plinth_sre_bist.sdc
+   5a8eb3a1c20bcb6654797fe09dc0cd15c7ab892bd94dd3c552b352e6aed134b5  views/plinth_sre/plinth_sre_fast.lib
+   c8e6bae9c3e7d09c21daaa0f11879aa14e2ab7435e322629de42cebee7c582f7  views/plinth_sre/plinth_sre_func.sdc
+   be713d1cc0cb53572eb6773c69b76af6c92cb6bf0f3f9d37b96338626d264c8b  views/plinth_sre/plinth_sre_shift.sdc
+   cfa3c66796654ea0708e7c652583442ff7be5e99cfc54e01a758cb6f8bc1d7ae  views/plinth_sre/plinth_sre_slow.lib
+   c092e4036742b35c10f37108714ab830c1c83c6fd21d6c9f632382dabfb5484f  views/plinth_sre/plinth_sre_typical.lib
+   71607be8b946384ec144957b3574181a2a9b26fd10a3fbee9d7cf7924de8f8ce  views/sre_lane/pins_north_band.csv
+   dbd02454a1868a247f9a9879a19e1d13fa9ea528575f058d9e79332c1408c7be  views/sre_lane/pins_south_band.csv
+   30abaeefc99146152d0894d7510c1c9d4a63d2fd032ec795f4b6562532830db7  views/sre_lane/sre_lane.lef
+   dcc5706e5a46b02f5aaac09278daf7ef3220799985eec935b0fe4ee1d1cd419b  views/sre_lane/sre_lane_bist.sdc
+   82fc0c8f47227d44cb82eb9e009800aa931c493465c2ebb187e75494c148d471  views/sre_lane/sre_lane_fast.lib
+   68908f95e23562dbb65f7191a05b5b1a920f0c83482790e974dbd0ef86c23065  views/sre_lane/sre_lane_func.sdc
+   cf54fc6608d6a3417bcdc7e71256caf47851ab64a5d6a030af13abedd8bfcbd0  views/sre_lane/sre_lane_shift.sdc
+   5f6f128a574cc92439be3b19beb7958f2198cb680b374e6efcd873c4f104550b  views/sre_lane/sre_lane_slow.lib
+   66300cd1067019aacf1a43e4580ffc3e1ef99041d1803be707c39ca288437b2f  views/sre_lane/sre_lane_typical.lib
+
+The layout files of the base's hand-off in the same manifest:
+
+::
+
+   ff39bef163d047db42e92534592fa2f1d13e6122ebe499ea0193e582e4b0d07a  plinth_sre/plinth_sre.gds
+   19f565ae201867586950b45b41014d8ecfcdbc442e818ac7c86be5e5704f3497  plinth_sre/plinth_sre.v
+   fadd858f33e39169b0844212cb57ee39e6166f7a6151fa725f887df9ca8cc071  plinth_sre/plinth_sre_fast.spef
+   6b8b6ba11ec5786e640a6c9def46e4510ba388ca21f58994decdc6f8d65801ae  plinth_sre/plinth_sre_slow.spef
+   ecaf913882cc26bd98f61f8b27f6ea4be030a75b67a8f971300cb27c9f993f44  plinth_sre/plinth_sre_typical.spef
+   a20111ab2188ab595a711337daa04ca8feab27f854b4674c21b143988b8a3c54  sre_lane/sre_lane.gds
+   321c571875f90157b8464f03de737fad68a89a0f732163c5ec6f728d819f8877  sre_lane/sre_lane.v
+   a6b1b809ffbef394e06d6315b0cf90f318a9a36f7a957aa968ada52259e633af  sre_lane/sre_lane_fast.spef
+   998591a5bd0dfb2718e3b6c21edf284ec729827c1039bd66d014be883f3e3835  sre_lane/sre_lane_slow.spef
+   784265499ab0ee7426faad13f591484d6e8b293aa56d2d9cf3cc659359ef87b4  sre_lane/sre_lane_typical.spef
+
+The ECO'd top's hand-off (``make handoff-eco``, in
+``build/handoff/plinth_sre_eco`` and ``build/handoff/views/plinth_sre_eco``):
+
+::
+
+   e36f915e08d1815cac85c1962652255b0d1ee312382b513c9c494897e5a97066  plinth_sre_eco/plinth_sre.gds
+   f7165744de58d40555b2e5571ffb303fab19eb97fd30d1b72e7b2ca0e915d3be  plinth_sre_eco/plinth_sre.v
+   df578656ae9dbbc651005a01c250a6fd3cc8ac018c668ab029f7fdae759520da  plinth_sre_eco/plinth_sre_fast.spef
+   67c63da9f742ae5ea5cf2c0de298c28a22e386b2110eea053bbd7f48e05c2ea8  plinth_sre_eco/plinth_sre_slow.spef
+   8400bbfb45e808d26593e427fcfec5a666ffad67bd07e20d2dd5d4c9c3ab043b  plinth_sre_eco/plinth_sre_typical.spef
+   70eb93af2d506b00867ce77e86adf9a2d688bf8a9223009cfe9b151fe8f66787  views/plinth_sre_eco/plinth_sre_fast.lib
+   4eb8f4f60347e87c61f14ee145645d450a878115c6936dfaf1d842ff27f361af  views/plinth_sre_eco/plinth_sre_slow.lib
+   7e4c45a1812a082acc3b97b0cc3777762d4e5bcf598129b2998dd9d0e7c3041c  views/plinth_sre_eco/plinth_sre_typical.lib
+   6447a774f2ca30c4109973d310a5625974f4e80b772dca9f8d1b446d4e81a40f  views/plinth_sre_eco/plinth_sre_bist.sdc
+   c8e6bae9c3e7d09c21daaa0f11879aa14e2ab7435e322629de42cebee7c582f7  views/plinth_sre_eco/plinth_sre_func.sdc
+   338f9a1b1bcb9d3175fd6480df82bdad7c8c36adbeaa8b0ca64330a12696d102  views/plinth_sre_eco/plinth_sre_shift.sdc
+
+Known limits
+------------
+
+- The SRAM views are typical only, so macro timing, power and IR drop are
+  estimates. The IR drop is static, with ideal supplies on the top's M7
+  pins.
+- The sign-off DRC samples windows: 36 of the lane's 144 and 195 of the
+  top's 975 in the release run. It does not judge the rules that stock
+  blocks of the kit also break (14,446 markers in 11 rules in the lane,
+  102,275 in 13 rules at the top).
+- The top's hold slack is 3.4 ps at FF, 3.0 ps less than in release 1.1,
+  and flat timing gives 3.3 ps.
+- The three mutants of ``signoff/pending`` survive the locked bench.
+  Mutant plinth_sre-27 is caught by the lane test of
+  ``make check-lane-hit-tag`` (finding E7).
+- ECO 1's planner is specific to the weight check. Another functional
+  change needs its own plan and edit stage (integration notes, section
+  Metal-only ECO).
+- The base netlist takes a flit with an empty bitmap as a contribution, as
+  release 1.1 did. Only the ECO'd top drops it.
+- Idle power was not measured again.
+- The release run's ECO sign-off is ``SIGNOFF FAIL`` on ``record`` alone.
+  A run with ``--record`` on the same build and commit then gave
+  ``SIGNOFF PASS plinth_sre_eco: 31 passed; not applicable: antenna, faults, record`` and wrote its rows. A release run of the ECO with the rows in
+  place was not made.
+
 Release 1.1
 ===========
 
