@@ -632,9 +632,9 @@ Sign-off computes the drop at its typical corner, whose supply is 0.7 V.
      - 8.92 mV in the top
      - 1.27% and 1.42%
 
-At rest, with the ingress enabled and no traffic, a lane draws 25.1 mW and
-the strip 121.7 mW in run 22 (run record "Idle power"), most of it in the SRAMs,
-whose views charge every clock edge.
+At rest, with the ingress enabled and no traffic, a lane draws 25.2 mW and
+the strip 121.6 mW on the release build of 1.2 (commit 02e7c86, run record
+"Idle power"), most of it in the SRAMs, whose views charge every clock edge.
 
 
 Scan

@@ -92,6 +92,10 @@ sign-off netlists and parasitics.
      - <= 34.1 / 172.1 mW
      - 30.8 / 150.5 mW, 150.5 mW after ECO 1
      - 30.8 / 151.1 mW
+   * - idle power, lane / strip, base (``make idle-power``)
+     - recorded
+     - 25.2 / 121.6 mW
+     - 25.1 / 121.7 mW (run 22's build)
    * - placed cells, all levels
      - <= 141,000
      - 138,463 (4 x 25,200 + 37,663)
@@ -126,7 +130,10 @@ sign-off netlists and parasitics.
      - 54.2%, 13,428, 92,002 um2
 
 The IR shares are of sign-off's 0.7 V. Of the requirements' 0.63 V they
-are 0.45% and 1.42%. Idle power was not measured again in release 1.2.
+are 0.45% and 1.42%. At rest, with the ingress enabled and no traffic, the
+release build's base draws 25.2 mW a lane and 121.6 mW for the strip
+(``make idle-power`` at commit 8571051 on the release build; 25.1 and
+121.7 mW in release 1.1, run record "Idle power").
 
 ECO 1 frozen figures
 --------------------
@@ -240,7 +247,8 @@ Known limits
   Metal-only ECO).
 - The base netlist takes a flit with an empty bitmap as a contribution, as
   release 1.1 did. Only the ECO'd top drops it.
-- Idle power was not measured again.
+- Idle power was measured on the base's release build and not on the
+  ECO'd top.
 - The release run's ECO sign-off is ``SIGNOFF FAIL`` on ``record`` alone.
   A run with ``--record`` on the same build and commit then gave
   ``SIGNOFF PASS plinth_sre_eco: 31 passed; not applicable: antenna, faults, record`` and wrote its rows. A release run of the ECO with the rows in

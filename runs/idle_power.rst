@@ -107,6 +107,24 @@ state.
      - 2.350 (1.9%)
      - 0.087 (0.1%)
      - 113.203 (93.1%)
+   * - lane
+     - 1.2
+     - 25.216
+     - 13.716
+     - 11.5
+     - 0.868 (3.4%)
+     - 0.086 (0.3%)
+     - 0.011 (0.0%)
+     - 24.251 (96.2%)
+   * - strip
+     - 1.2
+     - 121.552
+     - 69.552
+     - 52.0
+     - 5.864 (4.8%)
+     - 2.418 (2.0%)
+     - 0.067 (0.1%)
+     - 113.203 (93.1%)
 
 The SRAM column holds Liberty's SRAM power and the added figure together.
 The release 1.1 rows come from ``make idle-power`` on the build of run 21
@@ -128,6 +146,34 @@ repair with delay cells"). Its lanes gave run 21's figures to the
 microwatt. The strip draws 0.271 mW more at rest than run 21's, all of it
 in the top's clock network and hold cells (clock 5.737 to 6.012 mW), and
 the top's own share is 21.143 mW, 6.0 mW of it added for the banks.
+
+The release 1.2 rows come from ``make idle-power
+IDLE_BUILD=/var/cache/plinth/release IDLE_NAME=rel12`` at commit 8571051,
+on the release build of 1.2 (commit 02e7c86, clean checkout, empty build
+folder, 4 threads), the base layers with their spare cells and no ECO. The
+simulation passed (IDLE_POWER PASS) over the same window of 2,000 cycles,
+from 408.493 to 2630.493 ns, and the report reads:
+
+.. code-block:: text
+
+   activity 555981 of 555981 pins (100.00%), register clock pins 33436 of 33436 (100.00%)
+   parasitics 1246 drivers without, none with a load, 1508 partially annotated
+
+The drivers without parasitics rose from 87 to 1,246: 1,155 of them are
+outputs of combinational spares, which drive no net, and the other 91 are
+unread input ports and unused adder outputs as before. None of them has a
+load. The four
+lanes again gave the same figures to the microwatt. At rest a lane draws
+0.089 mW more than in release 1.1, in its clock network (0.797 to
+0.868 mW) and registers (0.066 to 0.086 mW): its 19 spare flops are clocked
+in every cycle, which the specification's section Spare cells puts at
+0.025 mW at their clock pins, and the rest is the tree that feeds them. The
+strip draws 0.101 mW less than run 22's build of 1.1: its clock network
+fell from 6.012 to 5.864 mW, since the top's tree and hold repair came out
+otherwise in the rebuilt layout, and its registers rose from 2.350 to
+2.418 mW. The top's own share is 20.688 mW, 6.0 mW of it added for the
+banks. The ECO'd top was not measured: ECO 1 changes only gates at the
+weight checks, which are quiet without traffic.
 
 On the workload, sign-off's power check of release 1.0's lane (``signoff
 run signoff/sre_lane.toml --only power``) gave 37.923 mW: clock 2.818,
@@ -169,3 +215,5 @@ These were not covered:
 - Release 1.1 was measured on run 21's build and on run 22's build from a
   clean checkout of e40df57, not on the release run's own build, whose
   layouts the release run's ``rebuilt`` and ``record`` checks compare.
+  Release 1.2 was measured on its release run's own build.
+- The ECO'd top of release 1.2 was not measured at rest.
