@@ -382,6 +382,15 @@ typical-only Liberty derated by 10% and are estimates.
      - 0
      - 37,663 placed (top)
      - wrote the ECO's rows of ``signoff.csv``
+   * - release 1.2, top base sign-off with ``--record`` on the release build of 02e7c86 (PASS)
+     - sign-off
+     - +116.9
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 37,663 placed (top)
+     - wrote the top's rows of ``signoff.csv`` in place of release 1.1's
 
 Records: `lane_first_pass.rst`, `top_first_pass.rst`, `bench_and_mutants.rst`, `second_pass.rst`,
 `third_pass.rst`, `extraction.rst`, `gating_pass.rst`, `hold_cells.rst`, `idle_power.rst`, `signoff_excerpts.rst`, `bist_record.rst`, `read_path.rst`, `worst_paths.rst`, `eco1.rst`.

@@ -4,19 +4,19 @@ plinth_sre,bench_egress_bound_mblocks_per_s,900
 plinth_sre,bench_merge_mblocks_per_s,1800
 plinth_sre,bench_steady_from_ns,783
 plinth_sre,bench_steady_to_ns,2116
-plinth_sre,cell_area_um2,6233.96
+plinth_sre,cell_area_um2,6147.16
 plinth_sre,core_area_um2,92001.7
 plinth_sre,die_area_um2,92001.7
 plinth_sre,excepted_endpoints,192
 plinth_sre,exceptions,11
-plinth_sre,hold_slack_ns,0.006402
+plinth_sre,hold_slack_ns,0.003388
 plinth_sre,max_delays_ns,11.111
 plinth_sre,period_ns,1.111
-plinth_sre,power_mw,151.118
-plinth_sre,setup_slack_ns,0.120741
-plinth_sre,synth_cells,24367
-plinth_sre,timed_endpoints,60730
-plinth_sre,wire_length_um,666789
+plinth_sre,power_mw,150.541
+plinth_sre,setup_slack_ns,0.116914
+plinth_sre,synth_cells,24421
+plinth_sre,timed_endpoints,60817
+plinth_sre,wire_length_um,659514
 plinth_sre_eco,bench_bist_cycles,5127
 plinth_sre_eco,bench_egress_bound_mblocks_per_s,900
 plinth_sre_eco,bench_merge_mblocks_per_s,1800
