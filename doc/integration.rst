@@ -14,7 +14,8 @@ floorplan and budgets in the Plinth-SRE specification.
 This is release 1.2. Its base adds spare cells to both levels of release
 1.1, and ECO 1, a metal-only change of the top on that base, drops flits
 with an empty bitmap. Figures below name the run that made them: the
-release run of 1.2 (commit 02e7c86, from a clean checkout), the release run
+release run of 1.2 (commit a7ccd05, from a clean checkout, whose figures
+equal those of the first release run at 02e7c86), the release run
 of 1.1 (commit 074a67c) or run 22 (commit e40df57). The section Sign-off
 lists what was measured and what was not checked.
 
@@ -633,7 +634,8 @@ Sign-off computes the drop at its typical corner, whose supply is 0.7 V.
      - 1.27% and 1.42%
 
 At rest, with the ingress enabled and no traffic, a lane draws 25.2 mW and
-the strip 121.6 mW on the release build of 1.2 (commit 02e7c86, run record
+the strip 121.6 mW on the build of the first release run of 1.2 (commit
+02e7c86, whose layouts equal a7ccd05's, run record
 "Idle power"), most of it in the SRAMs, whose views charge every clock edge.
 
 
@@ -756,9 +758,9 @@ macro alone.
 Sign-off
 ========
 
-The release run of 1.2 is a whole run of ``make signoff
+The release run of 1.2 is a whole run of ``make -k signoff
 SIGNOFF_ARGS=--release`` on both levels and on ECO 1, from a clean checkout
-of commit 02e7c86 with an empty build folder.
+of commit a7ccd05 with an empty build folder.
 
 .. list-table::
    :header-rows: 1
@@ -773,12 +775,10 @@ of commit 02e7c86 with an empty build folder.
      - ``SIGNOFF PASS`` with 31 checks, its ``levels`` check on the lane's
        run. Setup slack 116.9 ps, hold slack 3.4 ps.
    * - sign-off of ``plinth_sre_eco``, ``--release``
-     - ``SIGNOFF FAIL`` on its ``record`` check alone, because
-       ``runs/signoff.csv`` held no row for the configuration; the 31 other
-       checks passed, ``frozen`` with no change to the held layers, pins,
-       outline or clock tree. Setup slack 53.6 ps, hold slack 3.4 ps.
-       A run with ``--record`` on the same build then gave
-       ``SIGNOFF PASS plinth_sre_eco: 31 passed; not applicable: antenna, faults, record`` and wrote the rows.
+     - ``SIGNOFF PASS`` with 32 checks, ``frozen`` with no change to the
+       held layers, pins, outline or clock tree, and ``record`` against
+       the rows of the first release run's build. Setup slack 53.6 ps,
+       hold slack 3.4 ps.
    * - flat timing of both levels (``make check-flat-timing``)
      - Pass on the base's sign-off netlists and extracted parasitics, setup
        47.1 ps and hold 3.3 ps at worst, in all three modes, and every

@@ -5,7 +5,7 @@ Plinth-SRE releases
 Release 1.2
 ===========
 
-Release 1.2 is commit 02e7c86. Its base keeps the function of release 1.1,
+Release 1.2 is commit a7ccd05. Its base keeps the function of release 1.1,
 whose RTL the lock now holds, and adds spare cells to the base layers of
 both levels: 19 groups of 13 cells in each lane and 29 at the top, ten of
 them SLVT groups around the ingress checks (specification, section Spare
@@ -18,41 +18,67 @@ spare gates take the new logic, 33 nets are routed again on M1 to M5, and
 M6, V6, M7, every other net, the cells, the pins and the clock tree are
 the base's (run record "ECO 1, empty bitmaps dropped").
 
-The release run was ``make signoff SIGNOFF_ARGS=--release`` with
-``SIGNOFF_JOBS=10`` in the environment, in a clean checkout of 02e7c86 with
+The release run was ``make -k signoff SIGNOFF_ARGS=--release`` with
+``SIGNOFF_JOBS=10`` in the environment, in a clean checkout of a7ccd05 with
 an empty build folder, at 4 threads. It built both levels and the ECO to
-GDS, wrote the hand-off of the base and of the ECO, and ran ``signoff run
---release`` on the lane, the top and the ECO'd top. The ECO's sign-off
-failed on its ``record`` check alone, because ``runs/signoff.csv`` held no
-row for ``plinth_sre_eco``, and make stopped there, before the project's
-own checks. Those were then run by make in the same checkout on the same
-build, the base's checks while the ECO's sign-off ran and the ECO's
-(``make eco-checks``) after it.
+GDS, wrote the hand-off of the base and of the ECO, ran ``signoff run
+--release`` on the lane, the top and the ECO'd top, and then the project's
+own checks on the base and on the ECO'd top (``make eco-checks``). It
+exited 0.
+
+A first release run, the same command without ``-k`` in a clean checkout of
+02e7c86, had given the same figures (the lane's mutant count aside, below),
+but its sign-off of the ECO'd top failed on the ``record`` check alone,
+because ``runs/signoff.csv`` held no row for ``plinth_sre_eco``, and make
+stopped there. Whole sign-off runs with ``--record`` on that build then
+wrote the rows of ``plinth_sre_eco`` (``SIGNOFF PASS plinth_sre_eco: 31
+passed; not applicable: antenna, faults, record``) and of ``plinth_sre`` in
+place of release 1.1's (``SIGNOFF PASS plinth_sre: 30 passed; not
+applicable: frozen, antenna, faults, record``). The commits from 02e7c86 to
+a7ccd05 change documents, pictures, report scripts and these rows only. The
+two release builds' netlists, DEFs, ECO netlist and views are equal byte for
+byte, their SPEF files apart from the ``*DATE`` line, and their GDS files
+record for record once the dates of the library and structure headers are
+left out (a one-off comparison in Python, not part of the project).
 
 Verdicts of the release run
 ---------------------------
 
-::
+At a7ccd05::
+
+   SIGNOFF PASS sre_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS plinth_sre: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS plinth_sre_eco: 32 passed; not applicable: antenna, faults
+
+The first release run at 02e7c86::
 
    SIGNOFF PASS sre_lane: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS plinth_sre: 31 passed; not applicable: frozen, antenna, faults
    SIGNOFF FAIL plinth_sre_eco (not signed off): 31 passed; failed: record; not applicable: antenna, faults
 
+Sign-off's mutant run of the lane caught 29 of 30 mutants (all) and 19 of
+20 (control) at a7ccd05. At 02e7c86 it proved lane mutant 34 (the
+popcount's saturated rank limit, a row of ``signoff/pending``) equivalent
+and gave 30 of 30. Its pending row stays. The top and the ECO'd top gave 29 of 30 and 20 of 20 in both.
+
 Project checks on the release build
 -----------------------------------
 
-Every own check of the project passed on the release build, on the base
-and on the ECO'd top: ``check-xprop``, ``check-bist`` (each of the 24
-faulty macros found alone, 5,127 cycles), ``check-scan-shift`` (all 22
+Every own check of the project passed in the release run at a7ccd05, as it
+had on the build of 02e7c86, on the base and on the ECO'd top:
+``check-xprop``, ``check-bist`` (each of the 24 faulty macros found alone,
+5,127 cycles), ``check-scan-shift`` (all 22
 chains), ``check-figures``, ``check-flat-timing``, ``check-read-path``,
 ``check-pin-order``, ``check-top-model`` and ``check-lane-hit-tag``. Flat
 timing of the ECO'd top with the lanes gave setup +47.1 ps and hold
 +3.3 ps, as on the base, and its clock gate enables +48.5 ps of setup
 (base +126.5 ps), since ECO 1's changed paths end at an ingress clock gate.
-``make spare-cells`` on the release build gave the counts of the
+``make spare-cells`` on the build of 02e7c86 gave the counts of the
 specification's section Spare cells. ``runs/signoff_excerpts.rst`` holds
-the check lines of the three sign-off runs, and ``runs/worst_paths.rst``
-and ``runs/bist_record.rst`` were written from the release run's reports.
+the check lines of the sign-off runs of both release runs, and
+``runs/worst_paths.rst`` and ``runs/bist_record.rst`` were written from
+the reports of the run at 02e7c86, whose figures the run at a7ccd05
+repeats.
 Continuous integration passed 13 of 13 steps in a clean clone with an
 empty HOME at commit 49885a9.
 
@@ -131,8 +157,8 @@ sign-off netlists and parasitics.
 
 The IR shares are of sign-off's 0.7 V. Of the requirements' 0.63 V they
 are 0.45% and 1.42%. At rest, with the ingress enabled and no traffic, the
-release build's base draws 25.2 mW a lane and 121.6 mW for the strip
-(``make idle-power`` at commit 8571051 on the release build; 25.1 and
+base draws 25.2 mW a lane and 121.6 mW for the strip (``make idle-power``
+at commit 8571051 on the first release run's build of 02e7c86; 25.1 and
 121.7 mW in release 1.1, run record "Idle power").
 
 ECO 1 frozen figures
@@ -171,7 +197,8 @@ The release run's ``make handoff`` wrote the base's views, and sign-off's
 ``rebuilt`` check found them equal to the ones that ``views/`` commits. The
 ECO's abstract and pin files equal the base's, and its Liberty and SDC
 views equal those that ``views/plinth_sre_eco`` commits. The sums of the
-release checkout's ``MANIFEST`` (commit 02e7c86, tree clean):
+release checkout's ``MANIFEST`` (commit a7ccd05, tree clean), the same as
+at 02e7c86:
 
 ::
 
@@ -195,31 +222,32 @@ release checkout's ``MANIFEST`` (commit 02e7c86, tree clean):
    5f6f128a574cc92439be3b19beb7958f2198cb680b374e6efcd873c4f104550b  views/sre_lane/sre_lane_slow.lib
    66300cd1067019aacf1a43e4580ffc3e1ef99041d1803be707c39ca288437b2f  views/sre_lane/sre_lane_typical.lib
 
-The layout files of the base's hand-off in the same manifest:
+The layout files of the base's hand-off in the same manifest. Only the GDS
+and SPEF sums differ from 02e7c86's, by the dates in those files:
 
 ::
 
-   ff39bef163d047db42e92534592fa2f1d13e6122ebe499ea0193e582e4b0d07a  plinth_sre/plinth_sre.gds
+   1a0bcf8641b7f427968f430d702acbeef454e874c3ab5e54e8ead7a32d215ba2  plinth_sre/plinth_sre.gds
    19f565ae201867586950b45b41014d8ecfcdbc442e818ac7c86be5e5704f3497  plinth_sre/plinth_sre.v
-   fadd858f33e39169b0844212cb57ee39e6166f7a6151fa725f887df9ca8cc071  plinth_sre/plinth_sre_fast.spef
-   6b8b6ba11ec5786e640a6c9def46e4510ba388ca21f58994decdc6f8d65801ae  plinth_sre/plinth_sre_slow.spef
-   ecaf913882cc26bd98f61f8b27f6ea4be030a75b67a8f971300cb27c9f993f44  plinth_sre/plinth_sre_typical.spef
-   a20111ab2188ab595a711337daa04ca8feab27f854b4674c21b143988b8a3c54  sre_lane/sre_lane.gds
+   81c657386926dabf07656534a2dcc07b58f0b8c388d3f2e92af4d8db320c11da  plinth_sre/plinth_sre_fast.spef
+   16410127311e42ca1a87493defade20c2d5faa3b8ad36d6ef5391a32682c62fa  plinth_sre/plinth_sre_slow.spef
+   46f96872516e1853fe29f2912b4bb19ff1926ffb0d4962996ec7fdb51f0edd36  plinth_sre/plinth_sre_typical.spef
+   a1a8f3a0983e43f2b19a8d93b4607e8673cd83a420eb29b1e1e9452887fe1933  sre_lane/sre_lane.gds
    321c571875f90157b8464f03de737fad68a89a0f732163c5ec6f728d819f8877  sre_lane/sre_lane.v
-   a6b1b809ffbef394e06d6315b0cf90f318a9a36f7a957aa968ada52259e633af  sre_lane/sre_lane_fast.spef
-   998591a5bd0dfb2718e3b6c21edf284ec729827c1039bd66d014be883f3e3835  sre_lane/sre_lane_slow.spef
-   784265499ab0ee7426faad13f591484d6e8b293aa56d2d9cf3cc659359ef87b4  sre_lane/sre_lane_typical.spef
+   ffe4879247c5b6d9cdd0239bc062b1f301d35a97ecc66734590ce3b5e7f13bca  sre_lane/sre_lane_fast.spef
+   ecae0f286df3b869b8170a1ba02e5d1c1940cce42783f44570c773008d6504cc  sre_lane/sre_lane_slow.spef
+   323eabb0b8fefb927528a2861f2c384909060ec19634b597a6c4163b01735021  sre_lane/sre_lane_typical.spef
 
-The ECO'd top's hand-off (``make handoff-eco``, in
+The ECO'd top's hand-off at a7ccd05 (``make handoff-eco``, in
 ``build/handoff/plinth_sre_eco`` and ``build/handoff/views/plinth_sre_eco``):
 
 ::
 
-   e36f915e08d1815cac85c1962652255b0d1ee312382b513c9c494897e5a97066  plinth_sre_eco/plinth_sre.gds
+   7d204cc29de871f6ff75c144bdc77b91152b9acabab1a0c9a0be1d73893063ce  plinth_sre_eco/plinth_sre.gds
    f7165744de58d40555b2e5571ffb303fab19eb97fd30d1b72e7b2ca0e915d3be  plinth_sre_eco/plinth_sre.v
-   df578656ae9dbbc651005a01c250a6fd3cc8ac018c668ab029f7fdae759520da  plinth_sre_eco/plinth_sre_fast.spef
-   67c63da9f742ae5ea5cf2c0de298c28a22e386b2110eea053bbd7f48e05c2ea8  plinth_sre_eco/plinth_sre_slow.spef
-   8400bbfb45e808d26593e427fcfec5a666ffad67bd07e20d2dd5d4c9c3ab043b  plinth_sre_eco/plinth_sre_typical.spef
+   bc935bb53266d67acb20b55d7430417fc8345a5f1080cd69c569b457276143ac  plinth_sre_eco/plinth_sre_fast.spef
+   dafa6d4155b88a4863107de21ce75a12380fbea24de4f2c2f6dc12e3739736d0  plinth_sre_eco/plinth_sre_slow.spef
+   88cc090d4f82b5e69a67c97c26d21879381d00bd17c1fd086bcfcea2f6baef2f  plinth_sre_eco/plinth_sre_typical.spef
    70eb93af2d506b00867ce77e86adf9a2d688bf8a9223009cfe9b151fe8f66787  views/plinth_sre_eco/plinth_sre_fast.lib
    4eb8f4f60347e87c61f14ee145645d450a878115c6936dfaf1d842ff27f361af  views/plinth_sre_eco/plinth_sre_slow.lib
    7e4c45a1812a082acc3b97b0cc3777762d4e5bcf598129b2998dd9d0e7c3041c  views/plinth_sre_eco/plinth_sre_typical.lib
@@ -247,12 +275,13 @@ Known limits
   Metal-only ECO).
 - The base netlist takes a flit with an empty bitmap as a contribution, as
   release 1.1 did. Only the ECO'd top drops it.
-- Idle power was measured on the base's release build and not on the
-  ECO'd top.
-- The release run's ECO sign-off is ``SIGNOFF FAIL`` on ``record`` alone.
-  A run with ``--record`` on the same build and commit then gave
-  ``SIGNOFF PASS plinth_sre_eco: 31 passed; not applicable: antenna, faults, record`` and wrote its rows. A release run of the ECO with the rows in
-  place was not made.
+- Idle power was measured on the base of the first release run's build and
+  not on the ECO'd top.
+- Sign-off's RTL check proves all but 94 of the lane's 18,499 compare
+  points and 1 of the ECO'd top's 29,393 (a directory bank entry); those
+  rest on 20,000 random cycles.
+- The first release run at 02e7c86 failed the ECO'd top's ``record`` check
+  for want of rows; the release is the run at a7ccd05 with the rows in.
 
 Release 1.1
 ===========

@@ -6,9 +6,11 @@ ECO 1 makes the ingress weight check drop a flit whose bitmap has no bit
 set, as it drops one with more than four, and counts it in
 ``DROP_WEIGHT[s]``. It is a metal-only change of the top on the routed base
 of release 1.2: eleven spare gates of the base take the new logic, and only
-their nets are routed again. Figures below come from the release run of
-1.2 (02e7c86, clean checkout, ``make signoff SIGNOFF_ARGS=--release``),
-whose ECO stages made the same edits as the working-tree builds before it.
+their nets are routed again. Figures below come from the first release
+run of 1.2 (02e7c86, clean checkout, ``make signoff
+SIGNOFF_ARGS=--release``), whose ECO stages made the same edits as the
+working-tree builds before it. The release run at a7ccd05 built the same
+ECO netlist and DEF and gave the same figures.
 
 Netlist edit
 ============
@@ -196,9 +198,9 @@ sign-off passed it again, with these figures:
      - at most 40
      - 33
 
-The release run's sign-off of the ECO'd top passed 31 checks and failed
-its ``record`` check alone, because ``runs/signoff.csv`` held no row for
-the configuration. Sign-off gives the ECO'd top +53.6 ps of setup slack at
+The first release run's sign-off of the ECO'd top passed 31 checks and
+failed its ``record`` check alone, because ``runs/signoff.csv`` held no row
+for the configuration. Sign-off gives the ECO'd top +53.6 ps of setup slack at
 SS and +3.4 ps of hold at FF in all three modes (the flow's own figure was
 +48.2 ps), 150.5 mW on the workload and 8.92 mV of static drop, the same
 as the base to the figures shown.
@@ -207,11 +209,23 @@ as the base to the figures shown.
 
    SIGNOFF FAIL plinth_sre_eco (not signed off): 31 passed; failed: record; not applicable: antenna, faults
 
-A whole sign-off run of the same configuration with ``--record``, on the release build in a clean checkout of the same commit, gave ``SIGNOFF PASS plinth_sre_eco: 31 passed; not applicable: antenna, faults, record`` and wrote the configuration's rows to ``runs/signoff.csv``, which land after the release commit. A run at the release bars with those rows was not made, so the ECO'd top's release verdict stays open.
+A whole sign-off run of the same configuration with ``--record``, on that
+build in a clean checkout of the same commit, wrote the configuration's
+rows to ``runs/signoff.csv``:
 
 ::
 
    SIGNOFF PASS plinth_sre_eco: 31 passed; not applicable: antenna, faults, record
+
+With the rows in, the release run of 1.2 at a7ccd05 (clean checkout, empty
+build folder, ``make -k signoff SIGNOFF_ARGS=--release``) gave the same
+figures, ``frozen`` and ``record`` passing:
+
+::
+
+   PASS  frozen       8 of 8 items passed, 171 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS plinth_sre_eco: 32 passed; not applicable: antenna, faults
 
 What was not run
 ================

@@ -149,8 +149,9 @@ the top's own share is 21.143 mW, 6.0 mW of it added for the banks.
 
 The release 1.2 rows come from ``make idle-power
 IDLE_BUILD=/var/cache/plinth/release IDLE_NAME=rel12`` at commit 8571051,
-on the release build of 1.2 (commit 02e7c86, clean checkout, empty build
-folder, 4 threads), the base layers with their spare cells and no ECO. The
+on the build of the first release run of 1.2 (commit 02e7c86, clean
+checkout, empty build folder, 4 threads), whose netlists and layouts the
+release run at a7ccd05 built again unchanged, the base layers with their spare cells and no ECO. The
 simulation passed (IDLE_POWER PASS) over the same window of 2,000 cycles,
 from 408.493 to 2630.493 ns, and the report reads:
 
@@ -215,5 +216,6 @@ These were not covered:
 - Release 1.1 was measured on run 21's build and on run 22's build from a
   clean checkout of e40df57, not on the release run's own build, whose
   layouts the release run's ``rebuilt`` and ``record`` checks compare.
-  Release 1.2 was measured on its release run's own build.
+  Release 1.2 was measured on the first release run's build at 02e7c86,
+  whose netlists and DEFs equal those of the release run at a7ccd05.
 - The ECO'd top of release 1.2 was not measured at rest.

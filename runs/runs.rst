@@ -2,7 +2,7 @@
 Runs
 ====
 
-One row for each run that decided something. Lane 3 and top 13 to 14 are at commit 0b95c48 or its parent flow state; lane 4 and top 15 to 19 are recorded in ``second_pass.rst``; run 19 is at commit 101231e, run 20 at c8cb005 (``third_pass.rst``); run 21 at fbd7c46 (``gating_pass.rst``); trial 22a in the working tree and run 22 at e40df57 from a clean checkout (``hold_cells.rst``); the release run of 1.1 at 074a67c; lane 23, top 23, ECO 1 and the release runs of 1.2 at the commits that their rows name. Timing is the flow's own at SS
+One row for each run that decided something. Lane 3 and top 13 to 14 are at commit 0b95c48 or its parent flow state; lane 4 and top 15 to 19 are recorded in ``second_pass.rst``; run 19 is at commit 101231e, run 20 at c8cb005 (``third_pass.rst``); run 21 at fbd7c46 (``gating_pass.rst``); trial 22a in the working tree and run 22 at e40df57 from a clean checkout (``hold_cells.rst``); the release run of 1.1 at 074a67c; lane 23, top 23, ECO 1 and the release runs of 1.2 and the recordings at the commits that their rows name. Timing is the flow's own at SS
 (setup) and FF (hold) with 5% derates and the specification's uncertainty,
 unless the row says sign-off. Figures that depend on the SRAM views rest on
 typical-only Liberty derated by 10% and are estimates.
@@ -391,6 +391,15 @@ typical-only Liberty derated by 10% and are estimates.
      - 0
      - 37,663 placed (top)
      - wrote the top's rows of ``signoff.csv`` in place of release 1.1's
+   * - release 1.2, clean checkout of a7ccd05, ``make -k signoff SIGNOFF_ARGS=--release``, lane, top base and ECO 1 (PASS, PASS, PASS)
+     - sign-off
+     - +47.3 lane, +116.9 top, +53.6 ECO
+     - 0
+     - +9.8 lane, +3.4 top and ECO
+     - 0
+     - 0
+     - 138,463 placed, all levels
+     - figures of 02e7c86's run again; ECO ``record`` and ``frozen`` pass; every own check passes on base and ECO
 
 Records: `lane_first_pass.rst`, `top_first_pass.rst`, `bench_and_mutants.rst`, `second_pass.rst`,
 `third_pass.rst`, `extraction.rst`, `gating_pass.rst`, `hold_cells.rst`, `idle_power.rst`, `signoff_excerpts.rst`, `bist_record.rst`, `read_path.rst`, `worst_paths.rst`, `eco1.rst`.

@@ -2,8 +2,115 @@
 Sign-off report excerpts
 ==========================
 
-Release runs of 1.2
-===================
+Release run of 1.2
+==================
+
+The release run of commit a7ccd05, from ``make -k signoff
+SIGNOFF_ARGS=--release`` with ``SIGNOFF_JOBS=10`` in a clean checkout with
+an empty build folder, at 4 threads. The lane's and the base top's check
+lines are those of the first release run below, in another order and with
+other times, except the lane's mutant note, and their ends read:
+
+Lane, ``signoff run -j 10 signoff/sre_lane.toml --release``::
+
+   PASS  mutants      2 of 2 items passed, 532 s
+           note: survivor 34 (all): rtl/sre_popcount_prefix.sv:28: bit 0 of a constant inverted in '(total > (COUNT_BITS+1)'(LIMIT)) ? COUNT_BITS'(LIMIT) : total[COUNT_BITS-1:0]', in the logic of u_in_rank.span (Yosys's $mux, pin B, bit 0 of 3)
+           note: survivor 95 (control): rtl/sre_lane.sv:669: s8_valid stuck at 1 as the condition of 'if (s8_valid) begin', in the logic of wd_sums
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sre_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its mutant items read ``96.667 % (at least 85), 29 of 30 caught (5 others
+proved equivalent)`` and ``95 % (at least 70), 19 of 20 caught (10 others
+proved equivalent)``; the first release run had proved mutant 34
+equivalent (30 of 30, 6 others proved equivalent).
+
+Top base, ``signoff run -j 10 signoff/plinth_sre.toml --release``::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS plinth_sre: 31 passed; not applicable: frozen, antenna, faults
+
+ECO'd top, ``signoff run -j 10 signoff/plinth_sre_eco.toml --release``, in
+full::
+
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  rebuilt      10 of 10 items passed, 4 s
+   PASS  design       14 of 14 items passed, 5 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 40 s
+   PASS  size         2 of 2 items passed, 50 s
+           note: cells inside sre_lane are not counted
+   PASS  placement    4 of 4 items passed, 53 s
+   PASS  structure    7 of 7 items passed, 61 s
+           note: latches that are listed: 1
+           note: constant outputs that are listed: 2
+           note: unread inputs that are listed: 20
+   PASS  grid         7 of 7 items passed, 66 s
+   PASS  crossings    6 of 6 items passed, 164 s
+           note: declared related, and left to timing where the SDC times them together: core_clk, axi_clk
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: listed with a reason, and not verified: static/scan_in
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  frozen       8 of 8 items passed, 171 s
+   PASS  coverage     3 of 3 items passed, 216 s
+           note: 1 points in constant functions, or in code that constants switch off, are not counted
+   PASS  parasitics   3 of 3 items passed, 354 s
+   PASS  gatesim      24 of 24 items passed, 354 s
+   PASS  electrical   19 of 19 items passed, 355 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        54 of 54 items passed, 358 s
+           note: paths that touch fakeram7_256x34 are estimates: the timing views are typical only
+           note: timed by the project's Liberty views as given, not flat: sre_lane
+   PASS  corners      14 of 14 items passed, 358 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  macros       11 of 11 items passed, 389 s
+           note: fakeram7_256x32 is not placed at this level, so its views were not compared
+           note: fakeram_256x64 is not placed at this level, so its views were not compared
+   PASS  equiv        6 of 6 items passed, 391 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 17 more
+   PASS  routing      6 of 6 items passed, 451 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  power        4 of 4 items passed, 493 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: activity is counted from 783 to 2116 ns of the run's 3440.77
+           note: each sre_lane counts with the 30.84 mW of its own run
+           note: the power of fakeram7_256x34 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  rtl          7 of 7 items passed, 556 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 17 more
+           note: not a full proof: 1 of 29393 compare points rest on 20000 random cycles (g_bank[3].u_bank.entries[0])
+   PASS  lvs          7 of 7 items passed, 566 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+           note: traced to their pins, and not checked inside: sre_lane
+   PASS  ir           2 of 2 items passed, 870 s
+           note: static, with ideal supplies: VDD over its 69 pin shapes on M7; VSS over its 69 pin shapes on M7
+   PASS  exceptions   3 of 3 items passed, 1569 s
+   PASS  constrained  26 of 26 items passed, 1570 s
+   PASS  clocks       21 of 21 items passed, 1570 s
+   PASS  sdc          30 of 30 items passed, 1571 s
+   PASS  mutants      2 of 2 items passed, 1769 s
+           note: survivor 27 (all): ../../var/cache/plinth/rel12/eco/src/rtl/sre_lane.sv:275: 's2_op.kind == OP_HIT' stuck at 0 as the condition of '(s2_op.kind == OP_HIT) ? s2_op.tag : s2_op.evict_tag', in the logic of u_lane2.s3_part_tag
+   PASS  drc          3 of 3 items passed, 1846 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34
+           note: the deck ran on 195 of the die's 975 windows; --seed draws others
+           note: 102287 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        10 of 10 items passed, 0 s
+           note: the design's goal.claimed (1800) is not judged; this run gives 1800
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS plinth_sre_eco: 32 passed; not applicable: antenna, faults
+
+First release run of 1.2
+========================
 
 The release runs of commit 02e7c86, from ``make signoff
 SIGNOFF_ARGS=--release`` with ``SIGNOFF_JOBS=10`` in a clean checkout with
@@ -221,6 +328,19 @@ configuration yet; every other check passed::
    ERROR record       0 of 1 items passed, 0 s
            error run: runs/signoff.csv has no row for plinth_sre_eco: run once with --record, and commit it
    SIGNOFF FAIL plinth_sre_eco (not signed off): 31 passed; failed: record; not applicable: antenna, faults
+
+The rows were then written on the build of that run by whole runs with
+``--record``, with every other check passing. Their ends read:
+
+``signoff run signoff/plinth_sre_eco.toml --record``::
+
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS plinth_sre_eco: 31 passed; not applicable: antenna, faults, record
+
+``signoff run -j 10 signoff/plinth_sre.toml --record``::
+
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS plinth_sre: 30 passed; not applicable: frozen, antenna, faults, record
 
 Release runs of 1.1
 ===================
