@@ -79,8 +79,9 @@ the check lines of the sign-off runs of both release runs, and
 ``runs/worst_paths.rst`` and ``runs/bist_record.rst`` were written from
 the reports of the run at 02e7c86, whose figures the run at a7ccd05
 repeats.
-Continuous integration passed 13 of 13 steps in a clean clone with an
-empty HOME at commit 49885a9.
+Continuous integration (``.ci/run``) passed 13 of 13 steps in a clean
+clone with an empty HOME at commit 49885a9, and again at 60e1b23, the
+commit that names a7ccd05 as the release (about 14 minutes).
 
 Figures against the targets and release 1.1
 -------------------------------------------
