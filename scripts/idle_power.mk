@@ -6,6 +6,8 @@
 IDLE_BUILD ?= build
 IDLE_NAME ?= $(notdir $(abspath $(IDLE_BUILD)))
 IDLE_CYCLES ?= 2000
+# IDLE_ARGS=--fixed-period keeps the testbench at its own period, which the window check must refuse at 1 GHz.
+IDLE_ARGS ?=
 IDLE_OUT = $(GRADE_CHECKS)/idle_power/$(IDLE_NAME)
 IDLE_LIMITS = $(foreach level,sre_lane plinth_sre,signoff/$(call signoff_config,$(level),$(GRADE)).limits.toml)
 IDLE_LANE_SPEF ?=
@@ -16,7 +18,7 @@ IDLE_STA ?= sta
 .PHONY: idle-power
 idle-power: $(CELL_MODELS)
 	@echo "idle-power: $(IDLE_CYCLES) idle cycles at the $(call grade_name,$(GRADE)) grade on the final netlists of $(IDLE_BUILD)"
-	python3 scripts/idle_power.py --build $(IDLE_BUILD) --out $(IDLE_OUT) --cycles $(IDLE_CYCLES) --limits '$(IDLE_LIMITS)' \
+	python3 scripts/idle_power.py --build $(IDLE_BUILD) --out $(IDLE_OUT) --cycles $(IDLE_CYCLES) $(IDLE_ARGS) --limits '$(IDLE_LIMITS)' \
 	  --simulate '$(call simulate_netlist,idle_tb,,)' --cells $(CELL_MODELS) \
 	  --lane-netlist $(IDLE_BUILD)/lane_flow/sre_lane/final.v --top-netlist $(IDLE_BUILD)/top_flow/final.v \
 	  --lane-def $(IDLE_BUILD)/lane_flow/sre_lane/final.def --top-def $(IDLE_BUILD)/top_flow/final.def \

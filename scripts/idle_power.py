@@ -35,6 +35,8 @@ parser.add_argument("--cell-libs", required=True, help="typical cell libraries")
 parser.add_argument("--macro-libs", required=True, help="SRAM libraries of both levels")
 parser.add_argument("--limits", default="signoff/sre_lane.limits.toml signoff/plinth_sre.limits.toml")
 parser.add_argument("--cycles", type=int, default=2000, help="core cycles of the idle window")
+parser.add_argument("--fixed-period", action="store_true",
+                    help="leave the testbench at its own period, to show the window check failing")
 parser.add_argument("--out", required=True)
 options = parser.parse_args()
 
@@ -76,8 +78,11 @@ if os.path.exists(vcd):
     os.remove(vcd)
 sources = ["rtl/sre_pkg.sv"] + SRAM_MODELS + [options.cells, options.lane_netlist, options.top_netlist,
                                                "tests/idle_tb.sv"]
-code, text, seconds = simulate(options.simulate, sources, [f"+activity={vcd}", f"+idle_cycles={options.cycles}"],
-                               os.path.join(options.out, "simulation.log"), f"{TAG} simulation")
+plusargs = [f"+activity={vcd}", f"+idle_cycles={options.cycles}"]
+if not options.fixed_period:
+    plusargs.append(f"+core_period_ps={periods_ps['core_clk']}")
+code, text, seconds = simulate(options.simulate, sources, plusargs, os.path.join(options.out, "simulation.log"),
+                               f"{TAG} simulation")
 window = re.search(r"^idle: window ([\d.]+) to ([\d.]+) ns, (\d+) cycles$", text, re.M)
 if code != 0:
     failures.append(f"simulation exit {code}")
@@ -89,6 +94,12 @@ if not window:
     failures.append("no idle window in the simulation log")
 elif int(window.group(3)) != options.cycles:
     failures.append(f"the window held {window.group(3)} cycles, not {options.cycles}")
+else:
+    # The activity counts toggles over simulated time, so the window must last its cycles at the grade's period.
+    window_ps = round(1000 * (float(window.group(2)) - float(window.group(1))))
+    expected_ps = options.cycles * periods_ps["core_clk"]
+    if abs(window_ps - expected_ps) > options.cycles:
+        failures.append(f"the window lasted {window_ps} ps, not {options.cycles} cycles of {periods_ps['core_clk']} ps")
 if not os.path.isfile(vcd) or os.path.getsize(vcd) == 0:
     failures.append(f"no activity file {shown(vcd)}")
 if failures:

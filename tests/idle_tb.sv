@@ -17,7 +17,6 @@ module idle_tb;
   localparam int CORE_RESET_CYCLES = 12;
   localparam int AXI_RESET_CYCLES = 6;
 
-  localparam real PERIOD_NS = 1.111;
   localparam int POLL_LIMIT = 2000;
   localparam int QUIET_CYCLES = 32;
 
@@ -31,12 +30,21 @@ module idle_tb;
   logic axi_clk = 1'b0;
   longint unsigned cycle = 0;
 
+  // Take the grade's core period, 1.111 ns unless +core_period_ps gives another.
+  int core_period_ps = 1111;
+  real high_ns;
+  real low_ns;
+
   initial begin
+    void'($value$plusargs("core_period_ps=%d", core_period_ps));
+    low_ns = (core_period_ps - core_period_ps / 2) / 1000.0;
+    high_ns = (core_period_ps / 2) / 1000.0;
+    $display("idle: core period %0d ps", core_period_ps);
     forever begin
-      #0.556;
+      #(low_ns);
       core_clk = 1'b1;
       axi_clk = ~axi_clk;
-      #0.555;
+      #(high_ns);
       core_clk = 1'b0;
     end
   end
