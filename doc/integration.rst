@@ -6,18 +6,48 @@ Plinth-SRE (top ``plinth_sre``) is a strip of 747.252 x 123.12 um in ASAP7
 that sits between the switch's ingress pipes to the north and its egress
 pipes to the south. It contains four copies of the hardened lane
 ``sre_lane`` (155.412 x 86.4 um, one GDS), four directory SRAMs and the top's
-own logic, and it runs on the switch core clock at 900 MHz. These notes tell
-you how to place it in the chip and bring it up. The behaviour at the ports
-is specified in the Plinth-SRE interface document, and the design with its
+own logic, and it runs on the switch core clock. These notes tell you how to
+place it in the chip and bring it up. The behaviour at the ports is
+specified in the Plinth-SRE interface document, and the design with its
 floorplan and budgets in the Plinth-SRE specification.
 
-This is release 1.2. Its base adds spare cells to both levels of release
-1.1, and ECO 1, a metal-only change of the top on that base, drops flits
-with an empty bitmap. Figures below name the run that made them: the
-release run of 1.2 (commit a7ccd05, from a clean checkout, whose figures
-equal those of the first release run at 02e7c86), the release run
-of 1.1 (commit 074a67c) or run 22 (commit e40df57). The section Sign-off
-lists what was measured and what was not checked.
+This is release 2.0. It is one layout of both levels, closed at a
+``core_clk`` period of 1.0 ns, and that one layout is signed off at two
+grades: 1 GHz (``core_clk`` 1.0 ns) and 900 MHz (``core_clk`` 1.111 ns).
+``axi_clk`` runs at twice the core period in both. ECO 1 of release 1.2,
+which drops a flit whose bitmap has no bit set, is now part of the RTL.
+Release 1.2 (commit a7ccd05) stays the 900 MHz release with ECO 1 as a
+metal-only change, and it builds from its own commit.
+
+Figures below name the run that made them. The three runs are builds of
+the same RTL, constraints and flow, and their routed layouts are equal, so
+every figure below is a figure of the release layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - run
+     - commit
+     - what it ran
+   * - release run of 2.0
+     - 6b49cdb
+     - From a clean checkout with an empty build folder, ``make
+       signoff-views`` and then ``make -j2 signoff SIGNOFF_ARGS=--release
+       SIGNOFF_JOBS=5``, at 4 threads: the hand-off and sign-off of all
+       four configurations.
+   * - second build of 6b49cdb
+     - 6b49cdb
+     - A second clean build of the same commit. Its hand-off files equal
+       the release run's byte for byte, and ``make clock-tree`` and ``make
+       spare-cells`` ran on it.
+   * - integration run
+     - 36af278
+     - A clean build, sign-off of all four configurations with
+       ``--record``, and the project's own checks at both grades. Its
+       routed layouts equal the release run's.
+
+The section Sign-off lists what was measured and what was not checked.
 
 
 Hand-off views
@@ -26,16 +56,34 @@ Hand-off views
 ``make handoff`` collects in ``build/handoff`` what you need for both levels
 from the routed layouts, and stops if a layout is missing. ``sre_lane/`` and
 ``plinth_sre/`` hold each level's GDS, its netlist with the scan chains
-stitched, and its SPEF at the slow, typical and fast corners. ``views/LEVEL/``
-holds the LEF abstract, the Liberty models at the three corners, one SDC per
-mode (func, bist, shift) and the pin order files. The top's GDS contains the
-lane's layout at all four lanes. The SRAMs are the kit's abstracts without a
-layout, so they stay empty cells, and you must merge the macro layouts of your
-own library. The SDC files need only the kit's and the SRAMs' Liberty, the
-lane's model and the netlist. Their port budgets count from the clock at one of
-the block's registers (``-reference_pin``), so time them with propagated
-clocks. ``MANIFEST`` gives the commit and the sums that ``sha256sum -c`` checks.
-The ECO'd top of release 1.2 has folders of its own (`Hand-off files`_).
+stitched, and its SPEF at the slow, typical and fast corners. Extraction
+uses one set of RC rules at every corner, so the three SPEF files of a
+level are equal.
+``views/LEVEL/`` holds the LEF abstract, the Liberty models at the three
+corners, the SDC files and the pin order files. Layout, netlists, SPEF, LEF
+and Liberty serve both grades. The SDC files are written for each mode and
+grade, as ``LEVEL_MODE_GRADE.sdc`` with the grade ``1g`` or ``900m``
+(``plinth_sre_func_1g.sdc``, ``plinth_sre_func_900m.sdc``,
+``sre_lane_bist_1g.sdc`` and so on), so take the set of the grade that your
+chip runs at. The two sets differ only in the periods of ``core_clk`` and
+``axi_clk`` and, at the top, in the bound on the reset ports, which is one
+core period. The ``shift`` files of the two grades differ only in their
+title line.
+
+The top's GDS contains the lane's layout at all four lanes. The SRAMs are
+the kit's abstracts without a layout, so they stay empty cells, and you
+must merge the macro layouts of your own library. The SDC files need only
+the kit's and the SRAMs' Liberty, the lane's model and the netlist. Their
+port budgets count from the clock at one of the block's registers
+(``-reference_pin``), so time them with propagated clocks.
+
+``MANIFEST`` gives the commit and the sums that ``sha256sum -c`` checks.
+GDS and SPEF files are written without dates, so two builds of one commit
+give equal sums (run record "Reproducible layout files"). The second build
+of 6b49cdb wrote a ``MANIFEST`` equal to the release run's, 35 files from
+the clean tree of 6b49cdb. Release 1.2's ECO'd top had hand-off folders of
+its own, which belong to that release (commit a7ccd05). Release 2.0 has no
+ECO'd top.
 
 
 Pin order
@@ -69,12 +117,15 @@ the power grid.
    * - ``width``
      - Extent of the pin along the edge, in um (0.024 for every pin).
 
-The files in ``views/`` come from the routed layouts of the release run,
-and the pin figures below from those of run 21, whose pins are the
-same. The pitch is the step between neighbouring pins of a group.
-Where a supply strap stands in the way, or a pin is moved to the nearest
-track, the step changes, so a pitch is given as its usual value followed by
-the smallest and largest step in parentheses.
+The files in ``views/`` were written from the routed layouts of the
+integration run, and sign-off's ``rebuilt`` check found them equal to those
+of the release run of 2.0 at both levels. The pin figures below are read
+from these files. Against release 1.2 only ``axi_clk`` and ``axi_rst_n``
+moved, on the west edge, and every other pin stands where it stood. The
+pitch is the step between neighbouring pins of a group. Where a supply
+strap stands in the way, or a pin is moved to the nearest track, the step
+changes, so a pitch is given as its usual value followed by the smallest
+and largest step in parentheses.
 
 Top pins
 --------
@@ -163,7 +214,9 @@ edge, on M4: AXI4-Lite, clocks, resets and test. The ``s_axi_*`` ports stand
 in the sorted order of their names (``araddr``, ``arready``, ``arvalid``,
 ``awaddr``, ``awready``, ``awvalid``, ``bready``, ``bresp``, ``bvalid``,
 ``rdata``, ``rready``, ``rresp``, ``rvalid``, ``wdata``, ``wready``,
-``wstrb``, ``wvalid``), each bus lowest bit first.
+``wstrb``, ``wvalid``), each bus lowest bit first. ``axi_clk`` and
+``axi_rst_n`` stand at 61.452 and 65.484 um, where release 1.2 had them at
+61.740 and 65.388 um, so move their wires if you reuse a floorplan of 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -179,11 +232,11 @@ in the sorted order of their names (``araddr``, ``arready``, ``arvalid``,
      - 49.836 to 59.916
      - M4
      - 0.096
-   * - ``axi_rst_n``, ``axi_clk``, ``core_rst_n``
+   * - ``axi_clk``, ``axi_rst_n``, ``core_rst_n``
      - 3
-     - 61.740 to 65.964
+     - 61.452 to 65.964
      - M4
-     - 0.576 to 3.648
+     - 4.032 and 0.480
    * - ``test_mode``, ``scan_en``
      - 2
      - 98.988 to 99.084
@@ -275,9 +328,9 @@ and the BIST and scan ports east of it. Each bus runs lowest bit first.
        ``bist_pattern[0:1]``, ``bist_check``, ``bist_clear``,
        ``bist_fail[0:4]``
      - 20
-     - 80.844 to 87.708
+     - 78.060 to 84.636
      - M5
-     - 0.336 (0.288 to 0.720)
+     - 0.336 (0.336 to 0.528)
    * - ``scan_en``, ``test_mode``, ``scan_in[0:3]``, ``scan_out[0:3]``
      - 10
      - 84.972 to 88.380
@@ -342,22 +395,26 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 18 56
+   :widths: 14 12 12 16 46
 
    * - clock
-     - period
+     - 1 GHz
+     - 900 MHz
      - modes
      - port and source
    * - ``core_clk``
+     - 1.0 ns
      - 1.111 ns
      - ``func``, ``bist``
      - ``core_clk``, the switch core clock.
    * - ``axi_clk``
+     - 2.0 ns
      - 2.222 ns
      - ``func``, ``bist``
      - ``axi_clk``, divided by two outside from the source of
        ``core_clk``.
    * - ``scan_clk``
+     - 10 ns
      - 10 ns
      - ``shift``
      - One tester source that drives both ``core_clk`` and ``axi_clk``.
@@ -382,12 +439,90 @@ the mean arrival of the ``core_clk`` tree at both corners.
 
 Both levels gate their own clocks. Every register group of 8 bits or more
 that holds its value is clocked through one of the kit's ``ICGx1`` gates,
-whose enable latch is open while the clock is low. The test enable of every
-gate is ``scan_en``, so in mode ``shift`` every gate is open and every flop
-takes each shift clock, and for capture the gates follow their enables. You
-need nothing outside for this, but hold ``scan_en`` high for the whole of a
-shift. The lane's views carry its gated insertion delay (``make clock-tree``
-gives it per level), so your tree need not know about the gates.
+whose enable latch is open while the clock is low. The lane has 201 gates
+over 5,985 of its 6,059 flops, and the top 315 gates over 8,829 of its
+9,567 flops, spare flops included. The test enable of every gate is
+``scan_en``, so in mode ``shift`` every gate is open and every flop takes
+each shift clock, and for capture the gates follow their enables. You need
+nothing outside for this, but hold ``scan_en`` high for the whole of a
+shift. The lane's views carry its gated insertion delay, so your tree need
+not know about the gates.
+
+``make clock-tree`` gives the clock arrival at every register, clock gate
+and SRAM of each level from the level's own clock ports, on the routed
+layout extracted as sign-off does. On the second build of 6b49cdb it gave
+(ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 18 18 10 20 12
+
+   * - level
+     - corner
+     - flops, min to max
+     - mean, free and gated flops
+     - spread
+     - clock gates, mean (min to max)
+     - SRAMs, mean
+   * - ``sre_lane``
+     - SS
+     - 276.6 to 298.4
+     - 285.4 and 288.5
+     - 21.8
+     - 201.1 (169.9 to 227.2)
+     - 289.4
+   * - ``sre_lane``
+     - FF
+     - 142.9 to 156.1
+     - 147.8 and 149.8
+     - 13.3
+     - 105.6 (86.5 to 120.8)
+     - 151.0
+   * - ``plinth_sre``
+     - SS
+     - 688.2 to 771.5
+     - 718.2 and 723.8
+     - 83.3
+     - 633.5 (428.5 to 659.4)
+     - 746.6
+   * - ``plinth_sre``
+     - FF
+     - 393.0 to 465.0
+     - 419.2 and 423.9
+     - 72.0
+     - 379.0 (268.2 to 404.0)
+     - 433.3
+
+The top's rows cover its own registers, gates and directory banks, not the
+lanes' registers. A gate's clock pin is reached about 90 ps at SS before the
+flops behind it (87 ps in the lane, 90 ps in the top, taken between the
+means), so a gate's enable has that much less of the cycle than a flop's
+data. ``make check-flat-timing`` times every enable on both levels' sign-off
+netlists and parasitics. In the integration run the enables kept, in mode
+``func``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 22 22 20
+
+   * - level
+     - gates
+     - setup at SS, 1 GHz (ps)
+     - setup at SS, 900 MHz (ps)
+     - hold at FF (ps)
+   * - ``sre_lane``, four lanes
+     - 804
+     - +123.7
+     - +234.7
+     - +72.0
+   * - ``plinth_sre``
+     - 315
+     - +36.1
+     - +147.1
+     - +36.9
+
+The top's gate enables hold the worst setup path of the flat timing at
+1 GHz.
 
 
 Resets
@@ -421,10 +556,12 @@ it, and rise within 270 cycles of the release if CTRL.ingress_enable is 1.
 The AXI4-Lite ready outputs stay low while either domain is in reset and
 rise within 6 AXI cycles of the later release. A transfer that you offer in
 the first cycle after a reset waits for its ready signal and then completes
-normally. No reset clears the SRAMs. In run 21 the testbench applied each
-reset at its minimum length, alone and together, from a random state, in
-mid-traffic and in each cycle of an AXI4-Lite transfer
-(``+test=reset``).
+normally. No reset clears the SRAMs. The testbench's reset test
+(``+test=reset``) applies each reset at its minimum length, alone and
+together, from a random state, in mid-traffic and in each cycle of an
+AXI4-Lite transfer. It passed on the RTL and on the synthesized and final
+netlists in the sign-off of all four configurations, in the release run
+for the lane and in the integration run for the top.
 
 The constraints bound the wire from each reset port to its synchronizer to
 one core period and check no hold on it. With ``test_mode`` high the
@@ -436,7 +573,9 @@ Port budgets
 ============
 
 The top's external delays hold in both directions in modes ``func`` and
-``bist``, counted from the mean clock arrival at the port registers.
+``bist`` at both grades, counted from the mean clock arrival at the port
+registers. At 1 GHz the block therefore keeps 111 ps less of each port path
+than at 900 MHz, and 222 ps less of each AXI4-Lite path.
 
 .. list-table::
    :header-rows: 1
@@ -459,7 +598,8 @@ The top's external delays hold in both directions in modes ``func`` and
      - 0
      - ``axi_clk``
    * - ``core_rst_n``, ``axi_rst_n``
-     - 1.111 ns to the synchronizer, no hold check
+     - one core period (1.0 or 1.111 ns) to the synchronizer, no hold
+       check
      -
      - asynchronous
    * - ``scan_in``, ``scan_out``
@@ -483,117 +623,124 @@ mean clock arrival at its own registers, and every lane port is registered
 inside the lane. An input budget is the external delay that the lane's
 constraints allow, so it is the part of the cycle left to the top. Your top
 must bring each lane input to its pin within that time of the lane's mean
-clock arrival, and the lane keeps the rest of the 1.111 ns cycle for the
-path from the pin to its first register. An output budget is the time left
-to the top from the lane pin to the register that captures it, and the
-lane keeps the rest to drive its pin. Each side still takes the 33 ps setup
-uncertainty out of its own share. The minimum delays are zero in every
-mode, so a lane input must not change before the lane's mean clock arrival.
+clock arrival, and the lane keeps the rest of the cycle (1.0 ns at 1 GHz,
+1.111 ns at 900 MHz) for the path from the pin to its first register. An
+output budget is the time left to the top from the lane pin to the register
+that captures it, and the lane keeps the rest to drive its pin. Each side
+still takes the 33 ps setup uncertainty out of its own share. The minimum
+delays are zero in every mode, so a lane input must not change before the
+lane's mean clock arrival.
 
 The budgets are set in the lane's constraints and are the same in all
-three modes. The lane's sign-off configuration holds them to at least
-0.60 ns on inputs and 0.55 ns on outputs.
+three modes and at both grades, so the whole of the shorter cycle at 1 GHz
+comes out of the lane's part. Both lane configurations hold them to at
+least 0.60 ns on inputs and 0.55 ns on outputs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 8 10 10 10 9 9
+   :widths: 14 24 8 12 11 11 10 10
 
    * - interface
      - lane pins
      - budget (ps)
-     - lane keeps (ps)
-     - left to the top (ps)
-     - worst setup at SS (ps)
+     - lane keeps, 1 GHz and 900 MHz (ps)
+     - worst setup at SS, 1 GHz (ps)
+     - worst setup at SS, 900 MHz (ps)
      - worst hold at FF (ps)
      - lane
    * - op
      - ``op_*`` inputs (152 pins)
      - 600
-     - 511
-     - 600
-     - +168.7
-     - +67.8
+     - 400, 511
+     - +54.6
+     - +165.6
+     - +63.2
      - 3, 0
    * - credit and idle
      - ``op_credit``, ``op_idle``
      - 550
-     - 561
-     - 550
-     - +201.6
-     - +100.5
+     - 450, 561
+     - +89.5
+     - +200.5
+     - +93.9
      - 3, 0
    * - flush in
      - ``fl_credit``
      - 600
-     - 511
-     - 600
-     - +438.6
-     - +78.8
+     - 400, 511
+     - +427.4
+     - +538.4
+     - +98.2
      - 1, 0
    * - flush out
      - ``fl_valid``, ``fl_data``
      - 550
-     - 561
-     - 550
-     - +193.2
-     - +19.4
-     - 1, 1
+     - 450, 561
+     - +128.1
+     - +239.1
+     - +26.6
+     - 3, 1
    * - BIST in
      - ``bist_en``, ``bist_ce``, ``bist_we``, ``bist_addr``,
        ``bist_pattern``, ``bist_check``, ``bist_clear``
      - 600
-     - 511
-     - 600
-     - +431.2
-     - +58.2
+     - 400, 511
+     - +118.5
+     - +229.5
+     - +53.1
      - 3, 0
    * - BIST out
      - ``bist_fail``
      - 550
-     - 561
-     - 550
-     - +212.0
-     - +105.4
+     - 450, 561
+     - +181.0
+     - +292.0
+     - +46.7
      - 2, 0
    * - reset
      - ``rst_n``
      - 600
-     - 511
-     - 600
-     - +479.2
-     - +69.5
+     - 400, 511
+     - +360.7
+     - +471.7
+     - +57.4
      - 3, 0
    * - scan in
      - ``scan_in``, ``scan_en``, ``test_mode``
      - 600
      - 9,400
-     - 600
-     - +7,169.9
-     - +116.0
-     - 2, 0
+     - +6,798.8
+     - +6,798.8
+     - +105.9
+     - 3, 0
    * - scan out
      - ``scan_out``
      - 550
      - 9,450
-     - 550
-     - +7,010.7
-     - +117.2
+     - +6,861.7
+     - +6,861.7
+     - +127.0
      - 3, 0
 
 The slacks come from the flat timing of both levels with their extracted
-parasitics in run 21. Each is the worst over the four lanes of the paths
-that pass a pin of the interface on a lane instance, and the last column
-names the lane of the worst setup and the worst hold path. The rows give
-mode ``func``, and mode ``bist`` gives the same figures but for the BIST
-inputs' hold (+63.4 ps). The scan pins carry
-data only in mode ``shift``, so their rows give that mode, at the 10 ns
-shift period. In ``func`` the top bounds its scan ports to one shift period
-and checks no hold on them, and ``scan_en`` and ``test_mode`` are held
-constant in every mode, so no path passes them.
+parasitics in the integration run, at each grade on that grade's sign-off
+netlists and parasitics (``make check-flat-timing GRADE=1g`` and
+``GRADE=900m``). Each is the worst over the four lanes of the paths that
+pass a pin of the interface on a lane instance, and the last column names
+the lane of the worst setup and the worst hold path. Hold does not change
+with the grade. The rows give mode ``func``, and mode ``bist`` gives the
+same figures but for the BIST inputs' hold (+57.0 ps, lane 1). The scan
+pins carry data only in mode ``shift``, so their rows give that mode, at
+the 10 ns shift period of both grades. In ``func`` the top bounds its scan
+ports to one shift period and checks no hold on them, and ``scan_en`` and
+``test_mode`` are held constant in every mode, so no path passes them. At
+1 GHz the op inputs keep the least setup slack, +54.6 ps on lane 3, the
+farthest from the west end.
 
 ``make check-flat-timing`` prints this table for every mode and writes it,
 with the start and end of each worst path, to
-``build/checks/flat/interfaces.csv``. It reads the budgets from the lane's
+``build/checks/GRADE/flat/interfaces.csv`` (``GRADE`` is ``1g`` or
+``900m``). It reads the budgets from the lane's
 constraints as the timer takes them, and it fails if a port delay there
 has a form that it cannot read, such as separate rise and fall values.
 
@@ -601,42 +748,77 @@ has a form that it cannot read, such as separate rise and fall values.
 Power
 =====
 
-The top's supply pins are straps on M7, 71 for VDD and 72 for VSS, 0.544 um
-wide, running north to south over the whole strip. The straps of each net
-are at a 10.8 um pitch. M7 is the top's highest layer, so you reach them
-from M8 or above: run horizontal M8 straps across the strip and drop vias
-onto every M7 strap that they cross. Inside, the M7 straps land on the
-lanes' M6 straps (at a 5.4 um pitch across each lane, the lane's own supply
-pins) and on the top's own M6 and M5 straps.
+The top's supply pins are straps on M7, 138 for VDD and 138 for VSS, 0.544
+um wide, running north to south over the whole strip. The straps of each
+net are at a 5.4 um pitch (10.8 um in release 1.2), the VSS straps from
+x = 2.000 um and the VDD straps from x = 3.504 um. M7 is the top's highest
+layer, so you reach them from M8 or above: run horizontal M8 straps across
+the strip and drop vias onto every M7 strap that they cross. Inside, the M7
+straps land on the lanes' M6 straps (16 for each net, at a 5.4 um pitch
+across each lane, the lane's own supply pins) and on the top's own M6 and
+M5 straps. Over each directory bank a grid of its own puts M5 straps at
+2.7 um on the bank's M4 supply bars and M6 straps at 5.4 um up to the M7
+straps over the bank, because release 1.2's drop peaked on the banks (run
+record "Top grid for 1 GHz").
 
 Static IR drop is limited to 3% of 0.63 V per rail, split into 1.5%
 (9.45 mV) inside the lane and 1.5% in the top, from the M7 pins to the
 lanes' pins and to the top's cells. Nothing of the 3% is left for your
-grid, so budget its drop to the M7 pins at chip level. Sign-off of the
-release run gave these figures, all estimates because the SRAM views are typical only.
-Sign-off computes the drop at its typical corner, whose supply is 0.7 V.
+grid, so budget its drop to the M7 pins at chip level. Sign-off computes
+the drop at its typical corner, whose supply is 0.7 V, on the workload at
+the grade's clock, and the top counts each lane at the power of the lane's
+own run at the same grade. All figures are estimates, because the SRAM
+views are typical only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 20 12 18 18 22 10
 
    * - level
+     - grade
      - power on the workload
      - static IR drop
      - share of 0.7 V and of 0.63 V
+     - run
    * - ``sre_lane``
-     - 30.8 mW
-     - 2.82 mV
-     - 0.40% and 0.45%
+     - 1 GHz
+     - 33.2 mW
+     - 2.15 mV
+     - 0.31% and 0.34%
+     - release
+   * - ``sre_lane``
+     - 900 MHz
+     - 31.1 mW
+     - 1.93 mV
+     - 0.28% and 0.31%
+     - release
    * - whole strip, lanes by their own run
-     - 150.5 mW (150.5 mW after ECO 1)
-     - 8.92 mV in the top
-     - 1.27% and 1.42%
+     - 1 GHz
+     - 162.6 mW
+     - 4.17 mV in the top
+     - 0.60% and 0.66%
+     - integration
+   * - whole strip, lanes by their own run
+     - 900 MHz
+     - 151.9 mW
+     - 3.76 mV in the top
+     - 0.54% and 0.60%
+     - integration
 
-At rest, with the ingress enabled and no traffic, a lane draws 25.2 mW and
-the strip 121.6 mW on the build of the first release run of 1.2 (commit
-02e7c86, whose layouts equal a7ccd05's, run record
-"Idle power"), most of it in the SRAMs, whose views charge every clock edge.
+The two levels' drops add to 6.32 mV at 1 GHz, 1.00% of 0.63 V. In both
+levels the worst drop lies at a clock buffer near the north edge, in the
+lane at (20.79, 86.13) um and in the top over the north band at
+(197.37, 102.33) um.
+
+At rest, with the ingress enabled and no traffic, a lane draws 25.3 mW and
+the strip 121.7 mW (``make idle-power GRADE=1g`` on the build of the
+integration run), most of it in the SRAMs, whose views charge every clock
+edge. Note that the idle testbench clocks ``core_clk`` at 1.111 ns whatever
+the grade, so these are the figures at 900 MHz, where release 1.2 drew
+25.2 and 121.6 mW (run record "Idle power"). Scaled to 1 GHz, the part that
+Liberty gives (13.8 mW a lane, 69.7 mW the strip) rises by 11% and the
+specification's SRAM figures stay, which gives about 26.8 mW a lane and
+129.4 mW the strip. That scaling was not simulated.
 
 
 Scan
@@ -644,12 +826,13 @@ Scan
 
 Every flop is on one of 22 scan chains between ``scan_in[k]`` and
 ``scan_out[k]``. Chains 0 to 15 are the lanes' own, bit 4l+c being chain c
-of lane l, and chains 16 to 21 are the top's. In the signed-off netlists of
-the release run of 1.2 each lane chain holds 1,499 to 1,500 flops and each
-top chain 1,573 to 1,574, spare flops included, so a full load takes 1,574
-shifts, 15.7 us at 100 MHz. Every scan flop's QN
-drives the next flop's SI, so each flop inverts the shifted data, and your
-patterns must allow for that.
+of lane l, and chains 16 to 21 are the top's. In the 1 GHz sign-off
+netlists of the integration run each lane chain holds 1,514 to 1,515 flops
+and each top chain 1,594 to 1,595, spare flops included (19 in each lane,
+37 in the top), so a full load takes 1,595 shifts, 15.95 us at 100 MHz. The
+spread is 5.1% of the longest chain. Every scan flop's QN drives the next
+flop's SI, so each flop inverts the shifted data, and your patterns must
+allow for that.
 
 To shift, drive ``scan_clk`` at 100 MHz on both clock ports from one
 source, and hold ``test_mode`` and ``scan_en`` high. For capture, lower
@@ -657,9 +840,10 @@ source, and hold ``test_mode`` and ``scan_en`` high. For capture, lower
 pins must be low. The top's chains put their ``axi_clk`` flops first, so a
 chain changes clock port at most once, and the one chain that does so
 passes through a lock-up latch. The tester gets 2.0 ns of the 10 ns shift
-period on every port, in and out. ``make check-scan-shift`` shifted through
-all 22 chains of the signed-off netlists of the release run, with the
-clock gates in.
+period on every port, in and out, at both grades. ``make check-scan-shift``
+shifted through all 22 chains of the same netlists in the integration run,
+with the clock gates in, and every chain gave its traced length with no
+wrong bit.
 
 
 Memory BIST
@@ -711,12 +895,13 @@ Run it as follows:
    of the run.
 #. Write CTRL with ``ingress_enable`` 1 to resume traffic.
 
-A run takes 5,127 core cycles, about 5.7 us at 900 MHz, against a limit of
-20,000. The testbench measured that length in the release run (``+test=bist``, read
-by ``make check-figures``), and ``make check-bist`` read the same value from
-BIST_CYCLES on the signed-off netlists. In that check, with the polling of
-STATUS over AXI4-Lite, ``bist_done`` was seen 5,140 core cycles after the
-start was written.
+A run takes 5,127 core cycles, 5.1 us at 1 GHz and 5.7 us at 900 MHz,
+against a limit of 20,000. The testbench measured that length in the
+sign-off of every configuration (``+test=bist``, read by ``make
+check-figures``), and ``make check-bist`` read the same value from
+BIST_CYCLES on the 1 GHz sign-off netlists of the integration run. In that
+check, with the polling of STATUS over AXI4-Lite, ``bist_done`` was seen
+5,140 core cycles after the start was written.
 
 While a run goes on, the ingress streams stay closed and no egress flit is
 sent. A run leaves:
@@ -750,74 +935,146 @@ the result once the slave is out of reset.
 (the synthesized ones before sign-off), once with every macro clean and then
 once for each macro with bit 5 of every row of that macro stuck at 0, and
 prints the result per macro. ``BIST_FAULTS`` selects the faulty macros by their
-BIST_FAIL bits (all by default, or a list such as 13). In the release run the clean
-run passed every macro, and each of the 24 faulty runs failed its own
-macro alone.
+BIST_FAIL bits (all by default, or a list such as 13). In the integration
+run the clean run passed every macro, and each of the 24 faulty runs failed
+its own macro alone.
 
 
 Sign-off
 ========
 
-The release run of 1.2 is a whole run of ``make -k signoff
-SIGNOFF_ARGS=--release`` on both levels and on ECO 1, from a clean checkout
-of commit a7ccd05 with an empty build folder.
+The release run of 2.0 signs off the one build in four configurations:
+``sre_lane`` and ``plinth_sre`` at 900 MHz against the requirements'
+limits, and ``sre_lane_1g`` and ``plinth_sre_1g`` at 1 GHz against the
+grade's own limits. Each top configuration counts the lanes by the lane's
+run at the same grade. The lanes' lines below are the release run's. The
+tops' lines are the integration run's, on the same layout, because the
+release run's top sign-offs had not finished when these notes were
+written; that run gave ``--record`` in place of ``--release``, so its
+``record`` check did not apply. The verdicts were::
+
+   SIGNOFF PASS sre_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS sre_lane_1g: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS plinth_sre: 30 passed; not applicable: frozen, antenna, faults, record
+   SIGNOFF PASS plinth_sre_1g: 30 passed; not applicable: frozen, antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 14 14 14 30
+
+   * - configuration
+     - run
+     - setup at SS, 3 modes
+     - hold at FF, 3 modes
+     - power, IR drop
+     - worst paths
+   * - ``sre_lane``
+     - release
+     - +183.2 ps
+     - +9.2 ps
+     - 31.1 mW, 1.93 mV
+     - Setup in the FP32 adder of slot 5 (L6 to L7). Hold from a spare
+       flop to the scan input of an adder register.
+   * - ``sre_lane_1g``
+     - release
+     - +72.2 ps
+     - +9.2 ps
+     - 33.2 mW, 2.15 mV
+     - As at 900 MHz.
+   * - ``plinth_sre``
+     - integration
+     - +152.6 ps
+     - +8.1 ps
+     - 151.9 mW, 3.76 mV
+     - Setup from ingress stream 3's head data to a flit entry of
+       directory bank 0's queue. Hold from a spare flop of the south band to the scan
+       input of an egress port register.
+   * - ``plinth_sre_1g``
+     - integration
+     - +41.6 ps
+     - +8.1 ps
+     - 162.6 mW, 4.17 mV
+     - As at 900 MHz.
+
+The project's own checks ran on the build of the integration run, after
+its sign-off, with the results below. The checks that take a grade ran at
+both.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - check
-     - result in the release run of 1.2
-   * - sign-off of ``sre_lane``, ``--release``
-     - ``SIGNOFF PASS`` with 30 checks. Setup slack 47.3 ps at SS, hold
-       slack 9.8 ps at FF, in modes ``func``, ``bist`` and ``shift``.
-   * - sign-off of ``plinth_sre``, ``--release``
-     - ``SIGNOFF PASS`` with 31 checks, its ``levels`` check on the lane's
-       run. Setup slack 116.9 ps, hold slack 3.4 ps.
-   * - sign-off of ``plinth_sre_eco``, ``--release``
-     - ``SIGNOFF PASS`` with 32 checks, ``frozen`` with no change to the
-       held layers, pins, outline or clock tree, and ``record`` against
-       the rows of the first release run's build. Setup slack 53.6 ps,
-       hold slack 3.4 ps.
-   * - flat timing of both levels (``make check-flat-timing``)
-     - Pass on the base's sign-off netlists and extracted parasitics, setup
-       47.1 ps and hold 3.3 ps at worst, in all three modes, and every
-       clock gate enable met. On the ECO'd top with the lanes, setup 47.1 ps
-       and hold 3.3 ps, and the top's clock gate enables keep 48.5 ps of
-       setup slack, since ECO 1's paths end at an ingress clock gate.
-   * - four-state reset (``make check-xprop``), BIST per macro
-       (``make check-bist``), scan shift (``make check-scan-shift``),
-       SRAM read paths (``make check-read-path``), pin order
-       (``make check-pin-order``), top model (``make check-top-model``),
-       HIT partial tags of the lane (``make check-lane-hit-tag``)
-     - Pass on the base, and on the ECO'd top through release 1.2's
-       ``make eco-checks`` (the four-state check on the synthesized patched
-       RTL), a target that has since left the build.
+     - result in the integration run
+   * - four-state reset (``make check-xprop``)
+     - Pass on the RTL and on the synthesized netlists, 928 cycles through
+       power-on and each reset alone with no unknown sample of a control
+       output.
+   * - BIST per macro (``make check-bist``)
+     - Pass, 5,127 cycles clean, and each of the 24 faulty macros failed
+       alone.
+   * - scan shift (``make check-scan-shift``)
+     - Pass, all 22 chains.
    * - figure targets (``make check-figures``)
-     - Pass. Hold buffers take 7.28% of the top's own cell area, 3.55% of
-       the lane's and 4.57% of all levels', and the final lane utilization
-       is 54.4% with the spares in.
+     - Pass at both grades. Placed cells of all levels 139,282
+       (4 x 25,514 + 37,226) against a ceiling of 143,000. Hold buffers
+       take 6.18% of the top's own cell area, 3.38% of the lane's and 4.13%
+       of all levels'. SLVT cells are 3.5% of all levels' cells. The final
+       lane utilization is 54.9% with the spares in. Latency is 6 cycles
+       from ingress port to lane port and 10 from lane port to write-back.
+   * - pin order (``make check-pin-order``)
+     - Pass at both levels.
+   * - lane benches of the HIT tag and the slot pick (``make
+       check-lane-hit-tag``, ``make check-lane-pick``)
+     - Pass on the lane RTL, and each fails on its mutants.
+   * - flat timing of both levels (``make check-flat-timing GRADE=1g`` and
+       ``GRADE=900m``)
+     - Pass in all three modes at both grades. Setup +36.1 ps at 1 GHz and
+       +147.1 ps at 900 MHz, hold +8.2 ps, and every clock gate enable met
+       (section Clocks).
+   * - top model (``make check-top-model``, both grades)
+     - Pass. The top's Liberty model gives every port group's slack within
+       5 ps above and 10 ps below the flat timing.
+   * - SRAM read paths (``make check-read-path``)
+     - FAIL. The 32 read data bits of the lane's bitmap macro pass an
+       AO32 cell before they reach a register (below).
+
+``make check-read-path`` fails on the 2.0 layout, and it stays in as a
+listed miss. The lane's bitmap read data (``rd_out`` of ``u_bitmap_sram``)
+goes to its read data register ``s4_rd_bitmap`` and also, through the
+forwarding select, into the group counts that L3 forms for the slot pick.
+That select is one AO32 cell a bit, between the read data and the count
+registers of L4. The requirements forbid a BIST gate between SRAM read
+data and its first functional register, and this select is functional
+logic, while the BIST collar sits on address, data-in and enables only.
+The check cannot tell a functional multiplexer from a collar multiplexer,
+so it allows only buffers and inverters, and that rule stays. The fix
+takes the counts from the L4 read data registers. On a trial build it
+passed the check, and the lane kept +38.3 ps of setup slack at 1 GHz, where
+this release has +72.2 ps (run record "Read data into the group counts").
+It is for the next release.
 
 These were not checked, and you must cover them at chip level where they
 matter:
 
 - The SRAM views are typical only. Sign-off derates the macros' delays by
   10%, and every figure of macro timing, power and IR drop is an estimate.
-- The IR drop is static, with ideal supplies on the M7 pin shapes and no
-  bump or package model. Dynamic drop was not analysed.
-- The sign-off DRC draws sample windows of the die. In the release run it
-  judged 36 of the lane's 144 windows and 195 of the top's 975. In run 20,
-  with four further seeds, the lane's five draws covered 88 distinct
-  windows, and the top's count is given in the run record "Closure pass",
-  section DRC draws. The other windows were not checked. The DRC does not
-  judge the rules whose markers stock blocks of the kit also show, 11 rules
-  with 14,446 markers in the lane and 13 rules with 102,275 markers at the
-  top in the release run of 1.2. The ECO'd top's run drew the same 195 windows and set aside 102,287
-  markers. The SRAM macros are empty cells in the GDS.
+- The IR drop is static, with ideal supplies on the 138 M7 pin shapes of
+  each net and no bump or package model. Dynamic drop was not analysed.
+- The sign-off DRC draws sample windows of the die. Each configuration
+  judged 36 of the lane's 144 windows and 195 of the top's 975, and the
+  other windows were not checked. The DRC does not judge the rules whose
+  markers stock blocks of the kit also show, 11 rules with 14,767 markers
+  in the lane and 12 rules with 114,571 markers at the top. The SRAM
+  macros are empty cells in the GDS.
+- The kit has no antenna rules, so sign-off's antenna check did not apply.
 - Power rests on activity from a simulation without cell delays, so glitch
-  power is left out.
-- In the RTL check of the release run of 1.2, 94 of the lane's 18,499
-  compare points rest on 20,000 random cycles, not on a proof.
+  power is left out. Idle power was simulated at 900 MHz only (section
+  Power).
+- Sign-off's RTL check proves every compare point of the lane. At the top,
+  2 of the 29,749 compare points (``drop_job`` and ``drop_weight`` of
+  ingress stream 3) rest on 64 random runs of 20,000 cycles, not on a
+  proof.
 
 
 Metal-only ECO
@@ -831,7 +1088,10 @@ Release 1.2 made ECO 1 this way, which drops flits whose bitmap has no bit
 set (run record "ECO 1, empty bitmaps dropped"). ECO 1 is now in the RTL,
 so the build no longer makes it, and its patch, its sign-off configuration
 and its make targets have left the build. Its scripts stay as the method
-for the next metal-only ECO, driven by an edit list (`Making an ECO`_).
+for the next metal-only ECO on the routed top of 2.0, driven by an edit
+list (`Making an ECO`_). Because that top serves both grades, an ECO on it
+must fit the setup slack at 1 GHz and be signed off at each grade that you
+use.
 
 Spare cells
 -----------
@@ -879,8 +1139,9 @@ The groups are spread over each region on a grid, each group at the place
 of one of the region's own cells, so they stand where the logic is and
 never on a macro or in an empty channel. The ingress region has as many
 groups as keep its logic within the reach of a spare, 19 um at the 1.0 ns
-core period (`Judging an ECO's paths`_), and every ingress register has a
-spare of every cell within it. The other regions keep release 1.2's
+core period (`Judging an ECO's paths`_). The place stage sizes that grid
+from the box of the ingress cells, which gave 18 groups on a 6 x 3 grid over
+60.0 x 53.3 um in the 2.0 layout. The other regions keep release 1.2's
 counts (specification, section Placement of the groups).
 
 .. list-table::
@@ -894,7 +1155,7 @@ counts (specification, section Placement of the groups).
      - where
    * - ``plinth_sre``
      - ``ingress``
-     - 16
+     - 18
      - SLVT
      - Among the ingress registers and checks (``g_ingress*``) in the west
        end.
@@ -934,7 +1195,56 @@ databases that ``SPARE_LANE_DB`` and ``SPARE_TOP_DB`` name) by cell and
 region, lists the spares in use, stops if a spare flop is off the clock or
 a chain, and gives for each ingress register of the top the distance to
 the nearest spare of each cell, with the count of registers that have
-every cell within the reach.
+every cell within the reach. On the second build of 6b49cdb it gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 16 18 16 16
+
+   * - level
+     - groups
+     - spare cells
+     - share of placed cells
+     - area (um2)
+     - in use
+   * - ``sre_lane``
+     - 19
+     - 247
+     - 0.97% of 25,514
+     - 33.52
+     - 0
+   * - ``plinth_sre`` own
+     - 37
+     - 481
+     - 1.29% of 37,226
+     - 65.27
+     - 0
+
+Every spare flop is on the clock and on a chain. Of the 1,044 ingress
+registers, 1,040 have a spare of every cell within the reach of 19 um.
+Four data registers of stream 0's skid buffer do not, and their nearest
+spare flop stands 19.4 to 21.1 um away. The Manhattan distances from the
+ingress registers to the nearest spare of each cell were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - stream
+     - medians over the 13 cells (um)
+     - largest (um)
+   * - 0
+     - 6.3 to 8.5
+     - 21.1
+   * - 1
+     - 5.4 to 6.0
+     - 13.2
+   * - 2
+     - 5.8 to 7.1
+     - 18.1
+   * - 3
+     - 5.3 to 5.9
+     - 15.8
 
 A spare is in use once an ECO has connected it, whatever that ECO named
 its nets: a combinational spare when one of its inputs has left its
@@ -991,16 +1301,24 @@ SS (specification, section Reach of a spare):
      - 250.1 ps
 
 The figures count the spares' own delays in full and take nothing off for
-logic that the edit bypasses; an edit that takes over a net and drops its
+logic that the edit bypasses. An edit that takes over a net and drops its
 old driver gains that driver's delay back. Release 1.2's ECO 1 cost 37.1
 to 158.5 ps for two to four gates at 3.6 to 20.0 um. Spares beside the
 logic cost less (two SLVT gates 61.7 ps), and a group has one cell of
-each kind, so two gates of one cell take two groups. On the routed 1 GHz
-top, nine in ten of the ingress paths keep at least 101.9 ps, and the
-worst 67.5 ps (95.6 ps and 57.2 ps once routed again with this build's
-ingress groups). Spares outside the ingress region may stand farther than
-the reach; price them at their own distance. A fix whose paths keep less than its cost needs nearer
-spares, fewer gates or a new base.
+each kind, so two gates of one cell take two groups. Spares outside the
+ingress region may stand farther than the reach, so price them at their
+own distance. Judge the paths at 1 GHz, because every path has 111 ps more
+at 900 MHz.
+
+The reach was set on the routed 1 GHz top of commit 0d0b9d3, where nine in
+ten of the ingress paths kept at least 101.9 ps and the worst 67.5 ps
+(95.6 ps and 57.2 ps once routed again with the ingress groups of the
+reach), in the run record "Spares in use, and the ECO method again".
+``make spare-reach`` was not run on the 2.0 layout. There the top's worst
+setup slack at 1 GHz is +41.6 ps, on a path from ingress stream 3's head
+data into directory bank 0 (``plinth_sre_1g`` sign-off, integration run),
+less than any edit of two spares costs. A fix whose paths keep less than
+its cost needs nearer spares, fewer gates or a new base.
 
 Held layers
 -----------
@@ -1089,11 +1407,13 @@ Making an ECO
       * - ``eco-gds``
         - Merges the GDS with the lanes' layout into ``final.gds``.
       * - ``handoff-eco``
-        - Writes the hand-off files of the ECO'd top (`Hand-off files`_).
+        - Writes the hand-off files of the ECO'd top (`Hand-off of an
+          ECO'd top`_).
 
-#. Sign it off with a configuration of its own,
-   ``signoff/plinth_sre_NAME.toml``: the top's locked limits, the design
-   file of the changed RTL, the ECO's netlist, DEF and GDS, a ``[frozen]``
+#. Sign it off with a configuration of its own at each grade that you use,
+   such as ``signoff/plinth_sre_NAME.toml`` and
+   ``signoff/plinth_sre_NAME_1g.toml``: the grade's locked limits of the
+   top, the design file of the changed RTL, the ECO's netlist, DEF and GDS, a ``[frozen]``
    table with the base's routed DEF as its start, keeping base layers,
    pins, pin order, outline and clock tree and the layers M6, V6 and M7,
    and goals of no cell added, removed, moved or resized and a bound on
@@ -1110,16 +1430,20 @@ stage finds ECO 1's 11 spares in use and takes none of them, and fails its
 check when the skip is turned off (``ECO_SKIP_USED=0``) (run record
 "Spares in use, and the ECO method again").
 
-Hand-off files
---------------
+Hand-off of an ECO'd top
+------------------------
 
 ``make handoff-eco`` writes the ECO'd top's files beside the base's.
 ``build/handoff/plinth_sre_eco/`` holds its GDS, netlist and SPEF at the
 three corners, and ``build/handoff/views/plinth_sre_eco/`` its LEF, Liberty
-at the three corners, one SDC per mode and the three pin order files. The
-files have the same names as the base's, since the module is still
-``plinth_sre``, so take one set or the other into the chip. The lane's
-files are those of the base. The LEF and the pin files must stay equal to
-the base's in ``views/plinth_sre``, because the ECO keeps outline, pins and
-pin order; the ECO's sign-off configuration should compare them, as ECO 1's
-did with ``[[rebuilt]]`` entries.
+at the three corners, one SDC per mode and the three pin order files. Its
+SDC rule is older than the grades. It writes one file per mode at the core
+period that ``GRADE`` gives (1.0 ns unless you set it), under a name
+without the grade, and it was not run on release 2.0. The files have the
+same names as the base's,
+since the module is still ``plinth_sre``, so take one set or the other into
+the chip. The lane's files are those of the base. The LEF and the pin files
+must stay equal to the base's in ``views/plinth_sre``, because the ECO keeps
+outline, pins and pin order, and the ECO's sign-off configuration should
+compare them, as ECO 1's did with ``[[rebuilt]]`` entries. The ECO'd top of
+ECO 1 and its hand-off folders belong to release 1.2 (commit a7ccd05).
