@@ -34,8 +34,8 @@ every figure below is a figure of the release layout:
      - 6b49cdb
      - From a clean checkout with an empty build folder, ``make
        signoff-views`` and then ``make -j2 signoff SIGNOFF_ARGS=--release
-       SIGNOFF_JOBS=5``, at 4 threads: the hand-off and sign-off of all
-       four configurations.
+       SIGNOFF_JOBS=5``, at 4 threads: the hand-off, the sign-off of all
+       four configurations and the project's own checks at both grades.
    * - second build of 6b49cdb
      - 6b49cdb
      - A second clean build of the same commit. Its hand-off files equal
@@ -44,8 +44,8 @@ every figure below is a figure of the release layout:
    * - integration run
      - 36af278
      - A clean build, sign-off of all four configurations with
-       ``--record``, and the project's own checks at both grades. Its
-       routed layouts equal the release run's.
+       ``--record``, the project's own checks, ``make renew-views`` and
+       ``make idle-power``. Its routed layouts equal the release run's.
 
 The section Sign-off lists what was measured and what was not checked.
 
@@ -498,7 +498,7 @@ lanes' registers. A gate's clock pin is reached about 90 ps at SS before the
 flops behind it (87 ps in the lane, 90 ps in the top, taken between the
 means), so a gate's enable has that much less of the cycle than a flop's
 data. ``make check-flat-timing`` times every enable on both levels' sign-off
-netlists and parasitics. In the integration run the enables kept, in mode
+netlists and parasitics. In the release run the enables kept, in mode
 ``func``:
 
 .. list-table::
@@ -560,8 +560,7 @@ normally. No reset clears the SRAMs. The testbench's reset test
 (``+test=reset``) applies each reset at its minimum length, alone and
 together, from a random state, in mid-traffic and in each cycle of an
 AXI4-Lite transfer. It passed on the RTL and on the synthesized and final
-netlists in the sign-off of all four configurations, in the release run
-for the lane and in the integration run for the top.
+netlists in the sign-off of all four configurations in the release run.
 
 The constraints bound the wire from each reset port to its synchronizer to
 one core period and check no hold on it. With ``test_mode`` high the
@@ -723,7 +722,7 @@ least 0.60 ns on inputs and 0.55 ns on outputs.
      - 3, 0
 
 The slacks come from the flat timing of both levels with their extracted
-parasitics in the integration run, at each grade on that grade's sign-off
+parasitics in the release run, at each grade on that grade's sign-off
 netlists and parasitics (``make check-flat-timing GRADE=1g`` and
 ``GRADE=900m``). Each is the worst over the four lanes of the paths that
 pass a pin of the interface on a lane instance, and the last column names
@@ -740,9 +739,9 @@ farthest from the west end.
 ``make check-flat-timing`` prints this table for every mode and writes it,
 with the start and end of each worst path, to
 ``build/checks/GRADE/flat/interfaces.csv`` (``GRADE`` is ``1g`` or
-``900m``). It reads the budgets from the lane's
-constraints as the timer takes them, and it fails if a port delay there
-has a form that it cannot read, such as separate rise and fall values.
+``900m``). It reads the budgets from the lane's constraints as the timer
+takes them, and it fails if a port delay there has a form that it cannot
+read, such as separate rise and fall values.
 
 
 Power
@@ -797,13 +796,13 @@ views are typical only.
      - 162.6 mW
      - 4.17 mV in the top
      - 0.60% and 0.66%
-     - integration
+     - release
    * - whole strip, lanes by their own run
      - 900 MHz
      - 151.9 mW
      - 3.76 mV in the top
      - 0.54% and 0.60%
-     - integration
+     - release
 
 The two levels' drops add to 6.32 mV at 1 GHz, 1.00% of 0.63 V. In both
 levels the worst drop lies at a clock buffer near the north edge, in the
@@ -827,7 +826,7 @@ Scan
 Every flop is on one of 22 scan chains between ``scan_in[k]`` and
 ``scan_out[k]``. Chains 0 to 15 are the lanes' own, bit 4l+c being chain c
 of lane l, and chains 16 to 21 are the top's. In the 1 GHz sign-off
-netlists of the integration run each lane chain holds 1,514 to 1,515 flops
+netlists of the release run each lane chain holds 1,514 to 1,515 flops
 and each top chain 1,594 to 1,595, spare flops included (19 in each lane,
 37 in the top), so a full load takes 1,595 shifts, 15.95 us at 100 MHz. The
 spread is 5.1% of the longest chain. Every scan flop's QN drives the next
@@ -841,7 +840,7 @@ pins must be low. The top's chains put their ``axi_clk`` flops first, so a
 chain changes clock port at most once, and the one chain that does so
 passes through a lock-up latch. The tester gets 2.0 ns of the 10 ns shift
 period on every port, in and out, at both grades. ``make check-scan-shift``
-shifted through all 22 chains of the same netlists in the integration run,
+shifted through all 22 chains of the same netlists in the release run,
 with the clock gates in, and every chain gave its traced length with no
 wrong bit.
 
@@ -899,7 +898,7 @@ A run takes 5,127 core cycles, 5.1 us at 1 GHz and 5.7 us at 900 MHz,
 against a limit of 20,000. The testbench measured that length in the
 sign-off of every configuration (``+test=bist``, read by ``make
 check-figures``), and ``make check-bist`` read the same value from
-BIST_CYCLES on the 1 GHz sign-off netlists of the integration run. In that
+BIST_CYCLES on the 1 GHz sign-off netlists of the release run. In that
 check, with the polling of STATUS over AXI4-Lite, ``bist_done`` was seen
 5,140 core cycles after the start was written.
 
@@ -935,8 +934,8 @@ the result once the slave is out of reset.
 (the synthesized ones before sign-off), once with every macro clean and then
 once for each macro with bit 5 of every row of that macro stuck at 0, and
 prints the result per macro. ``BIST_FAULTS`` selects the faulty macros by their
-BIST_FAIL bits (all by default, or a list such as 13). In the integration
-run the clean run passed every macro, and each of the 24 faulty runs failed
+BIST_FAIL bits (all by default, or a list such as 13). In the release run
+the clean run passed every macro, and each of the 24 faulty runs failed
 its own macro alone.
 
 
@@ -947,65 +946,62 @@ The release run of 2.0 signs off the one build in four configurations:
 ``sre_lane`` and ``plinth_sre`` at 900 MHz against the requirements'
 limits, and ``sre_lane_1g`` and ``plinth_sre_1g`` at 1 GHz against the
 grade's own limits. Each top configuration counts the lanes by the lane's
-run at the same grade. The lanes' lines below are the release run's. The
-tops' lines are the integration run's, on the same layout, because the
-release run's top sign-offs had not finished when these notes were
-written; that run gave ``--record`` in place of ``--release``, so its
-``record`` check did not apply. The verdicts were::
+run at the same grade, and ``record`` compares every figure with the rows
+that the integration run recorded. The verdicts were::
 
    SIGNOFF PASS sre_lane: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS sre_lane_1g: 30 passed; not applicable: frozen, antenna, levels, faults
-   SIGNOFF PASS plinth_sre: 30 passed; not applicable: frozen, antenna, faults, record
-   SIGNOFF PASS plinth_sre_1g: 30 passed; not applicable: frozen, antenna, faults, record
+   SIGNOFF PASS plinth_sre: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS plinth_sre_1g: 31 passed; not applicable: frozen, antenna, faults
+
+The integration run gave the same figures and verdicts, with ``record``
+not applicable since it wrote the rows. The figures of each configuration
+were:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 10 14 14 14 30
+   :widths: 18 14 14 18 36
 
    * - configuration
-     - run
      - setup at SS, 3 modes
      - hold at FF, 3 modes
      - power, IR drop
      - worst paths
    * - ``sre_lane``
-     - release
      - +183.2 ps
      - +9.2 ps
      - 31.1 mW, 1.93 mV
      - Setup in the FP32 adder of slot 5 (L6 to L7). Hold from a spare
        flop to the scan input of an adder register.
    * - ``sre_lane_1g``
-     - release
      - +72.2 ps
      - +9.2 ps
      - 33.2 mW, 2.15 mV
      - As at 900 MHz.
    * - ``plinth_sre``
-     - integration
      - +152.6 ps
      - +8.1 ps
      - 151.9 mW, 3.76 mV
      - Setup from ingress stream 3's head data to a flit entry of
-       directory bank 0's queue. Hold from a spare flop of the south band to the scan
-       input of an egress port register.
+       directory bank 0's queue. Hold from a spare flop of the south band
+       to the scan input of an egress port register.
    * - ``plinth_sre_1g``
-     - integration
      - +41.6 ps
      - +8.1 ps
      - 162.6 mW, 4.17 mV
      - As at 900 MHz.
 
-The project's own checks ran on the build of the integration run, after
-its sign-off, with the results below. The checks that take a grade ran at
-both.
+``make signoff`` then ran the project's own checks on the same build, those
+that take a grade at both grades, with the results below. It ended with
+exit status 2, because ``make check-read-path`` failed, and every other
+check ran to its end. The integration run gave the same results.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - check
-     - result in the integration run
+     - result in the release run
    * - four-state reset (``make check-xprop``)
      - Pass on the RTL and on the synthesized netlists, 928 cycles through
        power-on and each reset alone with no unknown sample of a control
@@ -1222,8 +1218,9 @@ every cell within the reach. On the second build of 6b49cdb it gave:
 
 Every spare flop is on the clock and on a chain. Of the 1,044 ingress
 registers, 1,040 have a spare of every cell within the reach of 19 um.
-Four data registers of stream 0's skid buffer do not, and their nearest
-spare flop stands 19.4 to 21.1 um away. The Manhattan distances from the
+Four data registers of stream 0's skid buffer do not. Their nearest spare
+flop stands 19.4 to 21.1 um away, and one of them is also 19.1 to 20.3 um
+from its nearest ``buf2``, ``inv1``, ``inv2``, ``nor4`` and ``xor2``. The Manhattan distances from the
 ingress registers to the nearest spare of each cell were:
 
 .. list-table::
@@ -1307,8 +1304,8 @@ to 158.5 ps for two to four gates at 3.6 to 20.0 um. Spares beside the
 logic cost less (two SLVT gates 61.7 ps), and a group has one cell of
 each kind, so two gates of one cell take two groups. Spares outside the
 ingress region may stand farther than the reach, so price them at their
-own distance. Judge the paths at 1 GHz, because every path has 111 ps more
-at 900 MHz.
+own distance. Judge the paths at 1 GHz, which covers 900 MHz as well,
+since every path keeps 111 ps more there.
 
 The reach was set on the routed 1 GHz top of commit 0d0b9d3, where nine in
 ten of the ingress paths kept at least 101.9 ps and the worst 67.5 ps
@@ -1316,7 +1313,7 @@ ten of the ingress paths kept at least 101.9 ps and the worst 67.5 ps
 reach), in the run record "Spares in use, and the ECO method again".
 ``make spare-reach`` was not run on the 2.0 layout. There the top's worst
 setup slack at 1 GHz is +41.6 ps, on a path from ingress stream 3's head
-data into directory bank 0 (``plinth_sre_1g`` sign-off, integration run),
+data into directory bank 0 (``plinth_sre_1g`` sign-off, release run),
 less than any edit of two spares costs. A fix whose paths keep less than
 its cost needs nearer spares, fewer gates or a new base.
 
