@@ -101,15 +101,31 @@ placements, ok. ``scripts/handoff_manifest.py`` on two folders laid out as
 the hand-off (the lane's and the top's GDS and slow SPEF, one folder from
 each run) wrote two equal lists of sums.
 
+Two builds of one commit
+========================
+
+At commit 6b49cdb, release 2.0's release commit, two clean clones with
+empty build folders of their own built both levels and the hand-off at 4
+threads, one beside the other: the release run's clone with ``make
+signoff-views`` as the first step of its script, and a second clone with
+``make signoff-views`` alone. The 36 files of the two ``build/handoff``
+folders were compared by ``sha256sum`` (``find . -type f | sort | xargs
+sha256sum`` in each, then ``diff``): all 36 are equal, the ``MANIFEST``
+included, which names the commit and a clean tree. They are both levels'
+GDS, netlists and SPEF at three corners, and the views: LEF, Liberty at
+three corners, six SDC files a level and the pin files. The lanes' and
+the top's routed DEFs and the lane's synthesis netlist are equal too, and
+equal those of the integration build of 36af278, whose RTL, constraints
+and flow scripts are the same. The sums are in the release notes, section
+"Release 2.0".
+
 What was not run
 ================
 
-No full build. The two-builds check of a release commit (two clean builds,
-``make handoff`` in each, equal ``MANIFEST`` sums) is for the next release;
-until then the sums above rest on re-running the GDS merge and the
-extraction from one build's DEF, not on two builds of one commit. The
-other hand-off files (netlists, LEF, Liberty, SDC, pin files) were not
-checked here; the two release builds had them equal already. In a build
+The comparison covers one machine and one thread count (4); another thread
+count gives another layout. The other hand-off files (netlists, LEF,
+Liberty, SDC, pin files) were not checked by the one-DEF runs above; the
+two builds of 6b49cdb have them equal. In a build
 folder made before this change, the lane's ``7_final.spef`` and
 ``final.spef`` keep their dates until the finish stage runs again, since
 that stage's stamp holds ``finish.tcl`` and not the extraction script; the
