@@ -1,0 +1,131 @@
+===============================
+Read data into the group counts
+===============================
+
+``make check-read-path`` fails on release 2.0: the 32 ``rd_out`` bits of
+the lane's bitmap macro reach the L3 group counts of the slot pick through
+the forwarding select (an AO32 cell) and the count logic, besides their
+own register ``s4_rd_bitmap``. The requirements ask that no BIST gate lies
+between SRAM read data and its first functional register, shown from the
+timing reports, and the plan's L4 row says the same. The select is
+functional, not a BIST gate, but in the netlist it is a two-way mux on the
+read data, the very shape of the collar mux that review finding C4 guards
+against, so the check cannot tell the two apart. The rule of the check
+(buffers and inverters only) stays, and the RTL has to meet it.
+
+This record measures the fix on a trial build. The fix is not in release
+2.0, whose release run had started on 6b49cdb when the trial was made.
+
+Change
+======
+
+``runs/read_path_fix.patch`` (made by ``git diff`` in the trial's working
+tree, applied with ``git apply``) changes ``rtl/sre_lane.sv`` alone:
+
+* The half counts of the stored bitmap (``sre_popcount``, a thermometer
+  prefix over four groups of four) take the stored bits of L4, the output
+  of the four-copy select between ``s4_rd_bitmap`` and ``s4_fwd_bits``,
+  instead of the L3 select between the macro's read data and the
+  forwarded bitmap.
+* The 58 count registers ``s4_span_one`` to ``s4_span_four`` go; the pick
+  reads the counts combinationally in L4, with the same bits kept. The
+  assertion ``a_span`` still checks each count bit against
+  ``$countones`` of the stored bitmap of L4.
+* The read data now reaches ``s4_rd_bitmap`` alone, so ``rd_out`` of every
+  macro drives only its register.
+
+This is trial 1 of the run record "Lane RTL for the 1 GHz grade" (one
+group prefix shared by the four values, counted in L4), which that record
+gives as 82.6 ps at placement against 109.2 ps for the count begun in L3.
+
+Runs
+====
+
+The trial ran in a working tree of 6b49cdb with the patch applied and a
+build folder of its own, at 4 threads, beside release 2.0's release run:
+``make lane-grt``, then ``make signoff-views`` (both levels to GDS and the
+hand-off), then ``CORE_PERIOD_PS=1000 signoff run
+signoff/sre_lane_1g.toml -j 3``. The bench alone had passed before the
+layout (``--only lock,design,bench``: 15 of 15, 2,000 M blocks/s, BIST
+5,127 cycles).
+
+``make check-read-path`` reads sign-off's layout netlists, which the
+trial's top had not made, so it was given the flow's final netlists of
+both levels with the cells that have no pins (fill, tap and decap cells,
+which the check's Liberty set does not hold) taken out by ``grep``:
+``READ_PATH PASS``, 24 macros, no failing bit, every read bit driving its
+register directly (depth 0). On the same inputs as sign-off the check was
+not run.
+
+Figures
+=======
+
+Lane at 1 GHz, sign-off's figures (trial) against release 2.0's release
+run (6b49cdb):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - trial
+     - release 2.0
+   * - setup slack at SS, worst
+     - +38.3 ps (adder, ``l7_total`` to ``l8_exp_norm``)
+     - +72.2 ps (adder, ``l6_distance`` to ``l7_total``)
+   * - setup slack into ``s5_pick_in`` / ``s5_pick_stored``
+     - +43.8 / +47.3 ps, from ``s4_rd_bitmap``
+     - +144.4 / +144.5 ps
+   * - hold slack at FF
+     - +10.7 ps
+     - +9.2 ps
+   * - flow, worst setup at place / CTS / GRT / final
+     - 67.1 / 32.3 / 21.4 / 33.9 ps
+     - 75.5 / 41.8 / 59.7 / 67.1 ps
+   * - synthesis cells / registers
+     - 21,773 / 5,982
+     - 21,811 / 6,040
+   * - placed cells
+     - 25,296
+     - 25,514
+   * - workload power
+     - 32.97 mW
+     - 33.2 mW
+   * - static drop
+     - 1.96 mV (0.28% of 0.7 V)
+     - 2.15 mV
+   * - mutants, all / control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+   * - ``make check-read-path``
+     - pass (flow netlists, above)
+     - fail, 32 bits of the bitmap macro
+
+The trial's verdict: ``SIGNOFF FAIL sre_lane_1g (not signed off): 28
+passed; failed: rebuilt, record; not applicable: frozen, antenna, levels,
+faults``. Both failures follow from a changed layout and were expected:
+``rebuilt`` finds the lane's Liberty views and its 1 GHz SDC files unlike
+the committed ones, and ``record`` finds the setup slack (38.3 ps) outside
+2% of the period from the recorded 72.2 ps. Every other check passed,
+among them slack, clocks, sdc, gatesim, equiv, rtl, drc, power, ir and
+mutants.
+
+Reading
+=======
+
+The count in L4 costs the pick about 100 ps (144 to 44 ps at sign-off),
+four times what placement showed, because the count now follows the
+stored-bits select with its fanout of 8 on every bit. The lane still
+closes at 1 GHz with 38 ps, and its worst path is an adder path that the
+change does not touch and that moved with the placement. The fix saves
+218 placed cells a lane and 0.2 mW.
+
+What was not run
+================
+
+The trial did not run the lane at 900 MHz, the top's sign-off at either
+grade, flat timing, or the project's other checks, and its views were not
+renewed. Taking the fix into a release needs a build of the changed
+commit, ``make renew-views``, sign-off runs with ``--record`` of all four
+configurations, and then the release run, about four and a half hours on
+this machine; it is the next step after release 2.0.
