@@ -1699,6 +1699,17 @@ spare flop. The routed top gave the same, with 18.4 um the largest in
 stream 3. With release 1.2's grid on the 1 GHz build, 930 registers did,
 and the largest distances were 16.0 to 28.7 um.
 
+Release 2.0's layout (commit 6b49cdb) was placed after the top's
+restructuring, on an ingress region of 60.0 x 53.3 um, for which the place
+stage chose 18 groups in a 6 x 3 grid. On its routed top 1,040 of the
+1,044 registers have a spare of every cell within the reach. Four
+registers of stream 0 are farther from one cell, the spare flop at up to
+21.1 um, and BUFx2, INVx1, INVx2, NOR4 and XOR2 spares at 19.1 to 20.3 um.
+The medians are 5.3 to 8.5 um, and the largest distances in streams 1 to 3
+are 13.2, 18.1 and 15.8 um (``make spare-cells`` on a second clean build
+of 6b49cdb, whose layout equals the release build's). An edit for one of
+those four registers must be priced at its own distance.
+
 Count
 -----
 
@@ -1738,6 +1749,10 @@ the ingress region than release 1.2.
 
 The placed cells are those of the routed levels: the 1 GHz build's lane,
 which this grid leaves as it was, and its top routed again with this grid.
+Release 2.0's layout has 18 ingress groups and 37 at the top: 481 spare
+cells of the top's 37,226 placed cells (1.29%), 65.27 um2, and the lane's
+247 of 25,514 (0.97%), 1,469 of 139,282 in all levels (1.05%). None is in
+use.
 All levels hold 4 x 25,105 + 37,355 = 137,775 placed cells, 5,225 under the
 goal. The lane's spares take 0.25% of its 13,428 um2 die.
 

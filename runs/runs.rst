@@ -2,7 +2,7 @@
 Runs
 ====
 
-One row for each run that decided something. Lane 3 and top 13 to 14 are at commit 0b95c48 or its parent flow state; lane 4 and top 15 to 19 are recorded in ``second_pass.rst``; run 19 is at commit 101231e, run 20 at c8cb005 (``third_pass.rst``); run 21 at fbd7c46 (``gating_pass.rst``); trial 22a in the working tree and run 22 at e40df57 from a clean checkout (``hold_cells.rst``); the release run of 1.1 at 074a67c; lane 23, top 23, ECO 1 and the release runs of 1.2 and the recordings at the commits that their rows name. Timing is the flow's own at SS
+One row for each run that decided something. Lane 3 and top 13 to 14 are at commit 0b95c48 or its parent flow state; lane 4 and top 15 to 19 are recorded in ``second_pass.rst``; run 19 is at commit 101231e, run 20 at c8cb005 (``third_pass.rst``); run 21 at fbd7c46 (``gating_pass.rst``); trial 22a in the working tree and run 22 at e40df57 from a clean checkout (``hold_cells.rst``); the release run of 1.1 at 074a67c; lane 23, top 23, ECO 1, the release runs of 1.2 and 2.0, the recordings and the read-path trial at the commits that their rows name. Timing is the flow's own at SS
 (setup) and FF (hold) with 5% derates and the specification's uncertainty,
 unless the row says sign-off. Figures that depend on the SRAM views rest on
 typical-only Liberty derated by 10% and are estimates.
@@ -409,7 +409,25 @@ typical-only Liberty derated by 10% and are estimates.
      - 0
      - 139,282 placed, all levels
      - wrote the rows of all four configurations; own checks pass but ``check-read-path``
+   * - read-path trial, 6b49cdb with ``runs/read_path_fix.patch``, lane sign-off at 1 GHz (FAIL on ``rebuilt`` and ``record`` only)
+     - sign-off
+     - +38.3 lane
+     - 0
+     - +10.7 lane
+     - 0
+     - 0
+     - 25,296 placed (lane)
+     - counts from the L4 registers: ``check-read-path`` passes on the flow's netlists, pick +43.8 ps
+   * - release 2.0, clean checkout of 6b49cdb, ``make -j2 signoff SIGNOFF_ARGS=--release``, four configurations (PASS, PASS, PASS, PASS)
+     - sign-off
+     - 1 GHz: +72.2 lane, +41.6 top, flat +36.1; 900 MHz: +183.2, +152.6, flat +147.1
+     - 0
+     - +9.2 lane, +8.1 top, flat +8.2
+     - 0
+     - 0
+     - 139,282 placed, all levels
+     - the integration run's figures again, on a layout equal to it; every own check passes but ``check-read-path``; a second build of 6b49cdb gave equal hand-off files
 
 Records: `lane_first_pass.rst`, `top_first_pass.rst`, `bench_and_mutants.rst`, `second_pass.rst`,
 `third_pass.rst`, `extraction.rst`, `gating_pass.rst`, `hold_cells.rst`, `idle_power.rst`, `signoff_excerpts.rst`, `bist_record.rst`, `read_path.rst`, `worst_paths.rst`, `eco1.rst`,
-and for release 2.0 `lane_1g_rtl.rst`, `top_1g_rtl.rst`, `top_grid_1g.rst`, `eco_spare_reuse.rst` and `reproducible_layout.rst`.
+and for release 2.0 `lane_1g_rtl.rst`, `top_1g_rtl.rst`, `top_grid_1g.rst`, `eco_spare_reuse.rst`, `reproducible_layout.rst` and `read_path_fix.rst`.
