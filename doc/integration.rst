@@ -809,15 +809,15 @@ levels the worst drop lies at a clock buffer near the north edge, in the
 lane at (20.79, 86.13) um and in the top over the north band at
 (197.37, 102.33) um.
 
-At rest, with the ingress enabled and no traffic, a lane draws 25.3 mW and
-the strip 121.7 mW (``make idle-power GRADE=1g`` on the build of the
-integration run), most of it in the SRAMs, whose views charge every clock
-edge. Note that the idle testbench clocks ``core_clk`` at 1.111 ns whatever
-the grade, so these are the figures at 900 MHz, where release 1.2 drew
-25.2 and 121.6 mW (run record "Idle power"). Scaled to 1 GHz, the part that
-Liberty gives (13.8 mW a lane, 69.7 mW the strip) rises by 11% and the
-specification's SRAM figures stay, which gives about 26.8 mW a lane and
-129.4 mW the strip. That scaling was not simulated.
+At rest, with the ingress enabled and no traffic, a lane draws 26.7 mW and
+the strip 129.1 mW at 1 GHz, and 25.3 and 121.7 mW at 900 MHz, most of it
+in the SRAMs, whose views charge every clock edge. These come from ``make
+idle-power`` at each grade at commit 7013b96 on a second clean build of
+6b49cdb, whose layout equals the release build's. Release 1.2 drew 25.2
+and 121.6 mW at 900 MHz (run record "Idle power"). Before 7013b96 the idle
+testbench clocked ``core_clk`` at 1.111 ns at either grade, so the 1 GHz
+figure that the integration run gave (25.3 and 121.7 mW) was the 900 MHz
+activity.
 
 
 Scan

@@ -120,7 +120,7 @@ layout missed setup by 63.7 ps in the lane.
      - 30.8 / 150.5 mW
    * - idle power at 1 GHz, lane / strip
      - measured
-     - 25.3 / 121.7 mW (integration build)
+     - 26.7 / 129.1 mW; 900 MHz 25.3 / 121.7 mW
      - 900 MHz 25.2 / 121.6 mW
    * - merge rate; egress bound
      - >= 2,000 M blocks/s; 1,000 M/s at 1 GHz
@@ -171,8 +171,15 @@ layout missed setup by 63.7 ps in the lane.
      - own check fails on the lane's bitmap macro
      - passed
 
-Idle power was measured with ``make idle-power GRADE=1g`` on the build of
-the integration run, whose layout equals the release build's.
+Idle power was measured with ``make idle-power`` at each grade, at commit
+7013b96, on the second clean build of 6b49cdb, whose layout equals the
+release build's. The idle testbench had clocked ``core_clk`` at 1.111 ns at
+either grade until that commit, so the integration run's 1 GHz figure
+(25.3 and 121.7 mW) was the 900 MHz one; the script now passes the grade's
+period in and fails a window whose length is not its cycles at that
+period, which it was seen to do on the old testbench clock
+(``IDLE_ARGS=--fixed-period``: the window lasted 2,222,000 ps, not 2,000
+cycles of 1,000 ps).
 
 Changes by unit, threshold and grid
 -----------------------------------

@@ -219,3 +219,61 @@ These were not covered:
   Release 1.2 was measured on the first release run's build at 02e7c86,
   whose netlists and DEFs equal those of the release run at a7ccd05.
 - The ECO'd top of release 1.2 was not measured at rest.
+
+Release 2.0, both grades
+========================
+
+The integration run of 2.0 gave 25.3 mW a lane and 121.7 mW the strip
+for ``GRADE=1g``, within 0.1 mW of its 900 MHz figure. The cause was the
+testbench: it clocked ``core_clk`` at 1.111 ns whatever the grade, while
+the script took the grade's periods for the timer only, so the activity was
+that of 900 MHz. Since commit 7013b96 the script passes the grade's core
+period to the testbench (``+core_period_ps``) and fails a window whose
+length is not its cycles at that period. With the old clocking kept
+(``IDLE_ARGS=--fixed-period``) at 1 GHz it failed as it should::
+
+   idle_power: failed: the window lasted 2222000 ps, not 2000 cycles of 1000 ps
+   IDLE_POWER FAIL
+
+``make idle-power GRADE=1g`` and ``GRADE=900m`` at 7013b96, on a second
+clean build of 6b49cdb (``IDLE_BUILD``), whose layout equals release 2.0's
+release build, mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - grade, level
+     - Liberty
+     - SRAM figures added
+     - total
+     - clock network
+     - registers
+   * - 1 GHz, lane
+     - 15.209
+     - 11.5
+     - 26.709
+     - 1.005
+     - 0.097
+   * - 1 GHz, strip
+     - 77.095
+     - 52.0
+     - 129.095
+     - 6.662
+     - 2.704
+   * - 900 MHz, lane
+     - 13.755
+     - 11.5
+     - 25.255
+     - 0.905
+     - 0.088
+   * - 900 MHz, strip
+     - 69.711
+     - 52.0
+     - 121.711
+     - 5.996
+     - 2.435
+
+The 1 GHz window lasted 2,000 ns (367.700 to 2,367.700 ns). The SRAM
+figures that the script adds come from the limits and are the same at both
+grades. The 900 MHz figures equal the integration run's.
