@@ -1048,7 +1048,9 @@ so it allows only buffers and inverters, and that rule stays. The fix
 takes the counts from the L4 read data registers. On a trial build it
 passed the check, and the lane kept +38.3 ps of setup slack at 1 GHz, where
 this release has +72.2 ps (run record "Read data into the group counts").
-It is for the next release.
+A recorded integration run of the fix passed all four sign-offs and this
+check, but its top failed flat timing on two hold paths in mode ``shift``
+(-1.1 ps), so the fix is not in this release. It is for the next release.
 
 These were not checked, and you must cover them at chip level where they
 matter:

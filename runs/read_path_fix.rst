@@ -13,8 +13,9 @@ read data, the very shape of the collar mux that review finding C4 guards
 against, so the check cannot tell the two apart. The rule of the check
 (buffers and inverters only) stays, and the RTL has to meet it.
 
-This record measures the fix on a trial build. The fix is not in release
-2.0, whose release run had started on 6b49cdb when the trial was made.
+This record measures the fix on a trial build and then in a recorded
+integration run. The fix is not in release 2.0, whose release run had
+started on 6b49cdb when the trial was made.
 
 Change
 ======
@@ -120,12 +121,86 @@ closes at 1 GHz with 38 ps, and its worst path is an adder path that the
 change does not touch and that moved with the placement. The fix saves
 218 placed cells a lane and 0.2 mW.
 
-What was not run
-================
+Integration run of the fix
+==========================
 
-The trial did not run the lane at 900 MHz, the top's sign-off at either
-grade, flat timing, or the project's other checks, and its views were not
-renewed. Taking the fix into a release needs a build of the changed
-commit, ``make renew-views``, sign-off runs with ``--record`` of all four
-configurations, and then the release run, about four and a half hours on
-this machine; it is the next step after release 2.0.
+The patch was then committed on the branch ``read-path-trial`` (8d2ca42),
+the trial build's views were copied in with ``make renew-views`` (17f18c7),
+and ``signoff run --record`` ran on all four configurations over that
+build, the 900 MHz pair in the trial's tree and the 1 GHz pair in a clone
+of it, 5 jobs each. The recorded rows are commit 3e9f9b3 on that branch.
+Then the project's own checks ran on the build (``make -k -j3`` of every
+check that ``make signoff`` runs):
+
+::
+
+   SIGNOFF PASS sre_lane: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS sre_lane_1g: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS plinth_sre: 30 passed; not applicable: frozen, antenna, faults, record
+   SIGNOFF PASS plinth_sre_1g: 30 passed; not applicable: frozen, antenna, faults, record
+
+   READ_PATH PASS
+   flat: failed: shift fast: setup WNS 4667.0 ps, hold WNS -1.1 ps
+   FLAT FAIL                                    (at both grades)
+
+Every other own check passed: xprop, BIST, scan shift, figures, pin order,
+the lane benches of the HIT tag and the slot pick, and the top model at
+both grades. Flat timing fails on hold in mode ``shift`` at FF, on two
+paths of the top's own logic: ``s_axi_bready`` through its hold buffer and
+three gates into ``u_csr.write_response`` (-1.1 ps) and
+``u_csr.read_response`` (-0.6 ps). The top re-ran its flow on the new lane
+views, so its placement and hold repair changed, and its own sign-off
+hold fell from +8.1 ps to +2.1 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - fix
+     - release 2.0 (6b49cdb)
+   * - setup, lane 1 GHz / 900 MHz
+     - +38.3 / +149.3 ps
+     - +72.2 / +183.2 ps
+   * - setup, top 1 GHz / 900 MHz
+     - +67.2 / +178.2 ps
+     - +41.6 / +152.6 ps
+   * - hold, lane / top
+     - +10.7 / +2.1 ps
+     - +9.2 / +8.1 ps
+   * - flat, 1 GHz: setup / hold in func / hold in shift
+     - +33.9 / +6.7 / -1.1 ps
+     - +36.1 / +8.2 / +8.2 ps
+   * - clock gate enables at 1 GHz, setup: lane / top
+     - +174.3 / +98.5 ps
+     - +123.7 / +36.1 ps
+   * - workload power at 1 GHz, lane / strip
+     - 32.97 / 162.3 mW
+     - 33.2 / 162.6 mW
+   * - placed cells, all levels
+     - 139,226 (4 x 25,296 + 38,042)
+     - 139,282 (4 x 25,514 + 37,226)
+   * - hold buffers, top own / all levels
+     - 6.53% / 4.20% of cell area
+     - 6.18% / 4.13%
+   * - mutants, top (all)
+     - 29 of 30: survivor 25, the HIT partial's tag
+     - 30 of 30 (25 proved equivalent)
+   * - top pin ``axi_rst_n``, west edge
+     - 64.812 um
+     - 65.484 um
+
+Top mutant 25 is the one that ``make check-lane-hit-tag`` catches in a lane
+bench (pending row ``mutant-plinth_sre-27`` of release 1.2); sign-off proved
+it equivalent in 6b49cdb's run and let it survive in this one.
+
+What was not done
+=================
+
+The fix is not on the main line. It needs the shift-mode hold of the two
+CSR paths closed (a hold buffer on ``s_axi_bready`` by a scripted ECO on
+the routed top, or more hold margin in the top's repair), a fresh
+integration run with ``--record``, and then a release run from a clean
+checkout. Its branch holds the RTL, the renewed views and the recorded
+rows. The lane's 900 MHz and the top's runs were not read beyond their
+verdicts, slacks, power, cells and mutants.

@@ -418,6 +418,15 @@ typical-only Liberty derated by 10% and are estimates.
      - 0
      - 25,296 placed (lane)
      - counts from the L4 registers: ``check-read-path`` passes on the flow's netlists, pick +43.8 ps
+   * - read-path fix, integration run on the trial build, branch ``read-path-trial`` (8d2ca42, views 17f18c7), sign-off ``--record`` of all four configurations (PASS, PASS, PASS, PASS)
+     - sign-off
+     - 1 GHz: +38.3 lane, +67.2 top, flat +33.9; 900 MHz: +149.3, +178.2
+     - 0
+     - +10.7 lane, +2.1 top, flat -1.1 in shift
+     - 0
+     - 0
+     - 139,226 placed, all levels
+     - ``check-read-path`` passes; ``check-flat-timing`` fails on two CSR hold paths in shift at FF; rows in 3e9f9b3
    * - release 2.0, clean checkout of 6b49cdb, ``make -j2 signoff SIGNOFF_ARGS=--release``, four configurations (PASS, PASS, PASS, PASS)
      - sign-off
      - 1 GHz: +72.2 lane, +41.6 top, flat +36.1; 900 MHz: +183.2, +152.6, flat +147.1
