@@ -431,50 +431,17 @@ module sre_lane
   // (then at L7) or three slots ahead (in the write data register), so that
   // L5 has only one select in front of its popcounts.
   logic [31:0]           fwd_bits;
-  logic [31:0]           next_stored;
-  logic [1:0][3:0][9:1]  next_span;
+  logic [1:0][3:0][9:1]  stored_span;
   logic [31:0]           s4_fwd_bits;
   logic [3:0]            s4_fwd_sel;
-  logic [1:0][4:1]       s4_span_one;
-  logic [1:0][8:1]       s4_span_two;
-  logic [1:0][8:1]       s4_span_three;
-  logic [1:0][9:1]       s4_span_four;
   logic [1:0][3:0][9:1]  s4_span;
 
   assign fwd_bits = s3_fwd_two ? (s7_final ? '0 : s7_bitmap) : (wd_final ? '0 : wd_bitmap);
-
-  // Count the stored bitmap in each half as it arrives, group by group,
-  // because the read data leaves the macro early in L3 and the slot pick
-  // has only the last level of the count left for L4. Only the bits that a
-  // count can reach are registered.
-  assign next_stored = (s3_fwd_two || s3_fwd_three) ? fwd_bits : bitmap_rdata;
-
-  for (genvar h = 0; h < 2; h++) begin : g_half
-    sre_popcount #(
-      .WIDTH(16),
-      .LIMIT(SLOTS + 1)
-    ) u_count (
-      .bits(next_stored[16*h +: 16]),
-      .span(next_span[h])
-    );
-  end
 
   always_ff @(posedge core_clk) begin
     if (s3_valid) begin
       s4_fwd_bits <= fwd_bits;
       s4_fwd_sel <= {4{s3_fwd_two || s3_fwd_three}};
-      for (int h = 0; h < 2; h++) begin
-        s4_span_one[h] <= next_span[h][0][4:1];
-        s4_span_two[h] <= next_span[h][1][8:1];
-        s4_span_three[h] <= next_span[h][2][8:1];
-        s4_span_four[h] <= next_span[h][3][9:1];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      s4_span[h] = {s4_span_four[h], 1'b0, s4_span_three[h], 1'b0, s4_span_two[h], 5'd0, s4_span_one[h]};
     end
   end
 
@@ -485,6 +452,26 @@ module sre_lane
   // stored bit fans out to the counts of the pick.
   for (genvar q = 0; q < 4; q++) begin : g_stored
     assign stored_bits[8*q +: 8] = s4_fwd_sel[q] ? s4_fwd_bits[8*q +: 8] : s4_rd_bitmap[8*q +: 8];
+  end
+
+  // Count the stored bitmap of L4 in each half, from its registers, so that
+  // the read data reaches its first register through no gate. Only the bits
+  // that the pick reads are kept.
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    sre_popcount #(
+      .WIDTH(16),
+      .LIMIT(SLOTS + 1)
+    ) u_count (
+      .bits(stored_bits[16*h +: 16]),
+      .span(stored_span[h])
+    );
+  end
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      s4_span[h] = {stored_span[h][3][9:1], 1'b0, stored_span[h][2][8:1], 1'b0, stored_span[h][1][8:1], 5'd0,
+                    stored_span[h][0][4:1]};
+    end
   end
 
   // place the union in slots at L5
