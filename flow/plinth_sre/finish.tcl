@@ -2,7 +2,7 @@
 
 source flow/plinth_sre/setup.tcl
 set ::clock_tree_built 1
-load_stage 6_route
+load_stage 6_hold
 
 # Fill the rows
 # Each threshold's rows need fill of the same threshold.

@@ -71,10 +71,17 @@ $(TOP)/6_route.odb: $(TOP)/6_route.sum | $(TOP)/5_grt.odb
 	@echo "top: detailed route"
 	$(top_env) $(call run_layout,flow/plinth_sre/route.tcl,$(TOP)/6_route.log)
 
-# fill and final files
-$(eval $(call content_stamp,$(TOP)/7_final.sum,$(TOP)/6_route.sum flow/plinth_sre/finish.tcl,threads=$(THREADS)))
+# hold ECO on the routed layout
+$(eval $(call content_stamp,$(TOP)/6_hold.sum,$(TOP)/6_route.sum flow/plinth_sre/hold_eco.tcl,threads=$(THREADS)))
 
-$(TOP)/7_final.odb: $(TOP)/7_final.sum | $(TOP)/6_route.odb
+$(TOP)/6_hold.odb: $(TOP)/6_hold.sum | $(TOP)/6_route.odb
+	@echo "top: hold ECO"
+	$(top_env) $(call run_layout,flow/plinth_sre/hold_eco.tcl,$(TOP)/6_hold.log)
+
+# fill and final files
+$(eval $(call content_stamp,$(TOP)/7_final.sum,$(TOP)/6_hold.sum flow/plinth_sre/finish.tcl,threads=$(THREADS)))
+
+$(TOP)/7_final.odb: $(TOP)/7_final.sum | $(TOP)/6_hold.odb
 	@echo "top: fill and final files"
 	$(top_env) $(call run_layout,flow/plinth_sre/finish.tcl,$(TOP)/7_final.log)
 	cp $(TOP)/7_final.def $(TOP)/final.def
@@ -110,13 +117,14 @@ $(TOP)/%.png: $(TOP)/%.def flow/plinth_sre/image.tcl
 
 $(TOP)/7_final.def: $(TOP)/7_final.odb
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-hold top-final top-gds top-picture
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_grt.odb
 top-route: $(TOP)/6_route.odb
+top-hold: $(TOP)/6_hold.odb
 top-final: $(TOP)/7_final.odb
 top-gds: $(TOP)/final.gds
 top-picture: $(TOP)/3_place.png $(TOP)/7_final.png
