@@ -13,15 +13,15 @@ read data, the very shape of the collar mux that review finding C4 guards
 against, so the check cannot tell the two apart. The rule of the check
 (buffers and inverters only) stays, and the RTL has to meet it.
 
-This record measures the fix on a trial build and then in a recorded
-integration run. The fix is not in release 2.0, whose release run had
-started on 6b49cdb when the trial was made.
+This record measures the fix on a trial build, then in a recorded
+integration run, and then with a hold ECO stage on the routed top that
+closes what that run left open. The first release run of 2.0 (6b49cdb)
+had started when the trial was made, so it does not hold the fix.
 
 Change
 ======
 
-``runs/read_path_fix.patch`` (made by ``git diff`` in the trial's working
-tree, applied with ``git apply``) changes ``rtl/sre_lane.sv`` alone:
+The change is commit 8d2ca42, on ``rtl/sre_lane.sv`` alone:
 
 * The half counts of the stored bitmap (``sre_popcount``, a thermometer
   prefix over four groups of four) take the stored bits of L4, the output
@@ -42,7 +42,7 @@ gives as 82.6 ps at placement against 109.2 ps for the count begun in L3.
 Runs
 ====
 
-The trial ran in a working tree of 6b49cdb with the patch applied and a
+The trial ran in a working tree of 6b49cdb with the change applied and a
 build folder of its own, at 4 threads, beside release 2.0's release run:
 ``make lane-grt``, then ``make signoff-views`` (both levels to GDS and the
 hand-off), then ``CORE_PERIOD_PS=1000 signoff run
@@ -124,7 +124,7 @@ change does not touch and that moved with the placement. The fix saves
 Integration run of the fix
 ==========================
 
-The patch was then committed on the branch ``read-path-trial`` (8d2ca42),
+The change was then committed on the branch ``read-path-trial`` (8d2ca42),
 the trial build's views were copied in with ``make renew-views`` (17f18c7),
 and ``signoff run --record`` ran on all four configurations over that
 build, the 900 MHz pair in the trial's tree and the 1 GHz pair in a clone
@@ -194,13 +194,67 @@ Top mutant 25 is the one that ``make check-lane-hit-tag`` catches in a lane
 bench (pending row ``mutant-plinth_sre-27`` of release 1.2); sign-off proved
 it equivalent in 6b49cdb's run and let it survive in this one.
 
+Hold ECO on the routed top
+==========================
+
+The two CSR paths start at AXI4-Lite inputs whose budget counts from the
+clock arrival of a reference register on the core tree. Flat timing put
+that register 2.7 ps earlier than the top's own run against the lane's
+views, because the lanes' loads sit on the same tree, so every input path
+into the CSR registers read about 3 ps worse flat. The top's flow already
+repairs hold on global routes with a 5 ps margin, but its extraction of
+the routed top read the two paths at 0.0 ps, and nothing ran after
+detailed routing to lift them.
+
+A new stage between detailed routing and fill (``flow/plinth_sre/hold_eco.tcl``,
+``make top-hold``) reads the routed top in all three modes on extracted
+wires and puts one delay cell (HB1xp67) in front of each register input
+below 8 ps of hold at FF, placed beside its register with every other cell
+held, and routes only the changed nets again. It skips an input with less
+than 60 ps of setup at SS and runs a second round for any input still
+short. On the fix's layout it found 18 inputs (16 CSR register inputs behind the AXI4-Lite
+ports, one ingress register and one scan input in the egress) and needed
+one round:
+
+::
+
+   hold_eco: round 1, u_csr.write_response$_DFFE_PP_/D hold -0.0 ps at FF, setup 414.3 ps at SS
+   hold_eco: 18 delay cells, 0 inputs below 8 ps
+   scenes: shift_fast   setup wns   4667.0 ps  tns        0.0 ps  hold wns      8.4 ps
+
+The detailed router ended with no violation. ``signoff run --only
+parasitics,slack`` of both tops on that build and ``make check-flat-timing``
+at both grades then gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - with the hold ECO
+     - before it
+   * - top hold at FF (sign-off), both grades
+     - +9.3 ps
+     - +2.1 ps
+   * - top setup at SS (sign-off), 1 GHz / 900 MHz
+     - +67.2 / +178.2 ps
+     - +67.2 / +178.2 ps
+   * - flat hold in func / shift, both grades
+     - +9.3 / +7.3 ps
+     - +6.7 / -1.1 ps
+   * - flat setup, 1 GHz / 900 MHz
+     - +33.9 / +144.9 ps
+     - +33.9 / +144.9 ps
+   * - ``make check-flat-timing``, both grades
+     - FLAT PASS
+     - FLAT FAIL
+
+Setup is unchanged, since every delayed input had over 130 ps of setup.
+
 What was not done
 =================
 
-The fix is not on the main line. It needs the shift-mode hold of the two
-CSR paths closed (a hold buffer on ``s_axi_bready`` by a scripted ECO on
-the routed top, or more hold margin in the top's repair), a fresh
-integration run with ``--record``, and then a release run from a clean
-checkout. Its branch holds the RTL, the renewed views and the recorded
-rows. The lane's 900 MHz and the top's runs were not read beyond their
-verdicts, slacks, power, cells and mutants.
+This build ran the top's sign-off for parasitics and slack only. The
+whole sign-off of the four configurations, the own checks and the
+hand-off are left to the release run of the merged commit, whose record
+names its figures.
