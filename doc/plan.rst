@@ -1027,6 +1027,14 @@ of commit 9fb4bf5, and no restructured path is over 90% of the period
 later RTL change needs a reason from a report, a review or a failing test,
 and its commit names it.
 
+One change followed the freeze. ``make check-read-path`` failed on the
+first release run of 2.0 (commit 6b49cdb), because the bitmap macro's read
+data reached the L3 group counts through the forwarding select as well as
+its own register. Commit 8d2ca42 counts the stored bitmap from the L4
+registers instead, which costs the slot pick about 100 ps of its slack and
+leaves the lane +38.3 ps at 1 GHz (run record "Read data into the group
+counts").
+
 Hold repair
 -----------
 
@@ -1039,6 +1047,15 @@ hold multiplexers, and their ports may arrive at the mean clock arrival
 as in release 1.0. A delay cell gives about twice a BUFx2's delay for its
 area, which took the top's hold buffers from 11.95% to 7.47% of its cell
 area (run record "Hold repair with delay cells", ``make hold-buffers``).
+
+After detailed routing the top runs one more hold stage on extracted
+wires (``make top-hold``). Every register input with less than 8 ps of
+hold at FF in any mode gets one HB1xp67 beside its register, and only the
+changed nets are routed again. Flat timing reads the top's input paths a
+few picoseconds worse than the top's own run, because the lanes' loads on
+the core tree move the reference register from which the port budgets
+count. On the read-path build this stage took 18 delay cells and lifted
+flat hold in mode shift from -1.1 to +7.3 ps.
 
 Floorplan
 =========
