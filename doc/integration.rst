@@ -1429,18 +1429,29 @@ stage finds ECO 1's 11 spares in use and takes none of them, and fails its
 check when the skip is turned off (``ECO_SKIP_USED=0``) (run record
 "Spares in use, and the ECO method again").
 
+The same demo edit list (``eco/spare_reuse_demo.json``, ECO 1's four
+edits) was tried on release 2.0's base with ``make eco-gds`` on the build
+of commit ff2c912. The edit stage chose its spares and then stopped,
+because a net that the edits change (``_12820_``) is wired on M6 and M7,
+which the method holds. Three of the four edits would also have missed
+setup there (-137.9, -83.3 and -25.2 ps on estimated wires), since ECO 1
+is already in the RTL and its old edits no longer fit the logic. An ECO on
+the 2.0 base must therefore change nets that stay below M6, or let its
+route stage take those layers and drop M6 to M7 from ``[frozen]``.
+
 Hand-off of an ECO'd top
 ------------------------
 
 ``make handoff-eco`` writes the ECO'd top's files beside the base's.
 ``build/handoff/plinth_sre_eco/`` holds its GDS, netlist and SPEF at the
 three corners, and ``build/handoff/views/plinth_sre_eco/`` its LEF, Liberty
-at the three corners, one SDC per mode and the three pin order files. Its
-SDC rule is older than the grades. It writes one file per mode at the core
-period that ``GRADE`` gives (1.0 ns unless you set it), under a name
-without the grade, and it was not run on release 2.0. The files have the
-same names as the base's,
-since the module is still ``plinth_sre``, so take one set or the other into
+at the three corners, an SDC for each mode and grade
+(``plinth_sre_MODE_GRADE.sdc``, as the base's) and the three pin order
+files. Each SDC is checked at SS and FF on the ECO's netlist with the
+grade's core period. The demo edit list cannot make an ECO'd top on the
+2.0 base (above), so the rule was run with the base's own routed top
+standing in for one: its six SDC files equal the base's line for line.
+The files have the same names as the base's, since the module is still ``plinth_sre``, so take one set or the other into
 the chip. The lane's files are those of the base. The LEF and the pin files
 must stay equal to the base's in ``views/plinth_sre``, because the ECO keeps
 outline, pins and pin order, and the ECO's sign-off configuration should

@@ -285,9 +285,9 @@ Known limits
 - Sign-off's RTL check proves every compare point of the lane and all but
   2 of the top's 29,749 (the drop counters of ingress stream 3), which rest
   on 64 random runs of 20,000 cycles.
-- ``make handoff-eco`` of the metal-only ECO method writes one SDC per mode
-  at the period that ``GRADE`` gives, without the grade in the file name,
-  so an ECO'd top's views must be written once for each grade.
+- The metal-only ECO method was not shown on the 2.0 base: ECO 1's demo
+  edit list stops at the edit stage there, on a changed net wired on the
+  held layers M6 and M7.
 
 
 Release 1.2
