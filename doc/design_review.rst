@@ -24,7 +24,8 @@ release 1.1.
 
 Rows E1 to E7 are the findings of release 1.2. Rows F1 to F5 are the
 findings of the review of the release 2.0 plan, the 1 GHz grade with ECO 1
-in the RTL, and rows G1 to G3 come from the release 2.0 work item.
+in the RTL, rows G1 to G3 come from the release 2.0 work item, and rows G4
+and G5 from its first release run.
 
 .. list-table::
    :header-rows: 1
@@ -646,3 +647,28 @@ in the RTL, and rows G1 to G3 come from the release 2.0 work item.
      - low
      - The picture is drawn again from the release build of 2.0.
      - The README's picture and ``make readme-picture``.
+   * - G4
+     - ``make check-read-path`` failed on the first release run of 2.0
+       (6b49cdb). The bitmap macro's read data reached the L3 group counts
+       of the slot pick through the forwarding select (an AO32) as well as
+       its register ``s4_rd_bitmap``. The select is functional, but it has
+       the shape of a collar mux, which finding C4 guards against.
+     - medium
+     - The stored bitmap is counted from the L4 registers, as the
+       specification's pipeline gives, so every read bit drives its
+       register alone. The check's rule (buffers and inverters only)
+       stays.
+     - ``make check-read-path`` in the release run (run record "Read data
+       into the group counts").
+   * - G5
+     - With the lane changed, the top was laid out again, and flat timing
+       read two CSR inputs in mode shift at -1.1 ps of hold, where the
+       top's own sign-off read +2.1 ps. The port budgets count from a
+       reference register whose clock arrival the lanes' loads on the core
+       tree move, and no repair ran after detailed routing.
+     - medium
+     - A hold stage on the routed top gives each register input below
+       8 ps of hold at FF a delay cell beside its register and routes the
+       changed nets again.
+     - ``make check-flat-timing`` at both grades in the release run, and
+       the stage's log (``hold_eco:`` lines).
