@@ -54,8 +54,8 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 
-  # Hold repair names every buffer that it inserts holdN.
-  if {[regexp {^hold\d+$} [$inst getName]]} {
+  # Hold repair names every buffer that it inserts holdN, and the top's hold stage after routing hold_ecoN.
+  if {[regexp {^hold(_eco)?\d+$} [$inst getName]]} {
     incr holds
     set hold_area [expr {$hold_area + [area_um2 $master]}]
   }

@@ -1,8 +1,9 @@
 # Hold buffers of a routed level, grouped by the pins that they delay and by the pins that drive them
 
-# Hold repair names every cell that it inserts holdN. A chain of them is followed downstream to the pins
-# that it delays and upstream to the pin that drives it. Pins are grouped by their instance names with
-# every index and number replaced, so that the 128 bits of an ingress register form one group.
+# Hold repair names every cell that it inserts holdN, and the top's hold stage after routing hold_ecoN. A
+# chain of them is followed downstream to the pins that it delays and upstream to the pin that drives it.
+# Pins are grouped by their instance names with every index and number replaced, so that the 128 bits of an
+# ingress register form one group.
 foreach lef $::env(HOLD_LEFS) {
   read_lef $lef
 }
@@ -13,7 +14,7 @@ if {$block eq "NULL"} {
 }
 
 proc is_hold {inst} {
-  regexp {^hold\d+$} [$inst getName]
+  regexp {^hold(_eco)?\d+$} [$inst getName]
 }
 
 proc group_name {name} {
