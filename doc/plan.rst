@@ -1716,16 +1716,27 @@ spare flop. The routed top gave the same, with 18.4 um the largest in
 stream 3. With release 1.2's grid on the 1 GHz build, 930 registers did,
 and the largest distances were 16.0 to 28.7 um.
 
-Release 2.0's layout (commit 6b49cdb) was placed after the top's
-restructuring, on an ingress region of 60.0 x 53.3 um, for which the place
-stage chose 18 groups in a 6 x 3 grid. On its routed top 1,040 of the
-1,044 registers have a spare of every cell within the reach. Four
-registers of stream 0 are farther from one cell, the spare flop at up to
-21.1 um, and BUFx2, INVx1, INVx2, NOR4 and XOR2 spares at 19.1 to 20.3 um.
-The medians are 5.3 to 8.5 um, and the largest distances in streams 1 to 3
-are 13.2, 18.1 and 15.8 um (``make spare-cells`` on a second clean build
-of 6b49cdb, whose layout equals the release build's). An edit for one of
-those four registers must be priced at its own distance.
+Release 2.0's layout was placed after the top's restructuring, on an
+ingress region of 60.0 x 53.3 um, for which the place stage chose 18 groups
+in a 6 x 3 grid. On the routed top of the release commit ff2c912 every one
+of the 1,044 registers has a spare of every cell within the reach of
+19 um. The medians are 5.6 to 7.9 um in stream 0, 5.6 to 6.1 um in stream 1,
+6.2 to 6.9 um in stream 2 and 5.9 to 6.8 um in stream 3, and the largest
+distances are 19.0, 13.5, 15.2 and 15.7 um (``make spare-cells`` on the
+second clean build of ff2c912, whose layout equals the release build's).
+The first release run's layout, at 6b49cdb, had four registers of stream 0
+at 19.1 to 21.1 um from one cell.
+
+The slack that an edit can spend is lower on that routed top than on the
+build from which the reach was derived. Its 1,052 ingress endpoints with
+less than 400 ps keep at worst 69.1 ps at SS, nine in ten of them at least
+82.4 ps and half of them 98.0 ps, for which two SLVT spares in one group
+reach 10.0 um (``make spare-reach`` on the same build). The grid still
+stands for 19 um, so an edit of two spares whose gates stand 10 to 19 um
+from their logic costs 82 to 101 ps and fits only the paths that keep that
+much. Half the registers have each spare cell within 5.6 to 7.9 um (the
+medians above), and a farther spare can be reached through the group's
+INVx2 or BUFx2.
 
 Count
 -----
