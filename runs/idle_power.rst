@@ -277,3 +277,50 @@ release build, mW:
 The 1 GHz window lasted 2,000 ns (367.700 to 2,367.700 ns). The SRAM
 figures that the script adds come from the limits and are the same at both
 grades. The 900 MHz figures equal the integration run's.
+
+Release 2.0 at ff2c912
+======================
+
+The release commit ff2c912 counts the lane's stored bitmap from its L4
+registers and adds the top's hold stage after routing. ``make idle-power
+GRADE=1g`` and ``GRADE=900m`` ran on the second clean build of ff2c912,
+whose routed DEFs and GDS equal the release build's, mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - grade, level
+     - Liberty
+     - SRAM figures added
+     - total
+     - clock network
+     - registers
+   * - 1 GHz, lane
+     - 15.244
+     - 11.5
+     - 26.744
+     - 1.048
+     - 0.093
+   * - 1 GHz, strip
+     - 77.559
+     - 52.0
+     - 129.559
+     - 7.105
+     - 2.737
+   * - 900 MHz, lane
+     - 13.786
+     - 11.5
+     - 25.286
+     - 0.943
+     - 0.084
+   * - 900 MHz, strip
+     - 70.127
+     - 52.0
+     - 122.127
+     - 6.396
+     - 2.465
+
+The 1 GHz window lasted 2,000 ns (367.700 to 2,367.700 ns). Against 6b49cdb
+the lane's idle power rises by 0.04 mW and the strip's by 0.5 mW at 1 GHz,
+mostly in the clock network.
