@@ -5,76 +5,89 @@ Plinth-SRE releases
 Release 2.0
 ===========
 
-Release 2.0 is commit 6b49cdb, the 1 GHz grade. One layout of both levels,
+Release 2.0 is commit ff2c912, the 1 GHz grade. One layout of both levels,
 closed at a core period of 1.0 ns, is signed off at 1 GHz (configurations
 ``sre_lane_1g`` and ``plinth_sre_1g``, with their own locked limits) and
 at 900 MHz (``sre_lane`` and ``plinth_sre``, with release 1.2's limits) from
 one build. ECO 1 is part of the RTL: the weight check passes one to four
 bits set and drops an empty flit, counted in ``DROP_WEIGHT[s]``
-(interface, section Ingress streams). The RTL was frozen at dee57bd
-(specification, section RTL freeze).
+(interface, section Ingress streams). The RTL was frozen at dee57bd, and
+one change followed: the lane counts its stored bitmap from the L4
+registers (commit 8d2ca42, specification, section RTL freeze).
 
 The release run was ``make -j2 signoff SIGNOFF_ARGS=--release
-SIGNOFF_JOBS=5`` in a clean checkout of 6b49cdb with an empty build
+SIGNOFF_JOBS=5`` in a clean checkout of ff2c912 with an empty build
 folder, at 4 threads, after ``make signoff-views`` had built both levels to
 GDS and the hand-off in the same folder. It ran the sign-off command on the
-four configurations, the lanes' pair first and then the tops' pair, and
-then every own check of the project, those that take the period once at
-each grade. ``make handoff`` followed. The sign-off rows in
-``runs/signoff.csv`` and the views in ``views/`` were recorded from the
-integration run at 36af278 (``signoff run --record`` on each
-configuration), whose RTL, constraints and flow scripts equal 6b49cdb's;
-its routed DEFs and hand-off views equal the release build's byte for
-byte, so the release run's ``record`` and ``rebuilt`` checks compare with
-that layout.
+four configurations, the lanes' pair first and then the tops' pair, then
+every own check of the project, those that take the period once at each
+grade, and ended with exit 0. ``make handoff`` followed. It took 2 hours
+12 minutes. The sign-off rows in ``runs/signoff.csv`` were recorded by the
+integration run of the read-path fix (3e9f9b3, ``signoff run --record`` on
+each configuration), whose lane equals the release build's and whose top
+lacks only the hold stage after routing. The views in ``views/`` were
+renewed from a build with that stage (ff2c912).
+
+First release run
+-----------------
+
+The first release run, at 6b49cdb, gave SIGNOFF PASS for the four
+configurations with the figures of the 6b49cdb column below, but ``make
+check-read-path`` failed: the 32 read data bits of the lane's bitmap macro
+reached the L3 group counts through the forwarding select as well as their
+register. The fix, counts taken from the L4 registers, moved the lane's
+layout and so the top's, and in its first build flat timing read two CSR
+inputs at -1.1 ps of hold in mode ``shift``. A hold stage after the top's
+detailed routing closed them (run record "Read data into the group
+counts", review rows G4 and G5). 6b49cdb is not a release.
 
 Verdicts of the release run
 ---------------------------
 
 ::
 
-   SIGNOFF PASS sre_lane: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS sre_lane_1g: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS sre_lane: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS plinth_sre: 31 passed; not applicable: frozen, antenna, faults
    SIGNOFF PASS plinth_sre_1g: 31 passed; not applicable: frozen, antenna, faults
 
 Sign-off's mutant run gave the same result at both grades: the lane
 caught 28 of 30 mutants (all) and 18 of 20 (control), with survivors 16,
-32, 97 and 106 (``signoff/pending``), and the top 30 of 30 and 20 of 20.
-The ``record`` check held every figure within 2% of the rows that the
-integration run had recorded, and ``rebuilt`` found the committed views
-equal to the release build's.
+30, 98 and 106, and the top 29 of 30 and 20 of 20, with survivor 25, the
+HIT partial's tag that ``make check-lane-hit-tag`` catches
+(``signoff/pending``). The ``record`` check held every figure within 2% of
+the recorded rows, and ``rebuilt`` found the committed views equal to the
+release build's.
 
 Project checks on the release build
 -----------------------------------
 
-``make signoff`` then ran the project's own checks on the release
-build and ended with exit 2 on one of them. ``check-read-path`` failed
-(``READ_PATH FAIL``): the 32 read data bits of the lane's bitmap macro
-reach the L3 group counts through the forwarding select as well as their
-register (known limits, below). Every other check passed:
-``check-xprop`` (RTL and netlist, 928 cycles, no unknown sample),
+Every own check passed: ``check-xprop`` (RTL and netlist),
 ``check-bist`` (each of the 24 faulty macros found alone, 5,127 cycles),
 ``check-scan-shift`` (all 22 chains), ``check-figures`` (both grades),
-``check-pin-order``, ``check-lane-hit-tag``, ``check-lane-pick``, and
-``check-flat-timing`` and ``check-top-model`` at each grade. Flat timing
-gave setup +36.1 ps and hold +8.2 ps at 1 GHz, +147.1 ps and +8.2 ps at
-900 MHz, in all three modes, with the clock gate enables at +123.7 ps
-(lane) and +36.1 ps (top) of setup at 1 GHz. The check lines of the four
-sign-off runs are in ``runs/signoff_excerpts.rst``, and
-``runs/worst_paths.rst`` holds the worst paths at 1 GHz from the release
-run's reports.
+``check-read-path`` (24 macros, every read bit driving its register with no
+cell between), ``check-pin-order``, ``check-lane-hit-tag``,
+``check-lane-pick``, and ``check-flat-timing`` and ``check-top-model`` at
+each grade. Flat timing gave setup +33.9 ps and hold +7.3 ps at 1 GHz,
++144.9 ps and +7.3 ps at 900 MHz, with the clock gate enables at
++174.3 ps (lane) and +98.5 ps (top) of setup at 1 GHz. The check lines of
+the four sign-off runs are in ``runs/signoff_excerpts.rst``, and
+``runs/worst_paths.rst`` and ``runs/worst_paths_900m.rst`` hold the worst
+paths from the release run's reports.
 
 Two builds of one commit
 ------------------------
 
-A second clean clone of 6b49cdb with an empty build folder ran ``make
+A second clean clone of ff2c912 with an empty build folder ran ``make
 signoff-views`` beside the release run. Its 36 hand-off files, the
-``MANIFEST`` with them, equal the release build's (``sha256sum`` on both
-folders), and so do both levels' routed DEFs (finding G1, run record
+``MANIFEST`` with them, equal the release build's as ``make
+signoff-views`` wrote them (``sha256sum`` on both folders), and so do both
+levels' routed DEFs, GDS and synthesis netlists (finding G1, run record
 "Reproducible layout files"). The README picture, the west end and the
 lane pictures (finding G3) were drawn from that build with ``make
-readme-picture``, ``make west-picture`` and ``make lane-picture``.
+readme-picture``, ``make west-picture`` and ``make lane-picture``, and
+``make idle-power``, ``make spare-cells``, ``make spare-reach``, ``make
+clock-tree`` and ``make hold-buffers`` ran on it.
 
 Figures against the targets and release 1.2
 -------------------------------------------
@@ -82,104 +95,123 @@ Figures against the targets and release 1.2
 Timing, power, IR drop, cells and areas are sign-off's figures of the
 release run; hold buffer shares, SLVT, utilization, scan and latencies are
 ``make check-figures``'s; flat timing and clock gate enables are ``make
-check-flat-timing``'s at each grade. Release 1.2's figures are those of
-its release run at a7ccd05, at 900 MHz on its own layout; at 1.0 ns that
-layout missed setup by 63.7 ps in the lane.
+check-flat-timing``'s at each grade. The first release run's figures are
+those of 6b49cdb. Release 1.2's figures are those of its release run at
+a7ccd05, at 900 MHz on its own layout; at 1.0 ns that layout missed setup
+by 63.7 ps in the lane.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 26 18 20 18 18
 
    * - target
      - required
-     - release 2.0
+     - release 2.0 (ff2c912)
+     - first run (6b49cdb)
      - release 1.2
    * - setup / hold, lane, 1 GHz, 3 modes
      - slack >= 0
+     - +38.3 / +10.7 ps
      - +72.2 / +9.2 ps
      - -63.7 ps setup at 1.0 ns
    * - setup / hold, top, 1 GHz
      - slack >= 0
+     - +67.2 / +9.3 ps
      - +41.6 / +8.1 ps
      - +5.8 ps setup at 1.0 ns
    * - setup / hold, lane and top, 900 MHz
      - slack >= 0
+     - +149.3 / +10.7 ps, +178.2 / +9.3 ps
      - +183.2 / +9.2 ps, +152.6 / +8.1 ps
      - +47.3 / +9.8 ps, +116.9 / +3.4 ps
    * - flat timing, 1 GHz / 900 MHz
      - slack >= 0
+     - +33.9 / +7.3 ps, +144.9 / +7.3 ps
      - +36.1 / +8.2 ps, +147.1 / +8.2 ps
      - 900 MHz +47.1 / +3.3 ps
    * - clock gate enables at 1 GHz, setup / hold
      - slack >= 0
+     - lane +174.3 / +75.4 ps, top +98.5 / +41.2 ps
      - lane +123.7 / +72.0 ps, top +36.1 / +36.9 ps
      - 900 MHz: lane +244.9 / +75.5 ps, top +126.5 / +31.3 ps
    * - workload power, lane / strip
      - 1 GHz <= 36.0 / 176.0 mW; 900 MHz <= 34.1 / 172.1 mW
+     - 1 GHz 33.0 / 162.3 mW; 900 MHz 30.9 / 151.6 mW
      - 1 GHz 33.2 / 162.6 mW; 900 MHz 31.1 / 151.9 mW
      - 30.8 / 150.5 mW
    * - idle power at 1 GHz, lane / strip
      - measured
+     - 26.7 / 129.6 mW; 900 MHz 25.3 / 122.1 mW
      - 26.7 / 129.1 mW; 900 MHz 25.3 / 121.7 mW
      - 900 MHz 25.2 / 121.6 mW
    * - merge rate; egress bound
      - >= 2,000 M blocks/s; 1,000 M/s at 1 GHz
      - 2,000 at 1 GHz, 1,800 at 900 MHz; 1,000 M/s
+     - same
      - 1,800
    * - placed cells, all levels
      - <= 143,000
+     - 139,244 (4 x 25,296 + 38,060)
      - 139,282 (4 x 25,514 + 37,226)
      - 138,463 (4 x 25,200 + 37,663)
    * - spare cells, lane / top
      - about 1%
+     - 247 (0.98%) / 481 (1.26%)
      - 247 (0.97%) / 481 (1.29%)
      - 247 (0.98%) / 377 (1.00%)
    * - static IR drop at 1 GHz, lane / top
      - <= 1.5%
-     - 2.15 mV (0.31% of 0.7 V, 0.34% of 0.63 V) / 4.17 mV (0.60%, 0.66%)
+     - 1.96 mV (0.28% of 0.7 V, 0.31% of 0.63 V) / 3.56 mV (0.51%, 0.57%)
+     - 2.15 mV / 4.17 mV
      - 900 MHz 2.82 mV / 8.92 mV
    * - SLVT share, all levels
      - <= 25% of cells
+     - 2.3% (lane 1.4%, top 4.5%)
      - 3.5% (lane 3.1%, top 4.6%)
      - 3.0%
    * - hold buffers, lane / top own / all levels
      - < 10% of cell area
+     - 3.31% / 6.53% / 4.20%
      - 3.38% / 6.18% / 4.13%
      - 3.55% / 7.28% / 4.57%
    * - scan chains, lane / top, spread
      - within 10%
+     - 1,500 to 1,501 / 1,594 to 1,595, 6.0%
      - 1,514 to 1,515 / 1,594 to 1,595, 5.1%
      - 1,499 to 1,500 / 1,573 to 1,574, 4.8%
    * - latency without contention
      - <= 7 and <= 10 cycles
      - 6; 9, or 10 after a phase wait
      - same
+     - same
    * - BIST
      - 24 macros, each alone, < 20,000 cycles
      - 5,127 cycles
      - 5,127 cycles
+     - 5,127 cycles
    * - lane utilization, die areas
      - 54 +- 1%, <= 14,170, <= 97,500 um2
+     - 54.6%, 13,428, 92,002 um2
      - 54.9%, 13,428, 92,002 um2
      - 54.4%, 13,428, 92,002 um2
    * - mutants, lane / top (all, control)
      - 85%, 70%
+     - 28 of 30, 18 of 20 / 29 of 30, 20 of 20
      - 28 of 30, 18 of 20 / 30 of 30, 20 of 20
      - 29 of 30, 19 of 20 / 29 of 30, 20 of 20
    * - SRAM read data to its first register
      - no BIST gate (own check: buffers and inverters only)
+     - passes, 24 macros
      - own check fails on the lane's bitmap macro
      - passed
 
-Idle power was measured with ``make idle-power`` at each grade, at commit
-7013b96, on the second clean build of 6b49cdb, whose layout equals the
-release build's. The idle testbench had clocked ``core_clk`` at 1.111 ns at
-either grade until that commit, so the integration run's 1 GHz figure
-(25.3 and 121.7 mW) was the 900 MHz one; the script now passes the grade's
-period in and fails a window whose length is not its cycles at that
-period, which it was seen to do on the old testbench clock
-(``IDLE_ARGS=--fixed-period``: the window lasted 2,222,000 ps, not 2,000
-cycles of 1,000 ps).
+The release run's ``check-figures`` did not yet count the 18 delay cells of
+the top's hold stage with the hold buffers. With them (commit b8732bc) the
+top's own share is 6.55% and that of all levels 4.21%. Idle power was
+measured with ``make idle-power`` at each grade on the second clean build
+of ff2c912 (run record "Idle power"). The idle testbench clocks
+``core_clk`` at the grade's period since commit 7013b96; the integration
+run of 6b49cdb had given the 900 MHz activity for both grades.
 
 Changes by unit, threshold and grid
 -----------------------------------
@@ -193,12 +225,17 @@ Changes by unit, threshold and grid
   1 GHz grade").
 - Counters and BIST: the event and BIST counters count byte by byte.
 - Lane: the incoming ranks are thermometer prefixes; the stored bitmap is
-  counted once, in a group prefix begun at L3, and the slot pick
+  counted once, in a group prefix, and the slot pick
   (``rtl/sre_slot_pick.sv``) reads the counts as thermometer bits; the
   adder's distance comes from the exponents (run record "Lane RTL for the
-  1 GHz grade"). About 363 cells a lane for the pick.
+  1 GHz grade"). About 363 cells a lane for the pick. The stored bitmap is
+  counted from the L4 registers, so the bitmap macro's read data drives
+  its register alone (run record "Read data into the group counts").
 - Thresholds: the flow's threshold settings are release 1.2's; SLVT is
-  3.5% of the cells (1.2: 3.0%).
+  2.3% of the cells (1.2: 3.0%).
+- Top flow: a hold stage after detailed routing (``make top-hold``) puts a
+  delay cell in front of each register input below 8 ps of hold at FF; on
+  the release layout it placed 18 (specification, section Hold repair).
 - Grid: the top's M7 straps every 5.4 um instead of 10.8, M5 and M6 straps
   over the directory banks (run record "Top grid for 1 GHz"),
   sized for 176 mW at 0.63 V.
@@ -208,87 +245,86 @@ Changes by unit, threshold and grid
 - Hand-off: an SDC per mode and grade (``LEVEL_MODE_900m.sdc``,
   ``LEVEL_MODE_1g.sdc``). Against 1.2 the top's LEF has M7 supply pins
   every 5.4 um, and ``axi_clk`` and ``axi_rst_n`` moved on the west edge
-  from 61.740 and 65.388 um to 61.452 and 65.484 um.
+  from 61.740 and 65.388 um to 61.452 and 64.812 um (65.484 um in the first
+  release run's layout).
+- ECO hand-off: ``make handoff-eco`` writes an SDC per mode and grade too.
 
 Views
 -----
 
 The release run's ``make handoff`` wrote the views, and sign-off's
 ``rebuilt`` check found them equal to those that ``views/`` holds at
-6b49cdb. The sums of the release build's ``MANIFEST``, equal in the second
-build. Its header names commit 6b49cdb and one file that differs from it,
-``runs/bist_record.rst``, which ``check-bist`` writes again in the
-checkout during the run; the ``MANIFEST`` that ``make signoff-views`` wrote
-before the checks, and the second build's, name a clean tree. That record
-is committed after the release run, with the run's commit in it.
+ff2c912. The sums of the release build's ``MANIFEST`` follow, equal in the
+second build. The header of the release build's final ``MANIFEST`` names
+commit ff2c912 and one file that differs from it, ``runs/bist_record.rst``,
+which ``check-bist`` writes again in the checkout during the run. The
+``MANIFEST`` that ``make signoff-views`` wrote before the checks, and the
+second build's, name a clean tree. That record is committed after the
+release run, with the run's commit in it.
 
 ::
 
-   764a8274876f71a8469d53e327c9a525aa29cd542aacf3540720f89630d756ad  plinth_sre/plinth_sre.gds
-   b32fba5ab4acfb965e74db49dcc3e65634a4481f9021b068dd40946fd147d8d0  plinth_sre/plinth_sre.v
-   dc8cbb91d530f1534236f470de88d90294c05e65674b6a3e655d9815eb7b1165  plinth_sre/plinth_sre_fast.spef
-   dc8cbb91d530f1534236f470de88d90294c05e65674b6a3e655d9815eb7b1165  plinth_sre/plinth_sre_slow.spef
-   dc8cbb91d530f1534236f470de88d90294c05e65674b6a3e655d9815eb7b1165  plinth_sre/plinth_sre_typical.spef
-   504db55ca2d79f15990cbc5352828e13d3468b2ec1d991d55ecc79a1f2c76518  sre_lane/sre_lane.gds
-   4b5e344580a078ba67fea952bc038937ee66a5254471859d0491b5b4af5784c7  sre_lane/sre_lane.v
-   257737d5a78ddff077a52e32acee09fda2b8540d11fd85486e1c8f1b9069c22e  sre_lane/sre_lane_fast.spef
-   257737d5a78ddff077a52e32acee09fda2b8540d11fd85486e1c8f1b9069c22e  sre_lane/sre_lane_slow.spef
-   257737d5a78ddff077a52e32acee09fda2b8540d11fd85486e1c8f1b9069c22e  sre_lane/sre_lane_typical.spef
+   0476ff99172e1c03905dde9a1f0d1aaa1e8db7bed690c4e1f6e8a92afabe2382  plinth_sre/plinth_sre.gds
+   0605e0a16a1bf00b64c5fcd8de569158f14f603587248b0d0b3bfe11f9ef8b64  plinth_sre/plinth_sre.v
+   175ff6aa71bd1f84d9f6e1a3cf881d5f877cdec2b1ca5daaaec110de36665dab  plinth_sre/plinth_sre_fast.spef
+   175ff6aa71bd1f84d9f6e1a3cf881d5f877cdec2b1ca5daaaec110de36665dab  plinth_sre/plinth_sre_slow.spef
+   175ff6aa71bd1f84d9f6e1a3cf881d5f877cdec2b1ca5daaaec110de36665dab  plinth_sre/plinth_sre_typical.spef
+   dfc7a5c6322f699d5227487335abf2e505b57e1bde6bc5df87aa4a852bdd9191  sre_lane/sre_lane.gds
+   bda53e2586f547888beab84d47c186714fee37ccf29a177ace6a564526aa7994  sre_lane/sre_lane.v
+   53f6b1e1d10541f91730f00671a11af3aa5ab38301ee2a17800927d7b7ea2a95  sre_lane/sre_lane_fast.spef
+   53f6b1e1d10541f91730f00671a11af3aa5ab38301ee2a17800927d7b7ea2a95  sre_lane/sre_lane_slow.spef
+   53f6b1e1d10541f91730f00671a11af3aa5ab38301ee2a17800927d7b7ea2a95  sre_lane/sre_lane_typical.spef
    53dc4354919cfa12889053943f35156422044a96806a3284589284c2bcc968fd  views/plinth_sre/pins_north_ingress.csv
    350d75bc086c81c22f91974f7519c6e78ef8a892b3a37b67d38a8434ab392be7  views/plinth_sre/pins_south_egress.csv
-   3cdf925fee2edaa4ceaf4fc2cc724f12028d731079a40a6676a5944bfdac375e  views/plinth_sre/pins_west_host.csv
-   2c39d12c902074198a13a7c917ed71f5c32a3b43ccee6afbc373b5ff75ced0a4  views/plinth_sre/plinth_sre.lef
-   e88a4a4be6891a342fc31a8d72262cec5c7405d8d1fdb2114a85b7e54afb1fcf  views/plinth_sre/plinth_sre_bist_1g.sdc
-   c6b1d5750729b96d4d8b1744f9afeed48a4ddbeea0e4a079ccf03c29aff7fc22  views/plinth_sre/plinth_sre_bist_900m.sdc
-   45cd0b6828db47adbff219e8addb705b7ce09f1234d59e381ece3bc36af048cc  views/plinth_sre/plinth_sre_fast.lib
-   2bae8f328356fe47c4d07ce208c83d7f849755c05c4f3672cb87fcf9fc80dd7d  views/plinth_sre/plinth_sre_func_1g.sdc
-   6b240c47497d5e4979a80efa43841c7408fae3d4e7862620ee5bbd2682666a3e  views/plinth_sre/plinth_sre_func_900m.sdc
-   dc9f267282ebb4d4cf537cbb327fec289efbb24bbf069b13f5487b4b733137fc  views/plinth_sre/plinth_sre_shift_1g.sdc
-   0dff581983fc23b0ce87663113e9ebc2ee7212c7d3579f6f6ef4b22a55ac493e  views/plinth_sre/plinth_sre_shift_900m.sdc
-   a86082587a8b7d869405824f986ed50af7786a51e3f2174c646377ce32d12565  views/plinth_sre/plinth_sre_slow.lib
-   87ae752d2fe12416982354ea9e8df224d43c148ef7bf038ddd77e25a375b8240  views/plinth_sre/plinth_sre_typical.lib
+   ce0fdbd223471766e671fdd65ea6936a08b8bc12e52b1ab07d9cbf2e90880ac3  views/plinth_sre/pins_west_host.csv
+   ab835ec834e1bfcd244a46dd36e38a434d43c7a0e293d8285584a339f556f2f8  views/plinth_sre/plinth_sre.lef
+   b8aca747cd9e76229a0af7b619817bfc010df4d36685f61a42f9a7fd8cfe60cd  views/plinth_sre/plinth_sre_bist_1g.sdc
+   10fd5d3d39016fd6370e2ff2c459fd79d9bd4bdbf7ba921dd1c457fe9ccc3799  views/plinth_sre/plinth_sre_bist_900m.sdc
+   49c0635d08cb28a9574b1faf9c59b6940729b4b0645c70b827320c532b6f67eb  views/plinth_sre/plinth_sre_fast.lib
+   10ba2c34fd699d7e75c4b975676ea5a0c0491e0799904890550386cce8b56ee0  views/plinth_sre/plinth_sre_func_1g.sdc
+   ee748e8be2ebeb100b615ac22838b36dc51f85cad400f16438687dbba8b8b5a9  views/plinth_sre/plinth_sre_func_900m.sdc
+   e9bcce39062649bf85bdb89a73e7f8b088bfeb1189248d627e0ecaa7a1dac5ba  views/plinth_sre/plinth_sre_shift_1g.sdc
+   0f3b1bb0bdb1d203d9698700e814e0a06e1bc4bffb4ec0743c73f9972d155573  views/plinth_sre/plinth_sre_shift_900m.sdc
+   bd262dab438ed80a77551fe2ae67e2af63a5e4d48c1fe4567d672c18d84e4e5a  views/plinth_sre/plinth_sre_slow.lib
+   c49e6e8ffd2fc54ce0b29d66cb217a0ca3f807cb0eeb6f4f99c5dc408f135202  views/plinth_sre/plinth_sre_typical.lib
    71607be8b946384ec144957b3574181a2a9b26fd10a3fbee9d7cf7924de8f8ce  views/sre_lane/pins_north_band.csv
    dbd02454a1868a247f9a9879a19e1d13fa9ea528575f058d9e79332c1408c7be  views/sre_lane/pins_south_band.csv
    30abaeefc99146152d0894d7510c1c9d4a63d2fd032ec795f4b6562532830db7  views/sre_lane/sre_lane.lef
-   6ff4b2704bcbdc02dcb8e86bfa93b905e126927ff521938c3282b8448677c717  views/sre_lane/sre_lane_bist_1g.sdc
-   099e02356e49050f35ad99a9afb7adbdeb2d732be5480b9afc3e8f61a296713f  views/sre_lane/sre_lane_bist_900m.sdc
-   d587f265dbd61ba63d494c5622d7b0b5f2c3e26e8305e364770a2d6e5600a1e4  views/sre_lane/sre_lane_fast.lib
-   d596540411329762dc2786fb34f82275f3b7de3b2569b106ba279b090f34a44d  views/sre_lane/sre_lane_func_1g.sdc
-   bca79683739b1b1ea69ea84d47a3775705378c056b6166f39440d3cd779f7cff  views/sre_lane/sre_lane_func_900m.sdc
-   47b652f7f8878ee6e815243085ad498da86f5d3ec5572beceff044ed45e8fdc4  views/sre_lane/sre_lane_shift_1g.sdc
-   239b5b10640b8755c8a462f6adc1232509f14c3aa661b425e49e657708b4cd67  views/sre_lane/sre_lane_shift_900m.sdc
-   04aef13890335e8ff576d2c61badfabb03a6e72ab8005d55c4446642bb26d0be  views/sre_lane/sre_lane_slow.lib
-   2a628edc57b272bcc5600e56a762d52d18ff63ddb5047d362a7287097b773844  views/sre_lane/sre_lane_typical.lib
+   38517810b275e162df58d68be8448685552df65ad3d2af837a8e57517429487d  views/sre_lane/sre_lane_bist_1g.sdc
+   a6eacdb8796b4090961395b44f9331ac3f6b483ce664c9af20d13a92fec001d5  views/sre_lane/sre_lane_bist_900m.sdc
+   c844e50dd281193d11c0211e808524d706760d773ff76237484ab6281ba55808  views/sre_lane/sre_lane_fast.lib
+   6a15f634e9c695d2b6cb736ba23ea21d74b15b5cedd061535260e5b8877adce2  views/sre_lane/sre_lane_func_1g.sdc
+   f29a53bbd2e9f213d1267d9efe85b952f0dd767f79f8919749e044ac254f2995  views/sre_lane/sre_lane_func_900m.sdc
+   f69ab6e5a0027e8b4fc8fa80027413ab3798e8eb86eb6de1f6b78da0cf28797c  views/sre_lane/sre_lane_shift_1g.sdc
+   938dc41cff1bbf9404179e32e78f735844ad9271b7f79344477a5eff1b32087b  views/sre_lane/sre_lane_shift_900m.sdc
+   b59711bf94352a44223213f43074feccb8c3d4e5f8c4bdd6a873c56ac85e51b2  views/sre_lane/sre_lane_slow.lib
+   2e6255a4021396be0a37dedbbef1763eee06b845ac57c49c9a0f0a6112597296  views/sre_lane/sre_lane_typical.lib
 
 Known limits
 ------------
 
-- ``make check-read-path`` fails: the 32 read data bits of the lane's
-  bitmap macro pass the forwarding select (an AO32) into the L3 group
-  counts besides their register. It is a functional select, not a BIST
-  gate, but the check cannot tell the two apart, so its rule stays. The
-  fix, counts taken from the L4 registers, was measured on a trial build
-  (run record "Read data into the group counts") and is not in 2.0.
 - The SRAM views are typical only, so macro timing, power and IR drop are
   estimates. The IR drop is static, with ideal supplies on the top's M7
   pins.
 - The sign-off DRC samples windows: 36 of the lane's 144 and 195 of the
   top's 975 in each run. It does not judge the rules that stock blocks of
-  the kit also break (14,767 markers in 11 rules in the lane, 114,571 in 12
+  the kit also break (14,852 markers in 11 rules in the lane, 115,169 in 13
   rules at the top).
-- The top's hold slack is +8.1 ps and flat timing's +8.2 ps; the top's
-  gate enables keep +36.1 ps of setup in flat timing at 1 GHz.
-- Four ingress registers of stream 0 are 19.1 to 21.1 um from their nearest
-  spare of one cell, beyond the 19 um reach (``make spare-cells``).
-- Lane mutants 16, 32, 97 and 106 survive the locked bench at both grades
-  (``signoff/pending``); ``make check-lane-pick`` catches 32 and 106.
+- The thinnest margins are the flat hold in mode ``shift`` (+7.3 ps), the
+  top's hold (+9.3 ps) and the lane's setup at 1 GHz (+38.3 ps).
+- Nine in ten ingress paths keep 82.4 ps of setup on the routed top, for
+  which two SLVT spares reach 10.0 um, while the ingress groups stand for
+  a reach of 19 um. An edit of two spares 10 to 19 um from their logic
+  costs 82 to 101 ps (specification, section Spare cells).
+- Lane mutants 16, 30, 98 and 106 and top mutant 25 survive the locked
+  bench at both grades (``signoff/pending``); ``make check-lane-pick``
+  catches 30 and 106 and ``make check-lane-hit-tag`` catches 25.
 - Sign-off's RTL check proves every compare point of the lane and all but
-  2 of the top's 29,749 (the drop counters of ingress stream 3), which rest
-  on 64 random runs of 20,000 cycles.
+  2 of the top's 29,749 (drop counters of ingress streams 1 and 3), which
+  rest on 64 random runs of 20,000 cycles.
 - The metal-only ECO method was not shown on the 2.0 base: ECO 1's demo
   edit list stops at the edit stage there, on a changed net wired on the
   held layers M6 and M7.
-
 
 Release 1.2
 ===========
