@@ -251,10 +251,22 @@ at both grades then gave:
 
 Setup is unchanged, since every delayed input had over 130 ps of setup.
 
+Release run
+===========
+
+The fix and the hold stage are in release 2.0's commit ff2c912. Its
+release run, from a clean checkout with an empty build folder, gave SIGNOFF
+PASS for all four configurations and passed every own check,
+``check-read-path`` and ``check-flat-timing`` at both grades included
+(``READ_PATH PASS``, ``FLAT PASS``). Its figures equal those above: the
+lane +38.3 ps at 1 GHz, the top +67.2 ps and +9.3 ps, flat timing +33.9 ps
+and +7.3 ps. Top mutant 25 survived there too, and has its rows in the
+pending list.
+
 What was not done
 =================
 
-This build ran the top's sign-off for parasitics and slack only. The
-whole sign-off of the four configurations, the own checks and the
-hand-off are left to the release run of the merged commit, whose record
-names its figures.
+The fix's branch was not run again in full after the hold stage was added,
+since the release run of ff2c912 covers the same build. The hold stage's
+margin of 8 ps was set from the one pair of failing paths and was not
+swept.

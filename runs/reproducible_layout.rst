@@ -119,6 +119,15 @@ equal those of the integration build of 36af278, whose RTL, constraints
 and flow scripts are the same. The sums are in the release notes, section
 "Release 2.0".
 
+The same was done at ff2c912, release 2.0's release commit after the
+read-path fix: the release run's clone and a second clone built both
+levels and the hand-off side by side. All 36 files of the two hand-off
+folders, as ``make signoff-views`` wrote them, are equal, the ``MANIFEST``
+with its clean-tree header included, and so are both levels' routed DEFs,
+GDS and synthesis netlists. The release run's last ``make handoff``
+rewrote the ``MANIFEST`` with a header that names ``runs/bist_record.rst``
+as changed in the checkout; its 35 sums are unchanged.
+
 What was not run
 ================
 

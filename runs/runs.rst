@@ -2,7 +2,7 @@
 Runs
 ====
 
-One row for each run that decided something. Lane 3 and top 13 to 14 are at commit 0b95c48 or its parent flow state; lane 4 and top 15 to 19 are recorded in ``second_pass.rst``; run 19 is at commit 101231e, run 20 at c8cb005 (``third_pass.rst``); run 21 at fbd7c46 (``gating_pass.rst``); trial 22a in the working tree and run 22 at e40df57 from a clean checkout (``hold_cells.rst``); the release run of 1.1 at 074a67c; lane 23, top 23, ECO 1, the release runs of 1.2 and 2.0, the recordings and the read-path trial at the commits that their rows name. Timing is the flow's own at SS
+One row for each run that decided something. Lane 3 and top 13 to 14 are at commit 0b95c48 or its parent flow state; lane 4 and top 15 to 19 are recorded in ``second_pass.rst``; run 19 is at commit 101231e, run 20 at c8cb005 (``third_pass.rst``); run 21 at fbd7c46 (``gating_pass.rst``); trial 22a in the working tree and run 22 at e40df57 from a clean checkout (``hold_cells.rst``); the release run of 1.1 at 074a67c; lane 23, top 23, ECO 1, the release runs of 1.2 and 2.0, the recordings, the read-path trial and the second release run of 2.0 at the commits that their rows name. Timing is the flow's own at SS
 (setup) and FF (hold) with 5% derates and the specification's uncertainty,
 unless the row says sign-off. Figures that depend on the SRAM views rest on
 typical-only Liberty derated by 10% and are estimates.
@@ -436,6 +436,24 @@ typical-only Liberty derated by 10% and are estimates.
      - 0
      - 139,282 placed, all levels
      - the integration run's figures again, on a layout equal to it; every own check passes but ``check-read-path``; a second build of 6b49cdb gave equal hand-off files
+   * - read-path fix with the top's hold stage after routing (67bda08), top ``signoff run --only parasitics,slack`` at both grades and ``make check-flat-timing``
+     - sign-off
+     - 1 GHz: +67.2 top, flat +33.9; 900 MHz: +178.2, flat +144.9
+     - 0
+     - +9.3 top, flat +7.3 in shift
+     - 0
+     - 0
+     - 139,244 placed, all levels
+     - 18 delay cells after routing; flat timing passes at both grades
+   * - release 2.0, clean checkout of ff2c912, ``make -j2 signoff SIGNOFF_ARGS=--release``, four configurations (PASS, PASS, PASS, PASS)
+     - sign-off
+     - 1 GHz: +38.3 lane, +67.2 top, flat +33.9; 900 MHz: +149.3, +178.2, flat +144.9
+     - 0
+     - +10.7 lane, +9.3 top, flat +7.3
+     - 0
+     - 0
+     - 139,244 placed, all levels
+     - every own check passes, ``check-read-path`` included; a second build of ff2c912 gave equal hand-off files
 
 Records: `lane_first_pass.rst`, `top_first_pass.rst`, `bench_and_mutants.rst`, `second_pass.rst`,
 `third_pass.rst`, `extraction.rst`, `gating_pass.rst`, `hold_cells.rst`, `idle_power.rst`, `signoff_excerpts.rst`, `bist_record.rst`, `read_path.rst`, `worst_paths.rst`, `eco1.rst`,
