@@ -1777,10 +1777,10 @@ the ingress region than release 1.2.
 
 The placed cells are those of the routed levels: the 1 GHz build's lane,
 which this grid leaves as it was, and its top routed again with this grid.
-Release 2.0's layout has 18 ingress groups and 37 at the top: 481 spare
-cells of the top's 37,226 placed cells (1.29%), 65.27 um2, and the lane's
-247 of 25,514 (0.97%), 1,469 of 139,282 in all levels (1.05%). None is in
-use.
+Release 2.0's layout (ff2c912) has 18 ingress groups and 37 at the top:
+481 spare cells of the top's 38,060 placed cells (1.26%), 65.48 um2, and
+the lane's 247 of 25,296 (0.98%), 1,469 of 139,244 in all levels (1.05%).
+None is in use (``make spare-cells`` on the second clean build of ff2c912).
 All levels hold 4 x 25,105 + 37,355 = 137,775 placed cells, 5,225 under the
 goal. The lane's spares take 0.25% of its 13,428 um2 die.
 
