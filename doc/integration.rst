@@ -19,9 +19,9 @@ which drops a flit whose bitmap has no bit set, is now part of the RTL.
 Release 1.2 (commit a7ccd05) stays the 900 MHz release with ECO 1 as a
 metal-only change, and it builds from its own commit.
 
-Figures below name the run that made them. The three runs are builds of
-the same RTL, constraints and flow, and their routed layouts are equal, so
-every figure below is a figure of the release layout:
+Figures below name the run that made them. Both runs are clean builds of
+commit ff2c912, and their routed layouts are equal, so every figure below
+is a figure of the release layout:
 
 .. list-table::
    :header-rows: 1
@@ -31,21 +31,25 @@ every figure below is a figure of the release layout:
      - commit
      - what it ran
    * - release run of 2.0
-     - 6b49cdb
+     - ff2c912
      - From a clean checkout with an empty build folder, ``make
-       signoff-views`` and then ``make -j2 signoff SIGNOFF_ARGS=--release
-       SIGNOFF_JOBS=5``, at 4 threads: the hand-off, the sign-off of all
-       four configurations and the project's own checks at both grades.
-   * - second build of 6b49cdb
-     - 6b49cdb
-     - A second clean build of the same commit. Its hand-off files equal
-       the release run's byte for byte, and ``make clock-tree`` and ``make
-       spare-cells`` ran on it.
-   * - integration run
-     - 36af278
-     - A clean build, sign-off of all four configurations with
-       ``--record``, the project's own checks, ``make renew-views`` and
-       ``make idle-power``. Its routed layouts equal the release run's.
+       signoff-views``, then ``make -j2 signoff SIGNOFF_ARGS=--release
+       SIGNOFF_JOBS=5`` and ``make handoff``, at 4 threads: the hand-off,
+       the sign-off of all four configurations and the project's own checks
+       at both grades.
+   * - second build of ff2c912
+     - ff2c912
+     - A second clean build of the same commit. Its 35 hand-off files,
+       routed DEF files and GDS equal the release run's byte for byte. ``make
+       clock-tree``, ``make spare-cells spare-reach GRADE=1g``, ``make
+       idle-power`` at both grades and ``make hold-buffers`` ran on it.
+
+The first release run of 2.0, at commit 6b49cdb, passed sign-off at all
+four configurations but failed ``make check-read-path``. Commit 8d2ca42
+changed the lane so that the check passes, and the top was laid out again
+on the new lane, with a hold stage after detailed routing (run record
+"Read data into the group counts"). Figures of 6b49cdb appear below only
+where something changed that you may have used.
 
 The section Sign-off lists what was measured and what was not checked.
 
@@ -79,11 +83,24 @@ port budgets count from the clock at one of the block's registers
 
 ``MANIFEST`` gives the commit and the sums that ``sha256sum -c`` checks.
 GDS and SPEF files are written without dates, so two builds of one commit
-give equal sums (run record "Reproducible layout files"). The second build
-of 6b49cdb wrote a ``MANIFEST`` equal to the release run's, 35 files from
-the clean tree of 6b49cdb. Release 1.2's ECO'd top had hand-off folders of
+give equal sums (run record "Reproducible layout files"). The ``MANIFEST``
+of the second build of ff2c912 lists 35 files from the clean tree of
+ff2c912, with the same sums as the release run's. The release run's
+``make handoff`` came after the project's own checks, and its header marks
+the tree dirty, because ``make check-bist`` writes the run record "BIST on
+the netlists" again with the commit that it ran on. The 35 files are the
+same either way. Release 1.2's ECO'd top had hand-off folders of
 its own, which belong to that release (commit a7ccd05). Release 2.0 has no
 ECO'd top.
+
+If you took the views of the first release run (6b49cdb), take them all
+again. Against 6b49cdb the lane's LEF and pin files are unchanged, and its
+Liberty models are new. The top's LEF differs in the pin ``axi_rst_n``
+alone (section Pin order), and its Liberty models are new. The SDC files of
+both levels differ only in the register that their port budgets name as
+``-reference_pin``. That register is picked on each layout as the one
+nearest the mean clock arrival of its clock, so it changes with the layout
+while the budgets stay the same.
 
 
 Pin order
@@ -117,11 +134,12 @@ the power grid.
    * - ``width``
      - Extent of the pin along the edge, in um (0.024 for every pin).
 
-The files in ``views/`` were written from the routed layouts of the
-integration run, and sign-off's ``rebuilt`` check found them equal to those
-of the release run of 2.0 at both levels. The pin figures below are read
-from these files. Against release 1.2 only ``axi_clk`` and ``axi_rst_n``
-moved, on the west edge, and every other pin stands where it stood. The
+The files in ``views/`` were written from the routed layouts with ``make
+renew-views``, and sign-off's ``rebuilt`` check found them equal to those
+of the release run at both levels. The pin figures below are read from
+these files. Against release 1.2 only ``axi_clk`` and ``axi_rst_n`` moved,
+on the west edge, and every other pin stands where it stood. Against the
+first release run of 2.0 (6b49cdb) only ``axi_rst_n`` moved. The
 pitch is the step between neighbouring pins of a group. Where a supply
 strap stands in the way, or a pin is moved to the nearest track, the step
 changes, so a pitch is given as its usual value followed by the smallest
@@ -215,8 +233,10 @@ in the sorted order of their names (``araddr``, ``arready``, ``arvalid``,
 ``awaddr``, ``awready``, ``awvalid``, ``bready``, ``bresp``, ``bvalid``,
 ``rdata``, ``rready``, ``rresp``, ``rvalid``, ``wdata``, ``wready``,
 ``wstrb``, ``wvalid``), each bus lowest bit first. ``axi_clk`` and
-``axi_rst_n`` stand at 61.452 and 65.484 um, where release 1.2 had them at
-61.740 and 65.388 um, so move their wires if you reuse a floorplan of 1.2.
+``axi_rst_n`` stand at 61.452 and 64.812 um, where release 1.2 had them at
+61.740 and 65.388 um. The first release run of 2.0 (6b49cdb) had
+``axi_rst_n`` at 65.484 um, 0.672 um north of where it stands now. Move
+their wires if you reuse a floorplan of either.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +256,7 @@ in the sorted order of their names (``araddr``, ``arready``, ``arvalid``,
      - 3
      - 61.452 to 65.964
      - M4
-     - 4.032 and 0.480
+     - 3.360 and 1.152
    * - ``test_mode``, ``scan_en``
      - 2
      - 98.988 to 99.084
@@ -439,8 +459,8 @@ the mean arrival of the ``core_clk`` tree at both corners.
 
 Both levels gate their own clocks. Every register group of 8 bits or more
 that holds its value is clocked through one of the kit's ``ICGx1`` gates,
-whose enable latch is open while the clock is low. The lane has 201 gates
-over 5,985 of its 6,059 flops, and the top 315 gates over 8,829 of its
+whose enable latch is open while the clock is low. The lane has 199 gates
+over 5,927 of its 6,001 flops, and the top 315 gates over 8,829 of its
 9,567 flops, spare flops included. The test enable of every gate is
 ``scan_en``, so in mode ``shift`` every gate is open and every flop takes
 each shift clock, and for capture the gates follow their enables. You need
@@ -450,7 +470,7 @@ not know about the gates.
 
 ``make clock-tree`` gives the clock arrival at every register, clock gate
 and SRAM of each level from the level's own clock ports, on the routed
-layout extracted as sign-off does. On the second build of 6b49cdb it gave
+layout extracted as sign-off does. On the second build of ff2c912 it gave
 (ps):
 
 .. list-table::
@@ -466,38 +486,43 @@ layout extracted as sign-off does. On the second build of 6b49cdb it gave
      - SRAMs, mean
    * - ``sre_lane``
      - SS
-     - 276.6 to 298.4
-     - 285.4 and 288.5
-     - 21.8
-     - 201.1 (169.9 to 227.2)
-     - 289.4
+     - 278.7 to 302.0
+     - 285.4 and 290.6
+     - 23.3
+     - 203.2 (163.4 to 232.6)
+     - 291.3
    * - ``sre_lane``
      - FF
-     - 142.9 to 156.1
-     - 147.8 and 149.8
-     - 13.3
-     - 105.6 (86.5 to 120.8)
-     - 151.0
+     - 142.8 to 159.6
+     - 150.2 and 151.6
+     - 16.8
+     - 107.4 (85.9 to 121.8)
+     - 151.4
    * - ``plinth_sre``
      - SS
-     - 688.2 to 771.5
-     - 718.2 and 723.8
-     - 83.3
-     - 633.5 (428.5 to 659.4)
-     - 746.6
+     - 781.7 to 865.6
+     - 822.5 and 811.5
+     - 83.9
+     - 718.6 (547.0 to 743.6)
+     - 830.2
    * - ``plinth_sre``
      - FF
-     - 393.0 to 465.0
-     - 419.2 and 423.9
-     - 72.0
-     - 379.0 (268.2 to 404.0)
-     - 433.3
+     - 457.6 to 533.8
+     - 497.5 and 485.4
+     - 76.2
+     - 440.5 (356.6 to 459.0)
+     - 499.7
 
 The top's rows cover its own registers, gates and directory banks, not the
-lanes' registers. A gate's clock pin is reached about 90 ps at SS before the
-flops behind it (87 ps in the lane, 90 ps in the top, taken between the
-means), so a gate's enable has that much less of the cycle than a flop's
-data. ``make check-flat-timing`` times every enable on both levels' sign-off
+lanes' registers. The top's own flops are reached about 90 to 100 ps later
+at SS than on the layout of 6b49cdb, whose means were 718.2 and 723.8 ps.
+The clock tree paths of the top's Liberty models grew with them, so balance
+your tree on the views of ff2c912.
+
+A gate's clock pin is reached about 90 ps at SS before the flops behind it
+(87 ps in the lane, 93 ps in the top, taken between the means), so a
+gate's enable has that much less of the cycle than a flop's data. ``make
+check-flat-timing`` times every enable on both levels' sign-off
 netlists and parasitics. In the release run the enables kept, in mode
 ``func``:
 
@@ -511,18 +536,18 @@ netlists and parasitics. In the release run the enables kept, in mode
      - setup at SS, 900 MHz (ps)
      - hold at FF (ps)
    * - ``sre_lane``, four lanes
-     - 804
-     - +123.7
-     - +234.7
-     - +72.0
+     - 796
+     - +174.3
+     - +285.3
+     - +75.4
    * - ``plinth_sre``
      - 315
-     - +36.1
-     - +147.1
-     - +36.9
+     - +98.5
+     - +209.5
+     - +50.7
 
-The top's gate enables hold the worst setup path of the flat timing at
-1 GHz.
+The worst setup path of the flat timing at 1 GHz is not an enable but the
+lane's FP32 adder of slot 6 (L7 to L8), with +33.9 ps in every lane.
 
 
 Resets
@@ -614,6 +639,30 @@ The constraints assume that a BUFx2 cell drives each input and that each
 output sees 2 fF. Give the block's constraints the drivers and loads of
 your own floorplan when you time it in place.
 
+Hold at the ports
+-----------------
+
+The minimum input delays are zero and count from the clock arrival at the
+reference register, so an input path holds only by the delay that the top
+adds after that edge. The reference register's arrival moves with the loads
+on the core tree. Flat timing, which sees the lanes' own loads on the tree,
+reads the top's input paths a few picoseconds worse than the top's run
+against the lane's views, and your tree can move the arrival again.
+
+The top's flow therefore ends with a hold stage after detailed routing
+(``make top-hold``). Every register input with less than 8 ps of hold at
+FF in any mode gets one HB1xp67 delay cell beside its register, and only
+the changed nets are routed again. On the release layout the stage added
+18 cells: 16 on CSR register inputs behind the AXI4-Lite ports, one on an
+ingress register and one on a scan input in the egress. Without the stage,
+on the same lane layout, flat timing had read two CSR paths in mode
+``shift`` at -1.1 ps (run record "Read data into the group counts"). In the
+release run flat timing kept +9.3 ps of hold in modes ``func`` and
+``bist`` and +7.3 ps in mode ``shift`` at both grades. The worst path in
+``shift`` is again an AXI4-Lite input (``s_axi_wstrb[0]`` into its CSR
+register), so time the AXI4-Lite inputs for hold with your own tree and
+drivers in place.
+
 Lane budgets
 ------------
 
@@ -651,74 +700,74 @@ least 0.60 ns on inputs and 0.55 ns on outputs.
      - ``op_*`` inputs (152 pins)
      - 600
      - 400, 511
-     - +54.6
-     - +165.6
-     - +63.2
+     - +130.1
+     - +241.1
+     - +53.4
      - 3, 0
    * - credit and idle
      - ``op_credit``, ``op_idle``
      - 550
      - 450, 561
-     - +89.5
-     - +200.5
-     - +93.9
+     - +98.1
+     - +209.1
+     - +92.7
      - 3, 0
    * - flush in
      - ``fl_credit``
      - 600
      - 400, 511
-     - +427.4
-     - +538.4
-     - +98.2
-     - 1, 0
+     - +321.5
+     - +432.5
+     - +89.1
+     - 1, 2
    * - flush out
      - ``fl_valid``, ``fl_data``
      - 550
      - 450, 561
-     - +128.1
-     - +239.1
-     - +26.6
-     - 3, 1
+     - +178.1
+     - +289.1
+     - +20.7
+     - 1, 1
    * - BIST in
      - ``bist_en``, ``bist_ce``, ``bist_we``, ``bist_addr``,
        ``bist_pattern``, ``bist_check``, ``bist_clear``
      - 600
      - 400, 511
-     - +118.5
-     - +229.5
-     - +53.1
+     - +135.1
+     - +246.1
+     - +60.5
      - 3, 0
    * - BIST out
      - ``bist_fail``
      - 550
      - 450, 561
-     - +181.0
-     - +292.0
-     - +46.7
+     - +328.8
+     - +439.8
+     - +50.9
      - 2, 0
    * - reset
      - ``rst_n``
      - 600
      - 400, 511
-     - +360.7
-     - +471.7
-     - +57.4
-     - 3, 0
+     - +390.5
+     - +501.5
+     - +70.8
+     - 3, 1
    * - scan in
      - ``scan_in``, ``scan_en``, ``test_mode``
      - 600
      - 9,400
-     - +6,798.8
-     - +6,798.8
-     - +105.9
+     - +6,750.5
+     - +6,750.5
+     - +103.7
      - 3, 0
    * - scan out
      - ``scan_out``
      - 550
      - 9,450
-     - +6,861.7
-     - +6,861.7
-     - +127.0
+     - +6,775.1
+     - +6,775.1
+     - +160.6
      - 3, 0
 
 The slacks come from the flat timing of both levels with their extracted
@@ -728,13 +777,13 @@ netlists and parasitics (``make check-flat-timing GRADE=1g`` and
 pass a pin of the interface on a lane instance, and the last column names
 the lane of the worst setup and the worst hold path. Hold does not change
 with the grade. The rows give mode ``func``, and mode ``bist`` gives the
-same figures but for the BIST inputs' hold (+57.0 ps, lane 1). The scan
+same figures but for the BIST inputs' hold (+64.7 ps, lane 0). The scan
 pins carry data only in mode ``shift``, so their rows give that mode, at
 the 10 ns shift period of both grades. In ``func`` the top bounds its scan
 ports to one shift period and checks no hold on them, and ``scan_en`` and
 ``test_mode`` are held constant in every mode, so no path passes them. At
-1 GHz the op inputs keep the least setup slack, +54.6 ps on lane 3, the
-farthest from the west end.
+1 GHz the credit and idle outputs keep the least setup slack, +98.1 ps on
+lane 3, the farthest from the west end.
 
 ``make check-flat-timing`` prints this table for every mode and writes it,
 with the start and end of each worst path, to
@@ -781,43 +830,39 @@ views are typical only.
      - run
    * - ``sre_lane``
      - 1 GHz
-     - 33.2 mW
-     - 2.15 mV
-     - 0.31% and 0.34%
+     - 33.0 mW
+     - 1.96 mV
+     - 0.28% and 0.31%
      - release
    * - ``sre_lane``
      - 900 MHz
-     - 31.1 mW
-     - 1.93 mV
-     - 0.28% and 0.31%
+     - 30.9 mW
+     - 1.77 mV
+     - 0.25% and 0.28%
      - release
    * - whole strip, lanes by their own run
      - 1 GHz
-     - 162.6 mW
-     - 4.17 mV in the top
-     - 0.60% and 0.66%
+     - 162.3 mW
+     - 3.56 mV in the top
+     - 0.51% and 0.57%
      - release
    * - whole strip, lanes by their own run
      - 900 MHz
-     - 151.9 mW
-     - 3.76 mV in the top
-     - 0.54% and 0.60%
+     - 151.6 mW
+     - 3.34 mV in the top
+     - 0.48% and 0.53%
      - release
 
-The two levels' drops add to 6.32 mV at 1 GHz, 1.00% of 0.63 V. In both
-levels the worst drop lies at a clock buffer near the north edge, in the
-lane at (20.79, 86.13) um and in the top over the north band at
-(197.37, 102.33) um.
+The two levels' drops add to 5.52 mV at 1 GHz, 0.88% of 0.63 V. In the
+lane the worst drop lies at a leaf clock buffer at (62.32, 65.07) um. In
+the top it lies at the supply pins of lane 0 for VDD, at
+(167.99, 56.52) um, and of lane 3 for VSS.
 
 At rest, with the ingress enabled and no traffic, a lane draws 26.7 mW and
-the strip 129.1 mW at 1 GHz, and 25.3 and 121.7 mW at 900 MHz, most of it
+the strip 129.6 mW at 1 GHz, and 25.3 and 122.1 mW at 900 MHz, most of it
 in the SRAMs, whose views charge every clock edge. These come from ``make
-idle-power`` at each grade at commit 7013b96 on a second clean build of
-6b49cdb, whose layout equals the release build's. Release 1.2 drew 25.2
-and 121.6 mW at 900 MHz (run record "Idle power"). Before 7013b96 the idle
-testbench clocked ``core_clk`` at 1.111 ns at either grade, so the 1 GHz
-figure that the integration run gave (25.3 and 121.7 mW) was the 900 MHz
-activity.
+idle-power`` at each grade on the second build of ff2c912. Release 1.2 drew
+25.2 and 121.6 mW at 900 MHz (run record "Idle power").
 
 
 Scan
@@ -826,10 +871,10 @@ Scan
 Every flop is on one of 22 scan chains between ``scan_in[k]`` and
 ``scan_out[k]``. Chains 0 to 15 are the lanes' own, bit 4l+c being chain c
 of lane l, and chains 16 to 21 are the top's. In the 1 GHz sign-off
-netlists of the release run each lane chain holds 1,514 to 1,515 flops
+netlists of the release run each lane chain holds 1,500 to 1,501 flops
 and each top chain 1,594 to 1,595, spare flops included (19 in each lane,
 37 in the top), so a full load takes 1,595 shifts, 15.95 us at 100 MHz. The
-spread is 5.1% of the longest chain. Every scan flop's QN drives the next
+spread is 6.0% of the longest chain. Every scan flop's QN drives the next
 flop's SI, so each flop inverts the shifted data, and your patterns must
 allow for that.
 
@@ -947,16 +992,15 @@ The release run of 2.0 signs off the one build in four configurations:
 limits, and ``sre_lane_1g`` and ``plinth_sre_1g`` at 1 GHz against the
 grade's own limits. Each top configuration counts the lanes by the lane's
 run at the same grade, and ``record`` compares every figure with the rows
-that the integration run recorded. The verdicts were::
+that a recorded run of the lane change wrote (commit 3e9f9b3, before the
+hold stage). The verdicts were::
 
-   SIGNOFF PASS sre_lane: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS sre_lane_1g: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS sre_lane: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS plinth_sre: 31 passed; not applicable: frozen, antenna, faults
    SIGNOFF PASS plinth_sre_1g: 31 passed; not applicable: frozen, antenna, faults
 
-The integration run gave the same figures and verdicts, with ``record``
-not applicable since it wrote the rows. The figures of each configuration
-were:
+The figures of each configuration were:
 
 .. list-table::
    :header-rows: 1
@@ -968,33 +1012,39 @@ were:
      - power, IR drop
      - worst paths
    * - ``sre_lane``
-     - +183.2 ps
-     - +9.2 ps
-     - 31.1 mW, 1.93 mV
-     - Setup in the FP32 adder of slot 5 (L6 to L7). Hold from a spare
-       flop to the scan input of an adder register.
+     - +149.3 ps
+     - +10.7 ps
+     - 30.9 mW, 1.77 mV
+     - Setup in the FP32 adder of slot 6 (L7 to L8, ``l7_total`` to
+       ``l8_exp_norm``). Hold from a row register of the flush FIFO to the
+       scan input of the next.
    * - ``sre_lane_1g``
-     - +72.2 ps
-     - +9.2 ps
-     - 33.2 mW, 2.15 mV
+     - +38.3 ps
+     - +10.7 ps
+     - 33.0 mW, 1.96 mV
      - As at 900 MHz.
    * - ``plinth_sre``
-     - +152.6 ps
-     - +8.1 ps
-     - 151.9 mW, 3.76 mV
-     - Setup from ingress stream 3's head data to a flit entry of
-       directory bank 0's queue. Hold from a spare flop of the south band
-       to the scan input of an egress port register.
+     - +178.2 ps
+     - +9.3 ps
+     - 151.6 mW, 3.34 mV
+     - Setup from the port ``ing3_data[63]`` to stream 3's head data
+       register. Hold from an entry register of the egress flush buffer
+       of lane 3 to the scan input of the next.
    * - ``plinth_sre_1g``
-     - +41.6 ps
-     - +8.1 ps
-     - 162.6 mW, 4.17 mV
+     - +67.2 ps
+     - +9.3 ps
+     - 162.3 mW, 3.56 mV
      - As at 900 MHz.
 
+Against the first release run (6b49cdb) the lane lost 33.9 ps of setup
+slack at both grades, because its layout changed with the group counts
+(run record "Read data into the group counts"), and its worst path is
+still in an FP32 adder. The top gained 25.6 ps of setup, and its hold rose
+from +8.1 to +9.3 ps with the hold stage.
+
 ``make signoff`` then ran the project's own checks on the same build, those
-that take a grade at both grades, with the results below. It ended with
-exit status 2, because ``make check-read-path`` failed, and every other
-check ran to its end. The integration run gave the same results.
+that take a grade at both grades. Every check passed, and ``make
+signoff`` ended with exit status 0.
 
 .. list-table::
    :header-rows: 1
@@ -1012,11 +1062,11 @@ check ran to its end. The integration run gave the same results.
    * - scan shift (``make check-scan-shift``)
      - Pass, all 22 chains.
    * - figure targets (``make check-figures``)
-     - Pass at both grades. Placed cells of all levels 139,282
-       (4 x 25,514 + 37,226) against a ceiling of 143,000. Hold buffers
-       take 6.18% of the top's own cell area, 3.38% of the lane's and 4.13%
-       of all levels'. SLVT cells are 3.5% of all levels' cells. The final
-       lane utilization is 54.9% with the spares in. Latency is 6 cycles
+     - Pass at both grades. Placed cells of all levels 139,244
+       (4 x 25,296 + 38,060) against a ceiling of 143,000. Hold buffers
+       take 6.53% of the top's own cell area, 3.31% of the lane's and 4.20%
+       of all levels'. SLVT cells are 2.3% of all levels' cells. The final
+       lane utilization is 54.6% with the spares in. Latency is 6 cycles
        from ingress port to lane port and 10 from lane port to write-back.
    * - pin order (``make check-pin-order``)
      - Pass at both levels.
@@ -1025,32 +1075,30 @@ check ran to its end. The integration run gave the same results.
      - Pass on the lane RTL, and each fails on its mutants.
    * - flat timing of both levels (``make check-flat-timing GRADE=1g`` and
        ``GRADE=900m``)
-     - Pass in all three modes at both grades. Setup +36.1 ps at 1 GHz and
-       +147.1 ps at 900 MHz, hold +8.2 ps, and every clock gate enable met
+     - Pass in all three modes at both grades. Setup +33.9 ps at 1 GHz and
+       +144.9 ps at 900 MHz, hold +9.3 ps in modes ``func`` and ``bist``
+       and +7.3 ps in mode ``shift``, and every clock gate enable met
        (section Clocks).
    * - top model (``make check-top-model``, both grades)
      - Pass. The top's Liberty model gives every port group's slack within
-       5 ps above and 10 ps below the flat timing.
+       5 ps above and 10 ps below the flat timing, and it reads at most
+       3.1 ps less than flat.
    * - SRAM read paths (``make check-read-path``)
-     - FAIL. The 32 read data bits of the lane's bitmap macro pass an
-       AO32 cell before they reach a register (below).
+     - Pass. Every read data bit of the 24 macros drives its first
+       register with no cell between.
 
-``make check-read-path`` fails on the 2.0 layout, and it stays in as a
-listed miss. The lane's bitmap read data (``rd_out`` of ``u_bitmap_sram``)
-goes to its read data register ``s4_rd_bitmap`` and also, through the
-forwarding select, into the group counts that L3 forms for the slot pick.
-That select is one AO32 cell a bit, between the read data and the count
-registers of L4. The requirements forbid a BIST gate between SRAM read
-data and its first functional register, and this select is functional
-logic, while the BIST collar sits on address, data-in and enables only.
-The check cannot tell a functional multiplexer from a collar multiplexer,
-so it allows only buffers and inverters, and that rule stays. The fix
-takes the counts from the L4 read data registers. On a trial build it
-passed the check, and the lane kept +38.3 ps of setup slack at 1 GHz, where
-this release has +72.2 ps (run record "Read data into the group counts").
-A recorded integration run of the fix passed all four sign-offs and this
-check, but its top failed flat timing on two hold paths in mode ``shift``
-(-1.1 ps), so the fix is not in this release. It is for the next release.
+The hold buffer shares of ``make check-figures`` at ff2c912 leave out the
+18 delay cells of the top's hold stage, which its script did not yet
+count. With them the top has 5,848 hold cells over 415.8 um2 (``make
+hold-buffers`` of commit b8732bc on the release layout), 6.55% of its own
+cell area of 6,350 um2 and 4.21% of all levels'.
+
+The thinnest margins of the release are these. At 1 GHz flat timing keeps
++33.9 ps of setup, on the lane's adder path in every lane, and the lane's
+own sign-off +38.3 ps on the same path. The top keeps +67.2 ps, on an
+ingress input path. Flat timing keeps +7.3 ps of hold in mode ``shift``,
+on the AXI4-Lite input ``s_axi_wstrb[0]`` into its CSR register (section
+Port budgets).
 
 These were not checked, and you must cover them at chip level where they
 matter:
@@ -1062,17 +1110,16 @@ matter:
 - The sign-off DRC draws sample windows of the die. Each configuration
   judged 36 of the lane's 144 windows and 195 of the top's 975, and the
   other windows were not checked. The DRC does not judge the rules whose
-  markers stock blocks of the kit also show, 11 rules with 14,767 markers
-  in the lane and 12 rules with 114,571 markers at the top. The SRAM
+  markers stock blocks of the kit also show, 11 rules with 14,852 markers
+  in the lane and 13 rules with 115,169 markers at the top. The SRAM
   macros are empty cells in the GDS.
 - The kit has no antenna rules, so sign-off's antenna check did not apply.
 - Power rests on activity from a simulation without cell delays, so glitch
-  power is left out. Idle power was simulated at 900 MHz only (section
-  Power).
+  power is left out.
 - Sign-off's RTL check proves every compare point of the lane. At the top,
-  2 of the 29,749 compare points (``drop_job`` and ``drop_weight`` of
-  ingress stream 3) rest on 64 random runs of 20,000 cycles, not on a
-  proof.
+  2 of the 29,749 compare points (``drop_job`` of ingress stream 1 and
+  ``drop_weight`` of stream 3) rest on 64 random runs of 20,000 cycles,
+  not on a proof.
 
 
 Metal-only ECO
@@ -1139,7 +1186,7 @@ never on a macro or in an empty channel. The ingress region has as many
 groups as keep its logic within the reach of a spare, 19 um at the 1.0 ns
 core period (`Judging an ECO's paths`_). The place stage sizes that grid
 from the box of the ingress cells, which gave 18 groups on a 6 x 3 grid over
-60.0 x 53.3 um in the 2.0 layout. The other regions keep release 1.2's
+60.5 x 52.4 um in the release run. The other regions keep release 1.2's
 counts (specification, section Placement of the groups).
 
 .. list-table::
@@ -1193,7 +1240,7 @@ databases that ``SPARE_LANE_DB`` and ``SPARE_TOP_DB`` name) by cell and
 region, lists the spares in use, stops if a spare flop is off the clock or
 a chain, and gives for each ingress register of the top the distance to
 the nearest spare of each cell, with the count of registers that have
-every cell within the reach. On the second build of 6b49cdb it gave:
+every cell within the reach. On the second build of ff2c912 it gave:
 
 .. list-table::
    :header-rows: 1
@@ -1208,22 +1255,24 @@ every cell within the reach. On the second build of 6b49cdb it gave:
    * - ``sre_lane``
      - 19
      - 247
-     - 0.97% of 25,514
+     - 0.98% of 25,296
      - 33.52
      - 0
    * - ``plinth_sre`` own
      - 37
      - 481
-     - 1.29% of 37,226
-     - 65.27
+     - 1.26% of 38,060
+     - 65.48
      - 0
 
-Every spare flop is on the clock and on a chain. Of the 1,044 ingress
-registers, 1,040 have a spare of every cell within the reach of 19 um.
-Four data registers of stream 0's skid buffer do not. Their nearest spare
-flop stands 19.4 to 21.1 um away, and one of them is also 19.1 to 20.3 um
-from its nearest ``buf2``, ``inv1``, ``inv2``, ``nor4`` and ``xor2``. The Manhattan distances from the
-ingress registers to the nearest spare of each cell were:
+Every spare flop is on the clock and on a chain. Because a spare flop is
+not kept, repair resized three of the north band's to one SDFHx3 and two
+SDFHx4, which serve as spares all the same. Every one of the 1,044 ingress
+registers has a spare of every cell within the reach of 19 um. The largest
+distance is 19.0 um, from a register of stream 0 to its nearest spare
+flop. On the layout of 6b49cdb four registers of stream 0 stood 19.1 to
+21.1 um from one cell. The Manhattan distances from the ingress registers
+to the nearest spare of each cell were:
 
 .. list-table::
    :header-rows: 1
@@ -1233,17 +1282,17 @@ ingress registers to the nearest spare of each cell were:
      - medians over the 13 cells (um)
      - largest (um)
    * - 0
-     - 6.3 to 8.5
-     - 21.1
+     - 5.6 to 7.9
+     - 19.0
    * - 1
-     - 5.4 to 6.0
-     - 13.2
+     - 5.6 to 6.1
+     - 13.5
    * - 2
-     - 5.8 to 7.1
-     - 18.1
+     - 6.2 to 6.9
+     - 15.2
    * - 3
-     - 5.3 to 5.9
-     - 15.8
+     - 5.9 to 6.8
+     - 15.7
 
 A spare is in use once an ECO has connected it, whatever that ECO named
 its nets: a combinational spare when one of its inputs has left its
@@ -1313,11 +1362,21 @@ The reach was set on the routed 1 GHz top of commit 0d0b9d3, where nine in
 ten of the ingress paths kept at least 101.9 ps and the worst 67.5 ps
 (95.6 ps and 57.2 ps once routed again with the ingress groups of the
 reach), in the run record "Spares in use, and the ECO method again".
-``make spare-reach`` was not run on the 2.0 layout. There the top's worst
-setup slack at 1 GHz is +41.6 ps, on a path from ingress stream 3's head
-data into directory bank 0 (``plinth_sre_1g`` sign-off, release run),
-less than any edit of two spares costs. A fix whose paths keep less than
-its cost needs nearer spares, fewer gates or a new base.
+The release layout keeps less. ``make spare-reach`` on the second build of
+ff2c912 timed the 1,052 ingress endpoints that have less than 400 ps of
+setup slack at SS. The worst of them keeps 69.1 ps, nine in ten keep at
+least 82.4 ps and half keep 98.0 ps. For 82.4 ps two SLVT spares in one
+group reach only 10.0 um, and at 10 um an edit of two, three and four such
+gates costs 82.3, 105.4 and 134.2 ps. The grid still stands for 19 um, so
+an edit whose spares stand 10 to 19 um from their logic costs 82 to 101 ps
+and fits only the paths that keep that much (specification, section Reach
+of a spare). Half the ingress registers have each spare cell within 5.6 to
+7.9 um (the medians above). The top's worst setup slack at 1 GHz is
++67.2 ps, on the input path from ``ing3_data[63]`` to stream 3's head data
+register (``plinth_sre_1g`` sign-off, release run). Two SLVT spares fit
+that path only beside its logic, since they cost 61.7 ps at 0 um and
+72.2 ps at 5 um. A fix whose paths keep less than its cost needs nearer
+spares, fewer gates or a new base.
 
 Held layers
 -----------
