@@ -1717,8 +1717,8 @@ stream 3. With release 1.2's grid on the 1 GHz build, 930 registers did,
 and the largest distances were 16.0 to 28.7 um.
 
 Release 2.0's layout was placed after the top's restructuring, on an
-ingress region of 60.0 x 53.3 um, for which the place stage chose 18 groups
-in a 6 x 3 grid. On the routed top of the release commit ff2c912 every one
+ingress region of 60.5 x 52.4 um (60.0 x 53.3 um at 6b49cdb), for which
+the place stage chose 18 groups in a 6 x 3 grid. On the routed top of the release commit ff2c912 every one
 of the 1,044 registers has a spare of every cell within the reach of
 19 um. The medians are 5.6 to 7.9 um in stream 0, 5.6 to 6.1 um in stream 1,
 6.2 to 6.9 um in stream 2 and 5.9 to 6.8 um in stream 3, and the largest
