@@ -1313,6 +1313,48 @@ module plinth_sre_tb;
 
       // empty bitmaps, which the weight check drops as well
       run_empty();
+      run_held();
+    endtask
+
+    // A flit is checked at the edge that takes it. Flits held in a stream's
+    // buffer behind a stalled lane are in the counters, and a JOB write after
+    // they were taken does not apply to them.
+    static task automatic run_held();
+      logic [7:0] job;
+      logic [7:0] unknown;
+      int taken;
+
+      job = 8'hEE;
+      unknown = 8'hD9;
+      taken = accepted_count[0];
+      ordered = 1'b1;
+      set_job(0, 1'b1, job, 6'd1);
+      egr_hold = 1'b1;
+      for (int k = 0; k < 40; k++) begin
+        send(0, make_flit(random_set(rand_range(1, 4)), int_values(), make_addr(0, 20 + k, 9), job));
+        if (k == 30) begin
+          send(0, make_flit(32'h0, int_values(), make_addr(0, 120, 9), job));
+          send(0, make_flit(random_set(2), int_values(), make_addr(0, 121, 9), unknown));
+          send(0, make_flit(random_set(5), int_values(), make_addr(0, 122, 9), job));
+        end
+      end
+
+      // nothing has been taken for hundreds of cycles, so every count is exact
+      repeat (400) @(negedge core_clk);
+      note($sformatf("held flits: %0d taken on stream 0 with the egress held, the last at cycle %0d",
+                     accepted_count[0] - taken, accept_cycle[0]));
+      reg_expect(REG_DROP_WEIGHT, model.drop_weight[0], "DROP_WEIGHT[0] with flits held");
+      reg_expect(REG_DROP_JOB, model.drop_job[0], "DROP_JOB[0] with flits held");
+      reg_expect(REG_ACCEPTED, model.accepted, "ACCEPTED with flits held");
+
+      // invalidate the job while flits taken before the write wait
+      reg_write(REG_JOB, {1'b0, 15'd0, job, 2'd0, 6'd1});
+      model.set_job(0, 1'b0, job, 6'd1);
+      egr_hold = 1'b0;
+      wait_sent(5000);
+      settle("held flits");
+      check_counters("held flits");
+      set_job(0, 1'b1, job, 6'd1);
     endtask
 
     // run: empty
@@ -1980,6 +2022,44 @@ module plinth_sre_tb;
       drain_and_check(1'b1, 8'd0, "final drain");
       check_counters("drain");
       check_reads("drain");
+      run_drain_end(jobs[0]);
+    endtask
+
+    // The end of a drain clears drain_busy and sets drain_done at one edge,
+    // so no STATUS read shows neither. STATUS is polled back to back over
+    // drains of a few blocks in the last rows, whose flushes are on their way
+    // when the walk ends, from a start that moves by a cycle from drain to
+    // drain.
+    static task automatic run_drain_end(logic [7:0] job);
+      logic [31:0] status;
+      longint unsigned start;
+      int gaps;
+
+      gaps = 0;
+      set_job(0, 1'b1, job, 6'd4);
+      for (int k = 0; k < 40 && gaps == 0; k++) begin
+        set_ctrl(CTRL_INGRESS_ENABLE);
+        for (int b = 0; b <= (k < 24 ? 0 : k % 8); b++) begin
+          send(b % 4, make_flit(pick_bits(32'h00FF_0000, 2), int_values(), make_addr(b % 4, 255 - b / 4, 3 + k), job));
+        end
+        wait_sent(1000);
+        repeat (40) @(negedge core_clk);
+        start_drain(1'b1, 8'd0);
+        repeat (k % 24) @(negedge core_clk);
+        start = cycle;
+        do begin
+          reg_read(REG_STATUS, status);
+          if (status[ST_DRAIN_BUSY] !== 1'b1 && status[ST_DRAIN_DONE] !== 1'b1) begin
+            fail($sformatf("drain end: STATUS %h shows neither drain_busy nor drain_done, %0d cycles after the drain start",
+                           status, cycle - start + k % 24));
+            gaps++;
+          end
+        end while (status[ST_DRAIN_DONE] !== 1'b1 && cycle - start < 4000);
+        model_drain(1'b1, 8'd0);
+        expect_all(model_out);
+      end
+      settle("drain ends");
+      set_ctrl(CTRL_INGRESS_ENABLE);
     endtask
 
     // Read the whole low register space and the job table. Unmapped words
@@ -2653,9 +2733,9 @@ module plinth_sre_tb;
       end
       note("accesses offered in a core reset waited for its end");
 
-      // In test mode each reset pin reaches the logic directly, so a core
-      // reset clears the registers and an AXI reset drops a waiting response
-      // at once.
+      // In test mode the synchronizers pass the reset pins straight through,
+      // so an AXI reset drops a waiting response at once and a core reset
+      // clears the registers.
       test_mode = 1'b1;
       set_ctrl(32'h0000_5A05);
       set_job(6, 1'b1, 8'h66, 6'd7);
@@ -2675,7 +2755,75 @@ module plinth_sre_tb;
       end
       test_mode = 1'b0;
       reg_expect(REG_ID, ID_VALUE, "ID after the test mode resets");
-      note("both resets act directly in test mode");
+      note("both resets pass the synchronizers in test mode");
+      run_reset_release();
+    endtask
+
+    // A JOB write that a core reset holds back is performed at the first edge
+    // after the core reset ends. An AXI reset that reaches the slave around
+    // that edge cuts it, and it is then performed once or not at all, in its
+    // own entry. The core reset pin falls in each cycle in which the slave
+    // takes the write, and the AXI reset pin in each cycle before the core
+    // reset's release, on both phases of the release.
+    static task automatic run_reset_release();
+      logic [31:0] written;
+      logic [31:0] value;
+      logic [1:0] resp;
+      bit done;
+      int lead;
+      int length;
+      int kept;
+
+      kept = 0;
+      for (int k = 0; k < 56; k++) begin
+        written = {1'b1, 15'd0, 8'(8'h30 + k), 2'd0, 6'(k + 1)};
+        lead = k / 8;
+        length = CORE_RESET_MIN + (k / 4) % 2;
+        fork
+          axi_write_raw(REG_JOB + 12'd28, written, 4'hF, resp, done);
+          begin
+            wait (axi_request);
+            repeat (k % 4) @(negedge core_clk);
+            #(2 * sample_ns);
+            core_rst_n = 1'b0;
+            watching = 1'b0;
+            driving = 1'b0;
+            discard_ingress();
+            repeat (length - lead) @(negedge core_clk);
+            #(2 * sample_ns);
+            axi_abort = 1'b1;
+            axi_rst_n = 1'b0;
+            repeat (lead) @(negedge core_clk);
+            #(2 * sample_ns);
+            core_rst_n = 1'b1;
+            scoreboard_drop();
+            watching = 1'b1;
+            driving = 1'b1;
+            repeat (2 * AXI_RESET_MIN + 2 - lead) @(negedge core_clk);
+            #(2 * sample_ns);
+            axi_rst_n = 1'b1;
+            while (axi_busy) begin
+              @(negedge core_clk);
+            end
+            axi_abort = 1'b0;
+          end
+        join
+        reg_read(REG_JOB, value);
+        if (value !== 32'h0) begin
+          fail($sformatf("JOB[0] %h after a write of %h to JOB[7] that a core reset held back and an AXI reset cut %0d cycles before the core reset's release: expected 0",
+                         value, written, lead));
+        end
+        reg_read(REG_JOB + 12'd28, value);
+        if (value !== 32'h0 && value !== (written & JOB_MASK)) begin
+          fail($sformatf("JOB[7] %h after a write of %h that a core reset held back and an AXI reset cut: expected 0 or the write",
+                         value, written));
+        end
+        kept += int'(value !== 32'h0);
+      end
+      note($sformatf("%0d writes cut at the core reset's release, %0d performed", 56, kept));
+      set_job(7, 1'b0, 8'h00, 6'd0);
+      repeat (OPEN_LIMIT) @(negedge core_clk);
+      check_reset_values("after writes cut at the core reset's release");
     endtask
 
     // run: csr
