@@ -113,6 +113,7 @@ module plinth_sre
   logic ingress_open_status;
   logic [STREAMS-1:0] drop_weight;
   logic [STREAMS-1:0] drop_job;
+  logic [STREAMS-1:0] accepted;
   logic [2:0] accepted_count;
   logic egress_sent;
   logic [2:0] evicted_count;
@@ -156,9 +157,13 @@ module plinth_sre
       .head_grant(head_grant[stream]),
       .drop_weight(drop_weight[stream]),
       .drop_job(drop_job[stream]),
+      .accepted(accepted[stream]),
       .empty(ingress_empty[stream])
     );
   end
+
+  // count the flits that passed their checks at the edges that took them
+  assign accepted_count = 3'($countones(accepted));
 
   sre_job_table #(.STREAMS(STREAMS)) u_job_table (
     .clk(core_clk),
@@ -191,7 +196,6 @@ module plinth_sre
     .head_data(head_data),
     .head_expected(head_expected),
     .head_grant(head_grant),
-    .accepted_count(accepted_count),
     .queue_full(queue_full),
     .push(push),
     .push_possible(push_possible),

@@ -19,26 +19,31 @@ module sre_ingress
   input  logic                  head_grant,
   output logic                  drop_weight,
   output logic                  drop_job,
+  output logic                  accepted,
   output logic                  empty
 );
 
   logic head_valid;
-  logic skid_valid;
-  logic [ING_BITS-1:0] skid_data;
-  logic weight_ok;
   logic head_pass;
+  logic skid_valid;
+  logic skid_pass;
+  logic [ING_BITS-1:0] skid_data;
+  logic [COUNT_BITS-1:0] skid_expected;
+  logic in_weight_ok;
+  logic in_pass;
   logic head_leaves;
   logic accept;
   logic head_valid_next;
   logic skid_valid_next;
 
-  // check weight and job of the head flit
-  assign weight_ok = ($countones(head_data[31:0]) >= 1) && ($countones(head_data[31:0]) <= MAX_INGRESS_WEIGHT);
-  assign match_job = head_data[127:120];
-  assign head_pass = weight_ok && match_hit;
+  // check weight and job of the flit at the port
+  // A flit is judged against the job table as it stands at the edge that takes it, and the result and the
+  // expected count travel with it through the skid and head registers.
+  assign in_weight_ok = ($countones(in_data[31:0]) >= 1) && ($countones(in_data[31:0]) <= MAX_INGRESS_WEIGHT);
+  assign match_job = in_data[127:120];
+  assign in_pass = in_weight_ok && match_hit;
   assign head_request = head_valid && head_pass;
   assign head_lane = head_data[97:96];
-  assign head_expected = match_expected;
 
   // a failed flit leaves at once, a passed one when the steer takes it
   assign head_leaves = head_valid && (!head_pass || head_grant);
@@ -71,22 +76,28 @@ module sre_ingress
   always_ff @(posedge clk) begin
     if (head_leaves || !head_valid) begin
       head_data <= skid_valid ? skid_data : in_data;
+      head_pass <= skid_valid ? skid_pass : in_pass;
+      head_expected <= skid_valid ? skid_expected : match_expected;
     end
     // The skid register samples the port whenever it is ready, so its enable waits on
     // neither the port valid nor the checks. Its valid bit says whether the copy is needed.
     if (in_ready) begin
       skid_data <= in_data;
+      skid_pass <= in_pass;
+      skid_expected <= match_expected;
     end
   end
 
-  // report drops one cycle later
+  // count each flit at the edge that takes it, reported one cycle later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_weight <= 1'b0;
       drop_job <= 1'b0;
+      accepted <= 1'b0;
     end else begin
-      drop_weight <= head_valid && !weight_ok;
-      drop_job <= head_valid && weight_ok && !match_hit;
+      drop_weight <= accept && !in_weight_ok;
+      drop_job <= accept && in_weight_ok && !match_hit;
+      accepted <= accept && in_pass;
     end
   end
 

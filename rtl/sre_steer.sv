@@ -14,7 +14,6 @@ module sre_steer
   input  logic [STREAMS-1:0][ING_BITS-1:0]    head_data,
   input  logic [STREAMS-1:0][COUNT_BITS-1:0]  head_expected,
   output logic [STREAMS-1:0]                  head_grant,
-  output logic [2:0]                          accepted_count,
   input  logic [LANES-1:0]                    queue_full,
   output logic [LANES-1:0]                    push,
   output logic [LANES-1:0]                    push_possible,
@@ -74,18 +73,5 @@ module sre_steer
       end
     end
   end
-
-  // count accepted contributions from the registered grants
-  logic [STREAMS-1:0] granted;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      granted <= '0;
-    end else begin
-      granted <= head_grant;
-    end
-  end
-
-  assign accepted_count = 3'($countones(granted));
 
 endmodule
