@@ -106,10 +106,8 @@ module sre_engine_ctrl
     if (!rst_n) begin
       drain_state <= DRAIN_IDLE;
       walk_start <= 1'b0;
-      drain_done <= 1'b0;
     end else begin
       walk_start <= 1'b0;
-      drain_done <= 1'b0;
       case (drain_state)
         DRAIN_IDLE: begin
           if (drain_accept) begin
@@ -128,9 +126,8 @@ module sre_engine_ctrl
           end
         end
         DRAIN_SETTLE: begin
-          if (quiet && idle_now) begin
+          if (drain_done) begin
             drain_state <= DRAIN_IDLE;
-            drain_done <= 1'b1;
           end
         end
       endcase
@@ -145,6 +142,9 @@ module sre_engine_ctrl
     end
   end
 
+  // The drain ends at the edge that leaves the settle state. The done pulse is high in the cycle before it,
+  // so that the status flag sets at that same edge as drain_busy clears.
+  assign drain_done = (drain_state == DRAIN_SETTLE) && quiet && idle_now;
   assign drain_busy = (drain_state != DRAIN_IDLE);
 
   // decide a BIST start one cycle after the request, once the ready registers reflect it
