@@ -376,8 +376,9 @@ module sre_csr
     end
   end
 
-  // Job table port. The index, data and strobes come straight from the
-  // request registers, which hold until the AXI side sees the acknowledge.
+  // Job table port
+  // The index, data and strobes are taken at the edge that performs the write, as the read result is, so
+  // that the write does not depend on the AXI-domain request registers after that edge.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       jt_we <= 1'b0;
@@ -386,10 +387,15 @@ module sre_csr
     end
   end
 
-  assign jt_index = request_word[3:0];
+  always_ff @(posedge core_clk) begin
+    if (perform) begin
+      jt_index <= request_word[3:0];
+      jt_wdata <= request_wdata;
+      jt_wstrb <= request_wstrb;
+    end
+  end
+
   assign jt_rindex = request_word[3:0];
-  assign jt_wdata = request_wdata;
-  assign jt_wstrb = request_wstrb;
 
   // Event counters
 
