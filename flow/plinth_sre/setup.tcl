@@ -135,18 +135,17 @@ proc balance_axi_clock {estimate} {
 }
 
 # Repair slew, capacitance and fanout on placement estimates, held pins included
-# The test pins and the SRAM collar selects are held by case analysis, which hides their loads from repair,
-# and sign-off found the test mode net at 2.8 ns of slew. Their case analysis is lifted for this step alone
-# and set again as the constraints give it.
+# The flow's sessions call this in mode func, whose constraints hold test_mode and scan_en at 0 and leave the
+# collar selects free. Case analysis hides a held pin's loads from repair, and sign-off found the test mode net
+# at 2.8 ns of slew, so the two ports' case analysis is lifted for this step alone and set again at 0, as those
+# constraints set it.
 proc repair_design_with_held_pins {} {
   global case_port_repair_options
-  set held_pins [concat [get_ports {test_mode scan_en}] [get_pins {lane_bist_en*/QN g_bank*u_bank.bist_en_q*/QN}]]
-  unset_case_analysis $held_pins
+  set held_ports [get_ports {test_mode scan_en}]
+  unset_case_analysis $held_ports
   estimate_parasitics -placement
   repair_design {*}$case_port_repair_options
-  foreach pin $held_pins {
-    set_case_analysis [string match *N [get_name $pin]] $pin
-  }
+  set_case_analysis 0 $held_ports
   detailed_placement
 }
 
