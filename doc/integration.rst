@@ -931,8 +931,8 @@ Run it as follows:
    drain is needed.
 #. Write CTRL with ``bist_start`` set (0x00010000). A start with the
    ingress open, on a busy engine or with live blocks sets
-   ``bist_refused`` and changes nothing else, and the traffic is not
-   disturbed.
+   ``bist_refused``, and the rest of the write is stored as written. The
+   traffic is not disturbed.
 #. Poll STATUS until ``bist_done`` is set. ``bist_pass`` is 1 if every
    macro passed.
 #. Read BIST_FAIL for the macros that failed and BIST_CYCLES for the length

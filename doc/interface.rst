@@ -538,7 +538,8 @@ domain and is reset by the core reset alone.
      - RO
      - 0x00000001
      - Engine state (`STATUS`_). The reset value holds during the
-       directory clear.
+       directory clear, except that a refused ``bist_start`` sets
+       ``bist_refused``.
    * - 0x00C
      - BIST_FAIL
      - RO
@@ -629,7 +630,8 @@ A drain uses the values of ``drain_all`` and ``drain_job`` that its own
 write leaves, and keeps them until it ends, so a later write of these
 fields does not change a running drain. A write that sets both
 ``drain_start`` and ``bist_start`` starts the drain (if it can start) and
-refuses the BIST run.
+refuses the BIST run. During a BIST run the write starts neither and
+changes no STATUS bit.
 
 STATUS
 ------
@@ -781,16 +783,15 @@ all of these hold:
 - the directory holds no live block, as after the clear, a drain with
   ``drain_all`` 1, or once every block has finished.
 
-Otherwise it sets ``bist_refused`` and changes nothing else. An accepted
-run sets
-``bist_busy`` and clears BIST_FAIL and BIST_CYCLES. While it runs the
-ingress streams stay closed and no egress flit is sent. When it ends,
-``bist_busy`` clears, BIST_FAIL and BIST_CYCLES hold its results,
-``bist_pass`` is 1 if BIST_FAIL is zero, and ``bist_done`` sets. A run takes
-5,127 cycles, which BIST_CYCLES then holds, against a bound of 20,000. The
-end of a run clears ``ingress_enable``, so a write of 1 during the run is
-undone and the streams stay closed until you write ``ingress_enable`` 1
-after ``bist_done``.
+Otherwise it sets ``bist_refused``, and the rest of the write is stored as
+written. An accepted run sets ``bist_busy`` and clears BIST_FAIL and
+BIST_CYCLES. While it runs the ingress streams stay closed and no egress
+flit is sent. When it ends, ``bist_busy`` clears, BIST_FAIL and BIST_CYCLES
+hold its results, ``bist_pass`` is 1 if BIST_FAIL is zero, and ``bist_done``
+sets. A run takes 5,127 cycles, which BIST_CYCLES then holds, against a
+bound of 20,000. The end of a run clears ``ingress_enable``, so a write of 1
+during the run is undone and the streams stay closed until you write
+``ingress_enable`` 1 after ``bist_done``.
 
 Under traffic a start is refused, because ``ingress_enable`` is 1 or the
 engine is busy, and the traffic is not disturbed. To run BIST, write
@@ -926,7 +927,8 @@ Where requests meet
      - Ignored, and ``bist_refused`` stays as it was. The running BIST run
        goes on and sets ``bist_done`` when it ends.
    * - One write sets ``drain_start`` and ``bist_start``.
-     - The drain starts if it can, and the BIST run is refused.
+     - The drain starts if it can, and the BIST run is refused. During a
+       BIST run the write starts neither and changes no STATUS bit.
    * - A write sets ``ingress_enable`` during a drain.
      - The bit is stored, and the streams open when the drain ends.
    * - A write sets ``ingress_enable`` during a BIST run.
