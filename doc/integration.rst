@@ -918,8 +918,10 @@ run it over AXI4-Lite. These registers take part:
      - One bit per macro, set if the macro failed in the last run.
    * - 0x010
      - BIST_CYCLES
-     - Core cycles of the last run, from the accepted start to done. It
-       counts during a run.
+     - Core cycles of the last run, from the accepted start to done.
+       During a run a read returns exactly the cycles from the first edge
+       at which the start write's ``s_axi_bvalid`` is high to the read's
+       address transfer.
 
 Run it as follows:
 

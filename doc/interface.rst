@@ -335,8 +335,10 @@ depend on ``ing<s>_valid`` in the same cycle.
   lane's bank.
 
 STATUS.ingress_open is high exactly when none of the first four holds.
-``ing<s>_ready`` follows a change of those conditions within 4 cycles. A flit
-taken before ``ing<s>_ready`` falls is processed in full.
+``ing<s>_ready`` follows a change of those conditions within 4 cycles. For
+a write of CTRL the 4 cycles count from the first edge at which
+``s_axi_bvalid`` is high. A flit taken before ``ing<s>_ready`` falls is
+processed in full.
 
 Each flit that the engine takes is checked in this order:
 
@@ -550,7 +552,9 @@ domain and is reset by the core reset alone.
      - RO
      - 0
      - Core cycles of the last BIST run, from the accepted start to done.
-       During a run it counts the cycles so far.
+       During a run a read returns exactly the cycles from the first edge
+       at which the start write's ``s_axi_bvalid`` is high to the read's
+       address transfer.
    * - 0x020 + 4s
      - DROP_WEIGHT[s]
      - RO
@@ -726,9 +730,9 @@ JOB
        with 0 never matches.
 
 A write of JOB[i] is used by every flit taken on an ingress stream after the
-write response, and by no flit taken before the later of the write address
-and write data transfers. A flit taken in between uses either the old entry
-or the new one.
+first edge at which ``s_axi_bvalid`` is high for the write, and by no flit
+taken before the later of the write address and write data transfers. A flit
+taken in between uses either the old entry or the new one.
 
 
 Drain
