@@ -578,14 +578,15 @@ the clock, alone or together. Each must be held for its minimum length:
 No port takes a transfer while the logic behind it is in reset. The ingress
 ready signals stay low during the core reset and the directory clear after
 it, and rise within 270 cycles of the release if CTRL.ingress_enable is 1.
-The AXI4-Lite ready outputs stay low while either domain is in reset and
-rise within 6 AXI cycles of the later release. A transfer that you offer in
-the first cycle after a reset waits for its ready signal and then completes
-normally. No reset clears the SRAMs. The testbench's reset test
-(``+test=reset``) applies each reset at its minimum length, alone and
-together, from a random state, in mid-traffic and in each cycle of an
-AXI4-Lite transfer. It passed on the RTL and on the synthesized and final
-netlists in the sign-off of all four configurations in the release run.
+The AXI4-Lite ready outputs stay low while either domain is in reset. An
+access that waits at the release of the later of the two resets is taken
+within 6 AXI cycles of it. A transfer that you offer in the first cycle
+after a reset waits for its ready signal and then completes normally. No
+reset clears the SRAMs. The testbench's reset test (``+test=reset``) applies
+each reset at its minimum length, alone and together, from a random state,
+in mid-traffic and in each cycle of an AXI4-Lite transfer. It passed on the
+RTL and on the synthesized and final netlists in the sign-off of all four
+configurations in the release run.
 
 The constraints bound the wire from each reset port to its synchronizer to
 one core period and check no hold on it. With ``test_mode`` high the

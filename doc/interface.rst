@@ -500,13 +500,13 @@ The AXI4-Lite slave handles one access at a time, a write or a read. It
 takes a write only when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both
 high, and then raises ``s_axi_awready`` and ``s_axi_wready`` together for
 one cycle, so a master that offers the address and the data at different
-times waits until it offers both. The ready outputs come from registers
-and rise one AXI cycle after the slave sees valid. The slave then passes
-the access to the core domain, which performs it, and answers with one
-response. An access takes about 5 AXI cycles from valid to response. A
-write and a read that wait together are served one after the other, the
-kind that was not served last first, and you must accept either order. No
-access is taken while the core domain is in reset (`Resets`_).
+times waits until it offers both. The ready outputs come from registers and
+rise one AXI cycle after the slave sees valid. The slave then passes the
+access to the core domain, which performs it, and answers with one response.
+An access that waits for no other takes 3 to 5 AXI cycles from valid to
+response. A write and a read that wait together are served one after the
+other, the kind that was not served last first, and you must accept either
+order. No access is taken while the core domain is in reset (`Resets`_).
 
 Addresses are 12-bit byte addresses of 32-bit words. Reserved bits read 0
 and ignore writes. A read of an unmapped address answers SLVERR with
@@ -864,9 +864,9 @@ the first op of every row an ALLOC, which ignores the stored state.
 
 After the core reset is released, the ingress ready signals stay low for at
 least 256 cycles and rise within 270 cycles, if ``ingress_enable`` is
-still 1. The AXI4-Lite ready outputs rise within 6 AXI cycles of the release
-of the later of the two resets. A transfer that you offer in the first
-cycle after a reset ends simply waits for its ready signal and then
+still 1. An access that waits at the release of the later of the two
+resets is taken within 6 AXI cycles of it. A transfer that you offer in the
+first cycle after a reset ends simply waits for its ready signal and then
 completes normally.
 
 A write or read that the slave has taken and not yet answered when the core
