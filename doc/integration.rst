@@ -589,9 +589,10 @@ RTL and on the synthesized and final netlists in the sign-off of all four
 configurations in the release run.
 
 The constraints bound the wire from each reset port to its synchronizer to
-one core period and check no hold on it. With ``test_mode`` high the
-synchronizers pass the reset pins straight through, so the tester controls
-reset during scan.
+one core period and check no hold on it. With ``test_mode`` high each
+synchronizer passes its reset pin straight through, and the core reset then
+passes the top's and the lanes' reset registers as in mode ``func``, so the
+tester controls reset during scan.
 
 
 Port budgets

@@ -831,8 +831,9 @@ Resets
 ======
 
 Both resets are synchronized inside through plain flops, so assertion and
-release both reach the logic on a clock edge. In ``test_mode`` each reset
-pin reaches the logic directly.
+release both reach the logic on a clock edge. In ``test_mode`` each
+synchronizer passes its reset pin straight through, and the core reset
+then passes the top's and the lanes' reset registers as in mode ``func``.
 
 .. list-table::
    :header-rows: 1
