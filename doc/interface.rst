@@ -762,7 +762,9 @@ one flit. The ingress streams stay closed until you write
 streams when the drain ends.
 
 A drain needs the egress receiver to take its flits, so it does not end
-while ``egr_ready`` stays low.
+while ``egr_ready`` stays low. With 1,024 live blocks and a receiver that
+takes a flit every cycle, a drain ends within 1,070 cycles of the start
+write's address and data transfer.
 
 
 BIST

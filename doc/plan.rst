@@ -462,9 +462,47 @@ The top's drain control runs a drain as follows:
 #. Set ``drain_done``.
 
 The walk takes at least 512 cycles (a read and a write per row). With all
-1,024 entries live, each lane receives 256 DRAIN ops, and the 1,024
-partials then bound the drain by the egress at about 1,030 cycles, if the
-receiver takes a flit every cycle.
+1,024 entries live, each lane receives 256 DRAIN ops, each of which flushes
+one partial, and the egress then sets the length of the drain at one flit
+per cycle, if the receiver takes a flit every cycle. With no flit in flight
+at the start, the terms count from the edge of the start write's address
+and data transfer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - term
+     - cycles
+   * - The CSR's ``drain_start`` register, the drain control's state and
+       ``walk_start`` load. The ingress ready registers fall at the second
+       of these edges.
+     - 3
+   * - ``walk_pending`` sets, and each bank reads row 0 (edge 2 of the top
+       pipeline).
+     - 2
+   * - The bank's read data and op registers, the transport register and
+       the lane's port register load (edges 3 to 6).
+     - 4
+   * - The lane takes a DRAIN op's partial from the stored row at L6,
+       without an add, writes it into the flush FIFO and loads ``fl_*``.
+       A phase wait at L2 adds one cycle.
+     - 7
+   * - The top's flush buffer, the pair stage, the final stage and the
+       egress register load, and the first egress transfer follows.
+     - 5
+   * - The other 1,023 egress transfers, one per cycle.
+     - 1,023
+   * - The engine is idle for four consecutive cycles after the last
+       transfer, and ``drain_busy`` clears.
+     - 5
+   * - sum
+     - 1,049
+
+``drain_busy`` therefore clears 1,049 cycles after the start write's
+transfer, or 1,050 after a phase wait, and ``drain_done`` sets one cycle
+later. The interface document bounds the drain at 1,070 cycles (section
+Drain), about 20 cycles over this sum.
 
 
 BIST sequence
