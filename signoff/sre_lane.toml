@@ -51,7 +51,7 @@ reason = "scan chains are stitched by location after the first global placement"
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the lane has no reset synchronizer or clock gate, so scan needs only scan_en; the port keeps the lane's pin list equal to the top's scan interface"
+reason = "the lane has no reset synchronizer, and the test enable of every clock gate is joined to scan_en, so scan needs only scan_en; the port keeps the lane's pin list equal to the top's scan interface"
 
 [power]
 workload = "test=workload"
