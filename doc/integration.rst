@@ -578,19 +578,21 @@ the clock, alone or together. Each must be held for its minimum length:
 No port takes a transfer while the logic behind it is in reset. The ingress
 ready signals stay low during the core reset and the directory clear after
 it, and rise within 270 cycles of the release if CTRL.ingress_enable is 1.
-The AXI4-Lite ready outputs stay low while either domain is in reset and
-rise within 6 AXI cycles of the later release. A transfer that you offer in
-the first cycle after a reset waits for its ready signal and then completes
-normally. No reset clears the SRAMs. The testbench's reset test
-(``+test=reset``) applies each reset at its minimum length, alone and
-together, from a random state, in mid-traffic and in each cycle of an
-AXI4-Lite transfer. It passed on the RTL and on the synthesized and final
-netlists in the sign-off of all four configurations in the release run.
+The AXI4-Lite ready outputs stay low while either domain is in reset. An
+access that waits at the release of the later of the two resets is taken
+within 6 AXI cycles of it. A transfer that you offer in the first cycle
+after a reset waits for its ready signal and then completes normally. No
+reset clears the SRAMs. The testbench's reset test (``+test=reset``) applies
+each reset at its minimum length, alone and together, from a random state,
+in mid-traffic and in each cycle of an AXI4-Lite transfer. It passed on the
+RTL and on the synthesized and final netlists in the sign-off of all four
+configurations in the release run.
 
 The constraints bound the wire from each reset port to its synchronizer to
-one core period and check no hold on it. With ``test_mode`` high the
-synchronizers pass the reset pins straight through, so the tester controls
-reset during scan.
+one core period and check no hold on it. With ``test_mode`` high each
+synchronizer passes its reset pin straight through, and the core reset then
+passes the top's and the lanes' reset registers as in mode ``func``, so the
+tester controls reset during scan.
 
 
 Port budgets
@@ -918,8 +920,10 @@ run it over AXI4-Lite. These registers take part:
      - One bit per macro, set if the macro failed in the last run.
    * - 0x010
      - BIST_CYCLES
-     - Core cycles of the last run, from the accepted start to done. It
-       counts during a run.
+     - Core cycles of the last run, from the accepted start to done.
+       During a run a read returns exactly the cycles from the first edge
+       at which the start write's ``s_axi_bvalid`` is high to the read's
+       address transfer.
 
 Run it as follows:
 
@@ -931,8 +935,8 @@ Run it as follows:
    drain is needed.
 #. Write CTRL with ``bist_start`` set (0x00010000). A start with the
    ingress open, on a busy engine or with live blocks sets
-   ``bist_refused`` and changes nothing else, and the traffic is not
-   disturbed.
+   ``bist_refused``, and the rest of the write is stored as written. The
+   traffic is not disturbed.
 #. Poll STATUS until ``bist_done`` is set. ``bist_pass`` is 1 if every
    macro passed.
 #. Read BIST_FAIL for the macros that failed and BIST_CYCLES for the length

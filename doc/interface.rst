@@ -335,8 +335,10 @@ depend on ``ing<s>_valid`` in the same cycle.
   lane's bank.
 
 STATUS.ingress_open is high exactly when none of the first four holds.
-``ing<s>_ready`` follows a change of those conditions within 4 cycles. A flit
-taken before ``ing<s>_ready`` falls is processed in full.
+``ing<s>_ready`` follows a change of those conditions within 4 cycles. For
+a write of CTRL the 4 cycles count from the first edge at which
+``s_axi_bvalid`` is high. A flit taken before ``ing<s>_ready`` falls is
+processed in full.
 
 Each flit that the engine takes is checked in this order:
 
@@ -498,13 +500,13 @@ The AXI4-Lite slave handles one access at a time, a write or a read. It
 takes a write only when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both
 high, and then raises ``s_axi_awready`` and ``s_axi_wready`` together for
 one cycle, so a master that offers the address and the data at different
-times waits until it offers both. The ready outputs come from registers
-and rise one AXI cycle after the slave sees valid. The slave then passes
-the access to the core domain, which performs it, and answers with one
-response. An access takes about 5 AXI cycles from valid to response. A
-write and a read that wait together are served one after the other, the
-kind that was not served last first, and you must accept either order. No
-access is taken while the core domain is in reset (`Resets`_).
+times waits until it offers both. The ready outputs come from registers and
+rise one AXI cycle after the slave sees valid. The slave then passes the
+access to the core domain, which performs it, and answers with one response.
+An access that waits for no other takes 3 to 5 AXI cycles from valid to
+response. A write and a read that wait together are served one after the
+other, the kind that was not served last first, and you must accept either
+order. No access is taken while the core domain is in reset (`Resets`_).
 
 Addresses are 12-bit byte addresses of 32-bit words. Reserved bits read 0
 and ignore writes. A read of an unmapped address answers SLVERR with
@@ -538,7 +540,8 @@ domain and is reset by the core reset alone.
      - RO
      - 0x00000001
      - Engine state (`STATUS`_). The reset value holds during the
-       directory clear.
+       directory clear, except that a refused ``bist_start`` sets
+       ``bist_refused``.
    * - 0x00C
      - BIST_FAIL
      - RO
@@ -549,7 +552,9 @@ domain and is reset by the core reset alone.
      - RO
      - 0
      - Core cycles of the last BIST run, from the accepted start to done.
-       During a run it counts the cycles so far.
+       During a run a read returns exactly the cycles from the first edge
+       at which the start write's ``s_axi_bvalid`` is high to the read's
+       address transfer.
    * - 0x020 + 4s
      - DROP_WEIGHT[s]
      - RO
@@ -629,7 +634,8 @@ A drain uses the values of ``drain_all`` and ``drain_job`` that its own
 write leaves, and keeps them until it ends, so a later write of these
 fields does not change a running drain. A write that sets both
 ``drain_start`` and ``bist_start`` starts the drain (if it can start) and
-refuses the BIST run.
+refuses the BIST run. During a BIST run the write starts neither and
+changes no STATUS bit.
 
 STATUS
 ------
@@ -724,9 +730,9 @@ JOB
        with 0 never matches.
 
 A write of JOB[i] is used by every flit taken on an ingress stream after the
-write response, and by no flit taken before the later of the write address
-and write data transfers. A flit taken in between uses either the old entry
-or the new one.
+first edge at which ``s_axi_bvalid`` is high for the write, and by no flit
+taken before the later of the write address and write data transfers. A flit
+taken in between uses either the old entry or the new one.
 
 
 Drain
@@ -756,7 +762,9 @@ one flit. The ingress streams stay closed until you write
 streams when the drain ends.
 
 A drain needs the egress receiver to take its flits, so it does not end
-while ``egr_ready`` stays low.
+while ``egr_ready`` stays low. With 1,024 live blocks and a receiver that
+takes a flit every cycle, a drain ends within 1,070 cycles of the start
+write's address and data transfer.
 
 
 BIST
@@ -781,16 +789,15 @@ all of these hold:
 - the directory holds no live block, as after the clear, a drain with
   ``drain_all`` 1, or once every block has finished.
 
-Otherwise it sets ``bist_refused`` and changes nothing else. An accepted
-run sets
-``bist_busy`` and clears BIST_FAIL and BIST_CYCLES. While it runs the
-ingress streams stay closed and no egress flit is sent. When it ends,
-``bist_busy`` clears, BIST_FAIL and BIST_CYCLES hold its results,
-``bist_pass`` is 1 if BIST_FAIL is zero, and ``bist_done`` sets. A run takes
-5,127 cycles, which BIST_CYCLES then holds, against a bound of 20,000. The
-end of a run clears ``ingress_enable``, so a write of 1 during the run is
-undone and the streams stay closed until you write ``ingress_enable`` 1
-after ``bist_done``.
+Otherwise it sets ``bist_refused``, and the rest of the write is stored as
+written. An accepted run sets ``bist_busy`` and clears BIST_FAIL and
+BIST_CYCLES. While it runs the ingress streams stay closed and no egress
+flit is sent. When it ends, ``bist_busy`` clears, BIST_FAIL and BIST_CYCLES
+hold its results, ``bist_pass`` is 1 if BIST_FAIL is zero, and ``bist_done``
+sets. A run takes 5,127 cycles, which BIST_CYCLES then holds, against a
+bound of 20,000. The end of a run clears ``ingress_enable``, so a write of 1
+during the run is undone and the streams stay closed until you write
+``ingress_enable`` 1 after ``bist_done``.
 
 Under traffic a start is refused, because ``ingress_enable`` is 1 or the
 engine is busy, and the traffic is not disturbed. To run BIST, write
@@ -826,8 +833,9 @@ Resets
 ======
 
 Both resets are synchronized inside through plain flops, so assertion and
-release both reach the logic on a clock edge. In ``test_mode`` each reset
-pin reaches the logic directly.
+release both reach the logic on a clock edge. In ``test_mode`` each
+synchronizer passes its reset pin straight through, and the core reset
+then passes the top's and the lanes' reset registers as in mode ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -859,9 +867,9 @@ the first op of every row an ALLOC, which ignores the stored state.
 
 After the core reset is released, the ingress ready signals stay low for at
 least 256 cycles and rise within 270 cycles, if ``ingress_enable`` is
-still 1. The AXI4-Lite ready outputs rise within 6 AXI cycles of the release
-of the later of the two resets. A transfer that you offer in the first
-cycle after a reset ends simply waits for its ready signal and then
+still 1. An access that waits at the release of the later of the two
+resets is taken within 6 AXI cycles of it. A transfer that you offer in the
+first cycle after a reset ends simply waits for its ready signal and then
 completes normally.
 
 A write or read that the slave has taken and not yet answered when the core
@@ -926,7 +934,8 @@ Where requests meet
      - Ignored, and ``bist_refused`` stays as it was. The running BIST run
        goes on and sets ``bist_done`` when it ends.
    * - One write sets ``drain_start`` and ``bist_start``.
-     - The drain starts if it can, and the BIST run is refused.
+     - The drain starts if it can, and the BIST run is refused. During a
+       BIST run the write starts neither and changes no STATUS bit.
    * - A write sets ``ingress_enable`` during a drain.
      - The bit is stored, and the streams open when the drain ends.
    * - A write sets ``ingress_enable`` during a BIST run.
