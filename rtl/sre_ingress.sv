@@ -24,24 +24,74 @@ module sre_ingress
 );
 
   logic head_valid;
-  logic head_pass;
+  logic head_weight_some;
+  logic [1:0][5:1] head_weight_halves;
+  logic head_hit;
   logic skid_valid;
-  logic skid_pass;
+  logic skid_weight_some;
+  logic [1:0][5:1] skid_weight_halves;
+  logic skid_hit;
   logic [ING_BITS-1:0] skid_data;
   logic [COUNT_BITS-1:0] skid_expected;
-  logic in_weight_ok;
-  logic in_pass;
+  logic in_weight_some;
+  logic [1:0][5:1] in_weight_halves;
+  logic head_pass;
   logic head_leaves;
   logic accept;
   logic head_valid_next;
   logic skid_valid_next;
 
+  // count bits up to five, as a thermometer code
+  function automatic logic [5:1] nibble_count(input logic [3:0] bits);
+    logic [5:1] count;
+    count[1] = |bits;
+    count[2] = (bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[0] & bits[3]) | (bits[1] & bits[2])
+               | (bits[1] & bits[3]) | (bits[2] & bits[3]);
+    count[3] = (bits[0] & bits[1] & bits[2]) | (bits[0] & bits[1] & bits[3]) | (bits[0] & bits[2] & bits[3])
+               | (bits[1] & bits[2] & bits[3]);
+    count[4] = &bits;
+    count[5] = 1'b0;
+    return count;
+  endfunction
+
+  function automatic logic [5:1] add_counts(input logic [5:1] left, input logic [5:1] right);
+    logic [5:1] sum;
+    for (int at_least = 1; at_least <= 5; at_least++) begin
+      sum[at_least] = left[at_least] | right[at_least];
+      for (int from_left = 1; from_left < at_least; from_left++) begin
+        sum[at_least] = sum[at_least] | (left[from_left] & right[at_least - from_left]);
+      end
+    end
+    return sum;
+  endfunction
+
+  function automatic logic few_bits(input logic [1:0][5:1] halves);
+    logic [5:1] count;
+    count = add_counts(halves[0], halves[1]);
+    return !count[MAX_INGRESS_WEIGHT + 1];
+  endfunction
+
   // check weight and job of the flit at the port
-  // A flit is judged against the job table as it stands at the edge that takes it, and the result and the
-  // expected count travel with it through the skid and head registers.
-  assign in_weight_ok = ($countones(in_data[31:0]) >= 1) && ($countones(in_data[31:0]) <= MAX_INGRESS_WEIGHT);
+  // A flit is judged against the job table as it stands at the edge that takes it, and the results travel
+  // with it through the skid and head registers. The port paths end at the counts of the two bitmap halves,
+  // which are added behind the registers, and the lower bound is kept apart from them, so that its short
+  // path takes no hold delay that the counts' paths would pay for.
+  logic [7:0][5:1] nibble_weight;
+  logic [3:0][5:1] byte_weight;
+
+  for (genvar nibble = 0; nibble < 8; nibble++) begin : g_nibble
+    assign nibble_weight[nibble] = nibble_count(in_data[4*nibble +: 4]);
+  end
+
+  for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_byte
+    assign byte_weight[byte_index] = add_counts(nibble_weight[2*byte_index], nibble_weight[2*byte_index + 1]);
+  end
+
+  assign in_weight_halves[0] = add_counts(byte_weight[0], byte_weight[1]);
+  assign in_weight_halves[1] = add_counts(byte_weight[2], byte_weight[3]);
+  assign in_weight_some = |in_data[31:0];
   assign match_job = in_data[127:120];
-  assign in_pass = in_weight_ok && match_hit;
+  assign head_pass = head_weight_some && few_bits(head_weight_halves) && head_hit;
   assign head_request = head_valid && head_pass;
   assign head_lane = head_data[97:96];
 
@@ -76,30 +126,47 @@ module sre_ingress
   always_ff @(posedge clk) begin
     if (head_leaves || !head_valid) begin
       head_data <= skid_valid ? skid_data : in_data;
-      head_pass <= skid_valid ? skid_pass : in_pass;
+      head_weight_some <= skid_valid ? skid_weight_some : in_weight_some;
+      head_weight_halves <= skid_valid ? skid_weight_halves : in_weight_halves;
+      head_hit <= skid_valid ? skid_hit : match_hit;
       head_expected <= skid_valid ? skid_expected : match_expected;
     end
     // The skid register samples the port whenever it is ready, so its enable waits on
     // neither the port valid nor the checks. Its valid bit says whether the copy is needed.
     if (in_ready) begin
       skid_data <= in_data;
-      skid_pass <= in_pass;
+      skid_weight_some <= in_weight_some;
+      skid_weight_halves <= in_weight_halves;
+      skid_hit <= match_hit;
       skid_expected <= match_expected;
     end
   end
 
   // count each flit at the edge that takes it, reported one cycle later
+  // The check results are sampled in every cycle and the take alone is gated, so that the port valid does not
+  // meet the checks ahead of a register.
+  logic taken;
+  logic taken_weight_some;
+  logic [1:0][5:1] taken_weight_halves;
+  logic taken_weight_ok;
+  logic taken_hit;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drop_weight <= 1'b0;
-      drop_job <= 1'b0;
-      accepted <= 1'b0;
+      taken <= 1'b0;
     end else begin
-      drop_weight <= accept && !in_weight_ok;
-      drop_job <= accept && in_weight_ok && !match_hit;
-      accepted <= accept && in_pass;
+      taken <= accept;
     end
+    taken_weight_some <= in_weight_some;
+    taken_weight_halves <= in_weight_halves;
+    taken_hit <= match_hit;
   end
+
+  assign taken_weight_ok = taken_weight_some && few_bits(taken_weight_halves);
+
+  assign drop_weight = taken && !taken_weight_ok;
+  assign drop_job = taken && taken_weight_ok && !taken_hit;
+  assign accepted = taken && taken_weight_ok && taken_hit;
 
   assign empty = !head_valid && !skid_valid;
 

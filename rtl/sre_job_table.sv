@@ -83,20 +83,42 @@ module sre_job_table
     jt_rdata[5:0] = entry_expected[jt_rindex];
   end
 
+  // find the entries that a lower live entry of the same job hides
+  // This depends on the table alone, so the match of a stream's job needs no priority chain.
+  logic [JOB_ENTRIES-1:0] hidden;
+
+  always_comb begin
+    for (int index = 0; index < JOB_ENTRIES; index++) begin
+      hidden[index] = 1'b0;
+      for (int lower = 0; lower < index; lower++) begin
+        hidden[index] = hidden[index] | (entry_live[lower] && entry_job[lower] == entry_job[index]);
+      end
+    end
+  end
+
+  // select each bit of the expected counts that a match may return
+  // Only the job compare then lies between a stream's port and its expected count.
+  logic [COUNT_BITS-1:0][JOB_ENTRIES-1:0] expected_select;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < COUNT_BITS; bit_index++) begin
+      for (int index = 0; index < JOB_ENTRIES; index++) begin
+        expected_select[bit_index][index] = entry_live[index] && !hidden[index] && entry_expected[index][bit_index];
+      end
+    end
+  end
+
   // match every stream, lowest index first
-  logic [STREAMS-1:0][JOB_ENTRIES-1:0] hits;
-  logic [STREAMS-1:0][JOB_ENTRIES-1:0] first;
+  logic [STREAMS-1:0][JOB_ENTRIES-1:0] same_job;
 
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
       for (int index = 0; index < JOB_ENTRIES; index++) begin
-        hits[stream][index] = entry_live[index] && entry_job[index] == match_job[stream];
+        same_job[stream][index] = entry_job[index] == match_job[stream];
       end
-      first[stream] = hits[stream] & ~(hits[stream] - 1'b1);
-      match_hit[stream] = (hits[stream] != '0);
-      match_expected[stream] = '0;
-      for (int index = 0; index < JOB_ENTRIES; index++) begin
-        match_expected[stream] = match_expected[stream] | (entry_expected[index] & {COUNT_BITS{first[stream][index]}});
+      match_hit[stream] = (same_job[stream] & entry_live) != '0;
+      for (int bit_index = 0; bit_index < COUNT_BITS; bit_index++) begin
+        match_expected[stream][bit_index] = (same_job[stream] & expected_select[bit_index]) != '0;
       end
     end
   end
