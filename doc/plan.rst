@@ -37,8 +37,9 @@ Units
      - function
    * - ``sre_ingress`` (x4)
      - top
-     - Port register with skid buffer, weight check (one to four bits
-       set), job match, lane select.
+     - Port register with skid buffer, lane select. Checks the weight
+       (one to four bits set) and matches the job of each flit at the edge
+       that takes it, and keeps the results with the flit.
    * - ``sre_job_table``
      - top
      - 16 entries of valid, job ID and expected count, written over
@@ -106,10 +107,13 @@ at edge 6, against a bound of 7.
    * - edge
      - register loaded
    * - 0
-     - Ingress port register, or its skid buffer.
+     - Ingress port register, or its skid buffer, with the flit's weight
+       check (one to four bits set), its job match and the job's expected
+       count. DROP_WEIGHT, DROP_JOB and ACCEPTED count the flit at this
+       edge.
    * - 1
-     - Check register: weight check (one to four bits set), job match,
-       lane select, and the write into the bank FIFO through the arbiter.
+     - Bank FIFO, written through the arbiter by lane select. A flit that
+       failed a check leaves the port register here instead.
    * - 2
      - Bank read address into the macro.
    * - 3
@@ -459,7 +463,7 @@ The top's drain control runs a drain as follows:
    flush buffers and every egress stage and ``egr_valid``, all for four
    consecutive cycles, because a credit or a flush can be on its way for
    a cycle or two where neither side shows it.
-#. Set ``drain_done``.
+#. Clear ``drain_busy`` and set ``drain_done`` at one edge.
 
 The walk takes at least 512 cycles (a read and a write per row). With all
 1,024 entries live, each lane receives 256 DRAIN ops, each of which flushes
@@ -499,10 +503,10 @@ and data transfer:
    * - sum
      - 1,049
 
-``drain_busy`` therefore clears 1,049 cycles after the start write's
-transfer, or 1,050 after a phase wait, and ``drain_done`` sets one cycle
-later. The interface document bounds the drain at 1,070 cycles (section
-Drain), about 20 cycles over this sum.
+``drain_busy`` therefore clears and ``drain_done`` sets at one edge, 1,049
+cycles after the start write's transfer, or 1,050 after a phase wait. The
+interface document bounds the drain at 1,070 cycles (section Drain), about
+20 cycles over this sum.
 
 
 BIST sequence
