@@ -42,3 +42,6 @@ include tests/lane_hit_tag.mk
 
 # lane slot pick and flush room
 include tests/lane_pick.mk
+
+# job table match
+include tests/job_table.mk
