@@ -33,7 +33,7 @@ ci: $(CI_TARGETS)
 # The checks run after the sign-off runs, since they read the netlists, parasitics and reports that those leave.
 # Those whose constraints take the core period run once at each grade, each into a folder of its own.
 SIGNOFF_CHECKS = check-xprop check-bist check-scan-shift check-figures check-read-path check-pin-order check-lane-hit-tag \
-  check-lane-pick
+  check-lane-pick check-job-table
 SIGNOFF_GRADE_CHECKS = check-flat-timing check-top-model
 GRADE_CHECK_TARGETS = $(addprefix grade-checks-,$(SIGNOFF_GRADES))
 
