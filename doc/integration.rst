@@ -233,10 +233,9 @@ in the sorted order of their names (``araddr``, ``arready``, ``arvalid``,
 ``awaddr``, ``awready``, ``awvalid``, ``bready``, ``bresp``, ``bvalid``,
 ``rdata``, ``rready``, ``rresp``, ``rvalid``, ``wdata``, ``wready``,
 ``wstrb``, ``wvalid``), each bus lowest bit first. ``axi_clk`` and
-``axi_rst_n`` stand at 61.452 and 64.812 um, where release 1.2 had them at
-61.740 and 65.388 um. The first release run of 2.0 (6b49cdb) had
-``axi_rst_n`` at 65.484 um, 0.672 um north of where it stands now. Move
-their wires if you reuse a floorplan of either.
+``axi_rst_n`` stand at 63.276 and 65.868 um. Release 2.0 had them at 61.452
+and 64.812 um, and release 1.2 at 61.740 and 65.388 um. Move their wires if
+you reuse a floorplan of either.
 
 .. list-table::
    :header-rows: 1
@@ -254,9 +253,9 @@ their wires if you reuse a floorplan of either.
      - 0.096
    * - ``axi_clk``, ``axi_rst_n``, ``core_rst_n``
      - 3
-     - 61.452 to 65.964
+     - 63.276 to 65.964
      - M4
-     - 3.360 and 1.152
+     - 2.592 and 0.096
    * - ``test_mode``, ``scan_en``
      - 2
      - 98.988 to 99.084

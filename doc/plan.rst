@@ -1077,6 +1077,25 @@ registers instead, which costs the slot pick about 100 ps of its slack and
 leaves the lane +38.3 ps at 1 GHz (run record "Read data into the group
 counts").
 
+Release 2.1 changes the top's RTL for three rules of the interface document
+that the top testbench's runs ``drops``, ``drain`` and ``reset`` found
+broken (run record "Port rules at the ingress and CSR"). The ingress checks
+take a flit at the edge that takes it (commits 78854e2 and 87d021c), a
+drain ends with ``drain_busy`` clearing and ``drain_done`` setting at one
+edge (48e18a7), and the job table's write port is registered at the edge
+that performs the write (361c77e). The lane's RTL is unchanged.
+
+Checking at the port puts the weight count and the job match on the
+ingress input paths. After the clock tree the port reference and the port
+registers stand about 95 ps apart under the 5% derates, so of the 550 ps
+that the 450 ps input delay leaves, about 390 ps remain for logic and for
+the hold delay that the ports' minimum delay of 0 needs. The ports'
+paths therefore end at the counts of the bitmap's two halves, in
+thermometer code, and the add of the halves and the compare with the
+weight limit follow the registers, on the head's request path. The job
+table marks from its own registers each entry that a lower live entry of
+the same job hides, so that a stream's match needs no priority chain.
+
 Hold repair
 -----------
 
