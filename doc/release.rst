@@ -2,6 +2,141 @@
 Plinth-SRE releases
 =====================
 
+Release 2.1
+===========
+
+Release 2.1 is commit 76f8ca0, the 1 GHz grade with release 2.0's targets.
+It mends three rules of the interface document that the top testbench's
+runs ``drops``, ``drain`` and ``reset`` found broken on 2.0, and one step
+of the top's flow (run record "Port rules at the ingress and CSR"):
+
+- Ingress: each flit's weight check and job match are made at the edge
+  that takes it, and their results and the job's expected count travel with
+  the flit through the skid and head registers. DROP_WEIGHT, DROP_JOB and
+  ACCEPTED count at that edge. A JOB write therefore acts on no flit taken
+  before its address and data transfer, and a counter read includes the
+  flits still held behind a stalled lane or egress.
+- Drain: ``drain_busy`` clears and ``drain_done`` sets at one edge, so no
+  STATUS read shows neither.
+- CSR: the job table's index, data and strobes are registered at the edge
+  that performs the write, so an AXI reset at a core reset's release cannot
+  turn a held-back JOB write into a write of JOB[0].
+- Top flow: the electrical repair after placement and after the tree sets
+  again only the case analysis of mode ``func`` (``test_mode`` and
+  ``scan_en``), so the setup repair that follows times the collar select
+  paths, as sign-off does.
+
+The lane's RTL and layout are those of 2.0. The top's layout is new. The
+documents also settle eleven sentences of the interface document,
+integration notes and specification that left behaviour open or disagreed,
+and give the lane's ``test_mode`` waiver its true reason.
+
+Runs
+----
+
+The integration run built both levels in a clean clone at 5338c18 (4
+threads), renewed the views (957f31f) and ran ``signoff run --record`` on
+all four configurations over that build, the 900 MHz pair and the 1 GHz
+pair in two checkouts of 957f31f, 5 jobs each, then the project's own
+checks. Its rows are commit 28d4ace. The release run then ran ``make -j2
+signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=5`` and ``make handoff`` in a
+clean clone whose empty build folder ``make signoff-views`` had filled at
+5338c18. The clone then moved to 76f8ca0, which changes the views, the
+recorded rows, the job table test and documents; no stage was built again.
+The two builds' 35 hand-off files have equal sums.
+
+RELEASE_VERDICTS
+
+Figures against release 2.0
+---------------------------
+
+Timing, power, IR drop and cells are sign-off's; shares, scan and
+latencies ``make check-figures``'s; flat timing and clock gate enables
+``make check-flat-timing``'s at each grade. All are from the integration
+run, whose layout files equal the release run's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - target
+     - required
+     - release 2.1
+     - release 2.0 (ff2c912)
+   * - setup / hold, lane, 1 GHz
+     - slack >= 0
+     - +38.3 / +10.7 ps
+     - same
+   * - setup / hold, top, 1 GHz
+     - slack >= 0
+     - +22.3 / +8.3 ps
+     - +67.2 / +9.3 ps
+   * - setup / hold, lane and top, 900 MHz
+     - slack >= 0
+     - +149.3 / +10.7 ps, +133.3 / +8.3 ps
+     - +149.3 / +10.7 ps, +178.2 / +9.3 ps
+   * - flat timing, 1 GHz / 900 MHz
+     - slack >= 0
+     - +15.3 / +8.4 ps, +126.3 / +8.4 ps
+     - +33.9 / +7.3 ps, +144.9 / +7.3 ps
+   * - clock gate enables at 1 GHz, setup / hold
+     - slack >= 0
+     - lane +167.6 / +53.8 ps, top +120.8 / +31.5 ps
+     - lane +174.3 / +75.4 ps, top +98.5 / +41.2 ps
+   * - workload power, lane / strip
+     - 1 GHz <= 36.0 / 176.0 mW; 900 MHz <= 34.1 / 172.1 mW
+     - 1 GHz 33.0 / 162.5 mW; 900 MHz 30.9 / 151.8 mW
+     - 1 GHz 33.0 / 162.3 mW; 900 MHz 30.9 / 151.6 mW
+   * - static IR drop at 1 GHz, lane / top
+     - <= 1.5%
+     - 1.96 mV / 5.04 mV (0.80% of 0.63 V)
+     - 1.96 mV / 3.56 mV
+   * - placed cells, all levels
+     - <= 143,000
+     - 141,970 (4 x 25,296 + 40,786)
+     - 139,244 (4 x 25,296 + 38,060)
+   * - SLVT share, all levels (top own)
+     - <= 25% of cells
+     - 2.3% (4.3%)
+     - 2.3% (4.5%)
+   * - hold buffers, lane / top own / all levels
+     - < 10% of cell area
+     - 3.31% / 7.52% / 4.51%
+     - 3.31% / 6.55% / 4.21%
+   * - scan chains, lane / top, spread
+     - within 10%
+     - 1,500 to 1,501 / 1,629, 7.9%
+     - 1,500 to 1,501 / 1,594 to 1,595, 6.0%
+   * - latency, merge rate, BIST
+     - <= 7 and <= 10 cycles; >= 2,000 M blocks/s; < 20,000 cycles
+     - 6; 10; 2,000 at 1 GHz; 5,127 cycles
+     - same
+   * - mutants, lane / top (all, control)
+     - 85%, 70%
+     - 28 of 30, 18 of 20 / 29 of 30, 20 of 20
+     - same
+   * - coverage, lines and branches
+     - >= 90%
+     - 100% / 100%
+     - same
+
+The top's setup at 1 GHz is set by the ingress input paths: a port's
+450 ps external delay, the derated gap of about 95 ps between the port
+reference and the port registers after the tree, and the hold delay that
+the ports' minimum delay of 0 needs leave the weight counts +22.3 ps
+(``ing0_data[26]`` to ``skid_weight_halves[6]``, with 190 ps of hold cells
+and 135 ps of logic). The top grew by 2,726 placed cells, mostly hold
+cells on the check paths and the check registers, and all levels keep
+1,030 cells under the ceiling. The top's IR drop rose from 3.56 to 5.04 mV; the
+cause was not traced.
+
+The top's surviving mutant is new to this draw: mutant 14, the live flag of
+a job entry with an expected count of 0 or 16, which the locked bench never
+writes. ``make check-job-table`` (a job table bench beside the locked
+bench, in CI and after sign-off) catches it (``signoff/pending``).
+Release 2.0's top survivor, the HIT partial's tag, is mutant 26 here and
+sign-off's proof finds it equivalent at the top.
+
 Release 2.0
 ===========
 
