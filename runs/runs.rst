@@ -2,7 +2,7 @@
 Runs
 ====
 
-One row for each run that decided something. Lane 3 and top 13 to 14 are at commit 0b95c48 or its parent flow state; lane 4 and top 15 to 19 are recorded in ``second_pass.rst``; run 19 is at commit 101231e, run 20 at c8cb005 (``third_pass.rst``); run 21 at fbd7c46 (``gating_pass.rst``); trial 22a in the working tree and run 22 at e40df57 from a clean checkout (``hold_cells.rst``); the release run of 1.1 at 074a67c; lane 23, top 23, ECO 1, the release runs of 1.2 and 2.0, the recordings, the read-path trial and the second release run of 2.0 at the commits that their rows name. Timing is the flow's own at SS
+One row for each run that decided something. Lane 3 and top 13 to 14 are at commit 0b95c48 or its parent flow state; lane 4 and top 15 to 19 are recorded in ``second_pass.rst``; run 19 is at commit 101231e, run 20 at c8cb005 (``third_pass.rst``); run 21 at fbd7c46 (``gating_pass.rst``); trial 22a in the working tree and run 22 at e40df57 from a clean checkout (``hold_cells.rst``); the release run of 1.1 at 074a67c; lane 23, top 23, ECO 1, the release runs of 1.2 and 2.0, the recordings, the read-path trial, the second release run of 2.0, the ingress-check forms and the runs of 2.1 at the commits that their rows name. Timing is the flow's own at SS
 (setup) and FF (hold) with 5% derates and the specification's uncertainty,
 unless the row says sign-off. Figures that depend on the SRAM views rest on
 typical-only Liberty derated by 10% and are estimates.
@@ -454,7 +454,61 @@ typical-only Liberty derated by 10% and are estimates.
      - 0
      - 139,244 placed, all levels
      - every own check passes, ``check-read-path`` included; a second build of ff2c912 gave equal hand-off files
+   * - ingress checks, form 1 (78854e2 to 361c77e), top flow at 4 threads
+     - detailed route
+     - +56.2 place, +6.1 tree, +12.4 global route, +11.9 routed
+     - 0
+     - +10.3
+     - 0
+     - not run
+     - 
+     - stopped; checks at the port with the match's priority chain and the port valid on the check paths
+   * - ingress checks, form 2, working tree
+     - global route
+     - +70.6 place, +3.3 tree, +15.2
+     - 0
+     - +8.1
+     - 0
+     - not run
+     - 
+     - stopped; full-adder weight count limits after the tree
+   * - ingress checks, form 3, working tree
+     - global route
+     - +77.3 place, +2.9 tree, -66.4
+     - -528.7
+     - +10.6
+     - 0
+     - not run
+     - 
+     - stopped; a transport path from bank 3 to lane 3 at global route, not traced
+   * - ingress checks, form 4 (87d021c), clean clone of 5338c18
+     - GDS
+     - +55.4 place, +8.6 tree, +13.9 global route, +18.9 routed
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 40,786 placed (top)
+     - the build of the integration run below
+   * - release 2.1, integration run on the build of 5338c18 with views 957f31f, sign-off ``--record`` of all four configurations (PASS, PASS, PASS, PASS)
+     - sign-off
+     - 1 GHz: +38.3 lane, +22.3 top, flat +15.3; 900 MHz: +149.3, +133.3, flat +126.3
+     - 0
+     - +10.7 lane, +8.3 top, flat +8.4
+     - 0
+     - 0
+     - 141,970 placed, all levels
+     - every own check passes; rows in 28d4ace
+   * - release 2.1, clean clone built at 5338c18 and moved to 76f8ca0, ``make -j2 signoff SIGNOFF_ARGS=--release``, four configurations (RELEASE_ROW)
+     - sign-off
+     - the integration run's figures
+     - 0
+     - 
+     - 0
+     - 0
+     - 141,970 placed, all levels
+     - RELEASE_NOTE
 
 Records: `lane_first_pass.rst`, `top_first_pass.rst`, `bench_and_mutants.rst`, `second_pass.rst`,
 `third_pass.rst`, `extraction.rst`, `gating_pass.rst`, `hold_cells.rst`, `idle_power.rst`, `signoff_excerpts.rst`, `bist_record.rst`, `read_path.rst`, `worst_paths.rst`, `eco1.rst`,
-and for release 2.0 `lane_1g_rtl.rst`, `top_1g_rtl.rst`, `top_grid_1g.rst`, `eco_spare_reuse.rst`, `reproducible_layout.rst` and `read_path_fix.rst`.
+and for release 2.0 `lane_1g_rtl.rst`, `top_1g_rtl.rst`, `top_grid_1g.rst`, `eco_spare_reuse.rst`, `reproducible_layout.rst` and `read_path_fix.rst`, and for release 2.1 `ingress_checks.rst`.
