@@ -1777,25 +1777,27 @@ spare flop. The routed top gave the same, with 18.4 um the largest in
 stream 3. With release 1.2's grid on the 1 GHz build, 930 registers did,
 and the largest distances were 16.0 to 28.7 um.
 
-Release 2.0's layout was placed after the top's restructuring, on an
-ingress region of 60.5 x 52.4 um (60.0 x 53.3 um at 6b49cdb), for which
-the place stage chose 18 groups in a 6 x 3 grid. On the routed top of the release commit ff2c912 every one
-of the 1,044 registers has a spare of every cell within the reach of
-19 um. The medians are 5.6 to 7.9 um in stream 0, 5.6 to 6.1 um in stream 1,
-6.2 to 6.9 um in stream 2 and 5.9 to 6.8 um in stream 3, and the largest
-distances are 19.0, 13.5, 15.2 and 15.7 um (``make spare-cells`` on the
-second clean build of ff2c912, whose layout equals the release build's).
-The first release run's layout, at 6b49cdb, had four registers of stream 0
-at 19.1 to 21.1 um from one cell.
+Release 2.1's layout has an ingress region of 59.2 x 57.2 um, for which
+the place stage chose 20 groups in a 4 x 5 grid, and 1,232 ingress
+registers, since the check results travel with each flit. On its routed
+top 1,230 of them have a spare of every cell within the reach of 19 um;
+two registers of stream 0 stand 19.3 um from their nearest spare flop. The
+medians are 5.8 to 10.1 um in stream 0, 5.5 to 6.6 um in stream 1, 4.9 to
+6.4 um in stream 2 and 5.6 to 5.9 um in stream 3, and the largest
+distances are 19.3, 13.0, 16.3 and 15.2 um (``make spare-cells`` on the
+build of release 2.1's integration run, whose layout equals the release
+build's).
 
-The slack that an edit can spend is lower on that routed top than on the
-build from which the reach was derived. Its 1,052 ingress endpoints with
-less than 400 ps keep at worst 69.1 ps at SS, nine in ten of them at least
-82.4 ps and half of them 98.0 ps, for which two SLVT spares in one group
-reach 10.0 um (``make spare-reach`` on the same build). The grid still
-stands for 19 um, so an edit of two spares whose gates stand 10 to 19 um
-from their logic costs 82 to 101 ps and fits only the paths that keep that
-much. Half the registers have each spare cell within 5.6 to 7.9 um (the
+The slack that an edit can spend is much lower on that routed top than on
+the build from which the reach was derived, because the ingress paths now
+carry the weight counts and the job match. Its 3,456 ingress endpoints
+with less than 400 ps keep at worst 18.9 ps at SS, nine in ten of them at
+least 44.6 ps and half of them 267.4 ps (``make spare-reach`` on the same
+build). Two SLVT spares in one group cost 61.7 ps with no wire between
+them, so an edit of two spares fits none of the tenth of the ingress paths
+with the least slack, and the reach for two spares is 0 um. A single spare
+gate, or an edit on the half of the paths that keep 267 ps, still fits.
+Half the registers have each spare cell within 4.9 to 10.1 um (the
 medians above), and a farther spare can be reached through the group's
 INVx2 or BUFx2.
 
@@ -1838,10 +1840,10 @@ the ingress region than release 1.2.
 
 The placed cells are those of the routed levels: the 1 GHz build's lane,
 which this grid leaves as it was, and its top routed again with this grid.
-Release 2.0's layout (ff2c912) has 18 ingress groups and 37 at the top:
-481 spare cells of the top's 38,060 placed cells (1.26%), 65.48 um2, and
-the lane's 247 of 25,296 (0.98%), 1,469 of 139,244 in all levels (1.05%).
-None is in use (``make spare-cells`` on the second clean build of ff2c912).
+Release 2.1's layout has 20 ingress groups and 39 at the top: 507 spare
+cells of the top's 40,786 placed cells (1.24%), 68.80 um2, and the lane's
+247 of 25,296 (0.98%), 1,495 of 141,970 in all levels (1.05%). None is in
+use (``make spare-cells`` on the build of the integration run of 2.1).
 All levels hold 4 x 25,105 + 37,355 = 137,775 placed cells, 5,225 under the
 goal. The lane's spares take 0.25% of its 13,428 um2 die.
 
