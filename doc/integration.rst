@@ -11,17 +11,19 @@ place it in the chip and bring it up. The behaviour at the ports is
 specified in the Plinth-SRE interface document, and the design with its
 floorplan and budgets in the Plinth-SRE specification.
 
-This is release 2.0. It is one layout of both levels, closed at a
-``core_clk`` period of 1.0 ns, and that one layout is signed off at two
-grades: 1 GHz (``core_clk`` 1.0 ns) and 900 MHz (``core_clk`` 1.111 ns).
-``axi_clk`` runs at twice the core period in both. ECO 1 of release 1.2,
-which drops a flit whose bitmap has no bit set, is now part of the RTL.
-Release 1.2 (commit a7ccd05) stays the 900 MHz release with ECO 1 as a
-metal-only change, and it builds from its own commit.
+This is release 2.1 (commit 76f8ca0). It is one layout of both levels,
+closed at a ``core_clk`` period of 1.0 ns, and that one layout is signed off
+at two grades: 1 GHz (``core_clk`` 1.0 ns) and 900 MHz (``core_clk``
+1.111 ns). ``axi_clk`` runs at twice the core period in both. ECO 1 of
+release 1.2, which drops a flit whose bitmap has no bit set, is part of the
+RTL. Release 1.2 (commit a7ccd05) stays the 900 MHz release with ECO 1 as a
+metal-only change, and it builds from its own commit. Against release 2.0
+(ff2c912) the lane's RTL and layout are unchanged, and the top has new RTL
+and a new layout (Plinth-SRE releases, section Release 2.1).
 
-Figures below name the run that made them. Both runs are clean builds of
-commit ff2c912, and their routed layouts are equal, so every figure below
-is a figure of the release layout:
+Figures below come from the integration run of 2.1 unless they name
+another run. Its layout files equal the release run's, so every figure
+below is a figure of the release layout:
 
 .. list-table::
    :header-rows: 1
@@ -30,26 +32,19 @@ is a figure of the release layout:
    * - run
      - commit
      - what it ran
-   * - release run of 2.0
-     - ff2c912
+   * - integration run of 2.1
+     - 957f31f
+     - A clean build of both levels at 4 threads, with the views renewed
+       from it, then ``signoff run --record`` on all four configurations,
+       the project's own checks at both grades, ``make clock-tree``, ``make
+       spare-cells spare-reach GRADE=1g``, ``make idle-power`` at both
+       grades and ``make hold-buffers``.
+   * - release run of 2.1
+     - 76f8ca0
      - From a clean checkout with an empty build folder, ``make
-       signoff-views``, then ``make -j2 signoff SIGNOFF_ARGS=--release
-       SIGNOFF_JOBS=5`` and ``make handoff``, at 4 threads: the hand-off,
-       the sign-off of all four configurations and the project's own checks
-       at both grades.
-   * - second build of ff2c912
-     - ff2c912
-     - A second clean build of the same commit. Its 35 hand-off files,
-       routed DEF files and GDS equal the release run's byte for byte. ``make
-       clock-tree``, ``make spare-cells spare-reach GRADE=1g``, ``make
-       idle-power`` at both grades and ``make hold-buffers`` ran on it.
-
-The first release run of 2.0, at commit 6b49cdb, passed sign-off at all
-four configurations but failed ``make check-read-path``. Commit 8d2ca42
-changed the lane so that the check passes, and the top was laid out again
-on the new lane, with a hold stage after detailed routing (run record
-"Read data into the group counts"). Figures of 6b49cdb appear below only
-where something changed that you may have used.
+       signoff-views``, then ``make handoff`` and ``make -j2 signoff
+       SIGNOFF_ARGS=--release SIGNOFF_JOBS=5``. Its 35 hand-off files equal
+       the integration run's.
 
 The section Sign-off lists what was measured and what was not checked.
 
@@ -84,20 +79,16 @@ port budgets count from the clock at one of the block's registers
 ``MANIFEST`` gives the commit and the sums that ``sha256sum -c`` checks.
 GDS and SPEF files are written without dates, so two builds of one commit
 give equal sums (run record "Reproducible layout files"). The ``MANIFEST``
-of the second build of ff2c912 lists 35 files from the clean tree of
-ff2c912, with the same sums as the release run's. The release run's
-``make handoff`` came after the project's own checks, and its header marks
-the tree dirty, because ``make check-bist`` writes the run record "BIST on
-the netlists" again with the commit that it ran on. The 35 files are the
-same either way. Release 1.2's ECO'd top had hand-off folders of
-its own, which belong to that release (commit a7ccd05). Release 2.0 has no
-ECO'd top.
+of the integration run of 2.1 lists 35 files from the clean tree of
+957f31f, and the release run's lists the same 35 files with the same sums
+from the clean tree of 76f8ca0. Release 1.2's ECO'd top had hand-off
+folders of its own, which belong to that release (commit a7ccd05). Release
+2.1 has no ECO'd top.
 
-If you took the views of the first release run (6b49cdb), take them all
-again. Against 6b49cdb the lane's LEF and pin files are unchanged, and its
-Liberty models are new. The top's LEF differs in the pin ``axi_rst_n``
-alone (section Pin order), and its Liberty models are new. The SDC files of
-both levels differ only in the register that their port budgets name as
+If you took the views of release 2.0, take the top's again. The lane's
+views are unchanged. The top's LEF differs in the pins ``axi_clk`` and
+``axi_rst_n`` alone (section Pin order), and its Liberty models are new.
+Its SDC files differ only in the register that their port budgets name as
 ``-reference_pin``. That register is picked on each layout as the one
 nearest the mean clock arrival of its clock, so it changes with the layout
 while the budgets stay the same.
@@ -134,16 +125,15 @@ the power grid.
    * - ``width``
      - Extent of the pin along the edge, in um (0.024 for every pin).
 
-The files in ``views/`` were written from the routed layouts with ``make
-renew-views``, and sign-off's ``rebuilt`` check found them equal to those
-of the release run at both levels. The pin figures below are read from
-these files. Against release 1.2 only ``axi_clk`` and ``axi_rst_n`` moved,
-on the west edge, and every other pin stands where it stood. Against the
-first release run of 2.0 (6b49cdb) only ``axi_rst_n`` moved. The
-pitch is the step between neighbouring pins of a group. Where a supply
-strap stands in the way, or a pin is moved to the nearest track, the step
-changes, so a pitch is given as its usual value followed by the smallest
-and largest step in parentheses.
+The files in ``views/`` were written from the routed layouts of the
+integration run of 2.1 with ``make renew-views``, and sign-off's
+``rebuilt`` check found them equal to that build's at both levels. The pin
+figures below are read from these files. Against releases 2.0 and 1.2 only
+``axi_clk`` and ``axi_rst_n`` moved, on the west edge, and every other pin
+stands where it stood. The pitch is the step between neighbouring pins of
+a group. Where a supply strap stands in the way, or a pin is moved to the
+nearest track, the step changes, so a pitch is given as its usual value
+followed by the smallest and largest step in parentheses.
 
 Top pins
 --------
@@ -459,8 +449,8 @@ the mean arrival of the ``core_clk`` tree at both corners.
 Both levels gate their own clocks. Every register group of 8 bits or more
 that holds its value is clocked through one of the kit's ``ICGx1`` gates,
 whose enable latch is open while the clock is low. The lane has 199 gates
-over 5,927 of its 6,001 flops, and the top 315 gates over 8,829 of its
-9,567 flops, spare flops included. The test enable of every gate is
+over 5,927 of its 6,001 flops, and the top 339 gates over 9,101 of its
+9,774 flops, spare flops included. The test enable of every gate is
 ``scan_en``, so in mode ``shift`` every gate is open and every flop takes
 each shift clock, and for capture the gates follow their enables. You need
 nothing outside for this, but hold ``scan_en`` high for the whole of a
@@ -469,7 +459,7 @@ not know about the gates.
 
 ``make clock-tree`` gives the clock arrival at every register, clock gate
 and SRAM of each level from the level's own clock ports, on the routed
-layout extracted as sign-off does. On the second build of ff2c912 it gave
+layout extracted as sign-off does. In the integration run of 2.1 it gave
 (ps):
 
 .. list-table::
@@ -499,31 +489,31 @@ layout extracted as sign-off does. On the second build of ff2c912 it gave
      - 151.4
    * - ``plinth_sre``
      - SS
-     - 781.7 to 865.6
-     - 822.5 and 811.5
-     - 83.9
-     - 718.6 (547.0 to 743.6)
-     - 830.2
+     - 688.0 to 767.6
+     - 738.8 and 731.0
+     - 79.5
+     - 641.5 (425.7 to 669.3)
+     - 765.6
    * - ``plinth_sre``
      - FF
-     - 457.6 to 533.8
-     - 497.5 and 485.4
-     - 76.2
-     - 440.5 (356.6 to 459.0)
-     - 499.7
+     - 397.5 to 457.1
+     - 447.0 and 436.9
+     - 59.6
+     - 392.8 (264.3 to 412.5)
+     - 460.0
 
 The top's rows cover its own registers, gates and directory banks, not the
-lanes' registers. The top's own flops are reached about 90 to 100 ps later
-at SS than on the layout of 6b49cdb, whose means were 718.2 and 723.8 ps.
-The clock tree paths of the top's Liberty models grew with them, so balance
-your tree on the views of ff2c912.
+lanes' registers. The top's own flops are reached about 80 ps earlier at
+SS than in release 2.0, whose means were 822.5 and 811.5 ps. The clock
+tree paths of the top's Liberty models changed with them, so balance your
+tree on the views of release 2.1.
 
 A gate's clock pin is reached about 90 ps at SS before the flops behind it
-(87 ps in the lane, 93 ps in the top, taken between the means), so a
+(87 ps in the lane, 90 ps in the top, taken between the means), so a
 gate's enable has that much less of the cycle than a flop's data. ``make
 check-flat-timing`` times every enable on both levels' sign-off
-netlists and parasitics. In the release run the enables kept, in mode
-``func``:
+netlists and parasitics. In the integration run of 2.1 the enables kept,
+in mode ``func``:
 
 .. list-table::
    :header-rows: 1
@@ -536,17 +526,18 @@ netlists and parasitics. In the release run the enables kept, in mode
      - hold at FF (ps)
    * - ``sre_lane``, four lanes
      - 796
-     - +174.3
-     - +285.3
-     - +75.4
+     - +167.6
+     - +278.6
+     - +53.8
    * - ``plinth_sre``
-     - 315
-     - +98.5
-     - +209.5
-     - +50.7
+     - 339
+     - +120.8
+     - +231.8
+     - +34.8
 
-The worst setup path of the flat timing at 1 GHz is not an enable but the
-lane's FP32 adder of slot 6 (L7 to L8), with +33.9 ps in every lane.
+The worst setup path of the flat timing at 1 GHz is not an enable but an
+ingress input path, from ``ing1_data[24]`` to a weight count register of
+stream 1 (``head_weight_halves[9]``), with +15.3 ps.
 
 
 Resets
@@ -585,7 +576,7 @@ reset clears the SRAMs. The testbench's reset test (``+test=reset``) applies
 each reset at its minimum length, alone and together, from a random state,
 in mid-traffic and in each cycle of an AXI4-Lite transfer. It passed on the
 RTL and on the synthesized and final netlists in the sign-off of all four
-configurations in the release run.
+configurations in the integration run of 2.1.
 
 The constraints bound the wire from each reset port to its synchronizer to
 one core period and check no hold on it. With ``test_mode`` high each
@@ -647,22 +638,21 @@ The minimum input delays are zero and count from the clock arrival at the
 reference register, so an input path holds only by the delay that the top
 adds after that edge. The reference register's arrival moves with the loads
 on the core tree. Flat timing, which sees the lanes' own loads on the tree,
-reads the top's input paths a few picoseconds worse than the top's run
+reads the top's input paths a few picoseconds apart from the top's run
 against the lane's views, and your tree can move the arrival again.
 
 The top's flow therefore ends with a hold stage after detailed routing
 (``make top-hold``). Every register input with less than 8 ps of hold at
 FF in any mode gets one HB1xp67 delay cell beside its register, and only
-the changed nets are routed again. On the release layout the stage added
-18 cells: 16 on CSR register inputs behind the AXI4-Lite ports, one on an
-ingress register and one on a scan input in the egress. Without the stage,
-on the same lane layout, flat timing had read two CSR paths in mode
-``shift`` at -1.1 ps (run record "Read data into the group counts"). In the
-release run flat timing kept +9.3 ps of hold in modes ``func`` and
-``bist`` and +7.3 ps in mode ``shift`` at both grades. The worst path in
-``shift`` is again an AXI4-Lite input (``s_axi_wstrb[0]`` into its CSR
-register), so time the AXI4-Lite inputs for hold with your own tree and
-drivers in place.
+the changed nets are routed again (run record "Read data into the group
+counts"). On the release layout the stage added one cell, on the scan
+input of a transport register of directory bank 3, which had 3.9 ps. Flat
+timing keeps +8.4 ps of hold in all three modes at both grades. Its worst
+path runs from a transport register of bank 3 to the scan input of a
+spare flop in the north band. The worst input path is ``ing0_data[66]``
+into stream 0's skid data register, with +11.0 ps in flat timing and
++8.3 ps in the top's own sign-off, so time the inputs for hold with your
+own tree and drivers in place.
 
 Lane budgets
 ------------
@@ -701,90 +691,90 @@ least 0.60 ns on inputs and 0.55 ns on outputs.
      - ``op_*`` inputs (152 pins)
      - 600
      - 400, 511
-     - +130.1
-     - +241.1
-     - +53.4
+     - +153.3
+     - +264.3
+     - +49.5
      - 3, 0
    * - credit and idle
      - ``op_credit``, ``op_idle``
      - 550
      - 450, 561
-     - +98.1
-     - +209.1
-     - +92.7
-     - 3, 0
+     - +70.5
+     - +181.5
+     - +114.2
+     - 2, 0
    * - flush in
      - ``fl_credit``
      - 600
      - 400, 511
-     - +321.5
-     - +432.5
-     - +89.1
-     - 1, 2
+     - +514.8
+     - +625.8
+     - +80.7
+     - 1, 3
    * - flush out
      - ``fl_valid``, ``fl_data``
      - 550
      - 450, 561
-     - +178.1
-     - +289.1
-     - +20.7
-     - 1, 1
+     - +120.8
+     - +231.8
+     - +35.2
+     - 2, 1
    * - BIST in
      - ``bist_en``, ``bist_ce``, ``bist_we``, ``bist_addr``,
        ``bist_pattern``, ``bist_check``, ``bist_clear``
      - 600
      - 400, 511
-     - +135.1
-     - +246.1
-     - +60.5
-     - 3, 0
+     - +168.2
+     - +279.2
+     - +39.7
+     - 3, 1
    * - BIST out
      - ``bist_fail``
      - 550
      - 450, 561
-     - +328.8
-     - +439.8
-     - +50.9
+     - +310.5
+     - +421.5
+     - +49.6
      - 2, 0
    * - reset
      - ``rst_n``
      - 600
      - 400, 511
-     - +390.5
-     - +501.5
-     - +70.8
+     - +434.5
+     - +545.5
+     - +50.7
      - 3, 1
    * - scan in
      - ``scan_in``, ``scan_en``, ``test_mode``
      - 600
      - 9,400
-     - +6,750.5
-     - +6,750.5
-     - +103.7
+     - +6,818.7
+     - +6,818.7
+     - +106.1
      - 3, 0
    * - scan out
      - ``scan_out``
      - 550
      - 9,450
-     - +6,775.1
-     - +6,775.1
-     - +160.6
+     - +6,794.5
+     - +6,794.5
+     - +142.4
      - 3, 0
 
 The slacks come from the flat timing of both levels with their extracted
-parasitics in the release run, at each grade on that grade's sign-off
-netlists and parasitics (``make check-flat-timing GRADE=1g`` and
+parasitics in the integration run of 2.1, at each grade on that grade's
+sign-off netlists and parasitics (``make check-flat-timing GRADE=1g`` and
 ``GRADE=900m``). Each is the worst over the four lanes of the paths that
 pass a pin of the interface on a lane instance, and the last column names
 the lane of the worst setup and the worst hold path. Hold does not change
 with the grade. The rows give mode ``func``, and mode ``bist`` gives the
-same figures but for the BIST inputs' hold (+64.7 ps, lane 0). The scan
+same figures but for the BIST inputs' hold (+42.9 ps, lane 0). The scan
 pins carry data only in mode ``shift``, so their rows give that mode, at
 the 10 ns shift period of both grades. In ``func`` the top bounds its scan
 ports to one shift period and checks no hold on them, and ``scan_en`` and
 ``test_mode`` are held constant in every mode, so no path passes them. At
-1 GHz the credit and idle outputs keep the least setup slack, +98.1 ps on
-lane 3, the farthest from the west end.
+1 GHz the credit and idle outputs keep the least setup slack, +70.5 ps on
+lane 2.
 
 ``make check-flat-timing`` prints this table for every mode and writes it,
 with the start and end of each worst path, to
@@ -816,53 +806,50 @@ lanes' pins and to the top's cells. Nothing of the 3% is left for your
 grid, so budget its drop to the M7 pins at chip level. Sign-off computes
 the drop at its typical corner, whose supply is 0.7 V, on the workload at
 the grade's clock, and the top counts each lane at the power of the lane's
-own run at the same grade. All figures are estimates, because the SRAM
-views are typical only.
+own run at the same grade. The figures are those of the integration run
+of 2.1, and all of them are estimates, because the SRAM views are typical
+only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 12 18 18 22 10
+   :widths: 24 14 20 18 24
 
    * - level
      - grade
      - power on the workload
      - static IR drop
      - share of 0.7 V and of 0.63 V
-     - run
    * - ``sre_lane``
      - 1 GHz
      - 33.0 mW
      - 1.96 mV
      - 0.28% and 0.31%
-     - release
    * - ``sre_lane``
      - 900 MHz
      - 30.9 mW
      - 1.77 mV
      - 0.25% and 0.28%
-     - release
    * - whole strip, lanes by their own run
      - 1 GHz
-     - 162.3 mW
-     - 3.56 mV in the top
-     - 0.51% and 0.57%
-     - release
+     - 162.5 mW
+     - 5.04 mV in the top
+     - 0.72% and 0.80%
    * - whole strip, lanes by their own run
      - 900 MHz
-     - 151.6 mW
-     - 3.34 mV in the top
-     - 0.48% and 0.53%
-     - release
+     - 151.8 mW
+     - 4.54 mV in the top
+     - 0.65% and 0.72%
 
-The two levels' drops add to 5.52 mV at 1 GHz, 0.88% of 0.63 V. In the
+The two levels' drops add to 7.00 mV at 1 GHz, 1.11% of 0.63 V. In the
 lane the worst drop lies at a leaf clock buffer at (62.32, 65.07) um. In
-the top it lies at the supply pins of lane 0 for VDD, at
-(167.99, 56.52) um, and of lane 3 for VSS.
+the top it lies in the west end, for VDD at a head data register of
+ingress stream 0 at (28.43, 85.59) um, and for VSS at a buffer of the
+``core_clk`` tree at (79.27, 80.46) um.
 
 At rest, with the ingress enabled and no traffic, a lane draws 26.7 mW and
-the strip 129.6 mW at 1 GHz, and 25.3 and 122.1 mW at 900 MHz, most of it
+the strip 129.9 mW at 1 GHz, and 25.3 and 122.5 mW at 900 MHz, most of it
 in the SRAMs, whose views charge every clock edge. These come from ``make
-idle-power`` at each grade on the second build of ff2c912. Release 1.2 drew
+idle-power`` at each grade in the integration run of 2.1. Release 1.2 drew
 25.2 and 121.6 mW at 900 MHz (run record "Idle power").
 
 
@@ -872,10 +859,10 @@ Scan
 Every flop is on one of 22 scan chains between ``scan_in[k]`` and
 ``scan_out[k]``. Chains 0 to 15 are the lanes' own, bit 4l+c being chain c
 of lane l, and chains 16 to 21 are the top's. In the 1 GHz sign-off
-netlists of the release run each lane chain holds 1,500 to 1,501 flops
-and each top chain 1,594 to 1,595, spare flops included (19 in each lane,
-37 in the top), so a full load takes 1,595 shifts, 15.95 us at 100 MHz. The
-spread is 6.0% of the longest chain. Every scan flop's QN drives the next
+netlists of the integration run of 2.1 each lane chain holds 1,500 to 1,501
+flops and each top chain 1,629, spare flops included (19 in each lane, 39
+in the top), so a full load takes 1,629 shifts, 16.29 us at 100 MHz. The
+spread is 7.9% of the longest chain. Every scan flop's QN drives the next
 flop's SI, so each flop inverts the shifted data, and your patterns must
 allow for that.
 
@@ -886,9 +873,9 @@ pins must be low. The top's chains put their ``axi_clk`` flops first, so a
 chain changes clock port at most once, and the one chain that does so
 passes through a lock-up latch. The tester gets 2.0 ns of the 10 ns shift
 period on every port, in and out, at both grades. ``make check-scan-shift``
-shifted through all 22 chains of the same netlists in the release run,
-with the clock gates in, and every chain gave its traced length with no
-wrong bit.
+shifted through all 22 chains of the same netlists in the integration run
+of 2.1, with the clock gates in, and every chain gave its traced length
+with no wrong bit.
 
 
 Memory BIST
@@ -946,9 +933,9 @@ A run takes 5,127 core cycles, 5.1 us at 1 GHz and 5.7 us at 900 MHz,
 against a limit of 20,000. The testbench measured that length in the
 sign-off of every configuration (``+test=bist``, read by ``make
 check-figures``), and ``make check-bist`` read the same value from
-BIST_CYCLES on the 1 GHz sign-off netlists of the release run. In that
-check, with the polling of STATUS over AXI4-Lite, ``bist_done`` was seen
-5,140 core cycles after the start was written.
+BIST_CYCLES on the 1 GHz sign-off netlists of the integration run of 2.1.
+In that check, with the polling of STATUS over AXI4-Lite, ``bist_done`` was
+seen 5,140 core cycles after the start was written.
 
 While a run goes on, the ingress streams stay closed and no egress flit is
 sent. A run leaves:
@@ -979,29 +966,28 @@ the result once the slave is out of reset.
      - Sums macro m of lane l (``fakeram_256x64``), m = 0 to 3.
 
 ``make check-bist`` runs BIST over AXI4-Lite on the signed-off netlists
-(the synthesized ones before sign-off), once with every macro clean and then
-once for each macro with bit 5 of every row of that macro stuck at 0, and
-prints the result per macro. ``BIST_FAULTS`` selects the faulty macros by their
-BIST_FAIL bits (all by default, or a list such as 13). In the release run
-the clean run passed every macro, and each of the 24 faulty runs failed
-its own macro alone.
+(the synthesized ones before sign-off), once with every macro clean and
+then once for each macro with bit 5 of every row of that macro stuck at 0,
+and prints the result per macro. ``BIST_FAULTS`` selects the faulty macros
+by their BIST_FAIL bits (all by default, or a list such as 13). In the
+integration run of 2.1 the clean run passed every macro, and each of the 24
+faulty runs failed its own macro alone.
 
 
 Sign-off
 ========
 
-The release run of 2.0 signs off the one build in four configurations:
+The integration run of 2.1 signs off the one build in four configurations:
 ``sre_lane`` and ``plinth_sre`` at 900 MHz against the requirements'
 limits, and ``sre_lane_1g`` and ``plinth_sre_1g`` at 1 GHz against the
 grade's own limits. Each top configuration counts the lanes by the lane's
-run at the same grade, and ``record`` compares every figure with the rows
-that a recorded run of the lane change wrote (commit 3e9f9b3, before the
-hold stage). The verdicts were::
+run at the same grade. The run used ``--record``, so ``record`` wrote every
+figure to the run table instead of comparing it. The verdicts were::
 
-   SIGNOFF PASS sre_lane_1g: 30 passed; not applicable: frozen, antenna, levels, faults
-   SIGNOFF PASS sre_lane: 30 passed; not applicable: frozen, antenna, levels, faults
-   SIGNOFF PASS plinth_sre: 31 passed; not applicable: frozen, antenna, faults
-   SIGNOFF PASS plinth_sre_1g: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS sre_lane: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS plinth_sre: 30 passed; not applicable: frozen, antenna, faults, record
+   SIGNOFF PASS sre_lane_1g: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS plinth_sre_1g: 30 passed; not applicable: frozen, antenna, faults, record
 
 The figures of each configuration were:
 
@@ -1027,34 +1013,34 @@ The figures of each configuration were:
      - 33.0 mW, 1.96 mV
      - As at 900 MHz.
    * - ``plinth_sre``
-     - +178.2 ps
-     - +9.3 ps
-     - 151.6 mW, 3.34 mV
-     - Setup from the port ``ing3_data[63]`` to stream 3's head data
-       register. Hold from an entry register of the egress flush buffer
-       of lane 3 to the scan input of the next.
+     - +133.3 ps
+     - +8.3 ps
+     - 151.8 mW, 4.54 mV
+     - Setup from the port ``ing0_data[26]`` to a weight count register of
+       stream 0's skid register (``skid_weight_halves[6]``). Hold from the
+       port ``ing0_data[66]`` to stream 0's skid data register.
    * - ``plinth_sre_1g``
-     - +67.2 ps
-     - +9.3 ps
-     - 162.3 mW, 3.56 mV
+     - +22.3 ps
+     - +8.3 ps
+     - 162.5 mW, 5.04 mV
      - As at 900 MHz.
 
-Against the first release run (6b49cdb) the lane lost 33.9 ps of setup
-slack at both grades, because its layout changed with the group counts
-(run record "Read data into the group counts"), and its worst path is
-still in an FP32 adder. The top gained 25.6 ps of setup, and its hold rose
-from +8.1 to +9.3 ps with the hold stage.
+The lane's layout and figures are the same as in release 2.0. The top
+keeps 44.9 ps less setup slack than there at both grades, because the
+ingress checks now end the port paths (run record "Port rules at the
+ingress and CSR"), and 1.0 ps less hold. Sign-off's RTL check proves every
+compare point of both levels.
 
-``make signoff`` then ran the project's own checks on the same build, those
-that take a grade at both grades. Every check passed, and ``make
-signoff`` ended with exit status 0.
+The project's own checks then ran on the same build, those that take a
+grade at both grades, and every one passed. The job table bench (``make
+check-job-table``) was added after 957f31f, so it did not run there.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - check
-     - result in the release run
+     - result in the integration run of 2.1
    * - four-state reset (``make check-xprop``)
      - Pass on the RTL and on the synthesized netlists, 928 cycles through
        power-on and each reset alone with no unknown sample of a control
@@ -1065,12 +1051,13 @@ signoff`` ended with exit status 0.
    * - scan shift (``make check-scan-shift``)
      - Pass, all 22 chains.
    * - figure targets (``make check-figures``)
-     - Pass at both grades. Placed cells of all levels 139,244
-       (4 x 25,296 + 38,060) against a ceiling of 143,000. Hold buffers
-       take 6.53% of the top's own cell area, 3.31% of the lane's and 4.20%
-       of all levels'. SLVT cells are 2.3% of all levels' cells. The final
-       lane utilization is 54.6% with the spares in. Latency is 6 cycles
-       from ingress port to lane port and 10 from lane port to write-back.
+     - Pass at both grades. Placed cells of all levels 141,970
+       (4 x 25,296 + 40,786) against a ceiling of 143,000. Hold buffers,
+       the cell of the top's hold stage included, take 7.52% of the top's
+       own cell area, 3.31% of the lane's and 4.51% of all levels'. SLVT
+       cells are 2.3% of all levels' cells. The final lane utilization is
+       54.6% with the spares in. Latency is 6 cycles from ingress port to
+       lane port and 10 from lane port to write-back.
    * - pin order (``make check-pin-order``)
      - Pass at both levels.
    * - lane benches of the HIT tag and the slot pick (``make
@@ -1078,30 +1065,28 @@ signoff`` ended with exit status 0.
      - Pass on the lane RTL, and each fails on its mutants.
    * - flat timing of both levels (``make check-flat-timing GRADE=1g`` and
        ``GRADE=900m``)
-     - Pass in all three modes at both grades. Setup +33.9 ps at 1 GHz and
-       +144.9 ps at 900 MHz, hold +9.3 ps in modes ``func`` and ``bist``
-       and +7.3 ps in mode ``shift``, and every clock gate enable met
-       (section Clocks).
+     - Pass in all three modes at both grades. Setup +15.3 ps at 1 GHz and
+       +126.3 ps at 900 MHz, hold +8.4 ps in every mode, and every clock
+       gate enable met (section Clocks).
    * - top model (``make check-top-model``, both grades)
      - Pass. The top's Liberty model gives every port group's slack within
        5 ps above and 10 ps below the flat timing, and it reads at most
-       3.1 ps less than flat.
+       3.3 ps less than flat.
    * - SRAM read paths (``make check-read-path``)
      - Pass. Every read data bit of the 24 macros drives its first
        register with no cell between.
 
-The hold buffer shares of ``make check-figures`` at ff2c912 leave out the
-18 delay cells of the top's hold stage, which its script did not yet
-count. With them the top has 5,848 hold cells over 415.8 um2 (``make
-hold-buffers`` of commit b8732bc on the release layout), 6.55% of its own
-cell area of 6,350 um2 and 4.21% of all levels'.
+``make hold-buffers`` counts 7,178 hold buffers over 496.4 um2 in the
+top, the cell of the hold stage included, and 1,666 over 136.3 um2 in the lane.
+Of the top's, 2,492 delay the data inputs of the ingress skid and head
+registers.
 
 The thinnest margins of the release are these. At 1 GHz flat timing keeps
-+33.9 ps of setup, on the lane's adder path in every lane, and the lane's
-own sign-off +38.3 ps on the same path. The top keeps +67.2 ps, on an
-ingress input path. Flat timing keeps +7.3 ps of hold in mode ``shift``,
-on the AXI4-Lite input ``s_axi_wstrb[0]`` into its CSR register (section
-Port budgets).
++15.3 ps of setup and the top's own sign-off +22.3 ps, both on ingress
+input paths into the weight count registers. The lane's own sign-off keeps
++38.3 ps, on its adder path. Flat timing keeps +8.4 ps of hold in every
+mode, on the scan input of a spare flop in the north band (section Port
+budgets).
 
 These were not checked, and you must cover them at chip level where they
 matter:
@@ -1114,15 +1099,11 @@ matter:
   judged 36 of the lane's 144 windows and 195 of the top's 975, and the
   other windows were not checked. The DRC does not judge the rules whose
   markers stock blocks of the kit also show, 11 rules with 14,852 markers
-  in the lane and 13 rules with 115,169 markers at the top. The SRAM
+  in the lane and 13 rules with 117,063 markers at the top. The SRAM
   macros are empty cells in the GDS.
 - The kit has no antenna rules, so sign-off's antenna check did not apply.
 - Power rests on activity from a simulation without cell delays, so glitch
   power is left out.
-- Sign-off's RTL check proves every compare point of the lane. At the top,
-  2 of the 29,749 compare points (``drop_job`` of ingress stream 1 and
-  ``drop_weight`` of stream 3) rest on 64 random runs of 20,000 cycles,
-  not on a proof.
 
 
 Metal-only ECO
@@ -1136,7 +1117,7 @@ Release 1.2 made ECO 1 this way, which drops flits whose bitmap has no bit
 set (run record "ECO 1, empty bitmaps dropped"). ECO 1 is now in the RTL,
 so the build no longer makes it, and its patch, its sign-off configuration
 and its make targets have left the build. Its scripts stay as the method
-for the next metal-only ECO on the routed top of 2.0, driven by an edit
+for the next metal-only ECO on the routed top of 2.1, driven by an edit
 list (`Making an ECO`_). Because that top serves both grades, an ECO on it
 must fit the setup slack at 1 GHz and be signed off at each grade that you
 use.
@@ -1188,9 +1169,9 @@ of one of the region's own cells, so they stand where the logic is and
 never on a macro or in an empty channel. The ingress region has as many
 groups as keep its logic within the reach of a spare, 19 um at the 1.0 ns
 core period (`Judging an ECO's paths`_). The place stage sizes that grid
-from the box of the ingress cells, which gave 18 groups on a 6 x 3 grid over
-60.5 x 52.4 um in the release run. The other regions keep release 1.2's
-counts (specification, section Placement of the groups).
+from the box of the ingress cells, which gave 20 groups on a 4 x 5 grid
+over 59.2 x 57.2 um on the release layout. The other regions keep release
+1.2's counts (specification, section Placement of the groups).
 
 .. list-table::
    :header-rows: 1
@@ -1203,7 +1184,7 @@ counts (specification, section Placement of the groups).
      - where
    * - ``plinth_sre``
      - ``ingress``
-     - 18
+     - 20
      - SLVT
      - Among the ingress registers and checks (``g_ingress*``) in the west
        end.
@@ -1243,7 +1224,7 @@ databases that ``SPARE_LANE_DB`` and ``SPARE_TOP_DB`` name) by cell and
 region, lists the spares in use, stops if a spare flop is off the clock or
 a chain, and gives for each ingress register of the top the distance to
 the nearest spare of each cell, with the count of registers that have
-every cell within the reach. On the second build of ff2c912 it gave:
+every cell within the reach. In the integration run of 2.1 it gave:
 
 .. list-table::
    :header-rows: 1
@@ -1262,20 +1243,17 @@ every cell within the reach. On the second build of ff2c912 it gave:
      - 33.52
      - 0
    * - ``plinth_sre`` own
-     - 37
-     - 481
-     - 1.26% of 38,060
-     - 65.48
+     - 39
+     - 507
+     - 1.24% of 40,786
+     - 68.80
      - 0
 
-Every spare flop is on the clock and on a chain. Because a spare flop is
-not kept, repair resized three of the north band's to one SDFHx3 and two
-SDFHx4, which serve as spares all the same. Every one of the 1,044 ingress
-registers has a spare of every cell within the reach of 19 um. The largest
-distance is 19.0 um, from a register of stream 0 to its nearest spare
-flop. On the layout of 6b49cdb four registers of stream 0 stood 19.1 to
-21.1 um from one cell. The Manhattan distances from the ingress registers
-to the nearest spare of each cell were:
+Every spare flop is on the clock and on a chain. Of the 1,232 ingress
+registers, 1,230 have a spare of every cell within the reach of 19 um. The
+other two, of stream 0, stand up to 19.3 um from their nearest spare flop.
+The Manhattan distances from the ingress registers to the nearest spare of
+each cell are:
 
 .. list-table::
    :header-rows: 1
@@ -1285,17 +1263,17 @@ to the nearest spare of each cell were:
      - medians over the 13 cells (um)
      - largest (um)
    * - 0
-     - 5.6 to 7.9
-     - 19.0
+     - 5.8 to 10.1
+     - 19.3
    * - 1
-     - 5.6 to 6.1
-     - 13.5
+     - 5.5 to 6.6
+     - 13.0
    * - 2
-     - 6.2 to 6.9
-     - 15.2
+     - 4.9 to 6.4
+     - 16.3
    * - 3
-     - 5.9 to 6.8
-     - 15.7
+     - 5.6 to 5.9
+     - 15.2
 
 A spare is in use once an ECO has connected it, whatever that ECO named
 its nets: a combinational spare when one of its inputs has left its
@@ -1362,24 +1340,22 @@ own distance. Judge the paths at 1 GHz, which covers 900 MHz as well,
 since every path keeps 111 ps more there.
 
 The reach was set on the routed 1 GHz top of commit 0d0b9d3, where nine in
-ten of the ingress paths kept at least 101.9 ps and the worst 67.5 ps
-(95.6 ps and 57.2 ps once routed again with the ingress groups of the
-reach), in the run record "Spares in use, and the ECO method again".
-The release layout keeps less. ``make spare-reach`` on the second build of
-ff2c912 timed the 1,052 ingress endpoints that have less than 400 ps of
-setup slack at SS. The worst of them keeps 69.1 ps, nine in ten keep at
-least 82.4 ps and half keep 98.0 ps. For 82.4 ps two SLVT spares in one
-group reach only 10.0 um, and at 10 um an edit of two, three and four such
-gates costs 82.3, 105.4 and 134.2 ps. The grid still stands for 19 um, so
-an edit whose spares stand 10 to 19 um from their logic costs 82 to 101 ps
-and fits only the paths that keep that much (specification, section Reach
-of a spare). Half the ingress registers have each spare cell within 5.6 to
-7.9 um (the medians above). The top's worst setup slack at 1 GHz is
-+67.2 ps, on the input path from ``ing3_data[63]`` to stream 3's head data
-register (``plinth_sre_1g`` sign-off, release run). Two SLVT spares fit
-that path only beside its logic, since they cost 61.7 ps at 0 um and
-72.2 ps at 5 um. A fix whose paths keep less than its cost needs nearer
-spares, fewer gates or a new base.
+ten of the ingress paths kept at least 101.9 ps and the worst 67.5 ps (95.6
+ps and 57.2 ps once routed again with the ingress groups of the reach), in
+the run record "Spares in use, and the ECO method again". The release
+layout keeps much less. ``make spare-reach`` in the integration run of 2.1
+timed the 3,456 ingress endpoints that have less than 400 ps of setup slack
+at SS. The worst of them keeps 18.9 ps, nine in ten keep at least 44.6 ps
+and half keep 267.4 ps. Two SLVT spares cost 61.7 ps even beside their
+logic, so for 44.6 ps they have no reach at all. The grid still stands for
+19 um, where the same edit costs 100.9 ps, so an edit fits only the paths
+that keep its cost at its own distance (specification, section Reach of a
+spare). Half the ingress registers have each spare cell within 4.9 to 10.1
+um (the medians above). The top's worst setup slack at 1 GHz is +22.3 ps,
+on the input path from ``ing0_data[26]`` to a weight count register of
+stream 0 (``plinth_sre_1g`` sign-off), and no edit of spares fits that
+path. A fix whose paths keep less than its cost needs nearer spares, fewer
+gates or a new base.
 
 Held layers
 -----------
@@ -1491,14 +1467,15 @@ stage finds ECO 1's 11 spares in use and takes none of them, and fails its
 check when the skip is turned off (``ECO_SKIP_USED=0``) (run record
 "Spares in use, and the ECO method again").
 
-The same demo edit list (``eco/spare_reuse_demo.json``, ECO 1's four
-edits) was tried on release 2.0's base with ``make eco-gds`` on the build
-of commit ff2c912. The edit stage chose its spares and then stopped,
+The demo edit list (``eco/spare_reuse_demo.json``, ECO 1's four edits)
+names nets of the top's netlist before release 2.1, so run the ECO targets
+with it at commit b4b1e2a, the last commit on release 2.0's layout. There,
+on release 2.0's base, ``make eco-gds`` chose its spares and then stopped,
 because a net that the edits change (``_12820_``) is wired on M6 and M7,
 which the method holds. Three of the four edits would also have missed
 setup there (-137.9, -83.3 and -25.2 ps on estimated wires), since ECO 1
 is already in the RTL and its old edits no longer fit the logic. An ECO on
-the 2.0 base must therefore change nets that stay below M6, or let its
+a routed base must therefore change nets that stay below M6, or let its
 route stage take those layers and drop M6 to M7 from ``[frozen]``.
 
 Hand-off of an ECO'd top
@@ -1510,12 +1487,13 @@ three corners, and ``build/handoff/views/plinth_sre_eco/`` its LEF, Liberty
 at the three corners, an SDC for each mode and grade
 (``plinth_sre_MODE_GRADE.sdc``, as the base's) and the three pin order
 files. Each SDC is checked at SS and FF on the ECO's netlist with the
-grade's core period. The demo edit list cannot make an ECO'd top on the
-2.0 base (above), so the rule was run with the base's own routed top
-standing in for one: its six SDC files equal the base's line for line.
-The files have the same names as the base's, since the module is still ``plinth_sre``, so take one set or the other into
-the chip. The lane's files are those of the base. The LEF and the pin files
-must stay equal to the base's in ``views/plinth_sre``, because the ECO keeps
-outline, pins and pin order, and the ECO's sign-off configuration should
-compare them, as ECO 1's did with ``[[rebuilt]]`` entries. The ECO'd top of
-ECO 1 and its hand-off folders belong to release 1.2 (commit a7ccd05).
+grade's core period. The demo edit list cannot make an ECO'd top on release
+2.0's base (above), so the rule was run there with the base's own routed
+top standing in for one: its six SDC files equal the base's line for line.
+The files have the same names as the base's, since the module is still
+``plinth_sre``, so take one set or the other into the chip. The lane's
+files are those of the base. The LEF and the pin files must stay equal to
+the base's in ``views/plinth_sre``, because the ECO keeps outline, pins and
+pin order, and the ECO's sign-off configuration should compare them, as ECO
+1's did with ``[[rebuilt]]`` entries. The ECO'd top of ECO 1 and its
+hand-off folders belong to release 1.2 (commit a7ccd05).
