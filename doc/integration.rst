@@ -41,10 +41,11 @@ below is a figure of the release layout:
        grades and ``make hold-buffers``.
    * - release run of 2.1
      - 76f8ca0
-     - From a clean checkout with an empty build folder, ``make
-       signoff-views``, then ``make handoff`` and ``make -j2 signoff
-       SIGNOFF_ARGS=--release SIGNOFF_JOBS=5``. Its 35 hand-off files equal
-       the integration run's.
+     - A clean clone whose empty build folder ``make signoff-views``
+       filled at 5338c18, moved to 76f8ca0 with no stage built again, then
+       ``make -j2 signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=5`` and
+       ``make handoff``. Its 35 hand-off files equal the integration
+       run's.
 
 The section Sign-off lists what was measured and what was not checked.
 
