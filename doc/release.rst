@@ -45,7 +45,21 @@ clean clone whose empty build folder ``make signoff-views`` had filled at
 recorded rows, the job table test and documents; no stage was built again.
 The two builds' 35 hand-off files have equal sums.
 
-RELEASE_VERDICTS
+::
+
+   SIGNOFF PASS sre_lane_1g: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS sre_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS plinth_sre: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS plinth_sre_1g: 31 passed; not applicable: frozen, antenna, faults
+
+Every own check passed on the release build: ``check-xprop``,
+``check-bist``, ``check-scan-shift``, ``check-figures``,
+``check-read-path``, ``check-pin-order``, ``check-lane-hit-tag``,
+``check-lane-pick`` and ``check-job-table``, and ``check-flat-timing`` and
+``check-top-model`` at both grades. The release build's 35 hand-off files
+equal the integration run's. The final ``MANIFEST`` header names
+``runs/bist_record.rst`` as changed, because ``check-bist`` writes it in
+the checkout during the run.
 
 Figures against release 2.0
 ---------------------------

@@ -499,15 +499,15 @@ typical-only Liberty derated by 10% and are estimates.
      - 0
      - 141,970 placed, all levels
      - every own check passes; rows in 28d4ace
-   * - release 2.1, clean clone built at 5338c18 and moved to 76f8ca0, ``make -j2 signoff SIGNOFF_ARGS=--release``, four configurations (RELEASE_ROW)
+   * - release 2.1, clean clone built at 5338c18 and moved to 76f8ca0, ``make -j2 signoff SIGNOFF_ARGS=--release``, four configurations (PASS, PASS, PASS, PASS)
      - sign-off
      - the integration run's figures
      - 0
-     - 
+     - +10.7 lane, +8.3 top, flat +8.4
      - 0
      - 0
      - 141,970 placed, all levels
-     - RELEASE_NOTE
+     - every own check passes; its 35 hand-off files equal the integration run's
 
 Records: `lane_first_pass.rst`, `top_first_pass.rst`, `bench_and_mutants.rst`, `second_pass.rst`,
 `third_pass.rst`, `extraction.rst`, `gating_pass.rst`, `hold_cells.rst`, `idle_power.rst`, `signoff_excerpts.rst`, `bist_record.rst`, `read_path.rst`, `worst_paths.rst`, `eco1.rst`,
