@@ -1083,7 +1083,7 @@ broken (run record "Port rules at the ingress and CSR"). The ingress checks
 take a flit at the edge that takes it (commits 78854e2 and 87d021c), a
 drain ends with ``drain_busy`` clearing and ``drain_done`` setting at one
 edge (48e18a7), and the job table's write port is registered at the edge
-that performs the write (361c77e). The lane's RTL is unchanged.
+that performs the write (361f4e9). The lane's RTL is unchanged.
 
 Checking at the port puts the weight count and the job match on the
 ingress input paths. After the clock tree the port reference and the port

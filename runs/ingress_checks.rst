@@ -27,7 +27,7 @@ left the settle state, and the CSR's flag set one edge later. The pulse is
 now the settle state's exit condition, so ``drain_busy`` clears and
 ``drain_done`` sets at one edge.
 
-JOB write at a core reset's release (361c77e). The job table's index, data
+JOB write at a core reset's release (361f4e9). The job table's index, data
 and strobes were wires from the AXI-domain request registers, read one core
 edge after the edge that performs the write. An AXI reset acting at that
 edge cleared the word address first, and the write went to JOB[0]. They are
