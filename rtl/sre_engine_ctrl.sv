@@ -180,13 +180,19 @@ module sre_engine_ctrl
   assign ingress_open = ingress_enable && !clear_active && drain_state == DRAIN_IDLE && !drain_accept
                         && !bist_active && !bist_running;
 
+  // Raise STATUS.ingress_open at the edge at which the streams open, where clear_busy or drain_busy clears.
+  // Drop it one edge after they close, because a drain start closes them one edge before drain_busy rises.
+  logic ingress_open_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ingress_open_status <= 1'b0;
+      ingress_open_q <= 1'b0;
     end else begin
-      ingress_open_status <= ingress_open;
+      ingress_open_q <= ingress_open;
     end
   end
+
+  assign ingress_open_status = ingress_open || ingress_open_q;
 
   // arm the checks once reset has been held for 8 cycles
   // Until then the reset itself may still carry power-up values of the synchronizer and the registers behind

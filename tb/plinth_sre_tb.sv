@@ -2023,6 +2023,7 @@ module plinth_sre_tb;
       check_counters("drain");
       check_reads("drain");
       run_drain_end(jobs[0]);
+      run_drain_open(jobs[0]);
     endtask
 
     // The end of a drain clears drain_busy and sets drain_done at one edge,
@@ -2060,6 +2061,41 @@ module plinth_sre_tb;
       end
       settle("drain ends");
       set_ctrl(CTRL_INGRESS_ENABLE);
+    endtask
+
+    // A write of ingress_enable 1 during a drain opens the streams when the
+    // drain ends, and the first STATUS read without drain_busy shows
+    // drain_done and ingress_open. STATUS is polled back to back from a
+    // start that moves by an AXI cycle from drain to drain.
+    static task automatic run_drain_open(logic [7:0] job);
+      logic [31:0] status;
+      longint unsigned start;
+      int gaps;
+
+      gaps = 0;
+      set_job(0, 1'b1, job, 6'd4);
+      for (int k = 0; k < 12 && gaps == 0; k++) begin
+        set_ctrl(CTRL_INGRESS_ENABLE);
+        send(0, make_flit(pick_bits(32'h00FF_0000, 2), int_values(), make_addr(0, 255, 3 + k), job));
+        wait_sent(1000);
+        repeat (40) @(negedge core_clk);
+        start_drain(1'b1, 8'd0);
+        set_ctrl(CTRL_INGRESS_ENABLE);
+        repeat (2 * k) @(negedge core_clk);
+        start = cycle;
+        do begin
+          reg_read(REG_STATUS, status);
+        end while (status[ST_DRAIN_BUSY] === 1'b1 && cycle - start < 4000);
+        if (status[ST_DRAIN_DONE] !== 1'b1 || status[ST_INGRESS_OPEN] !== 1'b1) begin
+          fail($sformatf("drain end: STATUS %h in the first read without drain_busy, with ingress_enable written 1 during the drain: expected drain_done and ingress_open",
+                         status));
+          gaps++;
+        end
+        model_drain(1'b1, 8'd0);
+        expect_all(model_out);
+      end
+      settle("drain ends with ingress_enable 1");
+      note("drains end with ingress_open in the first read without drain_busy");
     endtask
 
     // Read the whole low register space and the job table. Unmapped words
@@ -2757,6 +2793,7 @@ module plinth_sre_tb;
       reg_expect(REG_ID, ID_VALUE, "ID after the test mode resets");
       note("both resets pass the synchronizers in test mode");
       run_reset_release();
+      run_clear_open();
     endtask
 
     // A JOB write that a core reset holds back is performed at the first edge
@@ -2824,6 +2861,34 @@ module plinth_sre_tb;
       set_job(7, 1'b0, 8'h00, 6'd0);
       repeat (OPEN_LIMIT) @(negedge core_clk);
       check_reset_values("after writes cut at the core reset's release");
+    endtask
+
+    // With CTRL at its reset value the streams open when the directory clear
+    // ends, and the first STATUS read without clear_busy shows ingress_open.
+    // The core reset is released on both phases of axi_clk, and STATUS is
+    // polled back to back from a start that moves by an AXI cycle.
+    static task automatic run_clear_open();
+      logic [31:0] status;
+      longint unsigned start;
+      int gaps;
+
+      gaps = 0;
+      for (int k = 0; k < 20 && gaps == 0; k++) begin
+        pulse_core_reset(CORE_RESET_MIN + k % 2, "core reset before a clear end", 1'b0, 1'b0);
+        repeat (CLEAR_CYCLES - 80 + 2 * (k / 2)) @(negedge core_clk);
+        start = cycle;
+        do begin
+          reg_read(REG_STATUS, status);
+        end while (status[ST_CLEAR_BUSY] === 1'b1 && cycle - start < 1000);
+        if (status[ST_INGRESS_OPEN] !== 1'b1) begin
+          fail($sformatf("clear end: STATUS %h in the first read without clear_busy, with CTRL at its reset value: expected ingress_open",
+                         status));
+          gaps++;
+        end
+      end
+      repeat (OPEN_LIMIT) @(negedge core_clk);
+      check_reset_values("after clear ends");
+      note("clears end with ingress_open in the first read without clear_busy");
     endtask
 
     // run: csr
