@@ -32,7 +32,8 @@ proc reload_wires {} {
 }
 
 # List the register inputs below the margin with their worst hold slack at FF
-# The query takes its bound in the constraints' unit (ps) and gives slack in seconds.
+# The query takes its bound in the constraints' unit (ps) and gives slack in seconds. An output port below
+# the margin is left to the report after the rounds, since no register of the top ends there.
 proc short_inputs {margin} {
   global fast_scenes
   set short {}
@@ -42,6 +43,9 @@ proc short_inputs {margin} {
         -slack_max $margin -sort_by_slack] {
       set pin [get_full_name [get_property $end endpoint]]
       set slack [expr {1e12 * [$end slack]}]
+      if {[string first / $pin] < 0} {
+        continue
+      }
       if {![dict exists $short $pin] || $slack < [dict get $short $pin]} {
         dict set short $pin $slack
       }
@@ -138,6 +142,15 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # Report and save
+foreach scene $fast_scenes {
+  set_mode [scene_mode $scene]
+  foreach end [find_timing_paths -path_delay min -scenes $scene -to [all_outputs] -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $hold_eco_margin -sort_by_slack] {
+    puts [format "hold_eco: output %s hold %.1f ps at FF in %s" [get_full_name [get_property $end endpoint]] \
+      [expr {1e12 * [$end slack]}] $scene]
+  }
+}
+set_mode func
 set short [short_inputs $hold_eco_margin]
 dict for {name slack} $short {
   puts [format "hold_eco: after the rounds, %s hold %.1f ps at FF" $name $slack]
