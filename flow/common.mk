@@ -36,11 +36,15 @@ export SLOW_CELL_LIBS FAST_CELL_LIBS TYPICAL_CELL_LIBS
 # content stamps
 # $(call content_stamp,STAMP,FILES,WORDS) makes STAMP hold the sums of FILES and the WORDS, and rewrites it only
 # when they change, so a stage that depends on its stamp is redone on a change of content, never of date.
+# The new sums go to a file named after the checkout, because two checkouts may share one build folder.
+STAMP_SUFFIX := new$(subst /,-,$(ROOT))
+
 define content_stamp
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) | sed 's|$(ROOT)/||'; echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "stamp: $$(notdir $$@) changed"; fi
+	@{ sha256sum $(2) | sed 's|$(ROOT)/||'; echo '$(3)'; } > $$@.$(STAMP_SUFFIX)
+	@if cmp -s $$@.$(STAMP_SUFFIX) $$@; then rm -f $$@.$(STAMP_SUFFIX); else mv $$@.$(STAMP_SUFFIX) $$@; \
+	  echo "stamp: $$(notdir $$@) changed"; fi
 endef
 
 .PHONY: FORCE

@@ -29,8 +29,8 @@ HANDOFF_FILES = $(foreach level,sre_lane plinth_sre,$(call handoff_layout_files,
 define handoff_stamp
 @mkdir -p $(@D)
 @for file in $(1); do test -s $$file || { echo "handoff: no $$file, so the layout must be built first"; exit 1; }; done
-@sha256sum $(1) $(2) > $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "handoff: $(notdir $@) changed"; fi
+@sha256sum $(1) $(2) > $@.$(STAMP_SUFFIX)
+@if cmp -s $@.$(STAMP_SUFFIX) $@; then rm -f $@.$(STAMP_SUFFIX); else mv $@.$(STAMP_SUFFIX) $@; echo "handoff: $(notdir $@) changed"; fi
 endef
 
 HANDOFF_SCRIPTS = scripts/lane_handoff_model.tcl flow/lib/platform.tcl flow/lib/stage.tcl $(LAYOUT_HOOKS) scripts/extract_spef.tcl scripts/write_sdc.tcl \
