@@ -11,19 +11,22 @@ place it in the chip and bring it up. The behaviour at the ports is
 specified in the Plinth-SRE interface document, and the design with its
 floorplan and budgets in the Plinth-SRE specification.
 
-This is release 2.1 (commit 76f8ca0). It is one layout of both levels,
+This is release 2.2 (commit f095b9d). It is one layout of both levels,
 closed at a ``core_clk`` period of 1.0 ns, and that one layout is signed off
 at two grades: 1 GHz (``core_clk`` 1.0 ns) and 900 MHz (``core_clk``
 1.111 ns). ``axi_clk`` runs at twice the core period in both. ECO 1 of
 release 1.2, which drops a flit whose bitmap has no bit set, is part of the
 RTL. Release 1.2 (commit a7ccd05) stays the 900 MHz release with ECO 1 as a
-metal-only change, and it builds from its own commit. Against release 2.0
-(ff2c912) the lane's RTL and layout are unchanged, and the top has new RTL
-and a new layout (Plinth-SRE releases, section Release 2.1).
+metal-only change, and it builds from its own commit. Against release 2.1
+(76f8ca0) the lane's RTL and layout are unchanged. The top differs in one
+line of RTL, which raises STATUS.ingress_open at the edge at which a clear
+or a drain ends, and it was laid out again (Plinth-SRE releases, section
+Release 2.2).
 
-Figures below come from the integration run of 2.1 unless they name
-another run. Its layout files equal the release run's, so every figure
-below is a figure of the release layout:
+Figures below come from the integration run of 2.2 unless they name
+another run. The top's GDS of that run is byte for byte the release run's,
+and the lane's GDS of both runs is release 2.1's, so every figure below is
+a figure of the release layout:
 
 .. list-table::
    :header-rows: 1
@@ -32,20 +35,30 @@ below is a figure of the release layout:
    * - run
      - commit
      - what it ran
-   * - integration run of 2.1
-     - 957f31f
-     - A clean build of both levels at 4 threads, with the views renewed
-       from it, then ``signoff run --record`` on all four configurations,
-       the project's own checks at both grades, ``make clock-tree``, ``make
-       spare-cells spare-reach GRADE=1g``, ``make idle-power`` at both
-       grades and ``make hold-buffers``.
-   * - release run of 2.1
-     - 76f8ca0
+   * - integration run of 2.2
+     - 63db463
+     - A copy of the release build of 2.1 in which the top was laid out
+       again from synthesis at 1.0 ns and 4 threads. The lane's stages were
+       not run again. The views were renewed from this build (40c4612). At a9db445
+       ``signoff run --record`` ran on ``plinth_sre`` and
+       ``plinth_sre_1g``, limited to the checks that give the recorded
+       figures (design, bench, size, placement, routing, power, slack,
+       constrained and exceptions), and its rows are commit f095b9d. On the
+       same build ``make check-flat-timing check-top-model`` and ``make
+       idle-power`` ran at both grades, and ``make check-figures``, ``make
+       clock-tree``, ``make spare-cells``, ``make spare-reach``, ``make
+       hold-buffers``, ``make readme-picture`` and ``make west-picture``
+       once.
+   * - release run of 2.2
+     - f095b9d
      - A clean clone whose empty build folder ``make signoff-views``
-       filled at 5338c18, moved to 76f8ca0 with no stage built again, then
-       ``make -j2 signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=5`` and
-       ``make handoff``. Its 35 hand-off files equal the integration
-       run's.
+       filled at 63db463 (4 threads). The clone moved to a9db445 with no
+       stage built again and ran ``make -j2 lane-signoff lane-signoff-1g
+       SIGNOFF_ARGS=--release SIGNOFF_JOBS=3``. It then moved to f095b9d,
+       again with no stage built, and ran ``signoff run
+       signoff/plinth_sre.toml --release -j 5`` and the same for
+       ``plinth_sre_1g``, then the project's own checks and ``make
+       handoff``.
 
 The section Sign-off lists what was measured and what was not checked.
 
@@ -79,15 +92,14 @@ port budgets count from the clock at one of the block's registers
 
 ``MANIFEST`` gives the commit and the sums that ``sha256sum -c`` checks.
 GDS and SPEF files are written without dates, so two builds of one commit
-give equal sums (run record "Reproducible layout files"). The ``MANIFEST``
-of the integration run of 2.1 lists 35 files from the clean tree of
-957f31f, and the release run's lists the same 35 files with the same sums
-from the clean tree of 76f8ca0. Release 1.2's ECO'd top had hand-off
-folders of its own, which belong to that release (commit a7ccd05). Release
-2.1 has no ECO'd top.
+give equal sums (run record "Reproducible layout files"). The top's GDS of
+the integration and release runs of 2.2 have equal sums, and the lane's GDS
+equals release 2.1's. Release 1.2's ECO'd top had hand-off folders of its
+own, which belong to that release (commit a7ccd05). Release 2.2 has no
+ECO'd top.
 
-If you took the views of release 2.0, take the top's again. The lane's
-views are unchanged. The top's LEF differs in the pins ``axi_clk`` and
+If you took the views of release 2.1 or earlier, take the top's again. The
+lane's views are unchanged. The top's LEF differs in the pins ``axi_clk`` and
 ``axi_rst_n`` alone (section Pin order), and its Liberty models are new.
 Its SDC files differ only in the register that their port budgets name as
 ``-reference_pin``. That register is picked on each layout as the one
@@ -126,15 +138,15 @@ the power grid.
    * - ``width``
      - Extent of the pin along the edge, in um (0.024 for every pin).
 
-The files in ``views/`` were written from the routed layouts of the
-integration run of 2.1 with ``make renew-views``, and sign-off's
-``rebuilt`` check found them equal to that build's at both levels. The pin
-figures below are read from these files. Against releases 2.0 and 1.2 only
-``axi_clk`` and ``axi_rst_n`` moved, on the west edge, and every other pin
-stands where it stood. The pitch is the step between neighbouring pins of
-a group. Where a supply strap stands in the way, or a pin is moved to the
-nearest track, the step changes, so a pitch is given as its usual value
-followed by the smallest and largest step in parentheses.
+The top's files in ``views/`` were written from the routed layout of the
+integration run of 2.2 with ``make renew-views``. The lane's files are
+those of release 2.1, because its layout did not change. The pin figures
+below are read from these files. Since release 1.2 only ``axi_clk`` and
+``axi_rst_n`` have moved, on the west edge, and every other pin of both
+levels stands where it stood. The pitch is the step between neighbouring
+pins of a group. Where a supply strap stands in the way, or a pin is moved
+to the nearest track, the step changes, so a pitch is given as its usual
+value followed by the smallest and largest step in parentheses.
 
 Top pins
 --------
@@ -224,9 +236,9 @@ in the sorted order of their names (``araddr``, ``arready``, ``arvalid``,
 ``awaddr``, ``awready``, ``awvalid``, ``bready``, ``bresp``, ``bvalid``,
 ``rdata``, ``rready``, ``rresp``, ``rvalid``, ``wdata``, ``wready``,
 ``wstrb``, ``wvalid``), each bus lowest bit first. ``axi_clk`` and
-``axi_rst_n`` stand at 63.276 and 65.868 um. Release 2.0 had them at 61.452
-and 64.812 um, and release 1.2 at 61.740 and 65.388 um. Move their wires if
-you reuse a floorplan of either.
+``axi_rst_n`` stand at 61.068 and 65.100 um. Release 2.1 had them at 63.276
+and 65.868 um, release 2.0 at 61.452 and 64.812 um, and release 1.2 at
+61.740 and 65.388 um. Move their wires if you reuse an older floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -244,9 +256,9 @@ you reuse a floorplan of either.
      - 0.096
    * - ``axi_clk``, ``axi_rst_n``, ``core_rst_n``
      - 3
-     - 63.276 to 65.964
+     - 61.068 to 65.964
      - M4
-     - 2.592 and 0.096
+     - 4.032 and 0.864
    * - ``test_mode``, ``scan_en``
      - 2
      - 98.988 to 99.084
@@ -460,7 +472,7 @@ not know about the gates.
 
 ``make clock-tree`` gives the clock arrival at every register, clock gate
 and SRAM of each level from the level's own clock ports, on the routed
-layout extracted as sign-off does. In the integration run of 2.1 it gave
+layout extracted as sign-off does. In the integration run of 2.2 it gave
 (ps):
 
 .. list-table::
@@ -490,55 +502,52 @@ layout extracted as sign-off does. In the integration run of 2.1 it gave
      - 151.4
    * - ``plinth_sre``
      - SS
-     - 688.0 to 767.6
-     - 738.8 and 731.0
-     - 79.5
-     - 641.5 (425.7 to 669.3)
-     - 765.6
+     - 770.9 to 851.1
+     - 792.7 and 798.3
+     - 80.2
+     - 706.1 (507.8 to 730.4)
+     - 813.2
    * - ``plinth_sre``
      - FF
-     - 397.5 to 457.1
-     - 447.0 and 436.9
-     - 59.6
-     - 392.8 (264.3 to 412.5)
-     - 460.0
+     - 438.5 to 494.8
+     - 451.6 and 455.6
+     - 56.3
+     - 408.5 (306.4 to 427.5)
+     - 460.1
 
+The lane's rows are those of release 2.1, whose lane layout is unchanged.
 The top's rows cover its own registers, gates and directory banks, not the
-lanes' registers. The top's own flops are reached about 80 ps earlier at
-SS than in release 2.0, whose means were 822.5 and 811.5 ps. The clock
-tree paths of the top's Liberty models changed with them, so balance your
-tree on the views of release 2.1.
+lanes' registers. The top's gated flops are reached about 67 ps later at SS
+than on release 2.1's layout, whose mean was 731.0 ps. The clock tree paths
+of the top's Liberty models changed with them, so balance your tree on the
+views of release 2.2.
 
 A gate's clock pin is reached about 90 ps at SS before the flops behind it
-(87 ps in the lane, 90 ps in the top, taken between the means), so a
-gate's enable has that much less of the cycle than a flop's data. ``make
-check-flat-timing`` times every enable on both levels' sign-off
-netlists and parasitics. In the integration run of 2.1 the enables kept,
-in mode ``func``:
+(87 ps in the lane, 92 ps in the top, taken between the means), so a gate's enable has that
+much less of the cycle than a flop's data. ``make check-flat-timing``
+times every enable on both levels' sign-off netlists and parasitics. In
+the integration run of 2.2 every enable was met at both grades, and at
+1 GHz in mode ``func`` the enables kept:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 22 22 20
+   :widths: 34 16 25 25
 
    * - level
      - gates
-     - setup at SS, 1 GHz (ps)
-     - setup at SS, 900 MHz (ps)
+     - setup at SS (ps)
      - hold at FF (ps)
    * - ``sre_lane``, four lanes
      - 796
-     - +167.6
-     - +278.6
-     - +53.8
+     - +202.3
+     - +73.0
    * - ``plinth_sre``
      - 339
-     - +120.8
-     - +231.8
-     - +34.8
+     - +106.2
+     - +27.5
 
-The worst setup path of the flat timing at 1 GHz is not an enable but an
-ingress input path, from ``ing1_data[24]`` to a weight count register of
-stream 1 (``head_weight_halves[9]``), with +15.3 ps.
+The worst setup path of the flat timing at 1 GHz is not an enable. It keeps
++33.9 ps, in modes ``func`` and ``bist``.
 
 
 Resets
@@ -576,8 +585,9 @@ after a reset waits for its ready signal and then completes normally. No
 reset clears the SRAMs. The testbench's reset test (``+test=reset``) applies
 each reset at its minimum length, alone and together, from a random state,
 in mid-traffic and in each cycle of an AXI4-Lite transfer. It passed on the
-RTL and on the synthesized and final netlists in the sign-off of all four
-configurations in the integration run of 2.1.
+RTL and on the synthesized and final netlists in the top's sign-off at both
+grades in the integration run of 2.2, and in the lane's sign-off at both
+grades in the release run.
 
 The constraints bound the wire from each reset port to its synchronizer to
 one core period and check no hold on it. With ``test_mode`` high each
@@ -646,14 +656,16 @@ The top's flow therefore ends with a hold stage after detailed routing
 (``make top-hold``). Every register input with less than 8 ps of hold at
 FF in any mode gets one HB1xp67 delay cell beside its register, and only
 the changed nets are routed again (run record "Read data into the group
-counts"). On the release layout the stage added one cell, on the scan
-input of a transport register of directory bank 3, which had 3.9 ps. Flat
-timing keeps +8.4 ps of hold in all three modes at both grades. Its worst
-path runs from a transport register of bank 3 to the scan input of a
-spare flop in the north band. The worst input path is ``ing0_data[66]``
-into stream 0's skid data register, with +11.0 ps in flat timing and
-+8.3 ps in the top's own sign-off, so time the inputs for hold with your
-own tree and drivers in place.
+counts"). Output ports below the 8 ps margin are listed in the stage's log
+and left to sign-off. On the release layout the stage added no cell. Its
+only endpoint below the margin was the output port ``s_axi_rdata[19]``,
+with +5.9 ps at FF in mode ``shift``.
+
+Flat timing keeps +8.2 ps of hold in modes ``func`` and ``bist`` and
++5.5 ps in mode ``shift``, at FF and at both grades, and the top's own
+sign-off keeps +8.2 ps. These margins move with the clock tree and the
+input drivers, so time the inputs for hold with your own tree and drivers
+in place.
 
 Lane budgets
 ------------
@@ -692,90 +704,89 @@ least 0.60 ns on inputs and 0.55 ns on outputs.
      - ``op_*`` inputs (152 pins)
      - 600
      - 400, 511
-     - +153.3
-     - +264.3
-     - +49.5
+     - +150.9
+     - +261.9
+     - +47.2
      - 3, 0
    * - credit and idle
      - ``op_credit``, ``op_idle``
      - 550
      - 450, 561
-     - +70.5
-     - +181.5
-     - +114.2
-     - 2, 0
+     - +107.8
+     - +218.8
+     - +132.0
+     - 3, 0
    * - flush in
      - ``fl_credit``
      - 600
      - 400, 511
-     - +514.8
-     - +625.8
-     - +80.7
-     - 1, 3
+     - +306.4
+     - +417.4
+     - +81.7
+     - 1, 0
    * - flush out
      - ``fl_valid``, ``fl_data``
      - 550
      - 450, 561
-     - +120.8
-     - +231.8
-     - +35.2
-     - 2, 1
+     - +165.9
+     - +276.9
+     - +21.6
+     - 0, 2
    * - BIST in
      - ``bist_en``, ``bist_ce``, ``bist_we``, ``bist_addr``,
        ``bist_pattern``, ``bist_check``, ``bist_clear``
      - 600
      - 400, 511
-     - +168.2
-     - +279.2
-     - +39.7
-     - 3, 1
+     - +171.2
+     - +282.2
+     - +30.7
+     - 3, 0
    * - BIST out
      - ``bist_fail``
      - 550
      - 450, 561
-     - +310.5
-     - +421.5
-     - +49.6
-     - 2, 0
+     - +194.8
+     - +305.8
+     - +43.1
+     - 3, 0
    * - reset
      - ``rst_n``
      - 600
      - 400, 511
-     - +434.5
-     - +545.5
-     - +50.7
-     - 3, 1
+     - +357.6
+     - +468.6
+     - +68.6
+     - 3, 0
    * - scan in
      - ``scan_in``, ``scan_en``, ``test_mode``
      - 600
      - 9,400
-     - +6,818.7
-     - +6,818.7
-     - +106.1
+     - +7,173.4
+     - +7,173.4
+     - +89.1
      - 3, 0
    * - scan out
      - ``scan_out``
      - 550
      - 9,450
-     - +6,794.5
-     - +6,794.5
-     - +142.4
-     - 3, 0
+     - +6,970.9
+     - +6,970.9
+     - +142.0
+     - 2, 0
 
 The slacks come from the flat timing of both levels with their extracted
-parasitics in the integration run of 2.1, at each grade on that grade's
+parasitics in the integration run of 2.2, at each grade on that grade's
 sign-off netlists and parasitics (``make check-flat-timing GRADE=1g`` and
 ``GRADE=900m``). Each is the worst over the four lanes of the paths that
 pass a pin of the interface on a lane instance, and the last column names
 the lane of the worst setup and the worst hold path. Hold does not change
 with the grade. The rows give mode ``func``, and mode ``bist`` gives the
-same figures but for the BIST inputs' hold (+42.9 ps, lane 0). The scan
-pins carry data only in mode ``shift``, so their rows give that mode, at
-the 10 ns shift period of both grades. In ``func`` the top bounds its scan
-ports to one shift period and checks no hold on them, and ``scan_en`` and
-``test_mode`` are held constant in every mode, so no path passes them. At
-1 GHz the credit and idle outputs keep the least setup slack, +70.5 ps on
-lane 2.
+same figures. The scan pins carry data only in mode ``shift``, so their
+rows give that mode, at the 10 ns shift period of both grades. In ``func``
+the top bounds its scan ports to one shift period and checks no hold on
+them, and ``scan_en`` and ``test_mode`` are held constant in every mode, so
+no path passes them. At 1 GHz the credit and idle outputs keep the least
+setup slack, +107.8 ps on lane 3.
 
 ``make check-flat-timing`` prints this table for every mode and writes it,
 with the start and end of each worst path, to
@@ -807,9 +818,10 @@ lanes' pins and to the top's cells. Nothing of the 3% is left for your
 grid, so budget its drop to the M7 pins at chip level. Sign-off computes
 the drop at its typical corner, whose supply is 0.7 V, on the workload at
 the grade's clock, and the top counts each lane at the power of the lane's
-own run at the same grade. The figures are those of the integration run
-of 2.1, and all of them are estimates, because the SRAM views are typical
-only.
+own run at the same grade. The top's power comes from its sign-off in the
+integration run of 2.2 and its IR drop from the release run of 2.2. The
+lane's figures are those of release 2.1, whose lane layout this release
+keeps. All of them are estimates, because the SRAM views are typical only.
 
 .. list-table::
    :header-rows: 1
@@ -832,26 +844,27 @@ only.
      - 0.25% and 0.28%
    * - whole strip, lanes by their own run
      - 1 GHz
-     - 162.5 mW
-     - 5.04 mV in the top
-     - 0.72% and 0.80%
+     - 162.6 mW
+     - 3.56 mV in the top
+     - 0.51% and 0.57%
    * - whole strip, lanes by their own run
      - 900 MHz
-     - 151.8 mW
-     - 4.54 mV in the top
-     - 0.65% and 0.72%
+     - 151.9 mW
+     - 3.34 mV in the top
+     - 0.48% and 0.53%
 
-The two levels' drops add to 7.00 mV at 1 GHz, 1.11% of 0.63 V. In the
+The two levels' drops add to 5.52 mV at 1 GHz, 0.88% of 0.63 V. In the
 lane the worst drop lies at a leaf clock buffer at (62.32, 65.07) um. In
-the top it lies in the west end, for VDD at a head data register of
-ingress stream 0 at (28.43, 85.59) um, and for VSS at a buffer of the
-``core_clk`` tree at (79.27, 80.46) um.
+the top it lies at the lanes' supply pins, for VDD in lane 0 at (167.99,
+56.52) um and for VSS in lane 3 at (669.55, 56.13) um. Release 2.1's top
+peaked in the west end at 5.04 mV.
 
 At rest, with the ingress enabled and no traffic, a lane draws 26.7 mW and
-the strip 129.9 mW at 1 GHz, and 25.3 and 122.5 mW at 900 MHz, most of it
+the strip 130.0 mW at 1 GHz, and 25.3 and 122.5 mW at 900 MHz, most of it
 in the SRAMs, whose views charge every clock edge. These come from ``make
-idle-power`` at each grade in the integration run of 2.1. Release 1.2 drew
-25.2 and 121.6 mW at 900 MHz (run record "Idle power").
+idle-power`` at each grade in the integration run of 2.2 (run record "Idle
+power"). Release 2.1 drew the same, but for 129.9 mW in the strip at
+1 GHz.
 
 
 Scan
@@ -860,12 +873,12 @@ Scan
 Every flop is on one of 22 scan chains between ``scan_in[k]`` and
 ``scan_out[k]``. Chains 0 to 15 are the lanes' own, bit 4l+c being chain c
 of lane l, and chains 16 to 21 are the top's. In the 1 GHz sign-off
-netlists of the integration run of 2.1 each lane chain holds 1,500 to 1,501
-flops and each top chain 1,629, spare flops included (19 in each lane, 39
-in the top), so a full load takes 1,629 shifts, 16.29 us at 100 MHz. The
-spread is 7.9% of the longest chain. Every scan flop's QN drives the next
-flop's SI, so each flop inverts the shifted data, and your patterns must
-allow for that.
+netlists of the integration run of 2.2 (``make check-figures``) each lane
+chain holds 1,500 to 1,501 flops and each top chain 1,629, spare flops
+included (19 in each lane, 39 in the top), so a full load takes 1,629
+shifts, 16.29 us at 100 MHz. The spread is 7.9% of the longest chain.
+Every scan flop's QN drives the next flop's SI, so each flop inverts the
+shifted data, and your patterns must allow for that.
 
 To shift, drive ``scan_clk`` at 100 MHz on both clock ports from one
 source, and hold ``test_mode`` and ``scan_en`` high. For capture, lower
@@ -874,8 +887,8 @@ pins must be low. The top's chains put their ``axi_clk`` flops first, so a
 chain changes clock port at most once, and the one chain that does so
 passes through a lock-up latch. The tester gets 2.0 ns of the 10 ns shift
 period on every port, in and out, at both grades. ``make check-scan-shift``
-shifted through all 22 chains of the same netlists in the integration run
-of 2.1, with the clock gates in, and every chain gave its traced length
+shifted through all 22 chains of the 1 GHz sign-off netlists of the release
+run of 2.2, with the clock gates in, and every chain gave its traced length
 with no wrong bit.
 
 
@@ -932,11 +945,10 @@ Run it as follows:
 
 A run takes 5,127 core cycles, 5.1 us at 1 GHz and 5.7 us at 900 MHz,
 against a limit of 20,000. The testbench measured that length in the
-sign-off of every configuration (``+test=bist``, read by ``make
-check-figures``), and ``make check-bist`` read the same value from
-BIST_CYCLES on the 1 GHz sign-off netlists of the integration run of 2.1.
-In that check, with the polling of STATUS over AXI4-Lite, ``bist_done`` was
-seen 5,140 core cycles after the start was written.
+top's sign-off at both grades in the integration run of 2.2
+(``+test=bist``, read by ``make check-figures``), and ``make check-bist``
+read the same value from BIST_CYCLES over AXI4-Lite on the 1 GHz sign-off
+netlists of the release run.
 
 While a run goes on, the ingress streams stay closed and no egress flit is
 sent. A run leaves:
@@ -970,78 +982,110 @@ the result once the slave is out of reset.
 (the synthesized ones before sign-off), once with every macro clean and
 then once for each macro with bit 5 of every row of that macro stuck at 0,
 and prints the result per macro. ``BIST_FAULTS`` selects the faulty macros
-by their BIST_FAIL bits (all by default, or a list such as 13). In the
-integration run of 2.1 the clean run passed every macro, and each of the 24
-faulty runs failed its own macro alone.
+by their BIST_FAIL bits (all by default, or a list such as 13). It passes
+when the clean run passes every macro and each faulty run fails its own
+macro alone.
 
 
 Sign-off
 ========
 
-The integration run of 2.1 signs off the one build in four configurations:
+The release run of 2.2 signs off the one layout in four configurations:
 ``sre_lane`` and ``plinth_sre`` at 900 MHz against the requirements'
 limits, and ``sre_lane_1g`` and ``plinth_sre_1g`` at 1 GHz against the
 grade's own limits. Each top configuration counts the lanes by the lane's
-run at the same grade. The run used ``--record``, so ``record`` wrote every
-figure to the run table instead of comparing it. The verdicts were::
+run at the same grade. The verdicts were::
 
-   SIGNOFF PASS sre_lane: 29 passed; not applicable: frozen, antenna, levels, faults, record
-   SIGNOFF PASS plinth_sre: 30 passed; not applicable: frozen, antenna, faults, record
-   SIGNOFF PASS sre_lane_1g: 29 passed; not applicable: frozen, antenna, levels, faults, record
-   SIGNOFF PASS plinth_sre_1g: 30 passed; not applicable: frozen, antenna, faults, record
+   SIGNOFF PASS sre_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS sre_lane_1g: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS plinth_sre: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS plinth_sre_1g: 31 passed; not applicable: frozen, antenna, faults
 
-The figures of each configuration were:
+The integration run of 2.2 ran ``signoff run --record`` on the two top
+configurations only, limited to the nine checks that give the recorded
+figures, and all nine passed at each grade. The lane was not signed off
+there, because its layout did not change. The figures of each
+configuration were:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 14 18 36
+   :widths: 24 19 19 19 19
 
    * - configuration
      - setup at SS, 3 modes
      - hold at FF, 3 modes
-     - power, IR drop
-     - worst paths
+     - power
+     - static IR drop
    * - ``sre_lane``
      - +149.3 ps
      - +10.7 ps
-     - 30.9 mW, 1.77 mV
-     - Setup in the FP32 adder of slot 6 (L7 to L8, ``l7_total`` to
-       ``l8_exp_norm``). Hold from a row register of the flush FIFO to the
-       scan input of the next.
+     - 30.9 mW
+     - 1.77 mV
    * - ``sre_lane_1g``
      - +38.3 ps
      - +10.7 ps
-     - 33.0 mW, 1.96 mV
-     - As at 900 MHz.
+     - 33.0 mW
+     - 1.96 mV
    * - ``plinth_sre``
-     - +133.3 ps
-     - +8.3 ps
-     - 151.8 mW, 4.54 mV
-     - Setup from the port ``ing0_data[26]`` to a weight count register of
-       stream 0's skid register (``skid_weight_halves[6]``). Hold from the
-       port ``ing0_data[66]`` to stream 0's skid data register.
+     - +156.5 ps
+     - +8.2 ps
+     - 151.9 mW
+     - 3.34 mV
    * - ``plinth_sre_1g``
-     - +22.3 ps
-     - +8.3 ps
-     - 162.5 mW, 5.04 mV
-     - As at 900 MHz.
+     - +45.5 ps
+     - +8.2 ps
+     - 162.6 mW
+     - 3.56 mV
 
-The lane's layout and figures are the same as in release 2.0. The top
-keeps 44.9 ps less setup slack than there at both grades, because the
-ingress checks now end the port paths (run record "Port rules at the
-ingress and CSR"), and 1.0 ps less hold. Sign-off's RTL check proves every
-compare point of both levels.
+The lane's figures are those of release 2.1. Its worst setup path lies in
+the FP32 adder of slot 6 (L7 to L8, ``l7_total`` to ``l8_exp_norm``), and
+its worst hold path runs from a row register of the flush FIFO to the scan
+input of the next. The top's worst setup path runs from the port
+``ing1_data[24]`` to a weight count register of stream 1
+(``skid_weight_halves[9]``), and its worst hold path between two entry
+registers of the egress flush buffer of lane 2. Against release 2.1 the top
+keeps 23.2 ps more setup slack at both grades and 0.1 ps less hold. The
+power and slack figures are the integration run's; the IR drop is the
+release run's, on the same layout files.
 
-The project's own checks then ran on the same build, those that take a
-grade at both grades, and every one passed. The job table bench (``make
-check-job-table``) was added after 957f31f, so it did not run there.
+The integration run also ran these of the project's own checks on its
+build:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - check
-     - result in the integration run of 2.1
+     - result in the integration run of 2.2
+   * - figure targets (``make check-figures``)
+     - Pass on every row but the four of static IR drop, which failed
+       because the limited sign-off run gave no IR figure. Placed cells of
+       all levels 141,660 (4 x 25,296 + 40,476) against a ceiling of
+       143,000. Hold buffers take 6.25% of the top's own cell area, 3.31%
+       of the lane's and 4.15% of all levels'. SLVT cells are 3.1% of all
+       levels' cells and 7.1% of the top's own. The final lane utilization
+       is 54.6% with the spares in. Latency is 6 cycles from ingress port
+       to lane port and 10 from lane port to write-back.
+   * - flat timing of both levels (``make check-flat-timing GRADE=1g`` and
+       ``GRADE=900m``)
+     - Pass in all three modes at both grades. Setup +33.9 ps at 1 GHz and
+       +144.9 ps at 900 MHz, hold +8.2 ps in modes ``func`` and ``bist``
+       and +5.5 ps in mode ``shift``, and every clock gate enable met
+       (section Clocks).
+   * - top model (``make check-top-model``, both grades)
+     - Pass at both grades. The top's Liberty model gives every port
+       group's slack within 5 ps above and 10 ps below the flat timing.
+
+The release run ran every own check on its build, and every one passed.
+``make check-figures`` there also passed its four rows of static IR drop.
+These ran only in the release run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - check
+     - result in the release run of 2.2
    * - four-state reset (``make check-xprop``)
      - Pass on the RTL and on the synthesized netlists, 928 cycles through
        power-on and each reset alone with no unknown sample of a control
@@ -1051,43 +1095,25 @@ check-job-table``) was added after 957f31f, so it did not run there.
        alone.
    * - scan shift (``make check-scan-shift``)
      - Pass, all 22 chains.
-   * - figure targets (``make check-figures``)
-     - Pass at both grades. Placed cells of all levels 141,970
-       (4 x 25,296 + 40,786) against a ceiling of 143,000. Hold buffers,
-       the cell of the top's hold stage included, take 7.52% of the top's
-       own cell area, 3.31% of the lane's and 4.51% of all levels'. SLVT
-       cells are 2.3% of all levels' cells. The final lane utilization is
-       54.6% with the spares in. Latency is 6 cycles from ingress port to
-       lane port and 10 from lane port to write-back.
    * - pin order (``make check-pin-order``)
      - Pass at both levels.
    * - lane benches of the HIT tag and the slot pick (``make
        check-lane-hit-tag``, ``make check-lane-pick``)
      - Pass on the lane RTL, and each fails on its mutants.
-   * - flat timing of both levels (``make check-flat-timing GRADE=1g`` and
-       ``GRADE=900m``)
-     - Pass in all three modes at both grades. Setup +15.3 ps at 1 GHz and
-       +126.3 ps at 900 MHz, hold +8.4 ps in every mode, and every clock
-       gate enable met (section Clocks).
-   * - top model (``make check-top-model``, both grades)
-     - Pass. The top's Liberty model gives every port group's slack within
-       5 ps above and 10 ps below the flat timing, and it reads at most
-       3.3 ps less than flat.
+   * - job table bench (``make check-job-table``)
+     - Pass on the table RTL, and it fails on its two mutants.
    * - SRAM read paths (``make check-read-path``)
      - Pass. Every read data bit of the 24 macros drives its first
        register with no cell between.
 
-``make hold-buffers`` counts 7,178 hold buffers over 496.4 um2 in the
-top, the cell of the hold stage included, and 1,666 over 136.3 um2 in the lane.
-Of the top's, 2,492 delay the data inputs of the ingress skid and head
-registers.
+The top's hold buffers cover 412 um2 of its 6,602 um2 of own cell area,
+against 496.4 um2 in release 2.1, and the lane's 1,666 buffers over
+136.3 um2 are unchanged (``make hold-buffers``).
 
 The thinnest margins of the release are these. At 1 GHz flat timing keeps
-+15.3 ps of setup and the top's own sign-off +22.3 ps, both on ingress
-input paths into the weight count registers. The lane's own sign-off keeps
-+38.3 ps, on its adder path. Flat timing keeps +8.4 ps of hold in every
-mode, on the scan input of a spare flop in the north band (section Port
-budgets).
++33.9 ps of setup, the lane's own sign-off +38.3 ps on its adder path and
+the top's +45.5 ps. Flat timing keeps +5.5 ps of hold in mode ``shift`` at
+FF (section Port budgets).
 
 These were not checked, and you must cover them at chip level where they
 matter:
@@ -1100,7 +1126,7 @@ matter:
   judged 36 of the lane's 144 windows and 195 of the top's 975, and the
   other windows were not checked. The DRC does not judge the rules whose
   markers stock blocks of the kit also show, 11 rules with 14,852 markers
-  in the lane and 13 rules with 117,063 markers at the top. The SRAM
+  in the lane and 13 rules with 117,908 markers at the top. The SRAM
   macros are empty cells in the GDS.
 - The kit has no antenna rules, so sign-off's antenna check did not apply.
 - Power rests on activity from a simulation without cell delays, so glitch
@@ -1118,7 +1144,7 @@ Release 1.2 made ECO 1 this way, which drops flits whose bitmap has no bit
 set (run record "ECO 1, empty bitmaps dropped"). ECO 1 is now in the RTL,
 so the build no longer makes it, and its patch, its sign-off configuration
 and its make targets have left the build. Its scripts stay as the method
-for the next metal-only ECO on the routed top of 2.1, driven by an edit
+for the next metal-only ECO on the routed top of 2.2, driven by an edit
 list (`Making an ECO`_). Because that top serves both grades, an ECO on it
 must fit the setup slack at 1 GHz and be signed off at each grade that you
 use.
@@ -1170,9 +1196,9 @@ of one of the region's own cells, so they stand where the logic is and
 never on a macro or in an empty channel. The ingress region has as many
 groups as keep its logic within the reach of a spare, 19 um at the 1.0 ns
 core period (`Judging an ECO's paths`_). The place stage sizes that grid
-from the box of the ingress cells, which gave 20 groups on a 4 x 5 grid
-over 59.2 x 57.2 um on the release layout. The other regions keep release
-1.2's counts (specification, section Placement of the groups).
+from the box of the ingress cells, which gave 20 groups on the release
+layout. The other regions keep release 1.2's counts (specification,
+section Placement of the groups).
 
 .. list-table::
    :header-rows: 1
@@ -1225,7 +1251,7 @@ databases that ``SPARE_LANE_DB`` and ``SPARE_TOP_DB`` name) by cell and
 region, lists the spares in use, stops if a spare flop is off the clock or
 a chain, and gives for each ingress register of the top the distance to
 the nearest spare of each cell, with the count of registers that have
-every cell within the reach. In the integration run of 2.1 it gave:
+every cell within the reach. In the integration run of 2.2 it gave:
 
 .. list-table::
    :header-rows: 1
@@ -1246,14 +1272,14 @@ every cell within the reach. In the integration run of 2.1 it gave:
    * - ``plinth_sre`` own
      - 39
      - 507
-     - 1.24% of 40,786
-     - 68.80
+     - 1.25% of 40,476
+     - 68.83
      - 0
 
 Every spare flop is on the clock and on a chain. Of the 1,232 ingress
-registers, 1,230 have a spare of every cell within the reach of 19 um. The
-other two, of stream 0, stand up to 19.3 um from their nearest spare flop.
-The Manhattan distances from the ingress registers to the nearest spare of
+registers, 1,231 have a spare of every cell within the reach of 19 um. The
+other one, of stream 0, stands 19.4 um from its nearest spare flop. The
+Manhattan distances from the ingress registers to the nearest spare of
 each cell are:
 
 .. list-table::
@@ -1264,17 +1290,17 @@ each cell are:
      - medians over the 13 cells (um)
      - largest (um)
    * - 0
-     - 5.8 to 10.1
-     - 19.3
+     - 5.2 to 8.8
+     - 19.4
    * - 1
-     - 5.5 to 6.6
-     - 13.0
+     - 4.9 to 6.2
+     - 12.7
    * - 2
-     - 4.9 to 6.4
-     - 16.3
+     - 6.0 to 6.6
+     - 15.8
    * - 3
-     - 5.6 to 5.9
-     - 15.2
+     - 5.4 to 5.9
+     - 17.7
 
 A spare is in use once an ECO has connected it, whatever that ECO named
 its nets: a combinational spare when one of its inputs has left its
@@ -1343,20 +1369,22 @@ since every path keeps 111 ps more there.
 The reach was set on the routed 1 GHz top of commit 0d0b9d3, where nine in
 ten of the ingress paths kept at least 101.9 ps and the worst 67.5 ps (95.6
 ps and 57.2 ps once routed again with the ingress groups of the reach), in
-the run record "Spares in use, and the ECO method again". The release
-layout keeps much less. ``make spare-reach`` in the integration run of 2.1
-timed the 3,456 ingress endpoints that have less than 400 ps of setup slack
-at SS. The worst of them keeps 18.9 ps, nine in ten keep at least 44.6 ps
-and half keep 267.4 ps. Two SLVT spares cost 61.7 ps even beside their
-logic, so for 44.6 ps they have no reach at all. The grid still stands for
-19 um, where the same edit costs 100.9 ps, so an edit fits only the paths
-that keep its cost at its own distance (specification, section Reach of a
-spare). Half the ingress registers have each spare cell within 4.9 to 10.1
-um (the medians above). The top's worst setup slack at 1 GHz is +22.3 ps,
-on the input path from ``ing0_data[26]`` to a weight count register of
-stream 0 (``plinth_sre_1g`` sign-off), and no edit of spares fits that
-path. A fix whose paths keep less than its cost needs nearer spares, fewer
-gates or a new base.
+the run record "Spares in use, and the ECO method again". ``make
+spare-reach`` in the integration run of 2.2 timed the 3,372 ingress
+endpoints of the release layout that have less than 400 ps of setup slack
+at SS. The worst of them keeps 44.9 ps, 99 in 100 keep at least 60.2 ps,
+nine in ten keep at least 114.0 ps and half keep 262.0 ps.
+
+Two SLVT spares in one group cost 61.7 ps beside their logic and 112.9 ps
+at 24.0 um, so on the release layout their reach is 24.0 um. Two LVT spares
+reach 15.5 um. The ingress groups stand for 19 um, which is within the SLVT
+reach, so an edit of two spares from the ingress groups fits nine in ten of
+the ingress paths. An edit of more gates, or on a path with less slack,
+fits only where the path keeps its cost at its own distance (specification,
+section Reach of a spare). The top's worst setup slack at 1 GHz is +45.5 ps
+(``plinth_sre_1g`` sign-off), below the 61.7 ps of two spares beside their
+logic, so no edit of two spares fits the worst paths. A fix whose paths
+keep less than its cost needs nearer spares, fewer gates or a new base.
 
 Held layers
 -----------

@@ -968,9 +968,9 @@ specification's 33 ps setup uncertainty and 5% OCV, and hold at FF with
 8 ps, in all three modes. Sign-off times the same layout at both grades'
 periods (section Clocks).
 
-Release 2.0 has no late derate on the weight checks. Release 1.2's derate
-held setup margin back on their fan-in for ECO 1 alone, and no path is
-derated for an ECO that is not known.
+No release since 2.0 has a late derate on the weight checks. Release 1.2's
+derate held setup margin back on their fan-in for ECO 1 alone, and no path
+is derated for an ECO that is not known.
 
 Targets of the grades
 ---------------------
@@ -1096,6 +1096,11 @@ weight limit follow the registers, on the head's request path. The job
 table marks from its own registers each entry that a lower live entry of
 the same job hides, so that a stream's match needs no priority chain.
 
+Release 2.2 changes one line of the top's RTL, so that STATUS.ingress_open
+rises at the edge at which a directory clear or a drain ends (commit
+b5b197c, run record "STATUS.ingress_open at the end of a clear or drain").
+The lane's RTL is unchanged.
+
 Hold repair
 -----------
 
@@ -1112,11 +1117,13 @@ area (run record "Hold repair with delay cells", ``make hold-buffers``).
 After detailed routing the top runs one more hold stage on extracted
 wires (``make top-hold``). Every register input with less than 8 ps of
 hold at FF in any mode gets one HB1xp67 beside its register, and only the
-changed nets are routed again. Flat timing reads the top's input paths a
-few picoseconds worse than the top's own run, because the lanes' loads on
-the core tree move the reference register from which the port budgets
-count. On the read-path build this stage took 18 delay cells and lifted
-flat hold in mode shift from -1.1 to +7.3 ps.
+changed nets are routed again. Output ports below that margin are listed
+in the stage's log and left to sign-off. Flat timing reads the top's input
+paths a few picoseconds worse than the top's own run, because the lanes'
+loads on the core tree move the reference register from which the port
+budgets count. On the read-path build this stage took 18 delay cells and
+lifted flat hold in mode shift from -1.1 to +7.3 ps. On release 2.2's
+layout it added no cell.
 
 Floorplan
 =========
@@ -1777,29 +1784,22 @@ spare flop. The routed top gave the same, with 18.4 um the largest in
 stream 3. With release 1.2's grid on the 1 GHz build, 930 registers did,
 and the largest distances were 16.0 to 28.7 um.
 
-Release 2.1's layout has an ingress region of 59.2 x 57.2 um, for which
-the place stage chose 20 groups in a 4 x 5 grid, and 1,232 ingress
-registers, since the check results travel with each flit. On its routed
-top 1,230 of them have a spare of every cell within the reach of 19 um;
-two registers of stream 0 stand 19.3 um from their nearest spare flop. The
-medians are 5.8 to 10.1 um in stream 0, 5.5 to 6.6 um in stream 1, 4.9 to
-6.4 um in stream 2 and 5.6 to 5.9 um in stream 3, and the largest
-distances are 19.3, 13.0, 16.3 and 15.2 um (``make spare-cells`` on the
-build of release 2.1's integration run, whose layout equals the release
-build's).
+Release 2.2's layout has 20 ingress groups and 1,232 ingress registers,
+since the check results travel with each flit. On its routed top 1,231 of
+the registers have a spare of every cell within the reach of 19 um, and one
+stands farther than 19 um from its nearest spare flop (``make
+spare-cells`` on the build of release 2.2's integration run, whose top GDS
+equals the release build's).
 
-The slack that an edit can spend is much lower on that routed top than on
-the build from which the reach was derived, because the ingress paths now
-carry the weight counts and the job match. Its 3,456 ingress endpoints
-with less than 400 ps keep at worst 18.9 ps at SS, nine in ten of them at
-least 44.6 ps and half of them 267.4 ps (``make spare-reach`` on the same
+On that routed top the 3,372 ingress endpoints with less than 400 ps keep
+at worst 44.9 ps at SS, 99 in 100 of them at least 60.2 ps, nine in ten at
+least 114.0 ps and half of them 262.0 ps (``make spare-reach`` on the same
 build). Two SLVT spares in one group cost 61.7 ps with no wire between
-them, so an edit of two spares fits none of the tenth of the ingress paths
-with the least slack, and the reach for two spares is 0 um. A single spare
-gate, or an edit on the half of the paths that keep 267 ps, still fits.
-Half the registers have each spare cell within 4.9 to 10.1 um (the
-medians above), and a farther spare can be reached through the group's
-INVx2 or BUFx2.
+them and 112.9 ps at 24.0 um, so the reach for two SLVT spares is 24.0 um,
+and for two LVT spares 15.5 um. The ingress groups stand for 19 um, which
+lies within the SLVT reach, so nine in ten of the ingress paths can take an
+edit of two SLVT spares from the ingress groups. A spare farther away can
+be reached through the group's INVx2 or BUFx2.
 
 Count
 -----
@@ -1840,12 +1840,14 @@ the ingress region than release 1.2.
 
 The placed cells are those of the routed levels: the 1 GHz build's lane,
 which this grid leaves as it was, and its top routed again with this grid.
-Release 2.1's layout has 20 ingress groups and 39 at the top: 507 spare
-cells of the top's 40,786 placed cells (1.24%), 68.80 um2, and the lane's
-247 of 25,296 (0.98%), 1,495 of 141,970 in all levels (1.05%). None is in
-use (``make spare-cells`` on the build of the integration run of 2.1).
 All levels hold 4 x 25,105 + 37,355 = 137,775 placed cells, 5,225 under the
 goal. The lane's spares take 0.25% of its 13,428 um2 die.
+
+Release 2.2's layout has 39 groups at the top, 20 of them in the ingress
+region. Their 507 spare cells are 1.25% of the top's 40,476 placed cells
+and cover 68.83 um2. With the lane's 247 of 25,296 (0.98%), all levels hold
+1,495 spares in 141,660 placed cells (1.06%). None is in use (``make
+spare-cells`` on the build of the integration run of 2.2).
 
 Using the spares
 ----------------

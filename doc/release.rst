@@ -2,6 +2,151 @@
 Plinth-SRE releases
 =====================
 
+Release 2.2
+===========
+
+Release 2.2 is commit f095b9d, the 1 GHz grade with release 2.0's targets.
+It mends one rule of the interface document that the top testbench's runs
+``drain`` and ``reset`` found broken on 2.1 (run record "STATUS.ingress_open
+at the end of a clear or drain"):
+
+- STATUS: ``ingress_open`` rises at the edge at which the directory clear or
+  a drain ends, where ``clear_busy`` or ``drain_busy`` clears, so the first
+  STATUS read without either shows the streams open when
+  CTRL.ingress_enable is 1. It falls as in 2.1, at the edge at which
+  ``drain_busy`` rises at a drain start.
+- Top flow: the hold stage after routing delays register inputs only, and
+  lists the output ports below its margin for sign-off to judge. On this
+  layout it adds no cell.
+
+The lane's RTL and layout are those of 2.0. The top's layout is new, and
+its views move ``axi_clk`` and ``axi_rst_n`` on the west edge from 63.276
+and 65.868 um to 61.068 and 65.100 um. Every other pin stayed.
+
+Runs
+----
+
+The integration run is the build of 63db463: release 2.1's build with the
+top laid out again from synthesis at 4 threads. The lane's stages were not
+built again, and its GDS equals 2.1's. The views were renewed from it
+(40c4612), and ``signoff run --record`` ran on ``plinth_sre`` and
+``plinth_sre_1g`` over that build, limited to the checks that give the
+recorded figures (design, bench, size, placement, routing, power, slack,
+constrained and exceptions). Its rows are commit f095b9d. The lane's rows
+stay, because its layout did not change.
+
+The release run was made in a clean clone whose empty build folder ``make
+signoff-views`` filled at 63db463, after a first pass at b5b197c had
+stopped at the top's hold stage. The clone moved to a9db445 for ``make
+-j2 lane-signoff lane-signoff-1g SIGNOFF_ARGS=--release
+SIGNOFF_JOBS=3``, and then to f095b9d for ``signoff run --release -j 5``
+on ``plinth_sre`` and ``plinth_sre_1g``, the project's own checks and
+``make handoff``. No stage was built again after the first step. The top's
+GDS of the two builds are equal.
+
+::
+
+   SIGNOFF PASS sre_lane_1g: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS sre_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS plinth_sre: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS plinth_sre_1g: 31 passed; not applicable: frozen, antenna, faults
+
+Every own check passed on the release build: ``check-xprop``,
+``check-bist``, ``check-scan-shift``, ``check-figures``,
+``check-read-path``, ``check-pin-order``, ``check-lane-hit-tag``,
+``check-lane-pick`` and ``check-job-table``, and ``check-flat-timing`` and
+``check-top-model`` at both grades. All but ``check-figures`` ran while the
+tops' sign-off was still running, on the netlists and parasitics that it
+had written. The release build's 35 hand-off files equal the integration
+run's. The final ``MANIFEST`` header names ``runs/bist_record.rst``,
+``runs/worst_paths.rst`` and ``runs/worst_paths_900m.rst`` as changed,
+because ``check-bist`` and ``make worst-paths`` write them in the checkout.
+
+Figures against release 2.1
+---------------------------
+
+Timing, power, IR drop and cells are sign-off's; shares, scan and
+latencies ``make check-figures``'s; flat timing and clock gate enables
+``make check-flat-timing``'s at each grade. Timing and power are from the
+integration run, IR drop, mutants and coverage from the release run, whose
+layout files equal the integration run's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - target
+     - required
+     - release 2.2
+     - release 2.1 (76f8ca0)
+   * - setup / hold, lane, 1 GHz
+     - slack >= 0
+     - +38.3 / +10.7 ps
+     - same
+   * - setup / hold, top, 1 GHz
+     - slack >= 0
+     - +45.5 / +8.2 ps
+     - +22.3 / +8.3 ps
+   * - setup / hold, lane and top, 900 MHz
+     - slack >= 0
+     - +149.3 / +10.7 ps, +156.5 / +8.2 ps
+     - +149.3 / +10.7 ps, +133.3 / +8.3 ps
+   * - flat timing, 1 GHz / 900 MHz
+     - slack >= 0
+     - +33.9 / +5.5 ps, +144.9 / +5.5 ps
+     - +15.3 / +8.4 ps, +126.3 / +8.4 ps
+   * - clock gate enables at 1 GHz, setup / hold
+     - slack >= 0
+     - lane +202.3 / +73.0 ps, top +106.2 / +27.5 ps
+     - lane +167.6 / +53.8 ps, top +120.8 / +31.5 ps
+   * - workload power, lane / strip
+     - 1 GHz <= 36.0 / 176.0 mW; 900 MHz <= 34.1 / 172.1 mW
+     - 1 GHz 33.0 / 162.6 mW; 900 MHz 30.9 / 151.9 mW
+     - 1 GHz 33.0 / 162.5 mW; 900 MHz 30.9 / 151.8 mW
+   * - static IR drop at 1 GHz, lane / top
+     - <= 1.5%
+     - 1.96 mV / 3.56 mV (0.57% of 0.63 V)
+     - 1.96 mV / 5.04 mV
+   * - placed cells, all levels
+     - <= 143,000
+     - 141,660 (4 x 25,296 + 40,476)
+     - 141,970 (4 x 25,296 + 40,786)
+   * - SLVT share, all levels (top own)
+     - <= 25% of cells
+     - 3.1% (7.1%)
+     - 2.3% (4.3%)
+   * - hold buffers, lane / top own / all levels
+     - < 10% of cell area
+     - 3.31% / 6.25% / 4.15%
+     - 3.31% / 7.52% / 4.51%
+   * - scan chains, lane / top, spread
+     - within 10%
+     - 1,500 to 1,501 / 1,629, 7.9%
+     - same
+   * - latency, merge rate, BIST
+     - <= 7 and <= 10 cycles; >= 2,000 M blocks/s; < 20,000 cycles
+     - 6; 10; 2,000 at 1 GHz; 5,127 cycles
+     - same
+   * - mutants, lane / top (all, control)
+     - 85%, 70%
+     - 28 of 30, 18 of 20 / 29 of 30, 20 of 20
+     - 28 of 30, 18 of 20 / 29 of 30, 20 of 20
+   * - coverage, lines and branches
+     - >= 90%
+     - 100% / 100%
+     - 100% / 100%
+   * - spare reach, two SLVT spares
+     - about 19 um, the ingress groups' spacing
+     - 24.0 um (nine in ten ingress paths keep 114.0 ps)
+     - 0 um (44.6 ps)
+
+The top's setup at 1 GHz gained 23.2 ps on the new placement. Its worst
+path is still an ingress input path. Flat hold fell to +5.5 ps on the
+output port ``s_axi_rdata[19]`` in mode ``shift``, which the hold stage
+leaves to sign-off. The top's own sign-off reads at least +8.2 ps there,
+its worst hold anywhere.
+
+
 Release 2.1
 ===========
 

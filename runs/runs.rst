@@ -508,7 +508,34 @@ typical-only Liberty derated by 10% and are estimates.
      - 0
      - 141,970 placed, all levels
      - every own check passes; its 35 hand-off files equal the integration run's
+   * - release 2.2, first build in a clean clone of b5b197c (STATUS.ingress_open rises with the streams)
+     - hold stage after routing
+     - +51.2 global route (flow)
+     - 0
+     - +9.0 global route (flow)
+     - 0
+     - 0
+     - 40,476 placed (top)
+     - stopped: the hold stage took the output port ``s_axi_rdata[19]`` (+5.9 ps) for a register input; the same in the build below
+   * - release 2.2, integration build (2.1's release build, top laid out again at 63db463), sign-off ``--record`` of both tops limited to the recorded checks (9 of 9 passed at each grade)
+     - sign-off
+     - 1 GHz: +38.3 lane (2.1), +45.5 top, flat +33.9; 900 MHz: +149.3, +156.5, flat +144.9
+     - 0
+     - +10.7 lane, +8.2 top, flat +5.5
+     - 0
+     - 0
+     - 141,660 placed, all levels
+     - hold stage adds no cell; rows in f095b9d
+   * - release 2.2, clean clone built at 63db463, lanes at a9db445 and tops at f095b9d with ``--release``
+     - sign-off
+     - the integration run's figures
+     - 0
+     - +10.7 lane, +8.2 top, flat +5.5
+     - 0
+     - 0
+     - 141,660 placed, all levels
+     - every own check passes; its 35 hand-off files equal the integration run's
 
 Records: `lane_first_pass.rst`, `top_first_pass.rst`, `bench_and_mutants.rst`, `second_pass.rst`,
 `third_pass.rst`, `extraction.rst`, `gating_pass.rst`, `hold_cells.rst`, `idle_power.rst`, `signoff_excerpts.rst`, `bist_record.rst`, `read_path.rst`, `worst_paths.rst`, `eco1.rst`,
-and for release 2.0 `lane_1g_rtl.rst`, `top_1g_rtl.rst`, `top_grid_1g.rst`, `eco_spare_reuse.rst`, `reproducible_layout.rst` and `read_path_fix.rst`, and for release 2.1 `ingress_checks.rst`.
+and for release 2.0 `lane_1g_rtl.rst`, `top_1g_rtl.rst`, `top_grid_1g.rst`, `eco_spare_reuse.rst`, `reproducible_layout.rst` and `read_path_fix.rst`, for release 2.1 `ingress_checks.rst`, and for release 2.2 `status_open.rst`.
