@@ -515,7 +515,7 @@ layout extracted as sign-off does. In the integration run of 2.2 it gave
      - 408.5 (306.4 to 427.5)
      - 460.1
 
-The lane's rows are those of release 2.1, whose lane layout is unchanged.
+The lane's rows equal release 2.1's, whose lane layout this release keeps.
 The top's rows cover its own registers, gates and directory banks, not the
 lanes' registers. The top's gated flops are reached about 67 ps later at SS
 than on release 2.1's layout, whose mean was 731.0 ps. The clock tree paths
@@ -820,8 +820,8 @@ the drop at its typical corner, whose supply is 0.7 V, on the workload at
 the grade's clock, and the top counts each lane at the power of the lane's
 own run at the same grade. The top's power comes from its sign-off in the
 integration run of 2.2 and its IR drop from the release run of 2.2. The
-lane's figures are those of release 2.1, whose lane layout this release
-keeps. All of them are estimates, because the SRAM views are typical only.
+lane's figures come from its sign-off in the release run of 2.2 and equal
+release 2.1's, whose lane layout this release keeps. All of them are estimates, because the SRAM views are typical only.
 
 .. list-table::
    :header-rows: 1
@@ -1037,7 +1037,8 @@ configuration were:
      - 162.6 mW
      - 3.56 mV
 
-The lane's figures are those of release 2.1. Its worst setup path lies in
+The lane's figures come from the release run and equal release 2.1's. Its
+worst setup path lies in
 the FP32 adder of slot 6 (L7 to L8, ``l7_total`` to ``l8_exp_norm``), and
 its worst hold path runs from a row register of the flush FIFO to the scan
 input of the next. The top's worst setup path runs from the port
